@@ -1,0 +1,53 @@
+// Vavau-TAU package
+
+package tau_pkg;
+
+  // sizing
+  localparam int LANES = 4;
+  localparam int ROW_STEP = 8 / LANES;
+
+  // event geometry
+  localparam int ETA_TOWERS = 64;
+  localparam int PHI_ROWS = 72;
+  localparam int TOWER_BITS = 10;
+  localparam int BEAT_TOWERS = 32;
+  localparam int BEAT_BITS = BEAT_TOWERS * TOWER_BITS;
+  localparam int BEATS_PER_EVENT = 144;
+  localparam int ROW_BITS = ETA_TOWERS * TOWER_BITS;
+
+  // tiles
+  localparam int TILES = 8;
+  localparam int TILE_SEEDS = 8;
+  localparam int TILE_COLUMNS = 16;
+  localparam int WINDOW_ROWS = 9;
+  localparam int SLICE_BITS = TILE_COLUMNS * TOWER_BITS;
+  localparam int READOUT_ROWS = 80;
+
+  // event buffer
+  localparam int SRAMS = 5;
+  localparam int SRAM_BITS = 128;
+  localparam int SRAM_ADDR_BITS = 8;
+
+  // arithmetic widths
+  localparam int DENSITY_BITS = 16;
+  localparam int OFFSET_BITS = 16;
+  localparam int OFFSETS = 6;
+  localparam int ET_BITS = 12;
+  localparam int CONE_THRESHOLD_BITS = 16;
+  localparam int FRACTION_BITS = 8;
+
+  // candidate word
+  localparam int CAND_BITS = 32;
+  localparam int LIST_DEPTH = 12;
+
+  // scan chains
+  localparam int TILE_SCAN_CHAINS = 16;
+  localparam int TOP_CLK_SCAN_CHAINS = 16;
+  localparam int TOP_AXI_SCAN_CHAINS = 1;
+  localparam int TOP_SCAN_CHAINS = TOP_CLK_SCAN_CHAINS + TOP_AXI_SCAN_CHAINS + TILES * TILE_SCAN_CHAINS;
+
+  // AXI4-Lite
+  localparam int AXI_ADDR_BITS = 12;
+  localparam int AXI_DATA_BITS = 32;
+
+endpackage

@@ -1,0 +1,39 @@
+include = "signoff/tau_top.limits.toml"
+design = "designs/tau_top.json"
+patience = 4
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/top/results/asap7/tau_top/base/1_2_yosys.v"
+odb = "build/top/results/asap7/tau_top/base/6_final.odb"
+gds = "build/top/results/asap7/tau_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tau_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tau_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "tau_tile"
+lef = "build/tile/views/tau_tile.lef"
+gds = "build/tile/results/asap7/tau_tile/base/6_final.gds"
+lib = { slow = "build/tile/views/tau_tile_slow.lib", fast = "build/tile/views/tau_tile_fast.lib" }
+
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each through its two-flop synchronizer"
+
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and their chains stitched after synthesis"
