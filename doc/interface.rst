@@ -153,13 +153,16 @@ Malformed events
        zero. ``SHORT_EVENT`` is set and ``SHORT_COUNT`` counts it. The beat
        starts the next event.
    * - A beat without ``tower_start`` after the 144th beat of an event
-     - The beat is dropped. The first such beat of an event sets
-       ``LONG_EVENT`` and is counted in ``LONG_COUNT``; later ones are not.
+     - The beat is dropped. The first such beat after an event that closed
+       at its 144th beat sets ``LONG_EVENT`` and is counted in
+       ``LONG_COUNT``; later ones are not. A ``tower_start`` ends this, so
+       beats after a dropped start are not counted.
    * - A beat without ``tower_start`` while no event has been open since reset
      - The beat is dropped and nothing is counted.
    * - ``tower_start`` while ``ENABLE`` is 0
-     - The beat is dropped and no event opens. An event that is already open
-       continues to its end.
+     - The start still closes an open event as above, but the beat is
+       dropped and no event opens. Beats up to the next ``tower_start`` are
+       dropped without being counted.
 
 Candidate output
 ----------------
@@ -340,7 +343,8 @@ Where requests meet
    * - ``tower_start`` inside an event
      - See Malformed events.
    * - ``ENABLE`` written to 0 inside an event
-     - The event completes and is sent. Later events are not accepted.
+     - The event completes and is sent, unless a ``tower_start`` closes it
+       early. Later events are not accepted.
 
 Tile ports
 ----------
