@@ -109,7 +109,7 @@ Top-level ports
      - Scan shift enable, 0 in functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 145
+     - 241
      - clk or axi_clk
      - One bit per scan chain; ``scan_out`` is 0 until the chains are stitched
 
@@ -121,7 +121,7 @@ Scan chain numbering
 ~~~~~~~~~~~~~~~~~~~~
 
 Chains 0 to 15 hold the top's ``clk`` flip-flops and chain 16 its ``axi_clk``
-flip-flops. Chains ``17 + 16t`` to ``32 + 16t`` pass through tile ``t``.
+flip-flops. Chains ``17 + 28t`` to ``44 + 28t`` pass through tile ``t``.
 
 Tower input
 -----------
@@ -137,7 +137,8 @@ Throughput contract
 
 The first beats of two consecutive events are at least 168 cycles apart,
 and every beat of an event arrives within 168 cycles of the event's first
-beat. Within this contract no event is lost and every event's last
+beat. The contract covers every ``tower_start``, also one that closes a
+short event. Within this contract no event is lost and every event's last
 candidate word leaves at most 224 cycles after its last beat.
 
 Malformed events
@@ -289,7 +290,9 @@ Resets
 ------
 
 Both resets are asynchronous at the pins and act through two-flop
-synchronizers, so each acts and ends on a clock edge of its own domain.
+synchronizers, so each acts and ends on a clock edge of its own domain. The
+clocks must run during reset, and each reset pin must stay low for at least
+four edges of its domain's clock.
 Number the rising edges of the domain's clock after the pin changes as 1, 2,
 3 and so on. When the pin changes less than a flip-flop's setup time before
 an edge, count from the next edge.
@@ -446,7 +449,7 @@ a flip-flop.
      - Scan shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 16, 16
+     - 28, 28
      - north
      - One bit per scan chain
 
@@ -465,9 +468,12 @@ Configuration and offsets
 
 The tile holds two configuration sets and two offset sets, one for each
 parity. The top writes an event's configuration in the cycle in which its
-first row is sent, and its offsets when its median is ready, at least 6
-cycles before the tile tests that event's first seed row. Every seed of an
-event uses the sets of its rows' parity.
+first row is at the tile's pins, and its offsets when its median is ready.
+The offsets must be at the tile's pins at most 2 cycles after the cycle in
+which the event's ninth row is there, because the lanes apply them from
+that point on. Every seed of an event uses the sets of its rows' parity.
+Neither set has a reset value: the top writes both for every event before
+the tile uses them.
 
 Candidate chain
 ~~~~~~~~~~~~~~~

@@ -14,6 +14,13 @@ package tau_pkg;
   localparam int BEAT_BITS = BEAT_TOWERS * TOWER_BITS;
   localparam int BEATS_PER_EVENT = 144;
   localparam int ROW_BITS = ETA_TOWERS * TOWER_BITS;
+  localparam int ROW_INDEX_BITS = 7;
+
+  // pileup density
+  localparam int REGION_TOWERS = 8;
+  localparam int BAND_REGIONS = ETA_TOWERS / REGION_TOWERS;
+  localparam int REGIONS = BAND_REGIONS * PHI_ROWS / REGION_TOWERS;
+  localparam int MEDIAN_RANK = 35;
 
   // tiles
   localparam int TILES = 8;
@@ -22,6 +29,13 @@ package tau_pkg;
   localparam int WINDOW_ROWS = 9;
   localparam int SLICE_BITS = TILE_COLUMNS * TOWER_BITS;
   localparam int READOUT_ROWS = 80;
+  localparam int WRAP_ROWS = 4;
+
+  // seed lanes
+  localparam int SLOT_BITS = (ROW_STEP > 2) ? 2 : 1;
+  localparam int LANE_SPAN = (ROW_STEP - 1) * LANES + 9;
+  localparam int LANE_STAGES = 8;
+  localparam int RADII = 3;
 
   // event buffer
   localparam int SRAMS = 5;
@@ -39,9 +53,10 @@ package tau_pkg;
   // candidate word
   localparam int CAND_BITS = 32;
   localparam int LIST_DEPTH = 12;
+  localparam int RANK_BITS = 26;
 
   // scan chains
-  localparam int TILE_SCAN_CHAINS = 16;
+  localparam int TILE_SCAN_CHAINS = 28;
   localparam int TOP_CLK_SCAN_CHAINS = 16;
   localparam int TOP_AXI_SCAN_CHAINS = 1;
   localparam int TOP_SCAN_CHAINS = TOP_CLK_SCAN_CHAINS + TOP_AXI_SCAN_CHAINS + TILES * TILE_SCAN_CHAINS;

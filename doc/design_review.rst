@@ -1,0 +1,200 @@
+Vavau-TAU design review
+=======================
+
+The architecture of Vavau-TAU was reviewed against the requirements before
+design work began, in three parts: ordinary operation, then limits, errors
+and mode changes, then the budgets. Every finding was shown with a concrete
+case worked through the design, and its fix is part of the Vavau-TAU
+specification or the Vavau-TAU interface. A later change to the architecture
+gets the same review, and its findings are added here.
+
+In the table, ``+test=NAME`` is a run of the top-level testbench. Model cases
+live in ``tests/cases/model/`` and run with ``make model-test``. The
+floorplan checks run with ``make tile-check`` and ``make top-check``, and
+``signoff run`` names the sign-off groups. A row marked "not yet run" is
+covered by a later layout or netlist pass, and no result is claimed for it.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 26 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - A seed whose cone is fully taken by pileup was dropped, although every
+       seed is a candidate and only its ET is floored at zero. With a
+       background of 10 per tower (density 640/64) and a cone of 272 against an
+       offset of 290, the event's first word was zero instead of ET 0 at that
+       seed's phi and eta.
+     - Every seed is a candidate. A word with ET 0 stays distinct from padding,
+       because its radius field is at least 1 (Vavau-TAU specification, section
+       Corrections and isolation).
+     - ``+test=pileup``: the directed event, and a random high-pileup workload
+       with fewer than 12 positive candidates, both against the model.
+   * - R2
+     - serious
+     - One GDS serves all eight tiles and a hardened block takes no parameter
+       override, so a tile could not form eta bits 5 to 3. Equal-ET seeds at
+       phi 10 in tile 2 (eta 17) and tile 5 (eta 40) came out with local
+       columns and in the wrong order.
+     - Input ``tile_index[2:0]``, tied off by the top for each instance
+       (Vavau-TAU interface, section Tile ports).
+     - ``+test=ties`` with those two seeds. ``signoff run --only design`` on
+       the top, with the tile instantiated without overrides.
+   * - R3
+     - minor
+     - The ring formula ``(r-1)^2 < d^2 <= r^2`` leaves ring 0 empty, so a
+       model written from it leaves the seed out of every cone while the RTL
+       counts it.
+     - Ring 0 is ``d^2 = 0``, and rings 1 to 4 keep the formula (Vavau-TAU
+       specification, section Rings).
+     - ``make model-test``: the model's check of ring sizes 1, 4, 8, 16 and 20,
+       of the cone and annulus areas, and of a lone tower. The lone-tower case
+       in ``+test=ties``.
+   * - R4
+     - serious
+     - With the merge unit at the north end a hop took three registers, and a
+       readout started 4 cycles after the last beat, not 2. The slow-then-fast
+       pair of events then ended 232 cycles after its last beat, against 224.
+     - Merge unit at the south edge with a hop of two registers. A readout
+       starts once row 68 is written and leaves empty the read slots whose row
+       is not yet written. The latency table totals 216 (Vavau-TAU
+       specification, section Throughput and latency).
+     - ``+test=workload``: slow-then-fast events with every tile holding 12
+       candidates, ``FIGURE latency_cycles`` at most 224. The register count
+       from ``chain_in`` to ``chain_out`` in the synthesized tile is not yet
+       run. The first tile synthesis gives it.
+   * - R5
+     - serious
+     - Tile flops clocked about 85 ps after the top's, and SRAM inputs that
+       need 55 ps of hold, made about 800 row-bus and offset nets and 690 SRAM
+       inputs need hold delay at FF. That is about 7,000 buffers in the logic
+       band, outside the top's cell estimate.
+     - The top's tree balances to each tile's insertion delay from its routed
+       views, the SRAM clock pins are hung on the register tree after CTS, and
+       hold buffers are counted in the top's cells (Vavau-TAU specification,
+       section Clock trees).
+     - Not yet run. The top run through CTS and hold repair will report the
+       buffers it adds, and the flat timing run at FF will check hold on the
+       tile row inputs and the SRAM inputs.
+   * - R6
+     - serious
+     - At about 137 mW on 490 x 160 um (1.75 W/mm^2), a top fed from one point
+       per bump reads about 3.0% drop against a share of 2.0%, while the tile
+       needs only about 0.35% of a share of 1.0%.
+     - Shares of 0.5% for the tile and 2.5% for the top. Each bump pad is given
+       as several source points on its M9 straps (Vavau-TAU specification,
+       section Power).
+     - Not yet run. ``signoff run --only power,ir`` at both levels with the
+       bump sources and the activity of ``+test=workload``.
+   * - R7
+     - serious
+     - A core sized as synthesized area over 0.52 reads 56 to 62% once placed
+       and routed, because repair, scan and the clock tree add 8 to 24% of
+       area. The 52% target then fails, and the top, sized from that tile, is
+       too narrow.
+     - Utilization is measured on the placed database, and the core is sized so
+       that it reads 52% there. The top's width follows from that tile
+       (Vavau-TAU specification, section Floorplan).
+     - First tile synthesis with scan (flop count and area). ``make
+       tile-check`` and the ``utilisation_pct`` figure on the placed tile. The
+       routed utilization is not yet run. It is recorded beside the placed
+       figure once a tile is routed.
+   * - R8
+     - minor
+     - The ``axi_clk`` tree (about 100 ps) beside the ``clk`` tree (about 300
+       ps at the AXI strip) costs about 100 ps of hold delay on each
+       configuration bit and 200 ps of setup on the status paths.
+     - The ``axi_clk`` root is delayed to match ``clk`` at the AXI strip
+       (Vavau-TAU specification, section Clock trees).
+     - Not yet run. Post-CTS timing at SS and FF of the paths between the two
+       clocks in both directions, with their skew, on the top (``signoff run
+       --only slack,clocks``).
+   * - R9
+     - serious
+     - With every input registered at its pin, a master holding ``bready`` high
+       got two write responses for one write, because ``bvalid`` could not see
+       the handshake in time. The R channel repeated read data in the same way.
+     - ``bready`` and ``rready`` feed the next state of ``bvalid`` and
+       ``rvalid`` directly (Vavau-TAU interface, section Top-level ports).
+     - ``+test=axi_ready`` (ready held high, back-to-back accesses, every
+       register). ``+test=axi_stall`` (random stalls, assertions that valid
+       holds until its handshake and that each request gets one response).
+       ``+test=axi_reset`` (an access in the first cycle after ``axi_rst_n``
+       ends).
+   * - R10
+     - serious
+     - A synchronous reset never reaches flops behind a closed clock gate. From
+       an all-ones start, stale lane entries (ET 4095, phi 127) reached the
+       list of the first event, and a core reset in mid-readout leaked old
+       seeds into the next event.
+     - Every clock gate's enable is forced on while its domain is in reset
+       (Vavau-TAU specification, section Resets).
+     - ``+test=core_reset``: a core reset in mid-readout followed by an event
+       checked against the model. The four-state Icarus run after reset.
+       Gate-level runs from random and all-ones starts (``signoff run --only
+       gatesim``) are not yet run. They need the synthesized and final
+       netlists.
+   * - R11
+     - serious
+     - A ``tower_start`` at beat 100 (a link error) left the event never read
+       out and its 48 region sums in the median array, so every later event was
+       one output group off and its density was wrong.
+     - A ``tower_start`` closes any open event. Missing beats count as zero,
+       beats after the 144th are dropped, the median array and the half-row
+       register are cleared, and both cases are counted in status (Vavau-TAU
+       interface, section Malformed events).
+     - ``+test=malformed``: events of 100 and 146 beats, and starts on beat 1
+       and on an odd beat, each followed by normal events that must match the
+       model within 224 cycles, at the spacing that the Vavau-TAU
+       specification, section Malformed events, requires.
+   * - R12
+     - serious at 2 lanes
+     - At 2 lanes, a slow event spread over 336 cycles followed by a fast one
+       gives about 544 cycles of latency, against 384.
+     - At 2 lanes first beats are at least 336 cycles apart, and every beat
+       still arrives within 168 cycles of its first. The workload takes its
+       spacing from ``LANES`` (Vavau-TAU specification, section Sizing).
+     - Not run while ``LANES`` is 4. If it becomes 2, a ``+test=lanes2`` run is
+       added: the slow-then-fast workload with ``FIGURE latency_cycles`` at
+       most 384.
+   * - R13
+     - serious
+     - The two-flop reset synchronizers delay each reset's action by two or
+       three edges. Up to three candidate words left after ``rst_n`` fell, and
+       the AXI ready outputs stayed high for about 5 ns after ``axi_rst_n``
+       fell, against a promise that the architecture had made at the pins.
+     - Reset action and release are defined from the synchronizer output, with
+       their edge counts and the ports' behaviour from then on (Vavau-TAU
+       interface, section Resets).
+     - ``+test=core_reset`` and ``+test=axi_reset``: each reset alone in
+       mid-traffic, outputs checked from the stated edge, and an access in the
+       first cycle after each reset ends.
+
+Found sound
+-----------
+
+The same review worked the following through and found no fault:
+
+- the feeder and the slot schedule at one beat a cycle,
+- double buffering of the event buffer at the worst spacing,
+- the readout order and the phi wrap,
+- the row-bus slices and the eta edges,
+- the ring sizes and the cone and annulus areas,
+- the rounding of the offsets,
+- every width at saturation,
+- the timing of the median,
+- the two offset sets and the two configuration sets,
+- the SRAM read path (240 ps with its derate, an estimate),
+- the port budgets,
+- the pin counts on the tile and top edges,
+- the east-west wire count in the logic band (tight but within the tracks),
+- the scan chain counts,
+- the SLVT share.

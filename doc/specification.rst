@@ -1,0 +1,714 @@
+Vavau-TAU specification
+=======================
+
+Vavau-TAU is the isolated tau finder of a Level-1 calorimeter trigger, built
+as one ASAP7 hard macro clocked at 1.122 GHz, 28 times the 40.079 MHz bunch
+crossing. The trigger runs six of these chips in round robin, so each chip
+receives every sixth crossing and has 6 x 28 = 168 cycles per event.
+
+The block is one tile, ``tau_tile``, placed eight times under the top level
+``tau_top``. The top receives the tower stream, sums the pileup regions,
+finds their median, stores each event in five SRAMs and reads it out row by
+row to the tiles. Each tile owns eight eta columns. It keeps a window of nine
+phi rows, finds the seeds in its centre row, forms the cone and annulus of
+each seed and keeps its twelve best candidates. The tiles merge their lists
+in a chain from west to east, and the top sends the twelve best of the event.
+An AXI4-Lite slave holds the thresholds and reports status.
+
+::
+
+   tower_*  -->  feeder  -->  event buffer (5 SRAMs)  -->  row bus
+   (west)          |                                          |
+                   v                                  160 bits per tile
+                 median  --> offsets ----------------->  tile 0 .. tile 7
+                                                          |  chain  |
+   s_axi_*  -->  AXI registers --> configuration ------>  (west to east)
+   (north)                                                     |
+                                            cand_out  <--------+
+                                            --> cand_* (east)
+
+The ports, registers, reset behaviour and tile boundary are given in the
+Vavau-TAU interface.
+
+Function
+--------
+
+Input grid and beats
+~~~~~~~~~~~~~~~~~~~~
+
+An event is a grid of 64 (eta) by 72 (phi) towers. Each tower is a 10-bit
+unsigned ET in units of 0.5 GeV, saturated at 1023 by the source. The event
+arrives in 144 beats of 32 towers (320 bits), half a phi row per beat. Beat
+``2k`` holds eta 0 to 31 of phi row ``k`` and beat ``2k+1`` holds eta 32 to
+63, tower ``i`` of the beat in bits ``10i+9:10i``. ``tower_start`` marks the
+first beat. Beats can be separated by idle cycles.
+
+Feeder and region sums
+~~~~~~~~~~~~~~~~~~~~~~
+
+The feeder (``u_feeder``) registers each beat at the west edge. It holds the
+even beat of a row in its half-row register and joins it with the odd beat
+into a 640-bit row, which goes to the write registers above the SRAMs.
+
+The feeder also sums each 8 x 8 region. Region ``(b, e)`` holds phi rows
+``8b`` to ``8b+7`` and eta columns ``8e`` to ``8e+7``, so the grid has nine
+bands of eight regions. A region sum is at most 64 x 1023 = 65,472 and is kept
+in 16 bits. After the eighth row of each band, the feeder passes the band's
+eight sums to the median selector.
+
+Density and pileup offsets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The median selector (``u_median``) inserts the region sums of the current
+event into an array kept in ascending order, one value a cycle. After the
+ninth band it reads entry 35 of the 72 (counted from 0), the lower median.
+The pileup density per tower is this sum divided by 64. With 6 fractional
+bits, the density code ``D`` is therefore the median region sum itself, 16
+bits wide. ``LAST_DENSITY`` reports it.
+
+From ``D`` the top computes six offsets, ``ceil(D * A / 64)``, one for each
+area ``A`` below, and writes them to every tile. The largest is
+``ceil(65472 * 44 / 64) = 45012``, which fits the 16-bit offset fields.
+
+====== ========== ============= ============================
+Radius Cone area  Annulus area  ``offset_data`` bits (cone, annulus)
+====== ========== ============= ============================
+1      5          44            15:0, 63:48
+2      13         36            31:16, 79:64
+3      29         20            47:32, 95:80
+====== ========== ============= ============================
+
+Subtracting the offset rounded up, and then flooring the result at zero,
+gives exactly the requirement's product truncated toward zero, so the
+fractional bits never reach the tiles.
+
+Event buffer and slot schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The event buffer (``u_event_buffer``) holds two events in five single-port
+256 x 128 SRAMs that are accessed together, one 640-bit row per address.
+Events alternate between two halves by an event parity bit: parity 0 (event
+A) uses addresses 0 to 71 and parity 1 (event B) uses 128 to 199, so the
+address is ``{parity, phi[6:0]}``.
+
+Even cycles are write slots and odd cycles are read slots, counted from the
+end of the core reset. A row arrives at most every second cycle, so every row
+finds a write slot. The buffer keeps a written flag for each row of each half,
+cleared when an event opens in that half.
+
+Readout and phi wrap
+~~~~~~~~~~~~~~~~~~~~
+
+A readout sends 80 rows in the order 68 to 71, 0 to 71, then 0 to 3, so that
+every seed row sees its four neighbours on each side across the phi wrap. At
+4 lanes it sends one row in every read slot. At 2 lanes it sends one in every
+second read slot.
+
+A readout starts as soon as row 68 of its event is written and the previous
+readout has ended. A short event (see Malformed events below) counts as
+ready when it is closed. A read slot whose row has not been written yet
+stays empty (``row_valid`` low), and the tiles wait for the next row. Rows of
+a closed short event that were never written are sent as zero.
+
+Row bus and eta edges
+~~~~~~~~~~~~~~~~~~~~~
+
+The row bus (``u_row_bus``) registers each row at the SRAM outputs and hands
+tile ``t`` the 16 columns ``8t-4`` to ``8t+11`` with ``row_valid``,
+``row_first`` and ``row_parity``. Columns outside 0 to 63 are tied to zero in
+the top, so towers beyond the eta edges read as zero. Columns 4 to 59 reach
+two tiles, and columns 0 to 3 and 60 to 63 reach one.
+
+Tiles and window
+~~~~~~~~~~~~~~~~
+
+Each tile keeps the last nine rows in its window, ``window_q[9][16]``
+(``[row][column]``), row 0 the oldest and column 0 at eta ``8t-4``. On each
+row step the window shifts by one row. Row 4 is the seed row, and its columns
+4 to 11 are the tile's eight seed positions (eta ``8t`` to ``8t+7``). After
+the ninth row of a readout the seed row is phi 0, and after the 80th it is phi
+71.
+
+The tile runs ``LANES`` seed lanes. A row step is ``8 / LANES`` cycles, one
+slot per cycle, and in slot ``s`` lane ``l`` tests seed position
+``s * LANES + l``. Each lane gathers the 49 towers within radius 4 of its
+seed.
+
+Seed rule
+~~~~~~~~~
+
+A tower is a seed when its ET is greater than ``SEED_THRESHOLD``, strictly
+greater than the four neighbours that come before it, and not less than the
+four that come after it (``dphi`` toward higher phi, ``deta`` toward higher
+eta).
+
+=============================================== ========================
+Neighbours (dphi, deta)                         Seed ET must be
+=============================================== ========================
+(-1, -1), (-1, 0), (-1, +1), (0, -1)            greater than
+(0, +1), (+1, -1), (+1, 0), (+1, +1)            greater than or equal to
+=============================================== ========================
+
+Two neighbours in one row cannot both be seeds, so a row of eight seed
+positions holds at most four seeds, and a slot at 4 lanes at most two.
+
+Rings
+~~~~~
+
+With ``d^2 = deta^2 + dphi^2``, ring 0 is the seed alone (``d^2 = 0``), and
+ring ``r`` from 1 to 4 holds the towers with ``(r-1)^2 < d^2 <= r^2``.
+
+==== ================ ======
+Ring d^2              Towers
+==== ================ ======
+0    0                1
+1    1                4
+2    2, 4             8
+3    5, 8, 9          16
+4    10, 13, 16       20
+==== ================ ======
+
+Cone radius
+~~~~~~~~~~~
+
+The lane compares the uncorrected sum of rings 0 to 2 (at most 13 x 1023 =
+13,299) with the two cone thresholds. The radius ``R`` is 1 at or above
+``CONE_THRESHOLD_2``, otherwise 2 at or above ``CONE_THRESHOLD_1``,
+otherwise 3. The cone is rings 0 to ``R`` and the annulus is rings ``R+1`` to
+4.
+
+Corrections and isolation
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cone sum is reduced by the cone offset of radius ``R``, floored at zero
+and saturated at 4095. The annulus is reduced by the annulus offset of the
+same radius in the same way. The uncorrected sums need 15 bits (cone, at most
+29,667) and 16 bits (annulus, at most 45,012).
+
+The candidate is isolated when ``256 * annulus <= ISO_FRACTION * cone``, both
+corrected. Both sides fit in 20 bits. A cone of zero is isolated only when its
+annulus is also zero.
+
+Every seed is a candidate, even one whose corrected cone is zero. Its word is
+still non-zero, because the radius field is at least 1.
+
+Candidate list and merge chain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each tile keeps its 12 best candidates of the event in a sorted list
+(``u_list``). Lane results return south to the list over one registered
+stage, the lane's eighth. Once the last seed row of the event has left the
+lanes, the list is handed to the merge unit (``u_merge``) and starts empty for
+the next event.
+
+The merge units form a chain from tile 0 to tile 7 through the top. Each takes
+the sorted stream of its west neighbour, merges it with its own list and
+passes the best 12 east. A hop is the ``chain_in`` register, one compare and
+select, and the ``chain_out`` register, two cycles. The tile forms eta as
+``8 * tile_index`` plus the local seed position. The chain's start and word
+count are given in the Vavau-TAU interface, section Candidate chain.
+
+Output order and candidate word
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Candidates are ordered by corrected cone ET, descending. Equal ET goes to the
+lower phi, then to the lower eta. Because a position holds one seed, the
+order is total and the reference model reproduces it bit for bit.
+
+The order equals the descending order of the key
+``{valid, et, 127 - phi, 63 - eta}``, where ``valid`` is 1 for a non-zero
+word. Note that ``valid`` is needed: without it, a padding word (all zero)
+would rank above a real candidate with ET 0 at phi 71.
+
+The top registers the stream of tile 7 in ``u_cand_out`` and sends it on
+``cand_*``, always 12 words per event on consecutive cycles, unused words
+zero, ``cand_last`` on the twelfth. The word is
+``{et[11:0], phi[6:0], eta[5:0], isolated, radius[1:0], 4'b0}``, as laid
+out in the Vavau-TAU interface, section Candidate output.
+
+Configuration and event parity
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AXI registers are in the ``axi_clk`` domain. Shadow registers in the
+``clk`` domain load all four configuration registers in the cycle a readout
+starts, and the top writes them to the tiles' set of that event's parity with
+the first row. The offsets of an event are written to the tiles' set of its
+parity when its median is ready. Each tile holds two configuration sets and
+two offset sets, selected by the parity that travels with the rows, and uses
+the set of a row's parity for every seed of that row.
+
+Two sets are needed because the next event's configuration arrives with its
+first row, one row step after the previous event's last row, whose seeds stay
+in the lanes for about 14 more cycles.
+
+Malformed events
+~~~~~~~~~~~~~~~~
+
+The outcome of a ``tower_start`` inside an event, and of beats past the
+144th, is given in the Vavau-TAU interface, section Malformed events. Inside
+the block, a short event is closed at once. Its missing beats count as zero,
+its half-row register is cleared, and its partial row, if any, is written with
+zeros in the missing half. Its median counts the missing region sums as zero
+and must be complete before the next event's first band reaches the median
+selector, 16 beats after that event starts. The missing sums therefore cannot
+be inserted one a cycle.
+
+A short event is read out in full, 160 cycles, although it arrived in
+fewer beats. The throughput contract therefore covers every
+``tower_start``, including one that closes a short event: it must come at
+least 168 cycles after the first beat of the event it closes. Within the
+contract a short or long event is processed like any other and the latency
+bound holds for it and for the events after it. A start that comes earlier
+is outside the contract, and neither the bound nor the contents of the
+neighbouring events are then promised.
+
+Sizing
+------
+
+``LANES`` in ``tau_pkg`` sets the number of seed lanes per tile and is 4.
+After the first synthesis of the tile, ``LANES`` is set to 4 or 2, whichever
+gives a cell count nearer 24,000. Three lanes give no gain. Eight seeds would
+take three slots, but a row can only arrive in a read slot, every second
+cycle, so the row step would still be 4 cycles.
+
+================================= ================= =================
+Quantity                          4 lanes           2 lanes
+================================= ================= =================
+Row step (``ROW_STEP``)           2 cycles          4 cycles
+Slots per row step                2                 4
+Readout of 80 rows                160 cycles        320 cycles
+Spacing of first beats            at least 168      at least 336
+Beats of one event arrive within  168 cycles        168 cycles
+Latency bound                     224 cycles        384 cycles
+Chips in the round robin          6                 12
+================================= ================= =================
+
+The planned sizes are 24,000 cells per tile and 16,000 of the top's own, so
+8 x 24,000 + 16,000 = 208,000 cells as placed. Both are estimates until the
+first synthesis. The testbench workload takes its event spacing from
+``LANES``.
+
+Throughput and latency
+----------------------
+
+The throughput contract is the Vavau-TAU interface's: first beats of
+consecutive events are at least 168 cycles apart, and every beat of an event
+arrives within 168 cycles of its first. A readout takes 160 cycles, so
+readouts keep up with the input with 8 cycles to spare per event.
+
+Let T be the cycle of an event's last beat. At full rate a readout starts
+about 2 cycles before T. The worst case is a slow event followed by a fast
+one. The slow event N-1 receives its beats 138 to 143 in the last six of its
+168 cycles, so row 68 is written, and its readout starts, at most 165 cycles
+after its first beat. Its last read is issued 158 cycles later, at 323, and
+the next row step starts at 325. The fast event N has its first beat at 168
+and T at 168 + 143 = 311. Readout N therefore starts at most 14 cycles after
+T, and 15 once the slot parity is allowed for. The same argument, repeated
+event by event, shows that the wait never grows past 15.
+
+============================================================ ====== =====
+Step (4 lanes, worst case)                                   Cycles Total
+============================================================ ====== =====
+Readout start after T                                        15     15
+80 rows at one every 2 cycles, last read issued (79 x 2)     158    173
+SRAM read, row register, tile input register, window shift   3      176
+Last seed row through both slots (2) and 8 lane stages (8)   10     186
+List update and hand-over to the merge unit                  2      188
+Merge chain, 2 cycles per tile (16), then 11 more words      27     215
+Output register                                              1      216
+============================================================ ====== =====
+
+The total is 216 against 224, a margin of 8 cycles. At full rate the same
+chain gives about -2 + 201 = 199 cycles. The lane pipeline and the merge chain
+may not grow beyond this table. Any stage added to the lanes, the median or
+the merge chain must be paid for elsewhere.
+
+At 2 lanes a row step is 4 cycles and a seed row takes four slots. With first
+beats 336 cycles apart, readout N-1 issues its last read at 165 + 316 = 481
+and readout N starts one row step later, at 485. T of event N is at least 336
++ 143 = 479, so the wait is at most 6 cycles, 7 with the slot parity. The
+total is 7 + 316 + 3 + 12 + 2 + 27 + 1 = 368 against 384, a margin of 16.
+
+Median timing
+~~~~~~~~~~~~~
+
+The median must be ready before the first seed row of its event reaches the
+correction stage. The insertion array takes the last band about 2 cycles after
+T and finishes 10 cycles after T. A readout cannot pass row 71 before it is
+written. Row 71 is written 2 cycles after T at the earliest and read a cycle
+later, so the ninth row (phi row 4) is read at least 13 cycles after T, reaches
+the window 3 cycles later, and phi row 0 is tested at least 17 cycles after T.
+
+The lanes apply the offsets from the cycle after the window takes the
+ninth row of the event, so the Vavau-TAU interface, section Configuration
+and offsets, asks for them at the tile's pins at most 2 cycles after that
+row. The ninth row reaches the tile's pins at least 15 cycles after T, and
+the offsets, written 2 cycles after the insertion array finishes, reach
+them about 13 cycles after T, so the readout never waits for the median.
+
+Figures
+~~~~~~~
+
+The top-level testbench prints two figures over its sustained workload.
+
+=============================== ======================================== =====
+Figure                          Meaning                                  Limit
+=============================== ======================================== =====
+``FIGURE latency_cycles N``     largest count from an event's last beat  224
+                                to its last candidate word
+``FIGURE event_cycles N``       mean spacing of the events' last         168
+                                candidate words at one event per 168
+=============================== ======================================== =====
+
+At 2 lanes the limits are 384 and 336.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+=========== ========= ============================= ==========================
+Clock       Source    Period (``func``, ``shift``)  Domain
+=========== ========= ============================= ==========================
+``clk``     its port  0.891 ns, 10 ns               everything but the AXI
+                                                    interface
+``axi_clk`` its port  1.782 ns, 10 ns               AXI4-Lite slave and
+                                                    configuration registers
+=========== ========= ============================= ==========================
+
+The two clocks come from one divider outside the block and are aligned at its
+boundary, each rising edge of ``axi_clk`` on a rising edge of ``clk``. The SDC
+creates both on their ports and times them together as synchronous clocks. A
+path from ``axi_clk`` to ``clk`` and a path from ``clk`` launched between two
+``axi_clk`` edges both have one ``clk`` period. No path between the clocks
+carries an exception. Configuration crosses into ``clk`` through the shadow
+registers, and status crosses back as plain synchronous paths.
+
+Setup is met at SS, 0.63 V, 100 C with 5% OCV, and hold at SS and FF, with an
+uncertainty of 27 ps for setup and 8 ps for hold. SLVT cells may make up at
+most 25% of the cells, and LVT is unrestricted. Port budgets count from the
+mean clock arrival at the port registers.
+
+============================= ======= ===========================================
+Ports                         Clock   Budget
+============================= ======= ===========================================
+``tower_*``                   clk     input 0.400 ns (deserializers adjacent)
+``cand_*``                    clk     output 0.360 ns (serializer beside the top)
+``s_axi_*``                   axi_clk input and output 0.890 ns
+``scan_in``, ``scan_out``     both    4.0 ns each side, ``shift`` mode
+``rst_n``, ``axi_rst_n``      none    max delay 0.891 ns to the synchronizer
+============================= ======= ===========================================
+
+The reset maximum delay is written as an exception with that reason: it bounds
+an asynchronous pin that has no clock of its own.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the ``clk`` domain and ``axi_rst_n`` the AXI domain. Both are
+active low and asynchronous at the pins. Each passes a two-flop synchronizer,
+``u_core_reset_sync`` and ``u_axi_reset_sync`` (``tau_reset_sync``, flops
+``stage1_q`` and ``stage2_q``), and then acts synchronously, because no ASAP7
+scan flop has an asynchronous reset. The edges on which each reset acts and
+ends, and what the ports do meanwhile, are given in the Vavau-TAU interface,
+section Resets. The clocks must run while a reset is asserted.
+
+The tile receives the synchronized core reset on its ``rst_n`` input and
+registers it once, so its flops are reset one edge after the top's. This is
+invisible at the ports, because a row reaches the tiles many cycles after the
+first accepted beat.
+
+Every clock gate's enable is forced on while its domain is in reset, so that
+the synchronous reset reaches the gated flops.
+
+Modes and scan
+~~~~~~~~~~~~~~
+
+The block has two modes. In ``func`` the clocks run at their full rates and
+``scan_enable`` is 0. In ``shift`` both clocks run at 10 ns and
+``scan_enable`` is 1. ``scan_enable`` is constant within each mode.
+
+The block has full scan: every flop is a scan flop. Each chain holds at most
+300 flops, never mixes the two clock domains and never ends on a
+synchronizer's first stage, so that no output is driven by a flop that samples
+an asynchronous pin. The top has 16 ``clk`` chains and one ``axi_clk`` chain,
+and each tile has 16 chains, 145 in all, numbered as the Vavau-TAU interface,
+section Scan chain numbering, states.
+
+Clock gates are ``tau_clock_gate`` instances named ``u_gate_<what>``, each
+wrapping the cell ``ICGx1_ASAP7_75t_L`` as ``u_icg`` with its test enable
+(``SE``) on ``scan_enable``. The window (enabled on each row step), the lane
+pipelines, the lists and the median array are clock gated.
+
+Memories
+--------
+
+The five SRAMs are ``fakeram_256x128`` macros, 16.72 x 84 um, with their 267
+signal pins on one long edge on M4. Each sits behind the
+wrapper ``tau_sram_256x128`` as ``u_event_buffer.g_sram[k].u_sram.u_macro``.
+SRAM ``k`` holds row bits ``128k+127:128k``, so a tower can straddle two
+SRAMs. ``rd_out`` is registered inside the macro and valid after the clock
+edge of the read.
+
+Nothing else is a macro. The window, the lists and the median array are
+flip-flops.
+
+The macro's Liberty has a typical view only. It is timed at both corners with
+its delays and constraints derated by 10% against the check. Every figure in
+this page or in the run records that rests on this view is an estimate.
+
+============================== ============== ============ ======================
+Arc                            Typical        Derated      Use
+============================== ============== ============ ======================
+clock to ``rd_out``            218 ps         240 ps       read path to the row
+                                                           register
+setup and hold of the inputs   50 ps          55 ps        write and read
+                                                           registers above
+============================== ============== ============ ======================
+
+Levels and partitions
+---------------------
+
+======= ============ =========================================== =============
+Level   Module       Instances                                   Sign-off name
+======= ============ =========================================== =============
+tile    ``tau_tile`` ``g_tile[0..7].u_tile`` in ``tau_top``      ``tau_tile``
+top     ``tau_top``  the macro                                   ``tau_top``
+======= ============ =========================================== =============
+
+The tile is hardened once and placed eight times without parameter overrides.
+Its position reaches it only through ``tile_index``, tied off by the top.
+
+The RTL has one module per file: ``tau_pkg``, ``tau_top``, ``tau_feeder``,
+``tau_median``, ``tau_event_buffer``, ``tau_row_bus``, ``tau_axi_regs``,
+``tau_cand_out``, ``tau_tile``, ``tau_window``, ``tau_seed_lane``,
+``tau_cand_list``, ``tau_cand_merge``, ``tau_tile_ctrl``, and the wrappers
+``tau_sram_256x128``, ``tau_clock_gate`` and ``tau_reset_sync``. In the top
+the instances are ``u_feeder``, ``u_median``, ``u_event_buffer``,
+``u_row_bus``, ``u_axi_regs``, ``u_cand_out``, ``u_core_reset_sync`` and
+``u_axi_reset_sync``. In the tile they are ``u_ctrl``, ``u_window``,
+``g_lane[l].u_lane``, ``u_list`` and ``u_merge``. The lane names its pipeline
+registers ``stage<N>_<what>_q``, N from 1 to 8.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is a rectangle with a width to height ratio of 1:2. Its utilization
+is the standard-cell area of the placed database, after global placement and
+its repair and with taps included, over the core area. The core is sized so
+that this reads 52%. The routed figure is recorded beside it. The tile routes
+on M1 to M6.
+
+A third of the tile's M6 tracks are kept for the top. They form three
+horizontal bands, each a ninth of the core height and centred in its third.
+The bands carry routing blockages inside the tile and stay open in its
+abstract. The tile's M6 power straps and its pins lie outside the bands.
+
+::
+
+          north: configuration, tile_index, scan pins on M5
+     110 +-------------+-------------+-------------+-------------+
+         |   lane 0    |   lane 1    |   lane 2    |   lane 3    |
+         |=========== M6 band, a ninth of the height ============|
+         |             |             |             |             |
+         |=========== M6 band ===================================|
+         |             |             |             |             |
+         |=========== M6 band ===================================|
+         |             |             |             |             |
+         +-------------------------------------------------------+
+         | window, 16 column slices, eta 8t-4 (west) to 8t+11    |
+         | list and merge unit beside the chain pins             |
+       0 +-------------------------------------------------------+
+          south: row slice, offsets, chain, clk, rst_n on M5
+
+The window lies across the south part of the tile in 16 column slices in eta
+order, west to east. Each slice stacks the 10 bits of each of the 9 rows in
+bit order. The lanes stand above the window, one vertical stripe per lane in
+lane order, with their pipeline registers in slices that follow their seed
+columns. The list and the merge unit sit at the south edge beside the chain
+pins. A script places and fixes the window and lane registers before global
+placement, and a check holds every one of them inside its slice in the final
+database.
+
+The row-slice pins follow the window's columns, column ``j`` under slice
+``j``. The other south pins fill the gaps between the columns: the chain input
+at the west end, then the cone offsets, the row strobes with clock and reset
+in the middle, the annulus offsets, and the chain output at the east end. The
+configuration, ``tile_index`` and scan pins sit on the north edge.
+
+Top
+~~~
+
+The top is a rectangle of about 490 x 160 um, set from the placed tile. It
+routes signals to M7, with the power mesh on M7, M8 and M9.
+
+::
+
+                  north: s_axi_*, axi_clk, axi_rst_n, scan pins
+    160 +-----------------------------------------------------------+
+        | AXI slave, configuration and shadow registers             |
+    152 +------+--+------+--+------+--+-----  ...  -----+------+----+
+        |tile 0|  |tile 1|  |tile 2|  |                 |tile 7|    |
+        |55 x  |8 |      |8 |      |8 |       ...       |      |    |
+        |110 um|um|      |um|      |um|                 |      |    |
+     42 +------+--+------+--+------+--+-----  ...  -----+------+----+
+  west  | feeder, median, write and read registers, row bus, output | east
+ tower_*+-----------------------------------------------------------+cand_*
+     17 | SRAM 0     | SRAM 1     | SRAM 2     | SRAM 3     | SRAM 4 |
+        | pins north | pins north | pins north | pins north |        |
+      0 +-----------------------------------------------------------+
+
+The five SRAMs lie along the south edge in row-bit order, west to east, each
+turned so that its pin edge faces north and placed under the tiles that read
+its columns. A logic band about 25 um high above them holds the feeder at the
+west end next to the tower pins, the write and read registers above each
+SRAM, the median selector, the row bus and, at the east end, the candidate
+output next to the ``cand_*`` pins. The eight tiles sit above the band in one
+row in eta order, tile 0 at the west, with channels of 8 um (at most 10 um).
+A strip along the north edge holds the AXI slave and the configuration
+registers beside the ``s_axi_*`` pins and feeds the tiles' north pins.
+
+===== ============ ============ ==================== ======================
+SRAM  Row bits     Eta columns  Read by tiles        Centre from west end
+===== ============ ============ ==================== ======================
+0     127:0        0 to 12      0, 1                 about 50 um
+1     255:128      12 to 25     1, 2, 3              about 151 um
+2     383:256      25 to 38     2, 3, 4              about 252 um
+3     511:384      38 to 51     4, 5, 6              about 353 um
+4     639:512      51 to 63     5, 6, 7              about 454 um
+===== ============ ============ ==================== ======================
+
+The centres put SRAM ``k`` under eta ``12.8k + 6.4`` on a tile pitch of
+63 um per eight columns.
+
+If the turned SRAMs cannot be powered or their pins reached, they stand
+upright with their pins facing a logic column, and the band grows to about
+90 um. The first floorplan decides this, and its run record states the
+choice.
+
+============ ================================================================
+Top edge     Pins
+============ ================================================================
+west         ``tower_valid``, ``tower_start``, ``tower_data``, ``clk``,
+             ``rst_n`` (324), beside the feeder
+east         ``cand_valid``, ``cand_last``, ``cand_data`` (34)
+north        ``s_axi_*``, ``axi_clk``, ``axi_rst_n`` (108), ``scan_enable``,
+             and ``scan_in`` and ``scan_out`` above the tiles whose chains
+             they serve (290)
+south        none
+============ ================================================================
+
+Clock trees
+-----------
+
+The tile builds its own ``clk`` tree, including its clock gates, and its
+routed views give its insertion delay. The top's ``clk`` tree balances the
+top's own flops against each tile's insertion delay from those views. The SRAM
+clock pins are taken off before the tree is built and hung on the register
+tree after it, so that each SRAM is clocked with the write and read registers
+above it. The ``axi_clk`` root is delayed to match the ``clk`` latency at the
+AXI strip.
+
+Without these measures, the clock of the tile flops (about 85 ps late) and the
+55 ps hold of the SRAM inputs would make hold repair on the paths into the
+tiles and SRAMs cost thousands of buffers in the logic band, and the
+``axi_clk`` tree (about 100 ps beside about 300 ps of ``clk`` at the strip)
+would cost hold delay on every configuration bit. The project's scripts
+measure skew and insertion delay at both levels.
+
+Power
+-----
+
+Static IR drop is held to 3% per rail in total. Because the drops of the two
+levels add, the tile is given 0.5% and the top 2.5%.
+
+The tile has M1 and M2 rails, M5 straps and M6 straps between the bands. The
+M6 straps are its supply pins. The top's mesh on M7, M8 and M9 joins the
+tiles' M6 pins and the SRAMs' M4 pins. The top is fed from bump pads on M9,
+each given as several source points over its pad rather than one, because a
+single point per bump overstates the drop. Each SRAM is counted at 6 mW.
+Activity comes from the sustained workload of the top-level testbench.
+
+The block's power is estimated at about 137 mW on 490 x 160 um
+(1.75 W/mm^2) before any layout.
+
+Main sizes and margins
+----------------------
+
+Tile area
+~~~~~~~~~
+
+The outline assumes a mean synthesized cell area of about 0.119 um^2 with scan
+(a scan flop is 0.36 um^2, a small gate 0.04 to 0.1 um^2) and a placed area
+of 1.1 times the synthesized area once repair, taps and buffers are added. The
+core is then ``1.1 * 24000 * 0.119 / 0.52 = 6,040 um^2``, and at 1:2 it is
+``sqrt(6040 / 2) = 55 um`` wide and 110 um high. The first synthesis replaces
+the mean cell area, and the placed utilization sets the final width.
+
+A window column slice is 55 / 16 = 3.4 um wide and holds 90 scan flops
+(``SDFHx1``, 1.35 um wide), two to a row, so it is at least 45 rows or
+12.2 um high before spreading.
+
+Top outline
+~~~~~~~~~~~
+
+The row of tiles is ``8 * 55 + 7 * 8 = 496 um`` wide, so the top's width
+follows the tile's and reaches about 500 um with its edge margins at a 55 um
+tile. The height is the SRAM row (16.7 um), the logic band (25 um), the tiles
+(110 um) and the AXI strip (about 8 um), about 160 um.
+
+Row bus and logic band
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tiles take 8 x 160 = 1,280 row-data pins. 80 of them (columns -4 to -1
+of tile 0 and 64 to 67 of tile 7) are tied to zero, and the other 1,200 are
+driven from the 640 row-bus bits. A bit moves east or west by up to 80 um
+between its SRAM and its tiles, which adds at most about
+``1200 * 80 / 490 = 196`` wires across any north-south cut of the band.
+
+The feeder's write data travels east along the band as well. At the cut just
+east of SRAM 0's registers, 512 write bits cross, falling by 128 at each SRAM
+after it. The worst cut therefore carries about 700 wires. The band offers
+``25 / 0.048 = 520`` horizontal M4 tracks and ``25 / 0.064 = 390`` M6 tracks,
+910 in all, so the band is tight but within its tracks. Over each tile the
+three M6 bands give the top ``3 * 12.2 / 0.064 = 570`` more tracks.
+
+Pin counts
+~~~~~~~~~~
+
+=============== =========================================================== =====
+Edge            Pins                                                        Count
+=============== =========================================================== =====
+tile south      ``row_data`` 160, row strobes 3, ``offset_data`` 96,        329
+                offset strobes 2, ``chain_in`` 33, ``chain_out`` 33,
+                ``clk``, ``rst_n``
+tile north      configuration 52, ``tile_index`` 3, ``scan_enable``,        88
+                ``scan_in`` 16, ``scan_out`` 16
+SRAM pin edge   ``rd_out`` 128, ``wd_in`` 128, ``addr_in`` 8, ``clk``,      267
+                ``ce_in``, ``we_in``
+=============== =========================================================== =====
+
+On the 55 um south edge the 329 pins are about 0.16 um apart, a little over
+three M5 tracks (48 nm) each. The SRAM's 267 pins, 0.288 um apart within a
+bus, spread over the whole of its 84 um edge, so each SRAM's registers need
+the full width above it.
+
+Timing margins
+~~~~~~~~~~~~~~
+
+============================== ================================================
+Margin                         Derivation
+============================== ================================================
+Latency, 4 lanes               224 - 216 = 8 cycles
+Latency, 2 lanes               384 - 368 = 16 cycles
+Readout per event              168 - 160 = 8 cycles
+SRAM read path (estimate)      891 - 27 - 240 = 624 ps for the wire to the row
+                               register above the SRAM and its setup
+Scan capacity                  16 x 300 = 4,800 flops per tile and in the
+                               top's ``clk`` domain, 300 in its ``axi_clk``
+                               domain
+============================== ================================================
