@@ -284,7 +284,11 @@ A read is accepted once the previous read data has been taken.
 
 Configuration is sampled for each event when its readout starts. All four
 configuration registers are sampled in one cycle, so an event always sees one
-configuration.
+configuration. A readout starts once the event's phi row 68 has been written
+to the event buffer and the previous readout has ended: at full rate about 4
+cycles before the event's last beat, and within the throughput contract at
+most 15 cycles after it. For a short event it starts after the event is
+closed.
 
 Resets
 ------

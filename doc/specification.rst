@@ -342,9 +342,12 @@ the window 3 cycles later, and phi row 0 is tested at least 17 cycles after T.
 The lanes apply the offsets from the cycle after the window takes the
 ninth row of the event, so the Vavau-TAU interface, section Configuration
 and offsets, asks for them at the tile's pins at most 2 cycles after that
-row. The ninth row reaches the tile's pins at least 15 cycles after T, and
-the offsets, written 2 cycles after the insertion array finishes, reach
-them about 13 cycles after T, so the readout never waits for the median.
+row. The offsets reach the tile's pins 12 cycles after T. To keep the rule
+in every case, including a short event whose partial band reaches the
+median late, the readout does not read the ninth row (phi row 4) before the
+cycle after the event's offsets were written. At full rate this hold costs
+up to 2 cycles, and in the worst case of the latency table none, because
+that readout starts 15 cycles after T.
 
 Figures
 ~~~~~~~

@@ -24,3 +24,7 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and their chains stitched after synthesis"
+
+# the top's SRAM, needed by the top-level bench that tests the tile where it stands
+[[macro]]
+name = "fakeram_256x128"
