@@ -172,7 +172,8 @@ Each event gives exactly 12 words on 12 consecutive cycles with
 ``cand_valid`` high. ``cand_last`` is high with the twelfth word. Words are in
 descending order of corrected cone ET. Equal ET goes to the lower phi, then
 to the lower eta. When the event has fewer than 12 candidates, the remaining
-words are zero.
+words are zero. ``cand_data`` and ``cand_last`` are zero in every cycle in
+which ``cand_valid`` is low.
 
 .. list-table:: Candidate word
    :header-rows: 1

@@ -294,6 +294,140 @@ def isolation_event():
     return grid
 
 
+# Lone seeds
+#
+# A lone tower of 400 or more with empty neighbours takes radius 1 at the default thresholds, so on an
+# otherwise empty grid its word carries its own value as ET.
+
+LONE_MINIMUM = 400
+PAIR_COLUMNS = ((0, 2), (0, 3), (1, 3), (4, 6), (4, 7), (5, 7))
+# band of the pair in each arrival slot, and its ET order: 0 west seed higher, 1 east seed higher, 2 equal
+PAIR_BANDS = (3, 5, 4, 1, 6, 2)
+PAIR_ORDERS = (0, 1, 0, 1, 2, 2)
+
+
+def require(condition, message):
+    if not condition:
+        raise SystemExit(f"gen_cases: {message}")
+
+
+def clear_around(grid, phi, eta):
+    return all(model.tower(grid, phi + dphi, eta + deta) == 0 for dphi in (-1, 0, 1) for deta in (-1, 0, 1))
+
+
+def place_lone(grid, phi, eta, value):
+    require(0 <= eta < model.ETA_TOWERS and clear_around(grid, phi, eta),
+            f"no room for a lone seed at phi {phi} eta {eta}")
+    require(LONE_MINIMUM <= value <= model.TOWER_MAX, f"lone seed value {value} out of range")
+    put(grid, phi, eta, value)
+
+
+def scatter_lone(grid, rng, tile, values, rows=range(model.PHI_ROWS)):
+    placed = []
+    for value in values:
+        while True:
+            phi = rng.choice(rows)
+            eta = TILE_COLUMNS * tile + rng.randrange(TILE_COLUMNS)
+            if clear_around(grid, phi, eta):
+                place_lone(grid, phi, eta, value)
+                placed.append((value, phi, eta))
+                break
+    return placed
+
+
+def fill_other_tiles(grid, rng, busy, count, low, high):
+    """Lower seeds in three bands of every other tile, so that most regions stay empty and the density is 0."""
+    bands = rng.sample(range(model.PHI_ROWS // model.REGION_SIZE), 3)
+    rows = [band * model.REGION_SIZE + row for band in bands for row in range(model.REGION_SIZE)]
+    for tile in range(TILES):
+        if tile not in busy:
+            scatter_lone(grid, rng, tile, [rng.randint(low, high) for _ in range(count)], rows)
+
+
+def ranked(seeds):
+    """Seeds as (et, phi, eta), best first."""
+    return sorted(seeds, key=lambda seed: (-seed[0], seed[1], seed[2]))
+
+
+def require_output(grid, seeds, what):
+    """The event's words are exactly the 12 best of the given lone seeds, in order."""
+    require(model.density(grid) == 0, f"{what}: density {model.density(grid)}")
+    words = [model.unpack_word(word) for word in model.event_words(grid)]
+    seen = [(word["et"], word["phi"], word["eta"]) for word in words]
+    require(seen == ranked(seeds)[:model.OUTPUT_WORDS], f"{what}: the model gives {seen}")
+    require(all(word["radius"] == 1 for word in words), f"{what}: a word without radius 1")
+
+
+def pair_event(rng, tile, turn):
+    """Six seed pairs of one tile, one in each pair position, over two lower seeds of earlier rows.
+
+    The pairs arrive in phi order in the bands of PAIR_BANDS, so each lands above lower entries of the
+    list, and the third, fourth and sixth also below higher ones. Over turns 0 to 5 every position meets
+    every order both at the top of the list and in its middle.
+    """
+    grid = model.empty_grid()
+    base = TILE_COLUMNS * tile
+    seeds = []
+    for phi, column, value in ((2, 1, 430), (4, 6, 445)):
+        place_lone(grid, phi, base + column, value)
+        seeds.append((value, phi, base + column))
+
+    pairs = []
+    for slot in range(len(PAIR_BANDS)):
+        level = 500 + 75 * PAIR_BANDS[slot] + rng.randint(0, 10)
+        west, east = {0: (level + 20, level), 1: (level, level + 20), 2: (level + 10, level + 10)}[PAIR_ORDERS[slot]]
+        pairs.append([west, east])
+
+    # from turn 3, let the third pair straddle the first, and the sixth tie with an entry already held
+    if turn >= 3:
+        pairs[2][1] = min(pairs[0]) - 5
+        pairs[5] = [max(pairs[3])] * 2
+
+    for slot, (west, east) in enumerate(pairs):
+        first, second = PAIR_COLUMNS[(slot + turn) % len(PAIR_COLUMNS)]
+        phi = 8 + 10 * slot + turn % 2
+        place_lone(grid, phi, base + first, west)
+        place_lone(grid, phi, base + second, east)
+        seeds += [(west, phi, base + first), (east, phi, base + second)]
+
+    fill_other_tiles(grid, rng, (tile,), 3, LONE_MINIMUM, 560)
+    require_output(grid, seeds[2:], f"pair event of tile {tile}, turn {turn}")
+    return grid
+
+
+def dominant_tile_event(rng, tile):
+    """Fifteen seeds of one tile, one tie among them, outrank every seed of the other tiles."""
+    grid = model.empty_grid()
+    values = rng.sample(range(620, model.TOWER_MAX + 1), 15)
+    values[1] = values[0]
+    seeds = scatter_lone(grid, rng, tile, values)
+    fill_other_tiles(grid, rng, (tile,), 5, LONE_MINIMUM, 600)
+    require_output(grid, seeds, f"dominant tile {tile}")
+    return grid
+
+
+def interleaved_tiles_event(rng, west):
+    """The best words alternate between two neighbouring tiles, two of them tied across the boundary.
+
+    Below an even west tile the two tiles take turns, apart from the ties, and below an odd one they
+    come in shuffled runs.
+    """
+    grid = model.empty_grid()
+    owners = [west, west + 1] * 7
+    if west % 2:
+        rng.shuffle(owners)
+    values = sorted(rng.sample(range(640, model.TOWER_MAX + 1), len(owners)), reverse=True)
+    for index in (3, 8):
+        values[index + 1] = values[index]
+        owners[index], owners[index + 1] = west, west + 1
+    seeds = []
+    for value, owner in zip(values, owners):
+        seeds += scatter_lone(grid, rng, owner, [value])
+    fill_other_tiles(grid, rng, (west, west + 1), 4, LONE_MINIMUM, 600)
+    require_output(grid, seeds, f"tiles {west} and {west + 1} interleaved")
+    return grid
+
+
 # Run assembly
 
 class Run:
@@ -440,6 +574,11 @@ def ties_run(rng):
     run.add(plateau_event(), pattern=SLOW)
     run.add(row_ties_event())
     run.add(many_ties_event(rng))
+
+    # two seeds in one slot, for every tile, pair position and order
+    for tile in range(TILES):
+        for turn in range(len(PAIR_COLUMNS)):
+            run.add(pair_event(rng, tile, turn), pattern=RANDOM if (tile + turn) % 4 == 3 else FAST)
     return run
 
 
@@ -467,6 +606,12 @@ def edges_run(rng):
     run.add(isolation_event(), config=run.config(iso_fraction=0), offset=60)
     run.add(isolation_event(), config=run.config(iso_fraction=255), offset=60)
     run.add(eta_edge_event(rng), offset=60)
+
+    # one tile's list fills the output, then neighbouring tiles share it
+    for tile in range(TILES):
+        run.add(dominant_tile_event(rng, tile), pattern=RANDOM if tile % 3 == 1 else FAST)
+    for west in range(TILES - 1):
+        run.add(interleaved_tiles_event(rng, west), pattern=SLOW if west == 3 else FAST)
     return run
 
 
