@@ -37,3 +37,31 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and their chains stitched after synthesis"
+
+# Functional ports keep their budgets in shift mode, so that every port stays constrained
+[[timing.port]]
+name = "tower_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "cand_*"
+modes = ["shift"]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.890]
+output_ns = [0.0, 0.890]
+
+# Scan ports carry no data in functional mode; 100 ps outside keeps them constrained
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.100]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.100]

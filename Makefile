@@ -1,0 +1,116 @@
+# Vavau-TAU build
+
+NUM_CORES ?= 8
+export NUM_CORES
+
+ifeq ($(strip $(FLOW_HOME)),)
+$(error FLOW_HOME must name the flow folder of OpenROAD-flow-scripts)
+endif
+
+PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+KLAYOUT ?= klayout
+BUILD := $(CURDIR)/build
+export TAU_ROOT := $(CURDIR)
+
+.PHONY: help
+help:
+	@echo "model-test bench tile-synth tile-floorplan tile-place tile-timing tile-route-estimate tile-abstract tile-picture tile-check tile-clean"
+
+# model and testbench
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else
+.PHONY: model-test
+model-test:
+	@echo "model-test: model/model.mk is missing" && false
+endif
+
+ifneq ($(wildcard tests/bench.mk),)
+include tests/bench.mk
+else
+.PHONY: bench
+bench:
+	@echo "bench: tests/bench.mk is missing" && false
+endif
+
+# tile flow
+# DONT_USE_CELLS is given here because the platform overwrites it after the design's
+# configuration. DFFHQx4 has no scan twin.
+TILE_WORK := $(BUILD)/tile
+TILE_CONFIG := $(CURDIR)/flow/tile/config.mk
+TILE_RESULTS := $(TILE_WORK)/results/asap7/tau_tile/base
+TILE_VIEWS := $(TILE_WORK)/views
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(TILE_DONT_USE)'
+
+TILE_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/tau_tile.json"))["files"]))')
+TILE_SYNTH := $(TILE_RESULTS)/1_synth.odb
+TILE_FLOORPLAN := $(TILE_RESULTS)/2_floorplan.odb
+TILE_PLACE := $(TILE_RESULTS)/3_place.odb
+
+.PHONY: tile-synth tile-floorplan tile-place tile-abstract tile-picture tile-check tile-timing tile-route-estimate tile-clean
+
+tile-synth: $(TILE_SYNTH)
+tile-floorplan: $(TILE_FLOORPLAN)
+tile-place: $(TILE_PLACE)
+
+# synthesis
+$(TILE_SYNTH): $(TILE_RTL) designs/tau_tile.json constraints/tau_tile_func.sdc $(TILE_CONFIG)
+	$(TILE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# floorplan, scan swap, taps and power grid
+$(TILE_FLOORPLAN): $(TILE_SYNTH) flow/tile/floorplan.mk flow/tile/floorplan.tcl flow/common/scan_swap.tcl flow/tile/pdn.tcl
+	$(TILE_ORFS) do-floorplan
+
+# slice placement, global placement, repair and legalization
+$(TILE_PLACE): $(TILE_FLOORPLAN) flow/tile/place.mk flow/tile/slices.tcl
+	$(TILE_ORFS) do-place
+
+# timing at placement
+tile-timing: $(TILE_PLACE)
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tile/report_timing.tcl RUN_LOG_NAME_STEM=3_timing
+
+# global route estimate
+tile-route-estimate: $(TILE_PLACE)
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tile/route_estimate.tcl RUN_LOG_NAME_STEM=3_route_estimate
+
+# abstract views
+# Each Liberty view is written in a session with one corner loaded, from the functional
+# constraints less set_driving_cell, which would add the clock port's driver to every arc.
+tile-abstract: $(TILE_VIEWS)/tau_tile.lef $(TILE_VIEWS)/tau_tile_slow.lib $(TILE_VIEWS)/tau_tile_fast.lib
+
+$(TILE_VIEWS)/tau_tile_views.sdc: constraints/tau_tile_func.sdc
+	mkdir -p $(TILE_VIEWS)
+	grep -v set_driving_cell $< > $@
+
+$(TILE_VIEWS)/tau_tile_%.lib: $(TILE_PLACE) $(TILE_VIEWS)/tau_tile_views.sdc flow/tile/write_timing_view.tcl
+	$(TILE_ORFS) run CORNERS=$* RUN_SCRIPT=$(CURDIR)/flow/tile/write_timing_view.tcl \
+	  RUN_LOG_NAME_STEM=views_$* TILE_VIEW_SDC=$(TILE_VIEWS)/tau_tile_views.sdc TILE_VIEW=$@
+
+$(TILE_VIEWS)/tau_tile.lef: $(TILE_PLACE) flow/tile/write_abstract.tcl
+	mkdir -p $(TILE_VIEWS)
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tile/write_abstract.tcl \
+	  RUN_LOG_NAME_STEM=views_lef TILE_VIEW=$@
+
+# layout picture
+tile-picture: $(TILE_VIEWS)/tau_tile_placed.png
+
+$(TILE_VIEWS)/tau_tile_placed.png: $(TILE_PLACE) scripts/tile_picture.py
+	mkdir -p $(TILE_VIEWS)
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tile/write_def.tcl RUN_LOG_NAME_STEM=views_def \
+	  TILE_VIEW=$(TILE_VIEWS)/tau_tile_placed.def
+	$(PYTHON) scripts/tile_picture.py $(TILE_VIEWS)/tau_tile_placed.def $@ \
+	  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+
+# floorplan and scan check
+tile-check: $(TILE_PLACE)
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  TILE_CHECK_DB=$(if $(TILE_CHECK_DB),$(TILE_CHECK_DB),$(TILE_PLACE))
+
+tile-clean:
+	rm -rf $(TILE_WORK)
+
+# top level
+-include flow/top/top.mk
