@@ -114,3 +114,6 @@ tile-clean:
 
 # top level
 -include flow/top/top.mk
+
+# continuous integration
+-include ci.mk

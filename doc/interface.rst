@@ -109,7 +109,7 @@ Top-level ports
      - Scan shift enable, 0 in functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 241
+     - 177
      - clk or axi_clk
      - One bit per scan chain; ``scan_out`` is 0 until the chains are stitched
 
@@ -121,7 +121,7 @@ Scan chain numbering
 ~~~~~~~~~~~~~~~~~~~~
 
 Chains 0 to 15 hold the top's ``clk`` flip-flops and chain 16 its ``axi_clk``
-flip-flops. Chains ``17 + 28t`` to ``44 + 28t`` pass through tile ``t``.
+flip-flops. Chains ``17 + 20t`` to ``36 + 20t`` pass through tile ``t``.
 
 Tower input
 -----------
@@ -135,11 +135,17 @@ event has ``tower_start`` high. Beats need not be consecutive:
 Throughput contract
 ~~~~~~~~~~~~~~~~~~~
 
-The first beats of two consecutive events are at least 168 cycles apart,
+The block is built with two seed lanes per tile (``LANES`` in ``tau_pkg``).
+The first beats of two consecutive events are at least 336 cycles apart,
 and every beat of an event arrives within 168 cycles of the event's first
 beat. The contract covers every ``tower_start``, also one that closes a
 short event. Within this contract no event is lost and every event's last
-candidate word leaves at most 224 cycles after its last beat.
+candidate word leaves at most 384 cycles after its last beat. One block
+therefore takes every twelfth bunch crossing, and a trigger runs twelve of
+them in round robin.
+
+With four lanes, a setting that the RTL also supports, the figures are 168
+cycles between first beats and 224 cycles of latency, for six blocks.
 
 Malformed events
 ~~~~~~~~~~~~~~~~
@@ -454,7 +460,7 @@ a flip-flop.
      - Scan shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 28, 28
+     - 20, 20
      - north
      - One bit per scan chain
 
@@ -462,8 +468,8 @@ Row stream
 ~~~~~~~~~~
 
 A readout is 80 rows, phi rows 68 to 71, 0 to 71, then 0 to 3, with
-``row_first`` on the first. Rows arrive at most one every 2 cycles (one every
-4 cycles at 2 lanes), with gaps of any length between them. Every row of a
+``row_first`` on the first. Rows arrive at most one every 4 cycles (one every
+2 cycles at 4 lanes), with gaps of any length between them. Every row of a
 readout carries that event's parity. The window's centre row is the seed
 row: after the ninth row of a readout the tile tests phi row 0, and after the
 80th it tests phi row 71.

@@ -3,7 +3,7 @@
 package tau_pkg;
 
   // sizing
-  localparam int LANES = 4;
+  localparam int LANES = 2;
   localparam int ROW_STEP = 8 / LANES;
 
   // event geometry
@@ -56,7 +56,7 @@ package tau_pkg;
   localparam int RANK_BITS = 26;
 
   // scan chains
-  localparam int TILE_SCAN_CHAINS = 28;
+  localparam int TILE_SCAN_CHAINS = 20;
   localparam int TOP_CLK_SCAN_CHAINS = 16;
   localparam int TOP_AXI_SCAN_CHAINS = 1;
   localparam int TOP_SCAN_CHAINS = TOP_CLK_SCAN_CHAINS + TOP_AXI_SCAN_CHAINS + TILES * TILE_SCAN_CHAINS;

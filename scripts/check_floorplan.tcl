@@ -305,6 +305,26 @@ foreach number $lanes {
 verdict lane_slices [expr {$lane_count > 0 && [llength $lane_out] == 0}] \
   "$lane_count pipeline registers in [llength $lanes] lanes, [llength $lane_out] outside their stripe [lrange $lane_out 0 3]"
 
+# legal placement, macros included
+set illegal [catch {check_placement -verbose} message]
+verdict placement_legal [expr {!$illegal}] [expr {$illegal ? $message : "check_placement found no overlap, off-row or off-site cell"}]
+
+# every supply pin on its net, each net in one piece
+set loose {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+verdict supply_pins [expr {[llength $loose] == 0}] "[llength $loose] supply pins without a net [lrange $loose 0 3]"
+foreach supply {VDD VSS} {
+  set broken [catch {check_power_grid -net $supply} message]
+  verdict grid_$supply [expr {!$broken}] [expr {$broken ? $message : "check_power_grid found $supply in one piece"}]
+}
+
 puts "$passed passed, $failed failed"
 if {$failed > 0} {
   exit 1

@@ -9,3 +9,6 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_FLOW)/slices.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# supplies of repair buffers
+export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/connect_supplies.tcl

@@ -80,3 +80,6 @@ export GPL_TIMING_DRIVEN = 1
 # (seven of the first run's eight minutes of global placement).
 export GPL_ROUTABILITY_DRIVEN = 0
 export HOLD_SLACK_MARGIN = 10
+
+# supplies of repair buffers
+export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/connect_supplies.tcl
