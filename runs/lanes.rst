@@ -1,27 +1,53 @@
 Seed lanes per tile
 ===================
 
-The number of seed lanes per tile (``LANES`` in ``tau_pkg``) is chosen at
-the first synthesis of the tile, as the one whose cell count comes nearer the
-planned 24,000 cells.
+The number of seed lanes per tile (``LANES`` in ``tau_pkg``) is set at the
+first synthesis of the tile, to 4 or 2, whichever gives a cell count nearer
+the planned 24,000 cells.
 
-The tile was synthesized with ``read_slang`` and ``synth -flatten`` in
-Yosys, then mapped by ABC to the ASAP7 LVT cells at the slow corner, once
-at each setting. Scan flops, clock-tree buffers and repair are not in these
-counts.
+Counts
+------
 
-======= ================ =========== =========== =========== ============
-LANES   generic cells    ASAP7 cells flip-flops  clock gates area (um2)
-======= ================ =========== =========== =========== ============
-4       31,269           24,254      6,820       40          4,565
-2       23,716           17,282      4,928       24          3,242
-======= ================ =========== =========== =========== ============
+The tile was synthesized at both settings in two ways. The quick count used
+Yosys alone (``read_slang``, ``synth -flatten``, ABC mapped to the ASAP7 LVT
+cells at the slow corner). The flow count is the flow's own synthesis
+(``make tile-synth``: hierarchical, slow corner, no stock adder map, LVT,
+RVT and SLVT), once with its settings as committed and once with the
+platform's stock adder map. Scan flops, taps, clock buffers and repair are in
+none of these counts.
 
-Four lanes give 24,254 cells, 1% from the plan, against 17,282 (28% under)
-at two lanes, so ``LANES`` stays 4. The row step stays 2 cycles, the readout
-160 cycles and the latency bound 224 cycles. The design still builds and
-simulates at 2 lanes; its testbench run is not in the list of runs because
-the setting is not used.
+============================================ ========== ========== =========
+Synthesis                                    LANES = 4  LANES = 2  area at 4
+============================================ ========== ========== =========
+Quick count, Yosys and ABC                   24,254     17,282     4,565 um2
+Flow, as committed                           36,873     26,976     5,189 um2
+Flow, stock adder map                        34,580     26,357     4,480 um2
+============================================ ========== ========== =========
 
-The flip-flop count sets the tile's scan chains: 6,820 flops in chains of at
-most 300 need at least 23 chains. The package gives the tile 28 scan chains, about 244 flops each, which leaves room for flops that later changes add.
+At 4 lanes the quick count has 6,820 flip-flops and 40 clock gates, at 2
+lanes 4,928 and 24.
+
+Decision
+--------
+
+The quick count first pointed to 4 lanes, 1% from the plan. The flow's
+synthesis, which is what is placed, maps the ring adders and the lanes'
+compares for speed and counts half again as many cells, and with it 2
+lanes come nearer the plan (26,976, 12% over) than 4 (36,873, 54% over).
+The stock adder map does not change the outcome. A 4-lane tile placed at 52%
+utilization measured 75.6 x 151.2 um, against the planned 55 x 110 um.
+
+``LANES`` is therefore 2. The row step is 4 cycles, a readout takes 320
+cycles, first beats are at least 336 cycles apart, the latency bound is 384
+cycles, and a trigger runs twelve blocks. The 4-lane setting still builds
+and its testbench runs pass, but it is not placed.
+
+The locked goals of the top level, ``bench_event_cycles`` at most 168 and
+``bench_latency_cycles`` at most 224, are the 4-lane figures. At 2 lanes the
+requirements set a latency bound of 384 cycles and twelve blocks in round
+robin, each taking one event in 336 cycles. The two locked goals therefore
+stand open in ``signoff/pending`` with that reason, and the top's own
+configuration adds the 2-lane goals, 336 and 384.
+
+With 4,928 flip-flops and chains of at most 300, the tile needs at least 17
+scan chains. It has 20, about 250 flops each.

@@ -1,0 +1,45 @@
+# Continuous integration
+
+CI_WORK := $(BUILD)/ci
+CI_CORES ?= 6
+SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: ci ci-function ci-flow
+
+# Run the functional checks beside the tile flow, then report both
+ci:
+	@mkdir -p $(CI_WORK)
+	@echo "ci: functional checks and tile flow start side by side, logs in $(CI_WORK)"
+	@($(MAKE) --no-print-directory ci-function > $(CI_WORK)/function.log 2>&1; echo $$? > $(CI_WORK)/function.rc) & \
+	($(MAKE) --no-print-directory ci-flow > $(CI_WORK)/flow.log 2>&1; echo $$? > $(CI_WORK)/flow.rc); \
+	wait; \
+	echo "ci: functional checks"; grep -E "^(ci:|PASS|FAIL|ERROR|OPEN|SIGNOFF|figures|MODEL|bench:)" $(CI_WORK)/function.log; \
+	echo "ci: tile flow and early sign-off"; grep -E "^(ci:|check:|PASS|FAIL|ERROR|SIGNOFF|timing:)|Error" $(CI_WORK)/flow.log; \
+	passed=0; failed=0; \
+	for part in function flow; do \
+	  if [ "$$(cat $(CI_WORK)/$$part.rc)" = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$part failed, see $(CI_WORK)/$$part.log"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Model, then sign-off's function checks at both levels
+ci-function:
+	@echo "ci: model test"
+	$(MAKE) --no-print-directory model-test
+	@echo "ci: lock, design, bench and mutants of the top"
+	signoff run signoff/tau_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top_function -j $(CI_CORES)
+	@echo "ci: lock, design, bench and mutants of the tile"
+	signoff run signoff/tau_tile.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_tile_function -j $(CI_CORES)
+
+# Tile through global placement with its checks, then early sign-off of both levels
+ci-flow:
+	@echo "ci: tile synthesis, floorplan and placement"
+	$(MAKE) --no-print-directory tile-place NUM_CORES=8
+	@echo "ci: tile floorplan, scan, placement and supply checks"
+	$(MAKE) --no-print-directory tile-check NUM_CORES=8
+	@echo "ci: early sign-off of the placed tile"
+	signoff run signoff/tau_tile.toml --early $(TILE_PLACE) --out $(SIGNOFF_OUT)/ci_tile_early -j 8
+	@echo "ci: tile views and synthesis of the top"
+	$(MAKE) --no-print-directory top-synth NUM_CORES=8 TOP_CORES=8
+	@echo "ci: early sign-off of the synthesized top"
+	signoff run signoff/tau_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/ci_top_early -j 8
