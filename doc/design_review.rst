@@ -65,12 +65,13 @@ Findings
        pair of events then ended 232 cycles after its last beat, against 224.
      - Merge unit at the south edge with a hop of two registers. A readout
        starts once row 68 is written and leaves empty the read slots whose row
-       is not yet written. The latency table totals 216 (Vavau-TAU
+       is not yet written. The 4-lane latency table totals 217 (Vavau-TAU
        specification, section Throughput and latency).
-     - ``+test=workload``: slow-then-fast events with every tile holding 12
-       candidates, ``FIGURE latency_cycles`` at most 224. The register count
-       from ``chain_in`` to ``chain_out`` in the synthesized tile is not yet
-       run. The first tile synthesis gives it.
+     - ``+test=workload`` built with 4 lanes, the alternative: slow-then-fast
+       events with every tile holding 12 candidates, ``FIGURE
+       latency_cycles`` at most 224. At 2 lanes the same run's bound is 384
+       (R12). The register count from ``chain_in`` to ``chain_out`` in the
+       synthesized tile is not yet run.
    * - R5
      - serious
      - Tile flops clocked about 85 ps after the top's, and SRAM inputs that
@@ -103,10 +104,9 @@ Findings
      - Utilization is measured on the placed database, and the core is sized so
        that it reads 52% there. The top's width follows from that tile
        (Vavau-TAU specification, section Floorplan).
-     - First tile synthesis with scan (flop count and area). ``make
-       tile-check`` and the ``utilisation_pct`` figure on the placed tile. The
-       routed utilization is not yet run. It is recorded beside the placed
-       figure once a tile is routed.
+     - ``make tile-check`` measures the utilization of the placed tile against
+       52% and fails outside 1% of it. The routed utilization is not yet run.
+       It is recorded beside the placed figure once a tile is routed.
    * - R8
      - minor
      - The ``axi_clk`` tree (about 100 ps) beside the ``clk`` tree (about 300
@@ -153,8 +153,8 @@ Findings
        interface, section Malformed events).
      - ``+test=malformed``: events of 100 and 146 beats, and starts on beat 1
        and on an odd beat, each followed by normal events that must match the
-       model within 224 cycles, at the spacing that the Vavau-TAU
-       specification, section Malformed events, requires.
+       model within the latency bound (384 cycles at 2 lanes), at the spacing
+       that the Vavau-TAU specification, section Malformed events, requires.
    * - R12
      - serious at 2 lanes
      - At 2 lanes, a slow event spread over 336 cycles followed by a fast one
@@ -162,9 +162,9 @@ Findings
      - At 2 lanes first beats are at least 336 cycles apart, and every beat
        still arrives within 168 cycles of its first. The workload takes its
        spacing from ``LANES`` (Vavau-TAU specification, section Sizing).
-     - Not run while ``LANES`` is 4. If it becomes 2, a ``+test=lanes2`` run is
-       added: the slow-then-fast workload with ``FIGURE latency_cycles`` at
-       most 384.
+     - ``+test=workload`` at 2 lanes: the slow-then-fast workload at the
+       2-lane spacing, with ``FIGURE latency_cycles`` at most 384 and ``FIGURE
+       event_cycles`` at most 336.
    * - R13
      - serious
      - The two-flop reset synchronizers delay each reset's action by two or

@@ -3,17 +3,18 @@ Vavau-TAU specification
 
 Vavau-TAU is the isolated tau finder of a Level-1 calorimeter trigger, built
 as one ASAP7 hard macro clocked at 1.122 GHz, 28 times the 40.079 MHz bunch
-crossing. The trigger runs six of these chips in round robin, so each chip
-receives every sixth crossing and has 6 x 28 = 168 cycles per event.
+crossing. The trigger runs twelve of these chips in round robin, so each chip
+receives every twelfth crossing and has 12 x 28 = 336 cycles per event.
 
 The block is one tile, ``tau_tile``, placed eight times under the top level
 ``tau_top``. The top receives the tower stream, sums the pileup regions,
 finds their median, stores each event in five SRAMs and reads it out row by
-row to the tiles. Each tile owns eight eta columns. It keeps a window of nine
-phi rows, finds the seeds in its centre row, forms the cone and annulus of
-each seed and keeps its twelve best candidates. The tiles merge their lists
-in a chain from west to east, and the top sends the twelve best of the event.
-An AXI4-Lite slave holds the thresholds and reports status.
+row to the tiles, one row every 4 cycles. Each tile owns eight eta columns.
+It keeps a window of nine phi rows, tests the eight seed positions of its
+centre row with two seed lanes, forms the cone and annulus of each seed and
+keeps its twelve best candidates. The tiles merge their lists in a chain from
+west to east, and the top sends the twelve best of the event. An AXI4-Lite
+slave holds the thresholds and reports status.
 
 ::
 
@@ -48,7 +49,7 @@ Feeder and region sums
 
 The feeder (``u_feeder``) registers each beat at the west edge. It holds the
 even beat of a row in its half-row register and joins it with the odd beat
-into a 640-bit row, which goes to the write registers above the SRAMs.
+into a 640-bit row, which goes to the write registers beside the SRAMs.
 
 The feeder also sums each 8 x 8 region. Region ``(b, e)`` holds phi rows
 ``8b`` to ``8b+7`` and eta columns ``8e`` to ``8e+7``, so the grid has nine
@@ -100,9 +101,10 @@ Readout and phi wrap
 ~~~~~~~~~~~~~~~~~~~~
 
 A readout sends 80 rows in the order 68 to 71, 0 to 71, then 0 to 3, so that
-every seed row sees its four neighbours on each side across the phi wrap. At
-4 lanes it sends one row in every read slot. At 2 lanes it sends one in every
-second read slot.
+every seed row sees its four neighbours on each side across the phi wrap. It
+sends one row in every second read slot, one every 4 cycles, and leaves the
+read slot after each row empty. With 4 lanes it sends one row in every read
+slot.
 
 A readout starts as soon as row 68 of its event is written and the previous
 readout has ended. A short event (see Malformed events below) counts as
@@ -129,10 +131,11 @@ row step the window shifts by one row. Row 4 is the seed row, and its columns
 the ninth row of a readout the seed row is phi 0, and after the 80th it is phi
 71.
 
-The tile runs ``LANES`` seed lanes. A row step is ``8 / LANES`` cycles, one
-slot per cycle, and in slot ``s`` lane ``l`` tests seed position
-``s * LANES + l``. Each lane gathers the 49 towers within radius 4 of its
-seed.
+The tile runs two seed lanes (``LANES``). A row step is 4 cycles, one slot
+per cycle, and in slot ``s`` lane ``l`` tests seed position ``s * LANES + l``.
+Slot 0 therefore tests positions 0 and 1, slot 1 positions 2 and 3, and so on
+up to slot 3. Each lane gathers the 49 towers within radius 4 of its seed. With
+4 lanes a row step is 2 cycles and a slot holds four positions.
 
 Seed rule
 ~~~~~~~~~
@@ -150,7 +153,9 @@ Neighbours (dphi, deta)                         Seed ET must be
 =============================================== ========================
 
 Two neighbours in one row cannot both be seeds, so a row of eight seed
-positions holds at most four seeds, and a slot at 4 lanes at most two.
+positions holds at most four seeds. A slot holds two adjacent positions and
+therefore at most one seed, so the list takes at most one candidate a cycle.
+With 4 lanes a slot holds at most two.
 
 Rings
 ~~~~~
@@ -197,7 +202,7 @@ Candidate list and merge chain
 
 Each tile keeps its 12 best candidates of the event in a sorted list
 (``u_list``). Lane results return south to the list over one registered
-stage, the lane's eighth. Once the last seed row of the event has left the
+stage after the lane's eighth. Once the last seed row of the event has left the
 lanes, the list is handed to the merge unit (``u_merge``) and starts empty for
 the next event.
 
@@ -238,8 +243,8 @@ two offset sets, selected by the parity that travels with the rows, and uses
 the set of a row's parity for every seed of that row.
 
 Two sets are needed because the next event's configuration arrives with its
-first row, one row step after the previous event's last row, whose seeds stay
-in the lanes for about 14 more cycles.
+first row, one row step after the previous event's last row, while the
+seeds of that row are still in the lane pipeline.
 
 Malformed events
 ~~~~~~~~~~~~~~~~
@@ -253,10 +258,10 @@ and must be complete before the next event's first band reaches the median
 selector, 16 beats after that event starts. The missing sums therefore cannot
 be inserted one a cycle.
 
-A short event is read out in full, 160 cycles, although it arrived in
+A short event is read out in full, 320 cycles, although it arrived in
 fewer beats. The throughput contract therefore covers every
-``tower_start``, including one that closes a short event: it must come at
-least 168 cycles after the first beat of the event it closes. Within the
+``tower_start``, including one that closes a short event. It must come at
+least 336 cycles after the first beat of the event it closes. Within the
 contract a short or long event is processed like any other and the latency
 bound holds for it and for the events after it. A start that comes earlier
 is outside the contract, and neither the bound nor the contents of the
@@ -265,105 +270,150 @@ neighbouring events are then promised.
 Sizing
 ------
 
-``LANES`` in ``tau_pkg`` sets the number of seed lanes per tile and is 4.
-After the first synthesis of the tile, ``LANES`` is set to 4 or 2, whichever
-gives a cell count nearer 24,000. Three lanes give no gain. Eight seeds would
-take three slots, but a row can only arrive in a read slot, every second
-cycle, so the row step would still be 4 cycles.
+``LANES`` in ``tau_pkg`` sets the number of seed lanes per tile and is 2. It
+was set at the first synthesis of the tile to 4 or 2, whichever gave a cell
+count nearer the planned 24,000. The flow's synthesis counts 26,976 cells at 2
+lanes and 36,873 at 4, before scan, taps and repair, so 2 lanes are nearer the
+plan. The counts and the decision are in the run record ``runs/lanes.rst``.
+Three lanes give no gain. Eight seeds would take three slots, but a row can
+only arrive in a read slot, every second cycle, so the row step would still
+be 4 cycles.
 
-================================= ================= =================
-Quantity                          4 lanes           2 lanes
-================================= ================= =================
-Row step (``ROW_STEP``)           2 cycles          4 cycles
-Slots per row step                2                 4
-Readout of 80 rows                160 cycles        320 cycles
-Spacing of first beats            at least 168      at least 336
+The RTL and the testbench also build with 4 lanes. That setting is the
+alternative in the table below and is not placed.
+
+================================= ================= =====================
+Quantity                          2 lanes           4 lanes (alternative)
+================================= ================= =====================
+Row step (``ROW_STEP``)           4 cycles          2 cycles
+Slots per row step                4                 2
+Seed positions per slot           2                 4
+Readout of 80 rows                320 cycles        160 cycles
+Spacing of first beats            at least 336      at least 168
 Beats of one event arrive within  168 cycles        168 cycles
-Latency bound                     224 cycles        384 cycles
-Chips in the round robin          6                 12
-================================= ================= =================
+Latency bound                     384 cycles        224 cycles
+Chips in the round robin          12                6
+Tile cells, flow's synthesis      26,976            36,873
+Tile flip-flops, quick count      4,928             6,820
+================================= ================= =====================
 
-The planned sizes are 24,000 cells per tile and 16,000 of the top's own, so
-8 x 24,000 + 16,000 = 208,000 cells as placed. Both are estimates until the
-first synthesis. The testbench workload takes its event spacing from
-``LANES``.
+The tile has 20 scan chains, about 250 flip-flops each at 2 lanes. With 4
+lanes they would hold about 340 each, over the limit of 300, so that setting
+needs at least 23 chains before it can be hardened. The top's own 16,000
+cells are still the plan's estimate. The testbench takes its event spacing
+and its latency limit from ``LANES``.
 
 Throughput and latency
 ----------------------
 
-The throughput contract is the Vavau-TAU interface's: first beats of
-consecutive events are at least 168 cycles apart, and every beat of an event
-arrives within 168 cycles of its first. A readout takes 160 cycles, so
-readouts keep up with the input with 8 cycles to spare per event.
+The throughput contract is the Vavau-TAU interface's, section Throughput
+contract. First beats of consecutive events are at least 336 cycles apart,
+and every beat of an event arrives within 168 cycles of its first. A readout
+takes 320 cycles, so readouts keep up with the input with 16 cycles to spare
+per event.
 
-Let T be the cycle of an event's last beat. At full rate a readout starts
-about 2 cycles before T. The worst case is a slow event followed by a fast
-one. The slow event N-1 receives its beats 138 to 143 in the last six of its
-168 cycles, so row 68 is written, and its readout starts, at most 165 cycles
-after its first beat. Its last read is issued 158 cycles later, at 323, and
-the next row step starts at 325. The fast event N has its first beat at 168
-and T at 168 + 143 = 311. Readout N therefore starts at most 14 cycles after
-T, and 15 once the slot parity is allowed for. The same argument, repeated
-event by event, shows that the wait never grows past 15.
+Latency is counted as the testbench counts it, from the clock edge at which
+the feeder samples an event's last beat (T) to the edge at which the receiver
+samples the event's last candidate word on ``cand_*``. Row 68 is complete
+when beat 137 is sampled, and its read is issued 1 or 2 cycles later,
+depending on the slot parity. At full rate beat 137 comes 6 cycles before T,
+so a readout starts about 4 cycles before T.
+
+The worst case is a slow event followed by a fast one. Let the slow event N-1
+have its first beat at cycle 0. It receives its beats 138 to 143 in cycles
+162 to 167, so beat 137 comes at cycle 161 at the latest, and readout N-1
+issues its first read at 163 at the latest. Its last read follows 79 row
+steps later, at 163 + 316 = 479. The read slot after it stays empty, so
+readout N issues its first read at 483. The fast event N has its first beat
+at 336 and T at 336 + 143 = 479, so readout N starts at most 4 cycles after
+T. The readout before any event frees the read slots by cycle 147 after that
+event's first beat, so no readout starts later than cycle 163 of its own
+event and the wait never grows past 4 cycles.
+
+============================================================ ====== =====
+Step (2 lanes, worst case)                                   Cycles Total
+============================================================ ====== =====
+First read of readout N after T                              4      4
+79 more reads, one per row step (79 x 4)                     316    320
+SRAM address and read, row register, tile input register     4      324
+Window shift with slot 0, then slots 1 to 3                  4      328
+8 lane stages                                                8      336
+Return register, then list insertion and hand-over           2      338
+Merge unit loads the list, tile 0 sends its first word       2      340
+Seven more hops of 2 cycles, to tile 7                       14     354
+11 more words                                                11     365
+Output register, then the receiver's sampling edge           2      367
+============================================================ ====== =====
+
+The total is 367 against 384, a margin of 17 cycles. At full rate the same
+chain gives at most -4 + 363 = 359 cycles. A stage added to the lanes, the
+list or the merge chain adds a cycle to every event's latency, and all such
+additions together must stay within the margin.
+
+With 4 lanes a row step is 2 cycles, and the readout can catch up with the
+rows of a slow event. Row 71 of the slow event N-1 is read at most 2 cycles
+after its T, and the ninth row of the readout (phi row 4) waits for the
+event's offsets (see Median timing), so it is read at most 14 cycles after
+T. Readout N-1 then issues its last read at 167 + 14 + 71 x 2 = 323, and
+readout N starts at 325, 14 cycles after its T of 168 + 143 = 311.
 
 ============================================================ ====== =====
 Step (4 lanes, worst case)                                   Cycles Total
 ============================================================ ====== =====
-Readout start after T                                        15     15
-80 rows at one every 2 cycles, last read issued (79 x 2)     158    173
-SRAM read, row register, tile input register, window shift   3      176
-Last seed row through both slots (2) and 8 lane stages (8)   10     186
-List update and hand-over to the merge unit                  2      188
-Merge chain, 2 cycles per tile (16), then 11 more words      27     215
-Output register                                              1      216
+First read of readout N after T                              14     14
+79 more reads, one per row step (79 x 2)                     158    172
+SRAM address and read, row register, tile input register     4      176
+Window shift with slot 0, then slot 1                        2      178
+8 lane stages                                                8      186
+Return register, then list insertion and hand-over           2      188
+Merge unit loads the list, tile 0 sends its first word       2      190
+Seven more hops of 2 cycles, to tile 7                       14     204
+11 more words                                                11     215
+Output register, then the receiver's sampling edge           2      217
 ============================================================ ====== =====
 
-The total is 216 against 224, a margin of 8 cycles. At full rate the same
-chain gives about -2 + 201 = 199 cycles. The lane pipeline and the merge chain
-may not grow beyond this table. Any stage added to the lanes, the median or
-the merge chain must be paid for elsewhere.
-
-At 2 lanes a row step is 4 cycles and a seed row takes four slots. With first
-beats 336 cycles apart, readout N-1 issues its last read at 165 + 316 = 481
-and readout N starts one row step later, at 485. T of event N is at least 336
-+ 143 = 479, so the wait is at most 6 cycles, 7 with the slot parity. The
-total is 7 + 316 + 3 + 12 + 2 + 27 + 1 = 368 against 384, a margin of 16.
+The total is 217 against 224, a margin of 7 cycles. At full rate the ninth
+row is also read at most 14 cycles after T, which gives at most
+14 + 142 + 45 = 201 cycles.
 
 Median timing
 ~~~~~~~~~~~~~
 
 The median must be ready before the first seed row of its event reaches the
 correction stage. The insertion array takes the last band about 2 cycles after
-T and finishes 10 cycles after T. A readout cannot pass row 71 before it is
-written. Row 71 is written 2 cycles after T at the earliest and read a cycle
-later, so the ninth row (phi row 4) is read at least 13 cycles after T, reaches
-the window 3 cycles later, and phi row 0 is tested at least 17 cycles after T.
+T and finishes 10 cycles after T. The offsets reach the tiles' pins 12 cycles
+after T and are written there at the next edge.
 
 The lanes apply the offsets from the cycle after the window takes the
 ninth row of the event, so the Vavau-TAU interface, section Configuration
 and offsets, asks for them at the tile's pins at most 2 cycles after that
-row. The offsets reach the tile's pins 12 cycles after T. To keep the rule
-in every case, including a short event whose partial band reaches the
-median late, the readout does not read the ninth row (phi row 4) before the
-cycle after the event's offsets were written. At full rate this hold costs
-up to 2 cycles, and in the worst case of the latency table none, because
-that readout starts 15 cycles after T.
+row. To keep the rule in every case, including a short event whose partial
+band reaches the median late, the readout does not read the ninth row (phi
+row 4) before the cycle after the event's offsets were written. Row 71 cannot
+be read before T + 1, so at 2 lanes the ninth row is read 5 row steps later,
+at T + 21 or after, and the hold never delays a complete event. With 4 lanes
+the ninth row could otherwise be read at T + 11, and the hold costs up to 2
+cycles.
 
 Figures
 ~~~~~~~
 
-The top-level testbench prints two figures over its sustained workload.
+The top-level testbench prints two figures over its sustained workload, the
+run ``+test=workload``. The measured values are those of that run at 2 lanes.
 
-=============================== ======================================== =====
-Figure                          Meaning                                  Limit
-=============================== ======================================== =====
-``FIGURE latency_cycles N``     largest count from an event's last beat  224
+=============================== ======================================== ===== ========
+Figure                          Meaning                                  Limit Measured
+=============================== ======================================== ===== ========
+``FIGURE latency_cycles N``     largest count from an event's last beat  384   367
                                 to its last candidate word
-``FIGURE event_cycles N``       mean spacing of the events' last         168
-                                candidate words at one event per 168
-=============================== ======================================== =====
+``FIGURE event_cycles N``       mean spacing of the events' last         336   336
+                                candidate words at one event per 336
+=============================== ======================================== ===== ========
 
-At 2 lanes the limits are 384 and 336.
+With 4 lanes the limits are 224 and 168, and the workload run of a 4-lane
+build measures 217 and 168. The locked sign-off goals of 224 and 168 cycles
+are these 4-lane figures and stand open while the block is built with 2
+lanes.
 
 Clocks, resets and modes
 ------------------------
@@ -436,8 +486,9 @@ The block has full scan: every flop is a scan flop. Each chain holds at most
 300 flops, never mixes the two clock domains and never ends on a
 synchronizer's first stage, so that no output is driven by a flop that samples
 an asynchronous pin. The top has 16 ``clk`` chains and one ``axi_clk`` chain,
-and each tile has 16 chains, 145 in all, numbered as the Vavau-TAU interface,
-section Scan chain numbering, states.
+and each tile has 20 chains, 177 in all, numbered as the Vavau-TAU interface,
+section Scan chain numbering, states. ``scan_in`` and ``scan_out`` are 177
+bits wide, one bit per chain.
 
 Clock gates are ``tau_clock_gate`` instances named ``u_gate_<what>``, each
 wrapping the cell ``ICGx1_ASAP7_75t_L`` as ``u_icg`` with its test enable
@@ -467,7 +518,7 @@ Arc                            Typical        Derated      Use
 clock to ``rd_out``            218 ps         240 ps       read path to the row
                                                            register
 setup and hold of the inputs   50 ps          55 ps        write and read
-                                                           registers above
+                                                           registers beside
 ============================== ============== ============ ======================
 
 Levels and partitions
@@ -503,8 +554,9 @@ Tile
 The tile is a rectangle with a width to height ratio of 1:2. Its utilization
 is the standard-cell area of the placed database, after global placement and
 its repair and with taps included, over the core area. The core is sized so
-that this reads 52%. The routed figure is recorded beside it. The tile routes
-on M1 to M6.
+that this reads 52%, and ``make tile-check`` measures it. The routed figure
+is recorded beside it. The tile routes on M1 to M6. The 2-lane tile is
+expected at about 64 x 128 um (see Main sizes and margins).
 
 A third of the tile's M6 tracks are kept for the top. They form three
 horizontal bands, each a ninth of the core height and centred in its third.
@@ -514,14 +566,14 @@ abstract. The tile's M6 power straps and its pins lie outside the bands.
 ::
 
           north: configuration, tile_index, scan pins on M5
-     110 +-------------+-------------+-------------+-------------+
-         |   lane 0    |   lane 1    |   lane 2    |   lane 3    |
+     128 +---------------------------+---------------------------+
+         |          lane 0           |          lane 1           |
          |=========== M6 band, a ninth of the height ============|
-         |             |             |             |             |
+         |                           |                           |
          |=========== M6 band ===================================|
-         |             |             |             |             |
+         |                           |                           |
          |=========== M6 band ===================================|
-         |             |             |             |             |
+         |                           |                           |
          +-------------------------------------------------------+
          | window, 16 column slices, eta 8t-4 (west) to 8t+11    |
          | list and merge unit beside the chain pins             |
@@ -546,52 +598,54 @@ configuration, ``tile_index`` and scan pins sit on the north edge.
 Top
 ~~~
 
-The top is a rectangle of about 490 x 160 um, set from the placed tile. It
+The top is a rectangle of about 573 x 227 um, set from the placed tile. It
 routes signals to M7, with the power mesh on M7, M8 and M9.
 
 ::
 
                   north: s_axi_*, axi_clk, axi_rst_n, scan pins
-    160 +-----------------------------------------------------------+
+    227 +-----------------------------------------------------------+
         | AXI slave, configuration and shadow registers             |
-    152 +------+--+------+--+------+--+-----  ...  -----+------+----+
+    219 +------+--+------+--+------+--+-----  ...  -----+------+----+
         |tile 0|  |tile 1|  |tile 2|  |                 |tile 7|    |
-        |55 x  |8 |      |8 |      |8 |       ...       |      |    |
-        |110 um|um|      |um|      |um|                 |      |    |
-     42 +------+--+------+--+------+--+-----  ...  -----+------+----+
-  west  | feeder, median, write and read registers, row bus, output | east
- tower_*+-----------------------------------------------------------+cand_*
-     17 | SRAM 0     | SRAM 1     | SRAM 2     | SRAM 3     | SRAM 4 |
-        | pins north | pins north | pins north | pins north |        |
-      0 +-----------------------------------------------------------+
+        |64 x  |8 |      |8 |      |8 |       ...       |      |    |
+        |128 um|um|      |um|      |um|                 |      |    |
+     91 +------+--+------+--+------+--+-----  ...  -----+------+----+
+  west  |          +----+       +----+         +----+       +----+  | east
+ tower_*| feeder   |<   | logic |<   |   ...   |<   | logic |<   |  |cand_*
+        | logic    |<   | column|<   |         |<   | column|<   |  |
+        | column   |<   |       |<   |         |<   |       |<   |  |
+        |          |<  0|       |<  1|         |<  3|       |<  4|  |
+      0 +----------+----+-------+----+---------+----+-------+----+--+
+           SRAM 0 to 4, each with its pins (<) on its west edge
 
-The five SRAMs lie along the south edge in row-bit order, west to east, each
-turned so that its pin edge faces north and placed under the tiles that read
-its columns. A logic band about 25 um high above them holds the feeder at the
-west end next to the tower pins, the write and read registers above each
-SRAM, the median selector, the row bus and, at the east end, the candidate
-output next to the ``cand_*`` pins. The eight tiles sit above the band in one
-row in eta order, tile 0 at the west, with channels of 8 um (at most 10 um).
-A strip along the north edge holds the AXI slave and the configuration
+The five SRAMs stand upright (R0) along the south edge in row-bit order, west
+to east, each centred under the fifth of the tile row that reads its
+columns. Each has its pin edge on its west side, facing a logic column that
+holds its write and read registers. They are not turned, because the router
+finds no access point on the M4 pins of a turned macro, as the run record
+``runs/sram_orientation.rst`` shows. The SRAMs, 84 um high, and their logic
+columns form a band about 90 um high. The feeder is placed at the west end of
+the band next to the tower pins, and the candidate output at the east end
+next to the ``cand_*`` pins. The median selector and the row bus are placed
+in the band between them. The eight tiles sit above the band in one row in
+eta order, tile 0 at the west, with channels of 8 um (at most 10 um). A strip
+of 8 um along the north edge holds the AXI slave and the configuration
 registers beside the ``s_axi_*`` pins and feeds the tiles' north pins.
 
 ===== ============ ============ ==================== ======================
 SRAM  Row bits     Eta columns  Read by tiles        Centre from west end
 ===== ============ ============ ==================== ======================
-0     127:0        0 to 12      0, 1                 about 50 um
-1     255:128      12 to 25     1, 2, 3              about 151 um
-2     383:256      25 to 38     2, 3, 4              about 252 um
-3     511:384      38 to 51     4, 5, 6              about 353 um
-4     639:512      51 to 63     5, 6, 7              about 454 um
+0     127:0        0 to 12      0, 1                 about 59 um
+1     255:128      12 to 25     1, 2, 3              about 173 um
+2     383:256      25 to 38     2, 3, 4              about 287 um
+3     511:384      38 to 51     4, 5, 6              about 400 um
+4     639:512      51 to 63     5, 6, 7              about 514 um
 ===== ============ ============ ==================== ======================
 
-The centres put SRAM ``k`` under eta ``12.8k + 6.4`` on a tile pitch of
-63 um per eight columns.
-
-If the turned SRAMs cannot be powered or their pins reached, they stand
-upright with their pins facing a logic column, and the band grows to about
-90 um. The first floorplan decides this, and its run record states the
-choice.
+The centres put SRAM ``k`` under eta ``12.8k + 6.4`` on a tile pitch of about
+72 um per eight columns. They are given for a 64 um tile and move with the
+placed tile's width.
 
 ============ ================================================================
 Top edge     Pins
@@ -600,8 +654,8 @@ west         ``tower_valid``, ``tower_start``, ``tower_data``, ``clk``,
              ``rst_n`` (324), beside the feeder
 east         ``cand_valid``, ``cand_last``, ``cand_data`` (34)
 north        ``s_axi_*``, ``axi_clk``, ``axi_rst_n`` (108), ``scan_enable``,
-             and ``scan_in`` and ``scan_out`` above the tiles whose chains
-             they serve (290)
+             and ``scan_in`` and ``scan_out`` (354), each tile's chains
+             above that tile
 south        none
 ============ ================================================================
 
@@ -613,7 +667,7 @@ routed views give its insertion delay. The top's ``clk`` tree balances the
 top's own flops against each tile's insertion delay from those views. The SRAM
 clock pins are taken off before the tree is built and hung on the register
 tree after it, so that each SRAM is clocked with the write and read registers
-above it. The ``axi_clk`` root is delayed to match the ``clk`` latency at the
+beside it. The ``axi_clk`` root is delayed to match the ``clk`` latency at the
 AXI strip.
 
 Without these measures, the clock of the tile flops (about 85 ps late) and the
@@ -631,13 +685,15 @@ levels add, the tile is given 0.5% and the top 2.5%.
 
 The tile has M1 and M2 rails, M5 straps and M6 straps between the bands. The
 M6 straps are its supply pins. The top's mesh on M7, M8 and M9 joins the
-tiles' M6 pins and the SRAMs' M4 pins. The top is fed from bump pads on M9,
+tiles' M6 pins and, through M5 straps across each upright SRAM and M6 straps
+over it, the SRAMs' M4 supply bars. The top is fed from bump pads on M9,
 each given as several source points over its pad rather than one, because a
 single point per bump overstates the drop. Each SRAM is counted at 6 mW.
 Activity comes from the sustained workload of the top-level testbench.
 
-The block's power is estimated at about 137 mW on 490 x 160 um
-(1.75 W/mm^2) before any layout.
+Before any layout the block's power was estimated at about 137 mW on
+490 x 160 um (1.75 W/mm^2), for 4 lanes and turned SRAMs. That estimate has
+not been redone for 2 lanes, half the event rate and the larger outline.
 
 Main sizes and margins
 ----------------------
@@ -645,40 +701,42 @@ Main sizes and margins
 Tile area
 ~~~~~~~~~
 
-The outline assumes a mean synthesized cell area of about 0.119 um^2 with scan
-(a scan flop is 0.36 um^2, a small gate 0.04 to 0.1 um^2) and a placed area
-of 1.1 times the synthesized area once repair, taps and buffers are added. The
-core is then ``1.1 * 24000 * 0.119 / 0.52 = 6,040 um^2``, and at 1:2 it is
-``sqrt(6040 / 2) = 55 um`` wide and 110 um high. The first synthesis replaces
-the mean cell area, and the placed utilization sets the final width.
+The 4-lane tile, its core sized so that the placed database read 52%,
+measured 75.6 x 151.2 um. Scaling its area by the cell counts of the flow's
+synthesis, 26,976 against 36,873, puts the 2-lane tile at about 64 x 128 um. Its core
+is sized on the placed 2-lane database in the same way, and the measured
+outline is given in the run record of the placement, ``runs/placement.rst``.
 
-A window column slice is 55 / 16 = 3.4 um wide and holds 90 scan flops
+A window column slice is 64 / 16 = 4.0 um wide and holds 90 scan flops
 (``SDFHx1``, 1.35 um wide), two to a row, so it is at least 45 rows or
 12.2 um high before spreading.
 
 Top outline
 ~~~~~~~~~~~
 
-The row of tiles is ``8 * 55 + 7 * 8 = 496 um`` wide, so the top's width
-follows the tile's and reaches about 500 um with its edge margins at a 55 um
-tile. The height is the SRAM row (16.7 um), the logic band (25 um), the tiles
-(110 um) and the AXI strip (about 8 um), about 160 um.
+The row of tiles is ``8 * 64 + 7 * 8 = 568 um`` wide. With the tile pitch
+rounded to the 0.432 um grid and a margin of 2.16 um at each end, the top is
+about 573 um wide. The height is the SRAM band (90 um, holding the upright
+84 um SRAMs), the tiles (128 um), the AXI strip (8 um) and a core inset of
+0.54 um on each side, about 227 um. Both follow the placed tile's size.
 
 Row bus and logic band
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The tiles take 8 x 160 = 1,280 row-data pins. 80 of them (columns -4 to -1
 of tile 0 and 64 to 67 of tile 7) are tied to zero, and the other 1,200 are
-driven from the 640 row-bus bits. A bit moves east or west by up to 80 um
-between its SRAM and its tiles, which adds at most about
-``1200 * 80 / 490 = 196`` wires across any north-south cut of the band.
+driven from the 640 row-bus bits. A bit moves east or west by up to about
+100 um between its SRAM's logic column and its tiles, which adds at most
+about ``1200 * 100 / 570 = 210`` wires across any north-south cut of the
+band.
 
 The feeder's write data travels east along the band as well. At the cut just
-east of SRAM 0's registers, 512 write bits cross, falling by 128 at each SRAM
-after it. The worst cut therefore carries about 700 wires. The band offers
-``25 / 0.048 = 520`` horizontal M4 tracks and ``25 / 0.064 = 390`` M6 tracks,
-910 in all, so the band is tight but within its tracks. Over each tile the
-three M6 bands give the top ``3 * 12.2 / 0.064 = 570`` more tracks.
+east of SRAM 0, 512 write bits cross, falling by 128 at each SRAM after it.
+The worst cut therefore carries about 720 wires. Over an upright SRAM, M1 to
+M4 are blocked, so such a cut is crossed on M6 over the SRAM, about
+``84 / 0.064 = 1,310`` tracks before the SRAM's M6 power straps take their
+share, and on M4 and M6 in the 6 um above it. Over each tile the three M6
+bands give the top ``3 * 14.0 / 0.064 = 660`` more tracks.
 
 Pin counts
 ~~~~~~~~~~
@@ -689,16 +747,16 @@ Edge            Pins                                                        Coun
 tile south      ``row_data`` 160, row strobes 3, ``offset_data`` 96,        329
                 offset strobes 2, ``chain_in`` 33, ``chain_out`` 33,
                 ``clk``, ``rst_n``
-tile north      configuration 52, ``tile_index`` 3, ``scan_enable``,        88
-                ``scan_in`` 16, ``scan_out`` 16
+tile north      configuration 52, ``tile_index`` 3, ``scan_enable``,        96
+                ``scan_in`` 20, ``scan_out`` 20
 SRAM pin edge   ``rd_out`` 128, ``wd_in`` 128, ``addr_in`` 8, ``clk``,      267
                 ``ce_in``, ``we_in``
 =============== =========================================================== =====
 
-On the 55 um south edge the 329 pins are about 0.16 um apart, a little over
-three M5 tracks (48 nm) each. The SRAM's 267 pins, 0.288 um apart within a
-bus, spread over the whole of its 84 um edge, so each SRAM's registers need
-the full width above it.
+On the 64 um south edge the 329 pins are about 0.19 um apart, about four M5
+tracks (48 nm) per pin. The SRAM's 267 pins, 0.288 um apart within a bus, spread
+over the whole of its 84 um west edge, so each SRAM's registers need a logic
+column as tall as the SRAM beside that edge.
 
 Timing margins
 ~~~~~~~~~~~~~~
@@ -706,12 +764,14 @@ Timing margins
 ============================== ================================================
 Margin                         Derivation
 ============================== ================================================
-Latency, 4 lanes               224 - 216 = 8 cycles
-Latency, 2 lanes               384 - 368 = 16 cycles
-Readout per event              168 - 160 = 8 cycles
+Latency, 2 lanes               384 - 367 = 17 cycles
+Latency, 4 lanes               224 - 217 = 7 cycles
+Readout per event, 2 lanes     336 - 320 = 16 cycles
+Readout per event, 4 lanes     168 - 160 = 8 cycles
 SRAM read path (estimate)      891 - 27 - 240 = 624 ps for the wire to the row
-                               register above the SRAM and its setup
-Scan capacity                  16 x 300 = 4,800 flops per tile and in the
+                               register beside the SRAM and its setup
+Scan capacity                  20 x 300 = 6,000 flops per tile against 4,928
+                               in the quick count, 16 x 300 = 4,800 in the
                                top's ``clk`` domain, 300 in its ``axi_clk``
                                domain
 ============================== ================================================
