@@ -294,6 +294,73 @@ def isolation_event():
     return grid
 
 
+# Large annuli at the isolation boundary
+#
+# A stamp sets a seed and its inner rings to fixed levels over flat pileup, and the outer ring takes
+# what the annulus still needs, so that the corrected annulus lands on a chosen side of the isolation
+# boundary. Above 2047 the top bit of the corrected annulus then decides isolation.
+
+ANNULUS_LEVELS = {1: (700, 450, 120, 60), 2: (500, 250, 130, 100), 3: (1000, 600, 150, 110)}
+ANNULUS_PLACES = ((4, 1, 1), (16, 2, 5), (28, 4, 3), (40, 6, 7), (52, 3, 0), (64, 5, 6))
+
+
+def corrected_sums(grid, phi, eta, config):
+    rings = model.ring_sums(grid, phi, eta)
+    radius = model.cone_radius(rings, config)
+    pileup = model.offsets(model.density(grid))
+    cone = model.correct(sum(rings[:radius + 1]), pileup[radius - 1])
+    annulus = model.correct(sum(rings[radius + 1:]), pileup[radius + 2])
+    return radius, cone, annulus
+
+
+def spread_outer_ring(grid, phi, eta, total):
+    outer = model.RING_MEMBERS[4]
+    share, extra = divmod(total, len(outer))
+    for index, (dphi, deta) in enumerate(outer):
+        put(grid, phi + dphi, eta + deta, share + int(index < extra))
+
+
+def large_annulus_event(radius, level, config, turn):
+    """Six stamps of one radius, alternately just outside and just inside the isolation boundary.
+
+    Each turn moves the stamps two columns east within their tiles, so that over four turns the stamps
+    outside the boundary meet every lane.
+    """
+    grid = [[level] * model.ETA_TOWERS for _ in range(model.PHI_ROWS)]
+    places = [(phi, TILE_COLUMNS * tile + (column + 2 * turn) % TILE_COLUMNS)
+              for phi, tile, column in ANNULUS_PLACES]
+    for phi, eta in places:
+        for ring, value in enumerate(ANNULUS_LEVELS[radius]):
+            for dphi, deta in model.RING_MEMBERS[ring]:
+                put(grid, phi + dphi, eta + deta, value)
+        spread_outer_ring(grid, phi, eta, 20 * level)
+
+    # settle the outer rings twice, because they move the region sums and so the offsets
+    targets = {}
+    for _ in range(3):
+        for index, (phi, eta) in enumerate(places):
+            seen, cone, annulus = corrected_sums(grid, phi, eta, config)
+            boundary = config.iso_fraction * cone // 256
+            targets[phi, eta] = boundary + 1 if index % 2 == 0 else boundary
+            outer = sum(model.tower(grid, phi + dphi, eta + deta) for dphi, deta in model.RING_MEMBERS[4])
+            spread_outer_ring(grid, phi, eta, outer + targets[phi, eta] - annulus)
+
+    words = {(fields["phi"], fields["eta"]): fields
+             for fields in map(model.unpack_word, model.event_words(grid, config))}
+    for index, (phi, eta) in enumerate(places):
+        seen, cone, annulus = corrected_sums(grid, phi, eta, config)
+        fields = words.get((phi, eta))
+        require(fields is not None and seen == radius and annulus == targets[phi, eta],
+                f"annulus stamp at phi {phi} eta {eta}: radius {seen}, annulus {annulus}, "
+                f"target {targets[phi, eta]}")
+        require(fields["isolated"] == index % 2, f"annulus stamp at phi {phi} eta {eta}: isolation")
+        if index % 2 == 0:
+            dropped = 256 * (annulus & 0x7FF) <= config.iso_fraction * cone
+            require(annulus >= 2048 and dropped, f"annulus stamp at phi {phi} eta {eta}: "
+                    f"bit 11 of annulus {annulus} does not decide isolation")
+    return grid
+
+
 # Lone seeds
 #
 # A lone tower of 400 or more with empty neighbours takes radius 1 at the default thresholds, so on an
@@ -562,6 +629,16 @@ def pileup_run(rng):
     levels = ((0, 20, 3), (5, 40, 0), (10, 60, 5), (0, 100, 2), (30, 90, 1), (0, 400, 2), (100, 140, 6))
     for index, (low, high, seeds) in enumerate(levels):
         run.add(high_pileup_event(rng, low, high, seeds), pattern=(FAST, RANDOM, SLOW)[index % 3])
+
+    # annuli of 2048 and more beside the isolation boundary, one radius per event
+    wide = run.config(iso_fraction=255)
+    second = run.config(cone_threshold_1=0, cone_threshold_2=0xFFFF, iso_fraction=255)
+    third = run.config(cone_threshold_1=0xFFFF, cone_threshold_2=0xFFFF, iso_fraction=128)
+    plan = ((1, 5, wide, FAST), (2, 9, second, SLOW), (3, 4, third, RANDOM), (1, 12, wide, SLOW))
+    for turn, (radius, level, config, pattern) in enumerate(plan):
+        run.add(large_annulus_event(radius, level, run.configs[config], turn), config=config, offset=60,
+                pattern=pattern)
+    run.add(high_pileup_event(rng, 0, 30, 4), offset=60)
     return run
 
 
