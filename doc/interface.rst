@@ -159,11 +159,20 @@ Malformed events
      - The open event is closed and processed as if its missing beats were
        zero. ``SHORT_EVENT`` is set and ``SHORT_COUNT`` counts it. The beat
        starts the next event.
-   * - A beat without ``tower_start`` after the 144th beat of an event
+   * - Neither the 144th beat nor a ``tower_start`` within 168 cycles of the
+       event's first beat
+     - The event is closed as a short event, exactly as a ``tower_start``
+       would close it. With the first beat sampled at edge ``E``, an event
+       still open after the beat sampled at edge ``E+167`` is closed at edge
+       ``E+168``, and its readout can start. A beat without ``tower_start``
+       sampled at ``E+168`` is not part of it. A ``tower_start`` sampled at
+       ``E+168`` closes it in the same way, and it is counted once.
+   * - A beat without ``tower_start`` after an event has closed
      - The beat is dropped. The first such beat after an event that closed
        at its 144th beat sets ``LONG_EVENT`` and is counted in
-       ``LONG_COUNT``; later ones are not. A ``tower_start`` ends this, so
-       beats after a dropped start are not counted.
+       ``LONG_COUNT``. Later ones, and every beat after a short event, are
+       not counted. A ``tower_start`` ends this, so beats after a dropped
+       start are not counted.
    * - A beat without ``tower_start`` while no event has been open since reset
      - The beat is dropped and nothing is counted.
    * - ``tower_start`` while ``ENABLE`` is 0
@@ -357,8 +366,8 @@ Where requests meet
    * - ``tower_start`` inside an event
      - See Malformed events.
    * - ``ENABLE`` written to 0 inside an event
-     - The event completes and is sent, unless a ``tower_start`` closes it
-       early. Later events are not accepted.
+     - The event completes and is sent, unless it is closed early as a
+       short event. Later events are not accepted.
 
 Tile ports
 ----------

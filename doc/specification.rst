@@ -249,23 +249,31 @@ seeds of that row are still in the lane pipeline.
 Malformed events
 ~~~~~~~~~~~~~~~~
 
-The outcome of a ``tower_start`` inside an event, and of beats past the
-144th, is given in the Vavau-TAU interface, section Malformed events. Inside
-the block, a short event is closed at once. Its missing beats count as zero,
-its half-row register is cleared, and its partial row, if any, is written with
-zeros in the missing half. Its median counts the missing region sums as zero
-and must be complete before the next event's first band reaches the median
-selector, 16 beats after that event starts. The missing sums therefore cannot
-be inserted one a cycle.
+The outcome of a ``tower_start`` inside an event, of an event that times
+out, and of beats past the 144th, is given in the Vavau-TAU interface,
+section Malformed events. The feeder closes an event at its 144th beat, at a
+``tower_start``, or 168 cycles after its first beat, whichever comes first.
+Within the throughput contract no beat of the event can arrive after that
+point, so at 2 lanes every short event is closed by the time-out and not by
+the next event's start. An 8-bit counter started by the first beat measures
+the 168 cycles, and its compare is registered so that the close leaves a
+flop.
+
+When a short event is closed, its missing beats count as zero, and its
+partial row, if any, is written with zeros in the missing half. Its median
+counts the missing region sums as zero and must be complete before the next
+event's first band reaches the median selector, 16 beats after that event
+starts. The missing sums therefore cannot be inserted one a cycle.
 
 A short event is read out in full, 320 cycles, although it arrived in
-fewer beats. The throughput contract therefore covers every
-``tower_start``, including one that closes a short event. It must come at
-least 336 cycles after the first beat of the event it closes. Within the
-contract a short or long event is processed like any other and the latency
-bound holds for it and for the events after it. A start that comes earlier
-is outside the contract, and neither the bound nor the contents of the
-neighbouring events are then promised.
+fewer beats. Its readout can start as soon as it is closed, so the readout
+of the next event waits for it only by a few cycles (see Throughput and
+latency). The throughput contract covers every ``tower_start``, including
+one that closes a short event. Within the contract a short or long event is
+processed like any other and the latency bound holds for it and for the
+events after it. A start that comes earlier is outside the contract, and
+neither the bound nor the contents of the neighbouring events are then
+promised.
 
 Sizing
 ------
@@ -345,10 +353,19 @@ Seven more hops of 2 cycles, to tile 7                       14     354
 Output register, then the receiver's sampling edge           2      367
 ============================================================ ====== =====
 
-The total is 367 against 384, a margin of 17 cycles. At full rate the same
-chain gives at most -4 + 363 = 359 cycles. A stage added to the lanes, the
-list or the merge chain adds a cycle to every event's latency, and all such
-additions together must stay within the margin.
+The total is 367 against 384. At full rate the same chain gives at most
+-4 + 363 = 359 cycles.
+
+An event that follows a short one waits longer. Let the short event N-1 have
+its first beat at cycle 0. It is closed by the time-out at cycle 168, and its
+readout issues its first read at 170 at the latest and its last at
+170 + 316 = 486. Readout N issues its first read at 490, 11 cycles after the
+T of a fast event N (479), and the chain above gives 374 cycles. The run
+``+test=malformed`` measures 374 for the event after its 120-beat short
+event. This is the worst case at 2 lanes, a margin of 10 cycles. A stage
+added to the lanes, the list or the merge chain adds a cycle to every
+event's latency, and all such additions together must stay within that
+margin.
 
 With 4 lanes a row step is 2 cycles, and the readout can catch up with the
 rows of a slow event. Row 71 of the slow event N-1 is read at most 2 cycles
@@ -372,9 +389,12 @@ Seven more hops of 2 cycles, to tile 7                       14     204
 Output register, then the receiver's sampling edge           2      217
 ============================================================ ====== =====
 
-The total is 217 against 224, a margin of 7 cycles. At full rate the ninth
-row is also read at most 14 cycles after T, which gives at most
-14 + 142 + 45 = 201 cycles.
+The total is 217 against 224. At full rate the ninth row is also read at
+most 14 cycles after T, which gives at most 14 + 142 + 45 = 201 cycles.
+With 4 lanes the next event's ``tower_start`` can come at the same edge as
+the time-out of a short event, and the run ``+test=malformed`` of a 4-lane
+build measures 222 cycles for the event after a short one, a margin of 2
+cycles.
 
 Median timing
 ~~~~~~~~~~~~~
@@ -764,8 +784,9 @@ Timing margins
 ============================== ================================================
 Margin                         Derivation
 ============================== ================================================
-Latency, 2 lanes               384 - 367 = 17 cycles
-Latency, 4 lanes               224 - 217 = 7 cycles
+Latency, 2 lanes               384 - 374 = 10 cycles, after a short event
+Latency, 4 lanes               224 - 222 = 2 cycles, after a short event
+                               (measured)
 Readout per event, 2 lanes     336 - 320 = 16 cycles
 Readout per event, 4 lanes     168 - 160 = 8 cycles
 SRAM read path (estimate)      891 - 27 - 240 = 624 ps for the wire to the row

@@ -39,6 +39,7 @@ module tau_feeder
 
   localparam int QUAD_BITS = TOWER_BITS + 2;
   localparam int BEAT_BLOCKS = BEAT_TOWERS / REGION_TOWERS;
+  localparam int BEAT_WINDOW = 168;
 
   // Register the tower pins
   logic                 tower_valid_q;
@@ -66,6 +67,8 @@ module tau_feeder
   logic       long_seen_q;
   logic       parity_q;
   logic [7:0] count_q;
+  logic [7:0] age_q;
+  logic       timeout_q;
 
   logic       start;
   logic       open_new;
@@ -77,8 +80,8 @@ module tau_feeder
 
   assign start = tower_valid_q && tower_start_q;
   assign open_new = start && enable;
-  assign close_short = start && open_q;
-  assign event_beat = open_new || (tower_valid_q && !tower_start_q && open_q);
+  assign close_short = (start || timeout_q) && open_q;
+  assign event_beat = open_new || (tower_valid_q && !tower_start_q && open_q && !timeout_q);
   assign beat_index = open_new ? 8'd0 : count_q;
   assign last_beat = event_beat && (beat_index == 8'(BEATS_PER_EVENT - 1));
   assign long_beat = tower_valid_q && !tower_start_q && !open_q && full_q && !long_seen_q;
@@ -93,7 +96,7 @@ module tau_feeder
     end else begin
       if (start) begin
         open_q <= enable;
-      end else if (last_beat) begin
+      end else if (last_beat || timeout_q) begin
         open_q <= 1'b0;
       end
 
@@ -116,6 +119,25 @@ module tau_feeder
       if (event_beat) begin
         count_q <= beat_index + 8'd1;
       end
+    end
+  end
+
+  // Time out a short event
+  // The age counts cycles from the first beat. The compare is registered, so the close comes from a
+  // flop one cycle after the window's last beat. A start in the cycle of the compare holds it off,
+  // because that start opens a fresh window.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      age_q <= 8'd0;
+      timeout_q <= 1'b0;
+    end else begin
+      if (open_new) begin
+        age_q <= 8'd1;
+      end else if (open_q) begin
+        age_q <= age_q + 8'd1;
+      end
+
+      timeout_q <= !start && age_q == 8'(BEAT_WINDOW - 1);
     end
   end
 
