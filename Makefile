@@ -79,7 +79,8 @@ tile-route-estimate: $(TILE_PLACE)
 # abstract views
 # Each Liberty view is written in a session with one corner loaded, from the functional
 # constraints less set_driving_cell, which would add the clock port's driver to every arc.
-tile-abstract: $(TILE_VIEWS)/tau_tile.lef $(TILE_VIEWS)/tau_tile_slow.lib $(TILE_VIEWS)/tau_tile_fast.lib
+tile-abstract: $(TILE_VIEWS)/tau_tile.lef $(TILE_VIEWS)/tau_tile_slow.lib $(TILE_VIEWS)/tau_tile_fast.lib \
+  $(TILE_VIEWS)/tau_tile_typical.lib
 
 $(TILE_VIEWS)/tau_tile_views.sdc: constraints/tau_tile_func.sdc
 	mkdir -p $(TILE_VIEWS)

@@ -186,6 +186,23 @@ module tau_axi_regs
   logic [31:0]              event_count_q;
   logic [DENSITY_BITS-1:0]  last_density_q;
 
+  // Register the event pulses, which come from the feeder at the far end of the die
+  logic event_closed_q;
+  logic event_short_q;
+  logic event_long_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_closed_q <= 1'b0;
+      event_short_q <= 1'b0;
+      event_long_q <= 1'b0;
+    end else begin
+      event_closed_q <= event_closed;
+      event_short_q <= event_short;
+      event_long_q <= event_long;
+    end
+  end
+
   // Turn each toggle into one core-cycle clear, so a set in the next cycle is kept
   assign clear_pulse = clear_toggle_q != clear_seen_q;
 
@@ -201,15 +218,15 @@ module tau_axi_regs
       event_count_q <= '0;
       last_density_q <= '0;
     end else begin
-      error_q[0] <= event_short || (error_q[0] && !(clear_pulse && clear_bits_q[0]));
-      error_q[1] <= event_long || (error_q[1] && !(clear_pulse && clear_bits_q[1]));
-      if (event_short && short_count_q != 8'hff) begin
+      error_q[0] <= event_short_q || (error_q[0] && !(clear_pulse && clear_bits_q[0]));
+      error_q[1] <= event_long_q || (error_q[1] && !(clear_pulse && clear_bits_q[1]));
+      if (event_short_q && short_count_q != 8'hff) begin
         short_count_q <= short_count_q + 1'b1;
       end
-      if (event_long && long_count_q != 8'hff) begin
+      if (event_long_q && long_count_q != 8'hff) begin
         long_count_q <= long_count_q + 1'b1;
       end
-      if (event_closed) begin
+      if (event_closed_q) begin
         event_count_q <= event_count_q + 1'b1;
       end
       if (density_valid) begin

@@ -61,6 +61,15 @@ module tau_feeder
     tower_data_q <= tower_data;
   end
 
+  // Copy ENABLE into the core domain beside the framing logic
+  // The AXI register sits in the north strip, and its wire down to the feeder
+  // leaves no time for the framing logic in the same cycle.
+  logic enable_q;
+
+  always_ff @(posedge clk) begin
+    enable_q <= enable;
+  end
+
   // Frame events
   logic       open_q;
   logic       full_q;
@@ -79,7 +88,7 @@ module tau_feeder
   logic       long_beat;
 
   assign start = tower_valid_q && tower_start_q;
-  assign open_new = start && enable;
+  assign open_new = start && enable_q;
   assign close_short = (start || timeout_q) && open_q;
   assign event_beat = open_new || (tower_valid_q && !tower_start_q && open_q && !timeout_q);
   assign beat_index = open_new ? 8'd0 : count_q;
@@ -95,7 +104,7 @@ module tau_feeder
       count_q <= 8'd0;
     end else begin
       if (start) begin
-        open_q <= enable;
+        open_q <= enable_q;
       end else if (last_beat || timeout_q) begin
         open_q <= 1'b0;
       end

@@ -53,6 +53,12 @@ foreach path $paths {
 }
 puts [format "timing: slow WNS %.1f ps, TNS %.1f ps, %d failing endpoints" \
   [expr {$worst eq "" ? 0.0 : $worst}] $total [llength $paths]]
+
+# worst hold at the fast corner
+# Clocks are still ideal, and the flow repairs hold only after the tree is built.
+set hold_path [lindex [find_timing_paths -path_delay min -scenes fast -group_path_count 1 -sort_by_slack] 0]
+puts [format "timing: fast worst hold slack %.1f ps with ideal clocks, at %s" \
+  [get_property $hold_path slack] [get_full_name [get_property $hold_path endpoint]]]
 set rows {}
 foreach key [array names by_stage] {
   lappend rows [concat [list $key] $by_stage($key)]

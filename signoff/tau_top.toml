@@ -23,7 +23,7 @@ name = "fakeram_256x128"
 name = "tau_tile"
 lef = "build/tile/views/tau_tile.lef"
 gds = "build/tile/results/asap7/tau_tile/base/6_final.gds"
-lib = { slow = "build/tile/views/tau_tile_slow.lib", fast = "build/tile/views/tau_tile_fast.lib" }
+lib = { slow = "build/tile/views/tau_tile_slow.lib", fast = "build/tile/views/tau_tile_fast.lib", typical = "build/tile/views/tau_tile_typical.lib" }
 
 
 [[crossing]]

@@ -25,6 +25,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
+# The typical corner serves only the typical timing view, which sign-off reads at the top.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
+
 # cell choice
 # LVT is listed first, so flops, tie cells and the clock tree use it. SLVT is allowed
 # in mapping and repair and is held to a quarter of the cells by the floorplan check. DFFHQx4 has no scan twin

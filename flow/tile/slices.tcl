@@ -3,11 +3,11 @@
 # The window registers stand in 16 column slices across the south part of the core, in
 # eta order, each slice holding its 9 rows of 10 bits stacked upward in row and bit order.
 # Each lane's pipeline registers stand in a vertical stripe above the window, lanes in
-# order from west to east. The lanes take the seed columns in turn (lane l tests columns
-# l + 4 and l + 8 of the window), so the stripes follow lane order rather than one seed
-# column each. Inside a stripe the stages are stacked upward from stage 1, each in a band
-# sized by its bit count and filled in name and bit order. Every register is fixed
-# before global placement.
+# order from west to east. The lanes take the seed columns in turn (lane l tests seed
+# columns l, l + LANES and so on, one in each slot), so the stripes follow lane order
+# rather than one seed column each. Inside a stripe the stages are stacked upward from
+# stage 1, each in a band sized by its bit count and filled in name and bit order. Every
+# register is fixed before global placement.
 
 # ORFS sources this hook inside a procedure, so the state that the procedures below share is global.
 global tile_rows occupied row_height site_width dbu
