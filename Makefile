@@ -56,16 +56,35 @@ tile-synth: $(TILE_SYNTH)
 tile-floorplan: $(TILE_FLOORPLAN)
 tile-place: $(TILE_PLACE)
 
+# content stamps
+# A stage reruns when the content of its inputs changes, not their dates, so a
+# fresh checkout beside a kept build folder reuses the stages it has not changed.
+STAMPS := $(BUILD)/stamps
+
+.PHONY: FORCE
+FORCE:
+
+define stamp_rule
+$(STAMPS)/$(1).sha1: FORCE
+	@mkdir -p $(STAMPS)
+	@sha1sum $(2) | sha1sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: inputs of $(1) changed"; fi
+endef
+
+$(eval $(call stamp_rule,tile-synth,$(TILE_RTL) designs/tau_tile.json constraints/tau_tile_func.sdc flow/tile/config.mk))
+$(eval $(call stamp_rule,tile-floorplan,flow/tile/floorplan.mk flow/tile/floorplan.tcl flow/common/scan_swap.tcl flow/tile/pdn.tcl))
+$(eval $(call stamp_rule,tile-place,flow/tile/place.mk flow/tile/slices.tcl flow/common/connect_supplies.tcl))
+
 # synthesis
-$(TILE_SYNTH): $(TILE_RTL) designs/tau_tile.json constraints/tau_tile_func.sdc $(TILE_CONFIG)
+$(TILE_SYNTH): $(STAMPS)/tile-synth.sha1
 	$(TILE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 # floorplan, scan swap, taps and power grid
-$(TILE_FLOORPLAN): $(TILE_SYNTH) flow/tile/floorplan.mk flow/tile/floorplan.tcl flow/common/scan_swap.tcl flow/tile/pdn.tcl
+$(TILE_FLOORPLAN): $(TILE_SYNTH) $(STAMPS)/tile-floorplan.sha1
 	$(TILE_ORFS) do-floorplan
 
 # slice placement, global placement, repair and legalization
-$(TILE_PLACE): $(TILE_FLOORPLAN) flow/tile/place.mk flow/tile/slices.tcl
+$(TILE_PLACE): $(TILE_FLOORPLAN) $(STAMPS)/tile-place.sha1
 	$(TILE_ORFS) do-place
 
 # timing at placement
