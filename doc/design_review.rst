@@ -70,8 +70,10 @@ Findings
      - ``+test=workload`` built with 4 lanes, the alternative: slow-then-fast
        events with every tile holding 12 candidates, ``FIGURE
        latency_cycles`` at most 224. At 2 lanes the same run's bound is 384
-       (R12). The register count from ``chain_in`` to ``chain_out`` in the
-       synthesized tile is not yet run.
+       (R12). ``make tile-check`` (``chain_registers``) finds, in the placed
+       tile, that each of the 33 ``chain_out`` registers has a ``chain_in``
+       register in its data fan-in with only combinational cells between,
+       so a hop is two registers.
    * - R5
      - serious
      - Tile flops clocked about 85 ps after the top's, and SRAM inputs that

@@ -305,6 +305,95 @@ foreach number $lanes {
 verdict lane_slices [expr {$lane_count > 0 && [llength $lane_out] == 0}] \
   "$lane_count pipeline registers in [llength $lanes] lanes, [llength $lane_out] outside their stripe [lrange $lane_out 0 3]"
 
+# registers from chain_in to chain_out
+# A merge hop must be the chain_in register, one compare and select, and the
+# chain_out register, so every chain_out register has a chain_in register in its
+# data fan-in, with combinational cells only between them.
+proc is_register {inst} {
+  return [string match SDFH* [[$inst getMaster] getName]]
+}
+
+proc registers_fed_by {nets} {
+  set seen {}
+  set found {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          dict set found [$inst getName] 1
+        }
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+proc register_driving {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        if {[is_register $inst]} {
+          return [$inst getName]
+        }
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+          set next [[$inst findITerm A] getNet]
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+set chain_in_nets {}
+set chain_out_registers {}
+foreach bterm [$block getBTerms] {
+  if {[string match chain_in_* [$bterm getName]]} {
+    lappend chain_in_nets [$bterm getNet]
+  }
+  if {[string match chain_out_* [$bterm getName]]} {
+    set register [register_driving [$bterm getNet]]
+    if {$register ne ""} {
+      lappend chain_out_registers $register
+    }
+  }
+}
+set first_stage [registers_fed_by $chain_in_nets]
+set second_nets {}
+foreach name $first_stage {
+  lappend second_nets [[[$block findInst $name] findITerm QN] getNet]
+}
+set second_stage [registers_fed_by $second_nets]
+set direct 0
+set late {}
+foreach name $chain_out_registers {
+  if {[lsearch -exact $first_stage $name] < 0 && [lsearch -exact $second_stage $name] >= 0} {
+    incr direct
+  } else {
+    lappend late $name
+  }
+}
+verdict chain_registers [expr {[llength $chain_out_registers] == 33 && [llength $late] == 0}] \
+  "[llength $chain_out_registers] chain_out ports driven by registers, [llength $first_stage] chain_in registers, $direct chain_out registers two registers from chain_in, [llength $late] not [lrange $late 0 3]"
+
 # legal placement, macros included
 set illegal [catch {check_placement -verbose} message]
 verdict placement_legal [expr {!$illegal}] [expr {$illegal ? $message : "check_placement found no overlap, off-row or off-site cell"}]
