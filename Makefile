@@ -93,7 +93,7 @@ tile-timing: $(TILE_PLACE)
 
 # global route estimate
 tile-route-estimate: $(TILE_PLACE)
-	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tile/route_estimate.tcl RUN_LOG_NAME_STEM=3_route_estimate
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_estimate.tcl RUN_LOG_NAME_STEM=3_route_estimate
 
 # abstract views
 # Each Liberty view is written in a session with one corner loaded, from the functional

@@ -71,7 +71,41 @@ up to the 32-bit ``event_count_q`` increment in ``u_axi_regs`` (another
 ``event_closed``) is combinational from a register in the other clock's
 domain, and registering it once in the core domain removes the return wire
 from the cycle. The second group stays inside the feeder, from
-``tower_data_q`` to the quad sums. Neither was changed here.
+``tower_data_q`` to the quad sums.
+
+The RTL was then changed in two places: the feeder copies ``ENABLE`` into
+the core domain next to its framing logic, and the status logic registers
+the event pulses before its counters. Neither wire now crosses the die
+twice in one cycle. The testbench's ten runs still pass. The top was placed
+again from synthesis:
+
+::
+
+    timing: slow WNS -17.8 ps, TNS -68.9 ps, 8 failing endpoints
+    timing: fast worst hold slack -12.7 ps with ideal clocks, at u_event_buffer.g_sram[0].u_sram.u_macro/wd_in[21]
+    timing: u_median read_bank -> u_median select                                 8 endpoints, worst   -17.8 ps
+    timing: 35270 cells, 3535.7 um2 of cells with taps, 72317.0 um2 of macros, core 128612.3 um2
+    timing: utilization 59.0% of the core with macros, 6.3% of the area left to cells, SLVT 4.5% of cells
+
+=============================== ====================== ======================
+Top, slow corner                Before                 After
+=============================== ====================== ======================
+WNS                             -129.7 ps              -17.8 ps
+TNS                             -1,049.0 ps            -68.9 ps
+Failing endpoints               16                     8
+Worst group                     ENABLE to event count  median bank read
+=============================== ====================== ======================
+
+The remaining misses lie inside the median selector, from the read bank to
+the select of the insertion array, and are within the -45 ps target at
+placement. The placed top passed its floorplan check again (19 of 19).
+A global route of the placed top (``make top-route-estimate``) ended without
+overflow after nine extra iterations, using 7.87% of the tracks:
+
+::
+
+    Total          9185184        723183            7.87%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 456400 um
 
 The core reset from ``u_core_reset_sync`` reaches ``g_tile[7].u_tile/rst_n``
 with 200.0 ps to spare, and the feeder-to-median path
@@ -86,13 +120,13 @@ Summary
 Figure                          Tile                   Top
 =============================== ====================== ======================
 Die                             63.882 x 127.764 um    570.186 x 227.070 um
-Cells (taps included)           27,736                 35,799
-Cell area                       4,036.1 um2            3,621.5 um2
+Cells (taps included)           27,736                 35,270
+Cell area                       4,036.1 um2            3,535.7 um2
 Utilization                     52.08%                 59.0% with macros
-SLVT share of cells             15.7%                  2.4%
-Setup WNS / TNS, SS             +65.0 / 0 ps           -129.7 / -1,049.0 ps
+SLVT share of cells             15.7%                  4.5%
+Setup WNS / TNS, SS             +65.0 / 0 ps           -17.8 / -68.9 ps
 Hold, FF, ideal clocks          +14.4 ps               -12.7 ps
-Global route overflow           0                      not run
+Global route overflow           0                      0 (after 9 extra passes)
 =============================== ====================== ======================
 
 Early sign-off

@@ -45,3 +45,8 @@ top-picture: top-place
 top-check: top-place
 	cd $(TAU_ROOT) && openroad -python -exit -no_splash scripts/top_check_floorplan.py \
 	  $(TOP_RESULTS)/3_place.odb flow/top/config.mk
+
+# global route estimate of the placed top
+.PHONY: top-route-estimate
+top-route-estimate: top-place
+	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TAU_ROOT)/flow/common/route_estimate.tcl RUN_LOG_NAME_STEM=3_route_estimate

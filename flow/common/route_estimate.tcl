@@ -1,4 +1,4 @@
-# Tile global route estimate
+# Global route estimate after placement
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
