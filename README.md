@@ -40,15 +40,39 @@ records are in `runs/`.
 | Global-route overflow | none | tile 0, top 0 | `make tile-route-estimate`, `make top-route-estimate` | met |
 | SLVT share | at most 25% of cells | tile 15.7%, top 4.5% | `make tile-check`, `make top-timing` | met |
 | Top setup at SS, placed | placement target: WNS no worse than -45 ps, ideal clocks | -17.8 ps, TNS -68.9 ps (median bank read) | `make top-timing` | met at placement |
-| Top hold at FF, placed | no violation | -12.7 ps at the SRAMs' `wd_in`, ideal clocks | `make top-timing` | open, repaired after the clock tree |
+| Top hold at FF, placed | no violation | -12.7 ps at the SRAMs' `wd_in`, ideal clocks | `make top-timing` | open, repaired after the clock tree; `signoff/pending` row `tau_*:slack` |
 | Top floorplan | tiles in one row, channels at most 10 um, SRAMs south, pins on their edges | 570.186 x 227.070 um, channels 7.83 um, SRAMs upright (`runs/sram_orientation.rst`) | `make top-check` | met |
-| Scan | full scan, chains of at most 300 flops | every flop a scan flop; chains not stitched | `make tile-check` | open |
-| Clock trees, routing, IR drop, DRC, LVS | as the specification | not run | | open |
-| Sign-off | `SIGNOFF PASS` at both levels | `SIGNOFF PARTIAL` from `--only` and `--early` runs | `make ci` | open |
+| Scan | full scan, chains of at most 300 flops | every flop a scan flop; chains not stitched | `make tile-check` | open; `signoff/pending` row `scan_chains` |
+| Clock trees, routing, IR drop, DRC, LVS | as the specification | not run | | open; `signoff/pending` rows `tau_*:clocks`, `routing`, `ir`, `drc`, `lvs` and the rest |
+| Coverage | 90% of lines and branches | met at the top | `signoff run --only coverage` | met |
+| Sign-off | `SIGNOFF PASS` at both levels | `SIGNOFF PARTIAL` from `--only` and `--early` runs | `make ci` | open: every check that needs the final database stands in `signoff/pending` |
 
 The SRAMs stand upright with their pins facing the logic band, not turned to
 face north, because the router finds no access point on a turned macro's
 pins. The logic band is therefore about 90 um high instead of 25 um.
+
+Known weaknesses
+----------------
+
+- The SRAM macro has a typical timing view only, so every figure that
+  rests on it (its read path, its hold at the fast corner) is an estimate,
+  timed with a 10% derate.
+- The top is placed with tile views taken from the placed tile, with ideal
+  clocks; the routed tile's views will replace them.
+- The tile's list orders two candidates of equal ET by their arrival, which
+  is exact only because seeds arrive in phi, then eta order.
+- The merge unit ignores west words that arrive before its own hand-over,
+  which is safe because every tile hands over in the same cycle.
+- The configuration and offset sets in the tile have no reset; the top
+  writes both for every event before the tile uses them.
+- Mutants that survive the testbench, within the bars: at the top, a bit of
+  the short-event zero-row compare, the tile's offset write strobe inverted
+  (the offset bus holds its value between writes), a list compare, the
+  event buffer's tail load and readout start terms, the lost reset of the
+  feeder's flush flag, the window gate's reset term and the configuration
+  write stage; in the tile, a clock gate's test enable, a list compare and
+  the offset gate enable.
+- The 4-lane build is simulated but not placed.
 
 Documents
 ---------
@@ -58,7 +82,7 @@ Documents
 | doc/specification.rst | the design: function, pipeline, latency, clocks, resets, modes, floorplan, power |
 | doc/interface.rst | ports, candidate word, AXI4-Lite registers, resets, colliding requests, tile ports |
 | doc/design_review.rst | review findings, their fixes and the tests or runs that cover them |
-| runs/ | run records: lane count, SRAM orientation, placed figures, pictures |
+| runs/ | run table (`runs/index.rst`) and records: lane count, SRAM orientation, placed figures, pictures |
 
 Tools
 -----
