@@ -72,6 +72,9 @@ Known weaknesses
   feeder's flush flag, the window gate's reset term and the configuration
   write stage; in the tile, a clock gate's test enable, a list compare and
   the offset gate enable.
+- At 2 lanes a slot tests two adjacent seed columns and so holds at most
+  one seed: the list's second insertion port, needed at 4 lanes, is never
+  used, and its mutants survive for that reason.
 - The 4-lane build is simulated but not placed.
 
 Documents
