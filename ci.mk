@@ -40,6 +40,7 @@ ci-flow:
 	@echo "ci: early sign-off of the placed tile"
 	signoff run signoff/tau_tile.toml --early $(TILE_PLACE) --out $(SIGNOFF_OUT)/ci_tile_early -j 8
 	@echo "ci: tile views and synthesis of the top"
+	$(MAKE) --no-print-directory tile-abstract NUM_CORES=8
 	$(MAKE) --no-print-directory top-synth NUM_CORES=8 TOP_CORES=8
 	@echo "ci: early sign-off of the synthesized top"
 	signoff run signoff/tau_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/ci_top_early -j 8
