@@ -282,7 +282,7 @@ Sizing
 was set at the first synthesis of the tile to 4 or 2, whichever gave a cell
 count nearer the planned 24,000. The flow's synthesis counts 26,976 cells at 2
 lanes and 36,873 at 4, before scan, taps and repair, so 2 lanes are nearer the
-plan. The counts and the decision are in the run record ``runs/lanes.rst``.
+plan. The counts and the decision are in the run record Seed lanes per tile.
 Three lanes give no gain. Eight seeds would take three slots, but a row can
 only arrive in a read slot, every second cycle, so the row step would still
 be 4 cycles.
@@ -644,7 +644,7 @@ to east, each centred under the fifth of the tile row that reads its
 columns. Each has its pin edge on its west side, facing a logic column that
 holds its write and read registers. They are not turned, because the router
 finds no access point on the M4 pins of a turned macro, as the run record
-``runs/sram_orientation.rst`` shows. The SRAMs, 84 um high, and their logic
+SRAM orientation at the top shows. The SRAMs, 84 um high, and their logic
 columns form a band about 90 um high. The feeder is placed at the west end of
 the band next to the tower pins, and the candidate output at the east end
 next to the ``cand_*`` pins. The median selector and the row bus are placed
@@ -725,7 +725,7 @@ The 4-lane tile, its core sized so that the placed database read 52%,
 measured 75.6 x 151.2 um. Scaling its area by the cell counts of the flow's
 synthesis, 26,976 against 36,873, puts the 2-lane tile at about 64 x 128 um. Its core
 is sized on the placed 2-lane database in the same way, and the measured
-outline is given in the run record of the placement, ``runs/placement.rst``.
+outline is given in the run record of the placement, Placement at two lanes.
 
 A window column slice is 64 / 16 = 4.0 um wide and holds 90 scan flops
 (``SDFHx1``, 1.35 um wide), two to a row, so it is at least 45 rows or

@@ -25,23 +25,23 @@ The design is placed at full size at both levels; it is not signed off.
 Clock trees, routing, GDS and the full `signoff run` are the next pass. The
 figures below come from the RTL and flow of commit 8cb914e (later commits
 change documents and checks only) and the runs named beside them; their
-records are in `runs/`.
+records are in the runs folder.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | Function | bit-exact against the reference model | every candidate word of the ten testbench runs matches | `signoff run --only lock,design,bench` at both levels | met |
-| Seed lanes per tile | 4 or 2, nearest 24,000 cells | 2 lanes, 26,976 cells (4 lanes: 36,873) | flow synthesis, `runs/lanes.rst` | decided |
+| Seed lanes per tile | 4 or 2, nearest 24,000 cells | 2 lanes, 26,976 cells (4 lanes: 36,873) | flow synthesis, run record Seed lanes per tile | decided |
 | Latency, last beat to last word | 384 cycles at 2 lanes (locked: 224, the 4-lane figure) | 367 (workload), 374 (after a short event) | testbench `+test=workload`, `+test=malformed` | 2-lane bound met; locked goal open, `signoff/pending` |
 | Event spacing | 336 cycles at 2 lanes (locked: 168, the 4-lane figure) | 336 | testbench `+test=workload` | 2-lane goal met; locked goal open, `signoff/pending` |
 | Mutants | 85% of 30, 70% of 20 in control | top 90% and 75%, tile 93% and 95% | `signoff run --only mutants` | met |
-| Tile utilization | 52%, placed | 52.08% on 63.882 x 127.764 um | `make tile-check`, `runs/placement.rst` | met at placement |
+| Tile utilization | 52%, placed | 52.08% on 63.882 x 127.764 um | `make tile-check`, run record Placement at two lanes | met at placement |
 | Tile setup at SS, placed | placement target: WNS no worse than -45 ps, ideal clocks | +65.0 ps, TNS 0 | `make tile-timing` | met at placement |
 | Tile hold at FF, placed | no violation | +14.4 ps, ideal clocks | `make tile-timing` | met at placement |
 | Global-route overflow | none | tile 0, top 0 | `make tile-route-estimate`, `make top-route-estimate` | met |
 | SLVT share | at most 25% of cells | tile 15.7%, top 4.5% | `make tile-check`, `make top-timing` | met |
 | Top setup at SS, placed | placement target: WNS no worse than -45 ps, ideal clocks | -17.8 ps, TNS -68.9 ps (median bank read) | `make top-timing` | met at placement |
 | Top hold at FF, placed | no violation | -12.7 ps at the SRAMs' `wd_in`, ideal clocks | `make top-timing` | open, repaired after the clock tree; `signoff/pending` row `tau_*:slack` |
-| Top floorplan | tiles in one row, channels at most 10 um, SRAMs south, pins on their edges | 570.186 x 227.070 um, channels 7.83 um, SRAMs upright (`runs/sram_orientation.rst`) | `make top-check` | met |
+| Top floorplan | tiles in one row, channels at most 10 um, SRAMs south, pins on their edges | 570.186 x 227.070 um, channels 7.83 um, SRAMs upright (run record SRAM orientation at the top) | `make top-check` | met |
 | Scan | full scan, chains of at most 300 flops | every flop a scan flop; chains not stitched | `make tile-check` | open; `signoff/pending` row `scan_chains` |
 | Clock trees, routing, IR drop, DRC, LVS | as the specification | not run | | open; `signoff/pending` rows `tau_*:clocks`, `routing`, `ir`, `drc`, `lvs` and the rest |
 | Coverage | 90% of lines and branches | met at the top | `signoff run --only coverage` | met |
