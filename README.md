@@ -24,8 +24,10 @@ Status
 The design is placed at full size at both levels; it is not signed off.
 Clock trees, routing, GDS and the full `signoff run` are the next pass. The
 figures below come from the RTL and flow of commit 8cb914e (later commits
-change documents and checks only) and the runs named beside them; their
-records are in the runs folder.
+change documents, checks and build rules only) and the runs named beside
+them; their records are in the runs folder. The mutant figures and the
+tile's placed figures were measured again by `make ci` on a clean clone of
+commit 7991a55, with the same results.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
