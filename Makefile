@@ -39,7 +39,10 @@ endif
 TILE_WORK := $(BUILD)/tile
 TILE_CONFIG := $(CURDIR)/flow/tile/config.mk
 TILE_RESULTS := $(TILE_WORK)/results/asap7/tau_tile/base
-TILE_VIEWS := $(TILE_WORK)/views
+TILE_VIEWS ?= $(TILE_WORK)/views
+# The views come from the final tile; early checks may take them from the placed one.
+TILE_VIEW_STAGE ?= 6_final
+TILE_VIEW_DB = $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK) NUM_CORES=$(NUM_CORES) \
@@ -49,12 +52,21 @@ TILE_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("de
 TILE_SYNTH := $(TILE_RESULTS)/1_synth.odb
 TILE_FLOORPLAN := $(TILE_RESULTS)/2_floorplan.odb
 TILE_PLACE := $(TILE_RESULTS)/3_place.odb
+TILE_CTS := $(TILE_RESULTS)/4_cts.odb
+TILE_GRT := $(TILE_RESULTS)/5_1_grt.odb
+TILE_ROUTE := $(TILE_RESULTS)/5_route.odb
+TILE_FINAL := $(TILE_RESULTS)/6_final.odb
+TILE_GDS := $(TILE_RESULTS)/6_final.gds
 
-.PHONY: tile-synth tile-floorplan tile-place tile-abstract tile-picture tile-check tile-timing tile-route-estimate tile-clean
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-abstract tile-picture tile-check tile-timing tile-route-estimate tile-clean
 
 tile-synth: $(TILE_SYNTH)
 tile-floorplan: $(TILE_FLOORPLAN)
 tile-place: $(TILE_PLACE)
+tile-cts: $(TILE_CTS)
+tile-grt: $(TILE_GRT)
+tile-route: $(TILE_ROUTE)
+tile-final: $(TILE_FINAL) $(TILE_GDS)
 
 # content stamps
 # A stage reruns when the content of its inputs changes, not their dates, so a
@@ -73,7 +85,9 @@ endef
 
 $(eval $(call stamp_rule,tile-synth,$(TILE_RTL) designs/tau_tile.json constraints/tau_tile_func.sdc flow/tile/config.mk))
 $(eval $(call stamp_rule,tile-floorplan,flow/tile/floorplan.mk flow/tile/floorplan.tcl flow/common/scan_swap.tcl flow/tile/pdn.tcl))
-$(eval $(call stamp_rule,tile-place,flow/tile/place.mk flow/tile/slices.tcl flow/common/connect_supplies.tcl))
+$(eval $(call stamp_rule,tile-place,flow/tile/place.mk flow/tile/slices.tcl flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl))
+$(eval $(call stamp_rule,tile-cts,flow/tile/cts.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl))
+$(eval $(call stamp_rule,tile-route,flow/tile/route.mk))
 
 # synthesis
 $(TILE_SYNTH): $(STAMPS)/tile-synth.sha1
@@ -87,6 +101,24 @@ $(TILE_FLOORPLAN): $(TILE_SYNTH) $(STAMPS)/tile-floorplan.sha1
 $(TILE_PLACE): $(TILE_FLOORPLAN) $(STAMPS)/tile-place.sha1
 	$(TILE_ORFS) do-place
 
+# clock tree and timing repair
+$(TILE_CTS): $(TILE_PLACE) $(STAMPS)/tile-cts.sha1
+	$(TILE_ORFS) do-cts
+
+# global routing with repair, then detailed routing and fill cells
+$(TILE_GRT): $(TILE_CTS) $(STAMPS)/tile-route.sha1
+	$(TILE_ORFS) do-5_1_grt
+
+$(TILE_ROUTE): $(TILE_GRT)
+	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, reports and GDS
+$(TILE_FINAL): $(TILE_ROUTE)
+	$(TILE_ORFS) do-finish
+
+$(TILE_GDS): $(TILE_FINAL)
+	$(TILE_ORFS) do-gds
+
 # timing at placement
 tile-timing: $(TILE_PLACE)
 	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tile/report_timing.tcl RUN_LOG_NAME_STEM=3_timing
@@ -96,7 +128,8 @@ tile-route-estimate: $(TILE_PLACE)
 	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_estimate.tcl RUN_LOG_NAME_STEM=3_route_estimate
 
 # abstract views
-# Each Liberty view is written in a session with one corner loaded, from the functional
+# The views come from the routed tile with its extracted parasitics. Each Liberty view
+# is written in a session with one corner loaded, from the functional
 # constraints less set_driving_cell, which would add the clock port's driver to every arc.
 tile-abstract: $(TILE_VIEWS)/tau_tile.lef $(TILE_VIEWS)/tau_tile_slow.lib $(TILE_VIEWS)/tau_tile_fast.lib \
   $(TILE_VIEWS)/tau_tile_typical.lib
@@ -105,14 +138,14 @@ $(TILE_VIEWS)/tau_tile_views.sdc: constraints/tau_tile_func.sdc
 	mkdir -p $(TILE_VIEWS)
 	grep -v set_driving_cell $< > $@
 
-$(TILE_VIEWS)/tau_tile_%.lib: $(TILE_PLACE) $(TILE_VIEWS)/tau_tile_views.sdc flow/tile/write_timing_view.tcl
+$(TILE_VIEWS)/tau_tile_%.lib: $(TILE_VIEW_DB) $(TILE_VIEWS)/tau_tile_views.sdc flow/tile/write_timing_view.tcl
 	$(TILE_ORFS) run CORNERS=$* RUN_SCRIPT=$(CURDIR)/flow/tile/write_timing_view.tcl \
-	  RUN_LOG_NAME_STEM=views_$* TILE_VIEW_SDC=$(TILE_VIEWS)/tau_tile_views.sdc TILE_VIEW=$@
+	  RUN_LOG_NAME_STEM=views_$* TILE_VIEW_STAGE=$(TILE_VIEW_STAGE) TILE_VIEW_SDC=$(TILE_VIEWS)/tau_tile_views.sdc TILE_VIEW=$@
 
-$(TILE_VIEWS)/tau_tile.lef: $(TILE_PLACE) flow/tile/write_abstract.tcl
+$(TILE_VIEWS)/tau_tile.lef: $(TILE_VIEW_DB) flow/tile/write_abstract.tcl
 	mkdir -p $(TILE_VIEWS)
 	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tile/write_abstract.tcl \
-	  RUN_LOG_NAME_STEM=views_lef TILE_VIEW=$@
+	  RUN_LOG_NAME_STEM=views_lef TILE_VIEW_STAGE=$(TILE_VIEW_STAGE) TILE_VIEW=$@
 
 # layout picture
 tile-picture: $(TILE_VIEWS)/tau_tile_placed.png
@@ -134,6 +167,13 @@ tile-clean:
 
 # top level
 -include flow/top/top.mk
+
+# own layout checks and gate-level simulations
+-include flow/checks.mk
+-include tests/gate.mk
+
+# full sign-off
+-include signoff.mk
 
 # continuous integration
 -include ci.mk

@@ -26,12 +26,15 @@ ci:
 ci-function:
 	@echo "ci: model test"
 	$(MAKE) --no-print-directory model-test
-	@echo "ci: lock, design, bench and mutants of the top"
-	signoff run signoff/tau_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top_function -j $(CI_CORES)
-	@echo "ci: lock, design, bench and mutants of the tile"
-	signoff run signoff/tau_tile.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_tile_function -j $(CI_CORES)
+	@echo "ci: lock, design, bench, coverage and mutants of the top"
+	signoff run signoff/tau_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_function -j $(CI_CORES)
+	@echo "ci: lock, design, bench, coverage and mutants of the tile"
+	signoff run signoff/tau_tile.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_tile_function -j $(CI_CORES)
 
-# Tile through global placement with its checks, then early sign-off of both levels
+# Tile through placement with its checks, then early sign-off of both levels. The top
+# is synthesized in a folder of its own against views of the placed tile.
+CI_VIEWS := $(BUILD)/tile/views_placed
+CI_TOP := $(BUILD)/ci_top
 ci-flow:
 	@echo "ci: tile synthesis, floorplan and placement"
 	$(MAKE) --no-print-directory tile-place NUM_CORES=8
@@ -40,7 +43,8 @@ ci-flow:
 	@echo "ci: early sign-off of the placed tile"
 	signoff run signoff/tau_tile.toml --early $(TILE_PLACE) --out $(SIGNOFF_OUT)/ci_tile_early -j 8
 	@echo "ci: tile views and synthesis of the top"
-	$(MAKE) --no-print-directory tile-abstract NUM_CORES=8
-	$(MAKE) --no-print-directory top-synth NUM_CORES=8 TOP_CORES=8
+	$(MAKE) --no-print-directory tile-abstract NUM_CORES=8 TILE_VIEW_STAGE=3_place TILE_VIEWS=$(CI_VIEWS)
+	$(MAKE) --no-print-directory top-synth NUM_CORES=8 TOP_CORES=8 TILE_VIEWS=$(CI_VIEWS) TOP_WORK=$(CI_TOP)
 	@echo "ci: early sign-off of the synthesized top"
-	signoff run signoff/tau_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/ci_top_early -j 8
+	signoff run signoff/tau_top.toml --early $(CI_TOP)/results/asap7/tau_top/base/1_2_yosys.v -D views=$(CI_VIEWS) \
+	  --out $(SIGNOFF_OUT)/ci_top_early -j 8

@@ -3,6 +3,9 @@ design = "designs/tau_top.json"
 patience = 4
 related_clocks = [["clk", "axi_clk"]]
 
+[vars]
+views = "build/tile/views"
+
 [files]
 synth = "build/top/results/asap7/tau_top/base/1_2_yosys.v"
 odb = "build/top/results/asap7/tau_top/base/6_final.odb"
@@ -21,9 +24,9 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "tau_tile"
-lef = "build/tile/views/tau_tile.lef"
+lef = "$views/tau_tile.lef"
 gds = "build/tile/results/asap7/tau_tile/base/6_final.gds"
-lib = { slow = "build/tile/views/tau_tile_slow.lib", fast = "build/tile/views/tau_tile_fast.lib", typical = "build/tile/views/tau_tile_typical.lib" }
+lib = { slow = "$views/tau_tile_slow.lib", fast = "$views/tau_tile_fast.lib", typical = "$views/tau_tile_typical.lib" }
 
 
 [[crossing]]

@@ -52,3 +52,5 @@ export ABC_CLOCK_PERIOD_IN_PS = 891
 # later stages
 include $(TILE_FLOW)/floorplan.mk
 include $(TILE_FLOW)/place.mk
+include $(TILE_FLOW)/cts.mk
+include $(TILE_FLOW)/route.mk

@@ -1,6 +1,6 @@
 # Tile abstract view
 
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/$::env(TILE_VIEW_STAGE).odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]

@@ -18,6 +18,7 @@ TOP_SOURCES ?= $(filter-out $(TILE_ONLY_SOURCES),$(shell python3 -c 'import json
 export VERILOG_FILES = $(addprefix $(TAU_ROOT)/,$(TOP_SOURCES))
 export SDC_FILE = $(TAU_ROOT)/constraints/tau_top_func.sdc
 export TOP_SDC = $(SDC_FILE)
+export TAU_SDC = $(SDC_FILE)
 
 # The flow leaves scan_enable free, see the functional SDC.
 export TOP_FLOW_SCAN_FREE = 1
@@ -81,5 +82,35 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export HOLD_SLACK_MARGIN = 10
 
+# scan chains
+# The core chains run from their pins on the north edge down to the band under their
+# tile and back; the AXI chain stays in the strip.
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+export SCAN_CHAIN_GROUPS = clk 0 16 axi_clk 16 1
+export SCAN_COLUMN_WIDTH = 3.0
+export SCAN_CHAIN_LIMIT = 300
+
 # supplies of repair buffers
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/connect_supplies.tcl
+
+# clock trees
+# The tiles are sinks of the clk tree with the insertion delay of their views. The SRAM
+# clock pins are hung on the register tree after it is built, and the axi_clk root is
+# delayed to the clk tree's mean arrival.
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export TOP_AXI_ROOT_BUFFER = BUFx4_ASAP7_75t_L
+export TOP_AXI_ROOT_STEP = 12
+export SETUP_SLACK_MARGIN = 5
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/connect_supplies.tcl
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# final report and GDS
+# The SRAM is an abstract without layout, and the tile's GDS comes from its own flow.
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/pre_final.tcl
+export TOP_TILE_GDS ?= $(TAU_ROOT)/build/tile/results/asap7/tau_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(TOP_TILE_GDS)
+export GDS_ALLOW_EMPTY = fakeram_256x128

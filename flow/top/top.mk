@@ -4,49 +4,105 @@ TAU_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 FLOW_HOME ?= /opt/orfs/flow
 TOP_WORK ?= $(TAU_ROOT)/build/top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/tau_top/base
-TOP_CORES ?= 6
+TOP_CORES ?= 8
 TILE_VIEWS ?= $(TAU_ROOT)/build/tile/views
 TOP_TILE_LEF ?= $(TILE_VIEWS)/tau_tile.lef
 TOP_TILE_SLOW_LIB ?= $(TILE_VIEWS)/tau_tile_slow.lib
 TOP_TILE_FAST_LIB ?= $(TILE_VIEWS)/tau_tile_fast.lib
+TOP_TILE_GDS ?= $(TAU_ROOT)/build/tile/results/asap7/tau_tile/base/6_final.gds
 
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS after the design's
 # settings, so the list is given on the flow's command line.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-TOP_FLOW_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TAU_ROOT)/flow/top/config.mk \
+TOP_FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TAU_ROOT)/flow/top/config.mk \
   TAU_ROOT=$(TAU_ROOT) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) \
   TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_SLOW_LIB=$(TOP_TILE_SLOW_LIB) TOP_TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) \
-  DONT_USE_CELLS="$(TOP_DONT_USE)"
+  TOP_TILE_GDS=$(TOP_TILE_GDS) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-synth top-floorplan top-place top-picture top-check top-timing
+TOP_SYNTH := $(TOP_RESULTS)/1_synth.odb
+TOP_FLOORPLAN := $(TOP_RESULTS)/2_floorplan.odb
+TOP_PLACE := $(TOP_RESULTS)/3_place.odb
+TOP_CTS := $(TOP_RESULTS)/4_cts.odb
+TOP_GRT := $(TOP_RESULTS)/5_1_grt.odb
+TOP_ROUTE := $(TOP_RESULTS)/5_route.odb
+TOP_FINAL := $(TOP_RESULTS)/6_final.odb
+TOP_GDS := $(TOP_RESULTS)/6_final.gds
 
-# The tile's abstract views come from the tile flow's rules.
-top-synth: $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB)
-	$(TOP_FLOW_MAKE) synth
+TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TAU_ROOT)/designs/tau_top.json"))["files"]))')
 
-top-floorplan: top-synth
-	$(TOP_FLOW_MAKE) floorplan
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-picture top-check top-timing
 
-top-place: top-floorplan
-	$(TOP_FLOW_MAKE) place
+top-synth: $(TOP_SYNTH)
+top-floorplan: $(TOP_FLOORPLAN)
+top-place: $(TOP_PLACE)
+top-cts: $(TOP_CTS)
+top-grt: $(TOP_GRT)
+top-route: $(TOP_ROUTE)
+top-final: $(TOP_FINAL) $(TOP_GDS)
+
+# content stamps of each stage's inputs, the tile's views among them
+# They are kept with the top's build folder, so that a second build folder keeps its own.
+TOP_STAMPS := $(TOP_WORK)/stamps
+TILE_STAMPS := $(STAMPS)
+STAMPS := $(TOP_STAMPS)
+$(eval $(call stamp_rule,top-synth,$(TOP_RTL) designs/tau_top.json constraints/tau_top_func.sdc flow/top/config.mk $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB)))
+$(eval $(call stamp_rule,top-floorplan,flow/top/floorplan.tcl flow/top/geometry.tcl flow/top/macros.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl scripts/top_outline.py))
+$(eval $(call stamp_rule,top-place,flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl))
+$(eval $(call stamp_rule,top-cts,flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/common/post_cts.tcl))
+$(eval $(call stamp_rule,top-final,flow/top/pre_final.tcl $(TOP_TILE_GDS)))
+STAMPS := $(TILE_STAMPS)
+
+# The tile's views and GDS come from the tile flow's rules.
+$(TOP_STAMPS)/top-synth.sha1: | $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB)
+$(TOP_STAMPS)/top-final.sha1: | $(TOP_TILE_GDS)
+
+# synthesis against the tile's views
+$(TOP_SYNTH): $(TOP_STAMPS)/top-synth.sha1
+	$(TOP_FLOW_MAKE) do-yosys-canonicalize do-yosys do-1_synth
+
+# floorplan, macros, scan swap, taps and power grid
+$(TOP_FLOORPLAN): $(TOP_SYNTH) $(TOP_STAMPS)/top-floorplan.sha1
+	$(TOP_FLOW_MAKE) do-floorplan
+
+# placement with scan stitching after global placement
+$(TOP_PLACE): $(TOP_FLOORPLAN) $(TOP_STAMPS)/top-place.sha1
+	$(TOP_FLOW_MAKE) do-place
+
+# clock trees and timing repair
+$(TOP_CTS): $(TOP_PLACE) $(TOP_STAMPS)/top-cts.sha1
+	$(TOP_FLOW_MAKE) do-cts
+
+# global routing with repair, then detailed routing and fill cells
+$(TOP_GRT): $(TOP_CTS)
+	$(TOP_FLOW_MAKE) do-5_1_grt
+
+$(TOP_ROUTE): $(TOP_GRT)
+	$(TOP_FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, reports and GDS with the tiles' layout
+$(TOP_FINAL): $(TOP_ROUTE) $(TOP_STAMPS)/top-final.sha1
+	$(TOP_FLOW_MAKE) do-finish
+
+$(TOP_GDS): $(TOP_FINAL)
+	$(TOP_FLOW_MAKE) do-gds
 
 # slow-corner timing of the placed top, with scan flops and derates
-top-timing: top-place
+top-timing: $(TOP_PLACE)
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TAU_ROOT)/scripts/top_timing.tcl RUN_LOG_NAME_STEM=3_timing
 
 # layout picture of the placed top
-top-picture: top-place
+top-picture: $(TOP_PLACE)
 	cd $(TAU_ROOT) && TOP_ODB=$(TOP_RESULTS)/3_place.odb TOP_BOXES=$(TOP_WORK)/tau_top_placed.boxes \
 	  openroad -exit -no_splash scripts/top_picture_boxes.tcl
 	cd $(TAU_ROOT) && python3 scripts/top_picture.py $(TOP_WORK)/tau_top_placed.boxes $(TOP_WORK)/tau_top_placed.png
 
 # floorplan targets held against the placed database
-top-check: top-place
+top-check: $(TOP_PLACE)
 	cd $(TAU_ROOT) && openroad -python -exit -no_splash scripts/top_check_floorplan.py \
 	  $(TOP_RESULTS)/3_place.odb flow/top/config.mk
 
 # global route estimate of the placed top
 .PHONY: top-route-estimate
-top-route-estimate: top-place
+top-route-estimate: $(TOP_PLACE)
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TAU_ROOT)/flow/common/route_estimate.tcl RUN_LOG_NAME_STEM=3_route_estimate

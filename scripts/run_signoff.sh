@@ -1,0 +1,47 @@
+#!/bin/sh
+# Sign-off steps in order
+
+mkdir -p "$SIGNOFF_SUMMARY"
+rm -f "$SIGNOFF_SUMMARY"/*.rc
+
+# run one step, keep its log and outcome
+step() {
+  name=$1
+  shift
+  echo "signoff: $name started $(date -u +%H:%M:%S)"
+  "$@" > "$SIGNOFF_SUMMARY/$name.log" 2>&1
+  rc=$?
+  echo $rc > "$SIGNOFF_SUMMARY/$name.rc"
+  echo "signoff: $name ended with exit code $rc $(date -u +%H:%M:%S)"
+  grep -h "^SIGNOFF " "$SIGNOFF_SUMMARY/$name.log" | tail -1
+}
+
+# layout of the tile and its views, then its sign-off
+step tile-layout $MAKE --no-print-directory signoff-tile-layout
+step tile-signoff signoff run signoff/tau_tile.toml -j "$SIGNOFF_JOBS"
+
+# layout of the top, then its sign-off
+step top-layout $MAKE --no-print-directory signoff-top-layout
+step top-signoff signoff run signoff/tau_top.toml -j "$SIGNOFF_JOBS"
+
+# own checks on the final databases and netlists
+step layout-checks $MAKE --no-print-directory checks
+step scan-tile $MAKE --no-print-directory gate-scan-tile
+step scan-top $MAKE --no-print-directory gate-scan-top
+step four-state $MAKE --no-print-directory gate-xstate
+step random-start $MAKE --no-print-directory gate-random
+
+# summary
+passed=0
+failed=0
+for result in "$SIGNOFF_SUMMARY"/*.rc; do
+  name=$(basename "$result" .rc)
+  if [ "$(cat "$result")" = 0 ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "signoff: $name failed, see $SIGNOFF_SUMMARY/$name.log"
+  fi
+done
+echo "signoff: $passed steps passed, $failed failed"
+test "$failed" -eq 0
