@@ -1,0 +1,126 @@
+# Layout checks beside sign-off
+
+CHECKS_OUT ?= $(CURDIR)/build/checks
+CHECK_THREADS ?= 3
+CHECK_OPENROAD ?= openroad -no_splash -exit -threads $(CHECK_THREADS)
+CHECK_ODB_PYTHON ?= openroad -no_splash -exit -python
+CHECK_STA ?= sta -no_splash -exit -threads $(CHECK_THREADS)
+
+# databases
+CHECK_TILE_BASE ?= build/tile/results/asap7/tau_tile/base
+CHECK_TOP_BASE ?= build/top/results/asap7/tau_top/base
+CHECK_TILE_PLACED ?= $(CHECK_TILE_BASE)/3_place.odb
+CHECK_TILE_DB ?= $(CHECK_TILE_BASE)/6_final.odb
+CHECK_TOP_DB ?= $(CHECK_TOP_BASE)/6_final.odb
+CHECK_TOP_HOLD_DBS ?= $(addprefix $(CHECK_TOP_BASE)/,4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb)
+
+# netlists and parasitics written by sign-off
+CHECK_SIGNOFF ?= build/signoff
+CHECK_TILE_SIGNOFF ?= $(CHECK_SIGNOFF)/tau_tile
+CHECK_TOP_SIGNOFF ?= $(CHECK_SIGNOFF)/tau_top
+CHECK_TILE_NETLIST ?= $(CHECK_TILE_SIGNOFF)/layout/final.v
+CHECK_TOP_NETLIST ?= $(CHECK_TOP_SIGNOFF)/layout/final.v
+CHECK_TILE_SPEF_SS ?= $(CHECK_TILE_SIGNOFF)/parasitics/SS.spef
+CHECK_TILE_SPEF_FF ?= $(CHECK_TILE_SIGNOFF)/parasitics/FF.spef
+CHECK_TOP_SPEF_SS ?= $(CHECK_TOP_SIGNOFF)/parasitics/SS.spef
+CHECK_TOP_SPEF_FF ?= $(CHECK_TOP_SIGNOFF)/parasitics/FF.spef
+
+# limits
+CHECK_UTILIZATION_TARGET ?= 52.0
+CHECK_UTILIZATION_TOLERANCE ?= 1.0
+CHECK_SLVT_LIMIT ?= 25.0
+CHECK_CHAIN_LIMIT ?= 300
+# A tenth of the core period at the registers of one clock, and the offset between the
+# clk and axi_clk registers on crossing paths that the delayed axi_clk root must hold.
+CHECK_SKEW_LIMIT_PS ?= 89
+CHECK_OFFSET_LIMIT_PS ?= 30
+# A tenth of the top's estimated 16,000 cells of its own.
+CHECK_HOLD_LIMIT ?= 1600
+
+# Liberty of one corner, as the platform lists it
+CHECK_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+check_libs = $(foreach vt,LVT RVT SLVT, \
+  $(CHECK_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(CHECK_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(CHECK_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(CHECK_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+CHECK_SRAM_LIB ?= $(CHECK_LIB_DIR)/fakeram_256x128.lib
+CHECK_TILE_VIEWS ?= build/tile/views
+CHECK_RC_TCL ?= $(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+.PHONY: checks check-utilization check-slvt check-slices check-scan check-clocks check-hold check-flat
+
+# Every check runs, and the target fails if any of them failed.
+CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+
+checks:
+	@failed=""; \
+	for check in utilization slvt slices scan clocks hold flat; do \
+	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) check-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: FAIL$$failed"; exit 1; fi; \
+	echo "checks: PASS"
+
+# tile utilization, placed and routed
+check-utilization:
+	$(CHECK_ODB_PYTHON) scripts/check_utilization.py $(CHECK_TILE_PLACED) $(CHECK_TILE_DB) \
+	  --target $(CHECK_UTILIZATION_TARGET) --tolerance $(CHECK_UTILIZATION_TOLERANCE) \
+	  --report $(CHECKS_OUT)/utilization.txt
+
+# SLVT share at both levels
+check-slvt:
+	$(CHECK_ODB_PYTHON) scripts/check_slvt.py $(CHECK_TILE_DB) $(CHECK_TOP_DB) \
+	  --limit $(CHECK_SLVT_LIMIT) --report $(CHECKS_OUT)/slvt.txt
+
+# window and lane registers in their slices
+check-slices:
+	$(CHECK_ODB_PYTHON) scripts/check_slices.py $(CHECK_TILE_DB) --settings flow/tile/place.mk \
+	  --report $(CHECKS_OUT)/slices.txt
+
+# scan chains at both levels
+check-scan:
+	@status=0; \
+	$(CHECK_ODB_PYTHON) scripts/check_scan_chains.py $(CHECK_TILE_DB) --limit $(CHECK_CHAIN_LIMIT) \
+	  --report $(CHECKS_OUT)/scan_tile.txt || status=1; \
+	$(CHECK_ODB_PYTHON) scripts/check_scan_chains.py $(CHECK_TOP_DB) --limit $(CHECK_CHAIN_LIMIT) \
+	  --report $(CHECKS_OUT)/scan_top.txt || status=1; \
+	exit $$status
+
+# clock arrival and skew, one session for each level and corner
+# CHECK_ALLOW_NO_TREE=1 times a database without a clock tree on its unbuffered nets,
+# and a SPEF path of "estimate" takes parasitics from placement, both for trials only.
+CHECK_ALLOW_NO_TREE ?= 0
+clock_session = CLOCK_DB=$(1) CLOCK_CORNER=$(2) CLOCK_LIBS="$(3)" CLOCK_SDC=$(4) CLOCK_SPEF=$(5) \
+  CLOCK_RC_TCL=$(CHECK_RC_TCL) CLOCK_ALLOW_NO_TREE=$(CHECK_ALLOW_NO_TREE) \
+  CLOCK_SKEW_LIMIT_PS=$(CHECK_SKEW_LIMIT_PS) CLOCK_OFFSET_LIMIT_PS=$(CHECK_OFFSET_LIMIT_PS) \
+  CLOCK_REPORT=$(CHECKS_OUT)/clocks_$(6)_$(2).txt $(CHECK_OPENROAD) scripts/clock_report.tcl
+CHECK_TILE_SDC ?= constraints/tau_tile_func.sdc
+CHECK_TOP_SDC ?= constraints/tau_top_func.sdc
+
+check-clocks:
+	@status=0; \
+	$(call clock_session,$(CHECK_TILE_DB),SS,$(call check_libs,SS),$(CHECK_TILE_SDC),$(CHECK_TILE_SPEF_SS),tile) || status=1; \
+	$(call clock_session,$(CHECK_TILE_DB),FF,$(call check_libs,FF),$(CHECK_TILE_SDC),$(CHECK_TILE_SPEF_FF),tile) || status=1; \
+	$(call clock_session,$(CHECK_TOP_DB),SS,$(call check_libs,SS) $(CHECK_TILE_VIEWS)/tau_tile_slow.lib $(CHECK_SRAM_LIB),$(CHECK_TOP_SDC),$(CHECK_TOP_SPEF_SS),top) || status=1; \
+	$(call clock_session,$(CHECK_TOP_DB),FF,$(call check_libs,FF) $(CHECK_TILE_VIEWS)/tau_tile_fast.lib $(CHECK_SRAM_LIB),$(CHECK_TOP_SDC),$(CHECK_TOP_SPEF_FF),top) || status=1; \
+	exit $$status
+
+# hold buffers of the top from the clock tree on
+check-hold:
+	$(CHECK_ODB_PYTHON) scripts/check_hold_buffers.py $(CHECK_TOP_HOLD_DBS) --limit $(CHECK_HOLD_LIMIT) \
+	  --report $(CHECKS_OUT)/hold_buffers.txt
+
+# flat timing of the top with eight tile copies, one session a corner
+# The session log goes beside the report, because report_checks prints full paths.
+flat_session = FLAT_CORNER=$(1) FLAT_LIBS="$(2)" FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+  FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) FLAT_TOP_SPEF=$(3) FLAT_TILE_SPEF=$(4) FLAT_SDC=$(CHECK_TOP_SDC) \
+  FLAT_REPORT=$(CHECKS_OUT)/flat_$(1).txt $(CHECK_STA) scripts/flat_timing.tcl > $(CHECKS_OUT)/flat_$(1).log 2>&1
+
+check-flat:
+	@mkdir -p $(CHECKS_OUT); status=0; \
+	$(call flat_session,SS,$(call check_libs,SS) $(CHECK_SRAM_LIB),$(CHECK_TOP_SPEF_SS),$(CHECK_TILE_SPEF_SS)) || status=1; \
+	grep '^flat:' $(CHECKS_OUT)/flat_SS.log; \
+	$(call flat_session,FF,$(call check_libs,FF) $(CHECK_SRAM_LIB),$(CHECK_TOP_SPEF_FF),$(CHECK_TILE_SPEF_FF)) || status=1; \
+	grep '^flat:' $(CHECKS_OUT)/flat_FF.log; \
+	exit $$status
