@@ -42,7 +42,9 @@
       "+test=axi_stall",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=config"
+      "+test=config",
+      "+test=early",
+      "+test=commit"
     ]
   },
   "spec": "doc/specification.rst",

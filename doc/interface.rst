@@ -138,8 +138,7 @@ Throughput contract
 The block is built with two seed lanes per tile (``LANES`` in ``tau_pkg``).
 The first beats of two consecutive events are at least 336 cycles apart,
 and every beat of an event arrives within 168 cycles of the event's first
-beat. The contract covers every ``tower_start``, also one that closes a
-short event. Within this contract no event is lost and every event's last
+beat. Within this contract no event is lost and every event's last
 candidate word leaves at most 384 cycles after its last beat. One block
 therefore takes every twelfth bunch crossing, and a trigger runs twelve of
 them in round robin.
@@ -150,35 +149,50 @@ cycles between first beats and 224 cycles of latency, for six blocks.
 Malformed events
 ~~~~~~~~~~~~~~~~
 
+A ``tower_start`` is *early* when it is sampled less than 336 cycles (168 at
+four lanes, ``START_SPACING`` in ``tau_pkg``) after the last ``tower_start``
+that was not early. The first ``tower_start`` after the core reset is never
+early, and one sampled exactly 336 cycles after the last accepted start is
+accepted. Within the throughput contract no start is early, so an early start
+is taken as a bit error on ``tower_start``.
+
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Outcome
-   * - ``tower_start`` before the 144th beat of the open event
-     - The open event is closed and processed as if its missing beats were
-       zero. ``SHORT_EVENT`` is set and ``SHORT_COUNT`` counts it. The beat
-       starts the next event.
-   * - Neither the 144th beat nor a ``tower_start`` within 168 cycles of the
-       event's first beat
-     - The event is closed as a short event, exactly as a ``tower_start``
-       would close it. With the first beat sampled at edge ``E``, an event
-       still open after the beat sampled at edge ``E+167`` is closed at edge
-       ``E+168``, and its readout can start. A beat without ``tower_start``
-       sampled at ``E+168`` is not part of it. A ``tower_start`` sampled at
-       ``E+168`` closes it in the same way, and it is counted once.
+   * - An early ``tower_start``
+     - The start is ignored and its beat is handled as a beat without
+       ``tower_start``, by the rows below. It neither closes nor opens an
+       event. ``EARLY_START`` is set and ``EARLY_COUNT`` counts it, whatever
+       the value of ``ENABLE``. A single early start inside a complete event
+       therefore leaves that event and every later one unchanged.
+   * - No 144th beat within 168 cycles of the event's first beat
+     - The event is closed as a short event and processed as if its missing
+       beats were zero. ``SHORT_EVENT`` is set and ``SHORT_COUNT`` counts
+       it. With the first beat sampled at edge ``E``, an event still open
+       after the beat sampled at edge ``E+167`` is closed at edge ``E+168``,
+       and its readout can start. A beat without ``tower_start`` sampled at
+       ``E+168`` is not part of it. With four lanes a ``tower_start`` sampled
+       at ``E+168`` is not early. It closes the event in the same way, is
+       counted once and starts the next event.
    * - A beat without ``tower_start`` after an event has closed
      - The beat is dropped. The first such beat after an event that closed
        at its 144th beat sets ``LONG_EVENT`` and is counted in
        ``LONG_COUNT``. Later ones, and every beat after a short event, are
-       not counted. A ``tower_start`` ends this, so beats after a dropped
-       start are not counted.
+       not counted. A ``tower_start`` that is not early ends this, so beats
+       after a dropped start are not counted.
    * - A beat without ``tower_start`` while no event has been open since reset
      - The beat is dropped and nothing is counted.
-   * - ``tower_start`` while ``ENABLE`` is 0
-     - The start still closes an open event as above, but the beat is
-       dropped and no event opens. Beats up to the next ``tower_start`` are
-       dropped without being counted.
+   * - ``tower_start`` that is not early while ``ENABLE`` is 0
+     - The start still closes an open event as above and sets the time from
+       which later starts are early, but the beat is dropped and no event
+       opens. Beats up to the next accepted ``tower_start`` are dropped
+       without being counted.
+
+Because accepted starts are at least 168 cycles apart, an event that misses
+beats is always closed at the edge of its time-out. An early start and a ``LONG_EVENT`` beat can be one beat, and it is then
+counted in both ``EARLY_COUNT`` and ``LONG_COUNT``.
 
 Candidate output
 ----------------
@@ -249,33 +263,34 @@ other access returns ``OKAY``.
      - ``SEED_THRESHOLD``
      - RW
      - 0x00000008
-     - [9:0] a seed's ET must be greater than this
+     - [9:0] a seed's ET must be greater than this (staged)
    * - 0x00C
      - ``CONE_THRESHOLD_1``
      - RW
      - 0x000000C8
-     - [15:0] radius 2 at or above this sum of rings 0 to 2
+     - [15:0] radius 2 at or above this sum of rings 0 to 2 (staged)
    * - 0x010
      - ``CONE_THRESHOLD_2``
      - RW
      - 0x00000190
-     - [15:0] radius 1 at or above this sum of rings 0 to 2
+     - [15:0] radius 1 at or above this sum of rings 0 to 2 (staged)
    * - 0x014
      - ``ISO_FRACTION``
      - RW
      - 0x00000033
-     - [7:0] isolation fraction in units of 1/256
+     - [7:0] isolation fraction in units of 1/256 (staged)
    * - 0x018
      - ``STATUS``
      - RO
      - 0x00000000
      - [0] ``EVENT_OPEN``, [1] ``READOUT_BUSY``, [15:8] ``SHORT_COUNT``,
-       [23:16] ``LONG_COUNT`` (both saturate at 255)
+       [23:16] ``LONG_COUNT``, [31:24] ``EARLY_COUNT`` (each saturates at
+       255)
    * - 0x01C
      - ``ERROR``
      - W1C
      - 0x00000000
-     - [0] ``SHORT_EVENT``, [1] ``LONG_EVENT``
+     - [0] ``SHORT_EVENT``, [1] ``LONG_EVENT``, [2] ``EARLY_START``
    * - 0x020
      - ``EVENT_COUNT``
      - RO
@@ -287,6 +302,12 @@ other access returns ``OKAY``.
      - 0x00000000
      - [15:0] pileup density of the last event whose median is complete,
        with 6 fractional bits
+   * - 0x028
+     - ``COMMIT``
+     - WO
+     -
+     - [0] write 1 to copy the four staged registers to the active set
+       (reads return 0)
 
 ``CONTROL``, the thresholds and ``ISO_FRACTION`` are in the ``axi_clk``
 domain and are reset by ``axi_rst_n``. ``STATUS``, ``ERROR``, ``EVENT_COUNT``
@@ -298,13 +319,23 @@ data are accepted together, in the cycle in which both ``s_axi_awvalid`` and
 A read is accepted once the previous read data has been taken.
 ``s_axi_bvalid`` and ``s_axi_rvalid`` stay high until their handshake.
 
-Configuration is sampled for each event when its readout starts. All four
-configuration registers are sampled in one cycle, so an event always sees one
-configuration. A readout starts once the event's phi row 68 has been written
-to the event buffer and the previous readout has ended: at full rate about 4
-cycles before the event's last beat, and within the throughput contract at
-most 15 cycles after it. For a short event it starts after the event is
-closed.
+``SEED_THRESHOLD``, ``CONE_THRESHOLD_1``, ``CONE_THRESHOLD_2`` and
+``ISO_FRACTION`` are staging registers. A write or read reaches the staged
+value only, and a write has no effect on events until you write ``COMMIT``.
+A write to ``COMMIT`` with ``s_axi_wstrb[0]`` set and bit 0 of the data at 1
+copies all four staged values to the active set at once, before its write
+response is sent. Any other write to ``COMMIT`` changes nothing and returns
+``OKAY``. The active set is in the ``clk`` domain, cannot be read, and is
+reset by ``rst_n`` to the reset values of the staged registers.
+``CONTROL.ENABLE`` is not staged and acts at once.
+
+Each event uses the active set as it is when its readout starts, so it sees
+either the whole old or the whole new committed configuration, whatever the
+order of the register writes. A readout starts once the event's phi row 68
+has been written to the event buffer and the previous readout has ended: at
+full rate about 4 cycles before the event's last beat, and within the
+throughput contract at most 15 cycles after it. For a short event it starts
+after the event is closed.
 
 Resets
 ------
@@ -328,23 +359,27 @@ an edge, count from the next edge.
      - 3 (on ``clk``)
      - 3 after ``rst_n`` rises
      - Tower beats are ignored, ``cand_valid`` and ``cand_last`` are 0, the
-       ``clk``-domain registers read their reset values. An event that was
-       open or being read out is lost.
+       ``clk``-domain registers read their reset values and the active
+       configuration holds its reset values. An event that was open or
+       being read out is lost.
    * - ``axi_rst_n`` low
      - 3 (on ``axi_clk``)
      - 3 after ``axi_rst_n`` rises
      - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
-       ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0. The configuration
-       registers hold their reset values. An access in progress is lost.
+       ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0. ``CONTROL`` and the
+       staged registers hold their reset values. An access in progress is
+       lost.
 
 From edge 3 after a reset pin rises, the domain works normally. A beat
 sampled at that edge is accepted, and a master that raises a valid signal in
 the cycle after edge 2 has its request accepted at edge 4 or later.
 
 Each reset acts on its own domain only. A core reset leaves the AXI
-registers as they are. An AXI reset leaves events in flight alone. The core
-uses the reset values of the configuration from the next readout that starts
-after the AXI registers were reset.
+registers as they are but returns the active configuration to its reset
+values, so after a core reset you must write ``COMMIT`` again to use the
+staged values. An AXI reset leaves events in flight and the active
+configuration alone, so events keep the last committed configuration until
+the next ``COMMIT``.
 
 Where requests meet
 -------------------
@@ -358,11 +393,13 @@ Where requests meet
      - The read returns the value from before the write.
    * - A write of 1 to an ``ERROR`` bit in the cycle in which the block sets it
      - The bit stays set.
-   * - A configuration write while events flow
-     - The new value is used by the events whose readout starts after the
+   * - A ``COMMIT`` write while events flow
+     - The new set is used by the events whose readout starts after the
        write's response. An event whose readout starts while the write is in
-       progress sees either the old or the new value of that register, and
-       the order is free.
+       progress sees either the whole old or the whole new set, and the
+       order is free.
+   * - A threshold or ``ISO_FRACTION`` write while events flow
+     - No event sees it before the next ``COMMIT``.
    * - ``tower_start`` inside an event
      - See Malformed events.
    * - ``ENABLE`` written to 0 inside an event

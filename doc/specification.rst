@@ -234,13 +234,22 @@ out in the Vavau-TAU interface, section Candidate output.
 Configuration and event parity
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The AXI registers are in the ``axi_clk`` domain. Shadow registers in the
-``clk`` domain load all four configuration registers in the cycle a readout
-starts, and the top writes them to the tiles' set of that event's parity with
-the first row. The offsets of an event are written to the tiles' set of its
-parity when its median is ready. Each tile holds two configuration sets and
-two offset sets, selected by the parity that travels with the rows, and uses
-the set of a row's parity for every seed of that row.
+The AXI registers are in the ``axi_clk`` domain. The four thresholds that
+software writes are staging registers, and a write of 1 to ``COMMIT`` copies
+them to an active set in the ``clk`` domain. The commit is registered once in
+the ``axi_clk`` domain, and its pulse, one ``axi_clk`` cycle long, loads the
+active set on two ``clk`` edges with the same values, both before the write
+response can be taken. The active set sits behind its own clock gate
+(``u_gate_active``) and is reset by ``rst_n``. Shadow registers in the
+``clk`` domain load all four fields from the active set in the cycle a
+readout starts, and the top writes them to the tiles' set of that event's
+parity with the first row. A commit and a readout start at the same edge
+give the shadow registers the old set, so an event never sees a mixture.
+
+The offsets of an event are written to the tiles' set of its parity when its
+median is ready. Each tile holds two configuration sets and two offset sets,
+selected by the parity that travels with the rows, and uses the set of a
+row's parity for every seed of that row.
 
 Two sets are needed because the next event's configuration arrives with its
 first row, one row step after the previous event's last row, while the
@@ -249,15 +258,23 @@ seeds of that row are still in the lane pipeline.
 Malformed events
 ~~~~~~~~~~~~~~~~
 
-The outcome of a ``tower_start`` inside an event, of an event that times
-out, and of beats past the 144th, is given in the Vavau-TAU interface,
-section Malformed events. The feeder closes an event at its 144th beat, at a
-``tower_start``, or 168 cycles after its first beat, whichever comes first.
+The outcome of an early ``tower_start``, of an event that times out, and of
+beats past the 144th, is given in the Vavau-TAU interface, section Malformed
+events. The feeder closes an event at its 144th beat, or 168 cycles after its
+first beat, or at an accepted ``tower_start``, whichever comes first.
 Within the throughput contract no beat of the event can arrive after that
-point, so at 2 lanes every short event is closed by the time-out and not by
-the next event's start. An 8-bit counter started by the first beat measures
-the 168 cycles, and its compare is registered so that the close leaves a
-flop.
+point. An 8-bit counter started by the first beat measures the 168 cycles,
+and its compare is registered so that the close leaves a flop.
+
+A second counter of 9 bits measures the cycles since the last accepted
+start and stops at ``START_SPACING`` (336, or 168 with 4 lanes). Its compare
+is registered into a flag that is set at reset, cleared by an accepted start
+and set again ``START_SPACING`` cycles later. A start sampled while the flag
+is clear is early. The feeder frames its beat as a beat without a start and
+reports it to ``EARLY_COUNT`` and ``EARLY_START``. Accepted starts are
+therefore at least 168 cycles apart, so every short event is closed by its
+time-out, at 4 lanes possibly at the same edge as the next start, and never
+earlier by a start.
 
 When a short event is closed, its missing beats count as zero, and its
 partial row, if any, is written with zeros in the missing half. Its median
@@ -268,12 +285,12 @@ starts. The missing sums therefore cannot be inserted one a cycle.
 A short event is read out in full, 320 cycles, although it arrived in
 fewer beats. Its readout can start as soon as it is closed, so the readout
 of the next event waits for it only by a few cycles (see Throughput and
-latency). The throughput contract covers every ``tower_start``, including
-one that closes a short event. Within the contract a short or long event is
-processed like any other and the latency bound holds for it and for the
-events after it. A start that comes earlier is outside the contract, and
-neither the bound nor the contents of the neighbouring events are then
-promised.
+latency). Within the throughput contract a short or long event is processed
+like any other and the latency bound holds for it and for the events after
+it. A single bit error that raises ``tower_start`` inside an event is taken
+as an early start and changes neither that event nor the later ones. An
+event whose first beat really comes early is lost instead. Its beats are
+dropped, and the next start that is not early opens an event again.
 
 Sizing
 ------
@@ -793,6 +810,6 @@ SRAM read path (estimate)      891 - 27 - 240 = 624 ps for the wire to the row
                                register beside the SRAM and its setup
 Scan capacity                  20 x 300 = 6,000 flops per tile against 4,928
                                in the quick count, 16 x 300 = 4,800 in the
-                               top's ``clk`` domain, 300 in its ``axi_clk``
-                               domain
+                               top's ``clk`` domain against about 4,250, 300
+                               in its ``axi_clk`` domain against 141
 ============================== ================================================

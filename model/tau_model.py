@@ -2,7 +2,7 @@
 # Vavau-TAU reference model
 
 import sys
-from dataclasses import dataclass
+from dataclasses import dataclass, field, replace
 
 ETA_TOWERS = 64
 PHI_ROWS = 72
@@ -20,6 +20,18 @@ CONE_AREAS = {1: 5, 2: 13, 3: 29}
 ANNULUS_AREAS = {1: 44, 2: 36, 3: 20}
 RING_SIZES = (1, 4, 8, 16, 20)
 RING_RADIUS = 4
+
+# throughput contract of the built lane count
+LANES = 2
+START_SPACING = 672 // LANES
+BEAT_SPREAD = 168
+
+# configuration registers
+SEED_THRESHOLD = 0x008
+CONE_THRESHOLD_1 = 0x00C
+CONE_THRESHOLD_2 = 0x010
+ISO_FRACTION = 0x014
+COMMIT = 0x028
 
 # Neighbours a seed must exceed, then those it must not be below
 STRICT_NEIGHBOURS = ((-1, -1), (-1, 0), (-1, 1), (0, -1))
@@ -41,11 +53,50 @@ class Config:
         self.iso_fraction &= 0xFF
 
 
+CONFIG_FIELDS = {
+    SEED_THRESHOLD: "seed_threshold",
+    CONE_THRESHOLD_1: "cone_threshold_1",
+    CONE_THRESHOLD_2: "cone_threshold_2",
+    ISO_FRACTION: "iso_fraction",
+}
+
+
+class ConfigRegisters:
+    """Staging registers as the AXI slave sees them, and the active set that readouts sample."""
+
+    def __init__(self):
+        self.staging = Config()
+        self.active = Config()
+
+    def write(self, address, data, strobe=0xF):
+        bytes_written = sum(0xFF << (8 * lane) for lane in range(4) if strobe >> lane & 1)
+        if address in CONFIG_FIELDS:
+            name = CONFIG_FIELDS[address]
+            old = getattr(self.staging, name)
+            self.staging = replace(self.staging, **{name: (old & ~bytes_written) | (data & bytes_written)})
+        elif address == COMMIT and strobe & 1 and data & 1:
+            self.active = replace(self.staging)
+
+    def read(self, address):
+        if address in CONFIG_FIELDS:
+            return getattr(self.staging, CONFIG_FIELDS[address])
+        return 0
+
+
 @dataclass
 class EventFlags:
     short: bool = False
     long: bool = False
     beats: int = 0
+    first: int = 0
+
+
+@dataclass
+class Framing:
+    events: list = field(default_factory=list)
+    early: int = 0
+    short: int = 0
+    long: int = 0
 
 
 def ring_of(deta, dphi):
@@ -208,41 +259,68 @@ def place_beat(grid, index, data):
         grid[phi][first_eta + position] = (data >> (TOWER_BITS * position)) & TOWER_MAX
 
 
-def events_from_beats(beats, enable=True):
-    """Frame valid beats into events. enable is one value or one per beat.
+def frame_beats(beats, enable=True, cycles=None):
+    """Frame valid beats into events and count what the status register counts.
 
-    An event still short of 144 beats at the end of the list has not been
-    closed and is left out.
+    enable is one value or one per beat. cycles, when given, holds the clk edge at which each beat
+    is sampled, and brings in the start spacing and the time-out. Without cycles every start is
+    taken, and an event still short of 144 beats at the end of the list has not been closed and is
+    left out. With cycles the time-out closes it.
     """
     if isinstance(enable, bool):
         enable = [enable] * len(beats)
-    events = []
+    timed = cycles is not None
+    framing = Framing()
     grid = None
     flags = None
     count = 0
+    opened = None
+    accepted = None
     last = None
 
-    for (start, data), enabled in zip(beats, enable):
+    def close_short():
+        flags.short = True
+        flags.beats = count
+        framing.events.append((grid, flags))
+        framing.short += 1
+
+    for index, ((start, data), enabled) in enumerate(zip(beats, enable)):
+        cycle = cycles[index] if timed else None
+
+        # Close an event whose beats ran out of time
+        if timed and grid is not None and cycle - opened >= BEAT_SPREAD:
+            close_short()
+            grid = None
+            flags = None
+            last = None
+
+        # Take a start that comes too soon after the last one as a plain beat
+        if timed and start:
+            if accepted is not None and cycle - accepted < START_SPACING:
+                start = False
+                framing.early += 1
+            else:
+                accepted = cycle
+
         # Handle a start
         if start:
             last = None
             if grid is not None:
-                flags.short = True
-                flags.beats = count
-                events.append((grid, flags))
+                close_short()
                 grid = None
                 flags = None
             if not enabled:
                 continue
             grid = empty_grid()
-            flags = EventFlags()
+            flags = EventFlags(first=index)
             count = 0
-            last = None
+            opened = cycle
 
         # Drop beats outside an event, flag the first beyond the 144th
         if grid is None:
             if last is not None and not last[1].long:
                 last[1].long = True
+                framing.long += 1
             continue
 
         place_beat(grid, count, data)
@@ -250,11 +328,17 @@ def events_from_beats(beats, enable=True):
         if count == BEATS_PER_EVENT:
             flags.beats = count
             last = (grid, flags)
-            events.append(last)
+            framing.events.append(last)
             grid = None
             flags = None
 
-    return events
+    if timed and grid is not None:
+        close_short()
+    return framing
+
+
+def events_from_beats(beats, enable=True, cycles=None):
+    return frame_beats(beats, enable, cycles).events
 
 
 # Self-check
@@ -295,6 +379,25 @@ def selftest():
     events = events_from_beats(beats_from_grid(grid))
     if len(events) != 1 or events[0][0] != grid or events[0][1] != EventFlags(beats=144):
         print("FAIL beat round trip")
+        failures += 1
+
+    # Check the start spacing on one event with a stray start inside it
+    beats = beats_from_grid(grid)
+    beats[40] = (True, beats[40][1])
+    framing = frame_beats(beats, cycles=list(range(BEATS_PER_EVENT)))
+    if framing.early != 1 or len(framing.events) != 1 or framing.events[0][0] != grid:
+        print("FAIL stray start inside an event")
+        failures += 1
+
+    # Check that thresholds wait for the commit
+    registers = ConfigRegisters()
+    registers.write(CONE_THRESHOLD_2, 500)
+    if registers.active != Config() or registers.read(CONE_THRESHOLD_2) != 500:
+        print("FAIL staging write before the commit")
+        failures += 1
+    registers.write(COMMIT, 1)
+    if registers.active != Config(cone_threshold_2=500):
+        print("FAIL commit")
         failures += 1
 
     print("SELFTEST PASS" if failures == 0 else f"SELFTEST FAIL ({failures})")

@@ -35,6 +35,7 @@ module tau_axi_regs
   input  logic                           event_closed,
   input  logic                           event_short,
   input  logic                           event_long,
+  input  logic                           event_early,
   input  logic                           readout_busy,
   input  logic                           density_valid,
   input  logic [DENSITY_BITS-1:0]        density,
@@ -64,6 +65,7 @@ module tau_axi_regs
   localparam int REG_ERROR = 7;
   localparam int REG_EVENT_COUNT = 8;
   localparam int REG_LAST_DENSITY = 9;
+  localparam int REG_COMMIT = 10;
 
   localparam logic [31:0] ID_VALUE = 32'h5441_5501;
 
@@ -96,9 +98,9 @@ module tau_axi_regs
   logic [3:0] read_register;
 
   assign write_register = awaddr_q[5:2];
-  assign write_known = awaddr_q[1:0] == 2'b00 && awaddr_q[AXI_ADDR_BITS-1:6] == '0 && write_register <= 4'(REG_LAST_DENSITY);
+  assign write_known = awaddr_q[1:0] == 2'b00 && awaddr_q[AXI_ADDR_BITS-1:6] == '0 && write_register <= 4'(REG_COMMIT);
   assign read_register = araddr_q[5:2];
-  assign read_known = araddr_q[1:0] == 2'b00 && araddr_q[AXI_ADDR_BITS-1:6] == '0 && read_register <= 4'(REG_LAST_DENSITY);
+  assign read_known = araddr_q[1:0] == 2'b00 && araddr_q[AXI_ADDR_BITS-1:6] == '0 && read_register <= 4'(REG_COMMIT);
 
   // Accept a write once both channels are valid and the last response is taken
   logic write_ready_q;
@@ -123,22 +125,23 @@ module tau_axi_regs
   assign s_axi_awready = write_ready_q;
   assign s_axi_wready = write_ready_q;
 
-  // Write the configuration registers byte by byte
+  // Write the staging registers byte by byte
   logic                           control_enable_q;
   logic [TOWER_BITS-1:0]          seed_threshold_q;
   logic [CONE_THRESHOLD_BITS-1:0] cone_threshold_1_q;
   logic [CONE_THRESHOLD_BITS-1:0] cone_threshold_2_q;
   logic [FRACTION_BITS-1:0]       iso_fraction_q;
   logic                           clear_toggle_q;
-  logic [1:0]                     clear_bits_q;
+  logic [2:0]                     clear_bits_q;
+  logic                           commit_q;
   logic [WRITE_BITS-1:0]          byte_mask;
-  logic                           write_hit [REG_LAST_DENSITY+1];
+  logic                           write_hit [REG_COMMIT+1];
 
   always_comb begin
     for (int b = 0; b < WRITE_BITS / 8; b++) begin
       byte_mask[8*b +: 8] = {8{wstrb_q[b]}};
     end
-    for (int r = 0; r <= REG_LAST_DENSITY; r++) begin
+    for (int r = 0; r <= REG_COMMIT; r++) begin
       write_hit[r] = write_accept && write_known && write_register == 4'(r);
     end
   end
@@ -151,7 +154,8 @@ module tau_axi_regs
       cone_threshold_2_q <= CONE_THRESHOLD_BITS'(400);
       iso_fraction_q <= FRACTION_BITS'(8'h33);
       clear_toggle_q <= 1'b0;
-      clear_bits_q <= 2'b00;
+      clear_bits_q <= 3'b000;
+      commit_q <= 1'b0;
     end else begin
       if (write_hit[REG_CONTROL] && wstrb_q[0]) begin
         control_enable_q <= wdata_q[0];
@@ -170,8 +174,9 @@ module tau_axi_regs
       end
       if (write_hit[REG_ERROR] && wstrb_q[0]) begin
         clear_toggle_q <= !clear_toggle_q;
-        clear_bits_q <= wdata_q[1:0];
+        clear_bits_q <= wdata_q[2:0];
       end
+      commit_q <= write_hit[REG_COMMIT] && wstrb_q[0] && wdata_q[0];
     end
   end
 
@@ -180,9 +185,10 @@ module tau_axi_regs
   // Keep the status in the core domain
   logic                     clear_seen_q;
   logic                     clear_pulse;
-  logic [1:0]               error_q;
+  logic [2:0]               error_q;
   logic [7:0]               short_count_q;
   logic [7:0]               long_count_q;
+  logic [7:0]               early_count_q;
   logic [31:0]              event_count_q;
   logic [DENSITY_BITS-1:0]  last_density_q;
 
@@ -190,16 +196,19 @@ module tau_axi_regs
   logic event_closed_q;
   logic event_short_q;
   logic event_long_q;
+  logic event_early_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_closed_q <= 1'b0;
       event_short_q <= 1'b0;
       event_long_q <= 1'b0;
+      event_early_q <= 1'b0;
     end else begin
       event_closed_q <= event_closed;
       event_short_q <= event_short;
       event_long_q <= event_long;
+      event_early_q <= event_early;
     end
   end
 
@@ -212,19 +221,24 @@ module tau_axi_regs
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      error_q <= 2'b00;
+      error_q <= 3'b000;
       short_count_q <= '0;
       long_count_q <= '0;
+      early_count_q <= '0;
       event_count_q <= '0;
       last_density_q <= '0;
     end else begin
       error_q[0] <= event_short_q || (error_q[0] && !(clear_pulse && clear_bits_q[0]));
       error_q[1] <= event_long_q || (error_q[1] && !(clear_pulse && clear_bits_q[1]));
+      error_q[2] <= event_early_q || (error_q[2] && !(clear_pulse && clear_bits_q[2]));
       if (event_short_q && short_count_q != 8'hff) begin
         short_count_q <= short_count_q + 1'b1;
       end
       if (event_long_q && long_count_q != 8'hff) begin
         long_count_q <= long_count_q + 1'b1;
+      end
+      if (event_early_q && early_count_q != 8'hff) begin
+        early_count_q <= early_count_q + 1'b1;
       end
       if (event_closed_q) begin
         event_count_q <= event_count_q + 1'b1;
@@ -251,8 +265,8 @@ module tau_axi_regs
       4'(REG_CONE_THRESHOLD_1): read_value[CONE_THRESHOLD_BITS-1:0] = cone_threshold_1_q;
       4'(REG_CONE_THRESHOLD_2): read_value[CONE_THRESHOLD_BITS-1:0] = cone_threshold_2_q;
       4'(REG_ISO_FRACTION):     read_value[FRACTION_BITS-1:0] = iso_fraction_q;
-      4'(REG_STATUS):           read_value = {8'h00, long_count_q, short_count_q, 6'h00, readout_busy, event_open};
-      4'(REG_ERROR):            read_value[1:0] = error_q;
+      4'(REG_STATUS):           read_value = {early_count_q, long_count_q, short_count_q, 6'h00, readout_busy, event_open};
+      4'(REG_ERROR):            read_value[2:0] = error_q;
       4'(REG_EVENT_COUNT):      read_value = event_count_q;
       4'(REG_LAST_DENSITY):     read_value[DENSITY_BITS-1:0] = last_density_q;
       default:                  read_value = '0;
@@ -280,7 +294,36 @@ module tau_axi_regs
 
   assign s_axi_arready = read_ready_q;
 
-  // Sample the configuration when a readout starts, and write it with its first row
+  // Copy the staging registers to the active set on a commit
+  // The commit pulse lasts one axi_clk cycle, so the active set loads twice with the same values.
+  logic [TOWER_BITS-1:0]          active_seed_threshold_q;
+  logic [CONE_THRESHOLD_BITS-1:0] active_cone_threshold_1_q;
+  logic [CONE_THRESHOLD_BITS-1:0] active_cone_threshold_2_q;
+  logic [FRACTION_BITS-1:0]       active_iso_fraction_q;
+  logic                           active_clk;
+
+  tau_clock_gate u_gate_active (
+    .clk        (clk),
+    .enable     (commit_q || !rst_n),
+    .test_enable(scan_enable),
+    .gated_clk  (active_clk)
+  );
+
+  always_ff @(posedge active_clk) begin
+    if (!rst_n) begin
+      active_seed_threshold_q <= TOWER_BITS'(8);
+      active_cone_threshold_1_q <= CONE_THRESHOLD_BITS'(200);
+      active_cone_threshold_2_q <= CONE_THRESHOLD_BITS'(400);
+      active_iso_fraction_q <= FRACTION_BITS'(8'h33);
+    end else begin
+      active_seed_threshold_q <= seed_threshold_q;
+      active_cone_threshold_1_q <= cone_threshold_1_q;
+      active_cone_threshold_2_q <= cone_threshold_2_q;
+      active_iso_fraction_q <= iso_fraction_q;
+    end
+  end
+
+  // Sample the active set when a readout starts, and write it with its first row
   logic config_stage_q;
 
   always_ff @(posedge clk) begin
@@ -304,10 +347,10 @@ module tau_axi_regs
 
   always_ff @(posedge config_clk) begin
     config_parity <= readout_parity;
-    config_seed_threshold <= seed_threshold_q;
-    config_cone_threshold_1 <= cone_threshold_1_q;
-    config_cone_threshold_2 <= cone_threshold_2_q;
-    config_iso_fraction <= iso_fraction_q;
+    config_seed_threshold <= active_seed_threshold_q;
+    config_cone_threshold_1 <= active_cone_threshold_1_q;
+    config_cone_threshold_2 <= active_cone_threshold_2_q;
+    config_iso_fraction <= active_iso_fraction_q;
   end
 
 endmodule

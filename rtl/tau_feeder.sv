@@ -25,6 +25,7 @@ module tau_feeder
   output logic                         event_closed,
   output logic                         event_short,
   output logic                         event_long,
+  output logic                         event_early,
   output logic                         open_parity,
   output logic                         close_parity,
   output logic [ROW_INDEX_BITS-1:0]    close_rows,
@@ -40,6 +41,7 @@ module tau_feeder
   localparam int QUAD_BITS = TOWER_BITS + 2;
   localparam int BEAT_BLOCKS = BEAT_TOWERS / REGION_TOWERS;
   localparam int BEAT_WINDOW = 168;
+  localparam int SPACING_BITS = 9;
 
   // Register the tower pins
   logic                 tower_valid_q;
@@ -70,6 +72,35 @@ module tau_feeder
     enable_q <= enable;
   end
 
+  // Space the accepted starts
+  // A start that comes less than START_SPACING cycles after the last accepted start is taken as a
+  // bit error on tower_start, and its beat is framed as a beat without a start. The compare is
+  // registered like the time-out, and the first start after reset always counts as spaced.
+  logic [SPACING_BITS-1:0] spacing_q;
+  logic                    spaced_q;
+  logic                    start;
+
+  assign start = tower_valid_q && tower_start_q && spaced_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spacing_q <= '0;
+      spaced_q <= 1'b1;
+    end else begin
+      if (start) begin
+        spacing_q <= SPACING_BITS'(1);
+      end else if (!spaced_q) begin
+        spacing_q <= spacing_q + 1'b1;
+      end
+
+      if (start) begin
+        spaced_q <= 1'b0;
+      end else if (spacing_q == SPACING_BITS'(START_SPACING - 1)) begin
+        spaced_q <= 1'b1;
+      end
+    end
+  end
+
   // Frame events
   logic       open_q;
   logic       full_q;
@@ -79,7 +110,7 @@ module tau_feeder
   logic [7:0] age_q;
   logic       timeout_q;
 
-  logic       start;
+  logic       plain_beat;
   logic       open_new;
   logic       close_short;
   logic       event_beat;
@@ -87,13 +118,13 @@ module tau_feeder
   logic       last_beat;
   logic       long_beat;
 
-  assign start = tower_valid_q && tower_start_q;
+  assign plain_beat = tower_valid_q && !start;
   assign open_new = start && enable_q;
   assign close_short = (start || timeout_q) && open_q;
-  assign event_beat = open_new || (tower_valid_q && !tower_start_q && open_q && !timeout_q);
+  assign event_beat = open_new || (plain_beat && open_q && !timeout_q);
   assign beat_index = open_new ? 8'd0 : count_q;
   assign last_beat = event_beat && (beat_index == 8'(BEATS_PER_EVENT - 1));
-  assign long_beat = tower_valid_q && !tower_start_q && !open_q && full_q && !long_seen_q;
+  assign long_beat = plain_beat && !open_q && full_q && !long_seen_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -155,6 +186,7 @@ module tau_feeder
   assign event_closed = close_short || last_beat;
   assign event_short = close_short;
   assign event_long = long_beat;
+  assign event_early = tower_valid_q && tower_start_q && !spaced_q;
   assign close_parity = parity_q;
   assign close_rows = last_beat ? ROW_INDEX_BITS'(PHI_ROWS) : count_q[ROW_INDEX_BITS:1] + ROW_INDEX_BITS'(count_q[0]);
   assign event_open = open_q;

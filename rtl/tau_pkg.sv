@@ -5,6 +5,7 @@ package tau_pkg;
   // sizing
   localparam int LANES = 2;
   localparam int ROW_STEP = 8 / LANES;
+  localparam int START_SPACING = 672 / LANES;
 
   // event geometry
   localparam int ETA_TOWERS = 64;

@@ -72,6 +72,7 @@ module tau_top
   logic                                 event_closed;
   logic                                 event_short;
   logic                                 event_long;
+  logic                                 event_early;
   logic                                 open_parity;
   logic                                 close_parity;
   logic [ROW_INDEX_BITS-1:0]            close_rows;
@@ -96,6 +97,7 @@ module tau_top
     .event_closed     (event_closed),
     .event_short      (event_short),
     .event_long       (event_long),
+    .event_early      (event_early),
     .open_parity      (open_parity),
     .close_parity     (close_parity),
     .close_rows       (close_rows),
@@ -218,6 +220,7 @@ module tau_top
     .event_closed           (event_closed),
     .event_short            (event_short),
     .event_long             (event_long),
+    .event_early            (event_early),
     .readout_busy           (readout_busy),
     .density_valid          (density_valid),
     .density                (density),

@@ -1,7 +1,7 @@
 # Top-level testbench
 
 BENCH_WORK := $(BUILD)/bench
-BENCH_TESTS := workload pileup ties edges malformed axi_ready axi_stall core_reset axi_reset config
+BENCH_TESTS := workload pileup ties edges malformed axi_ready axi_stall core_reset axi_reset config early commit
 BENCH_PERIOD_NS := 0.891
 BENCH_THREADS := 4
 # the kit has no Verilog of its clock gate cell, so the bench brings one

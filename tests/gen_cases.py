@@ -20,6 +20,10 @@ RANDOM = 2
 
 NO_CHANGE = 0xFFF
 TILE_COLUMNS = 8
+
+# offsets after an event's first beat between which its readout can start, at the bench's slack
+READOUT_FROM = 110
+READOUT_TO = 215
 TILES = model.ETA_TOWERS // TILE_COLUMNS
 
 
@@ -503,6 +507,8 @@ class Run:
         self.rng = rng
         self.configs = [model.Config()]
         self.events = []
+        self.writes = []
+        self.framing = []
 
     def config(self, **fields):
         config = model.Config(**fields)
@@ -511,14 +517,40 @@ class Run:
         return self.configs.index(config)
 
     def add(self, grid=None, beats=None, pattern=FAST, config=0, new_config=None, offset=NO_CHANGE,
-            axi_reset=False, core_reset=False, lost=False, enabled=True):
+            axi_reset=False, core_reset=False, lost=False, enabled=True, cycles=None):
         if beats is None:
             beats = model.beats_from_grid(grid)
         self.events.append({
             "beats": beats, "pattern": pattern, "cfg_a": config,
             "cfg_b": config if new_config is None else new_config, "offset": offset,
             "axi_reset": axi_reset, "core_reset": core_reset, "lost": lost, "enabled": enabled,
+            "cycles": cycles,
         })
+
+    def write_register(self, event, offset, address, data, strobe=0xF):
+        self.writes.append((event, offset, address, data, strobe))
+
+    def settle_configs(self, first):
+        """Give each event the active set before and after its readout window, from the planned writes.
+
+        The bench commits configuration first before the first event. Only a commit may fall in a
+        window, so that an event sees one of two whole sets.
+        """
+        registers = model.ConfigRegisters()
+        for address, name in model.CONFIG_FIELDS.items():
+            registers.write(address, getattr(self.configs[first], name))
+        registers.write(model.COMMIT, 1)
+        for index, event in enumerate(self.events):
+            writes = [write for write in self.writes if write[0] == index]
+            for low, high, key in ((0, READOUT_FROM, None), (READOUT_FROM, READOUT_TO + 1, "cfg_a"),
+                                   (READOUT_TO + 1, 1 << 16, "cfg_b")):
+                if key is not None:
+                    event[key] = self.config(**vars(registers.active))
+                for _, offset, address, data, strobe in writes:
+                    if low <= offset < high:
+                        require(key != "cfg_a" or address == model.COMMIT,
+                                f"{self.name} event {index}: write to 0x{address:03x} in the readout window")
+                        registers.write(address, data, strobe)
 
     def frame(self):
         """Frame each stretch between core resets with the model."""
@@ -527,28 +559,36 @@ class Run:
             if event["core_reset"] or not segments:
                 segments.append([])
             segments[-1].append(event)
+        self.framing = []
         for segment in segments:
             stream = []
             enable = []
+            owners = []
             for event in segment:
                 stream += event["beats"]
                 enable += [event["enabled"]] * len(event["beats"])
-            framed = model.events_from_beats(stream, enable)
-            opening = [event for event in segment if event["beats"][0][0] and event["enabled"]]
-            for event in segment:
+                owners += [event] * len(event["beats"])
                 event["grid"] = None
                 event["flags"] = None
-            for event, (grid, flags) in zip(opening, framed):
-                event["grid"] = grid
-                event["flags"] = flags
+            timed = all(event["cycles"] is not None for event in segment)
+            cycles = [cycle for event in segment for cycle in event["cycles"]] if timed else None
+            framing = model.frame_beats(stream, enable, cycles)
+            for grid, flags in framing.events:
+                owners[flags.first]["grid"] = grid
+                owners[flags.first]["flags"] = flags
+            self.framing.append(framing)
 
     def write(self, folder):
         self.frame()
         beat_lines = []
         event_lines = []
         expect_lines = []
+        schedule_lines = []
         for index, event in enumerate(self.events):
             beat_lines += [f"{data:080x}" for _, data in event["beats"]]
+            if event["cycles"] is not None:
+                schedule_lines += [f"{int(start) << 20 | cycle:06x}"
+                                   for (start, _), cycle in zip(event["beats"], event["cycles"])]
             closed = event["grid"] is not None
             output = closed and not event["lost"]
             flags = event["flags"]
@@ -571,18 +611,29 @@ class Run:
             descriptor |= density << 32
             descriptor |= event["offset"] << 48
             descriptor |= int(event["core_reset"]) << 60
+            descriptor |= int(not event["enabled"]) << 61
             event_lines.append(f"{descriptor:016x}")
             expect_lines += [f"{word:08x}" for word in words]
             self.report(index, event, output, words, density)
 
         config_lines = [f"{c.seed_threshold:08x}{c.cone_threshold_1:08x}{c.cone_threshold_2:08x}"
                         f"{c.iso_fraction:08x}" for c in self.configs]
-        for suffix, lines in (("beats", beat_lines), ("events", event_lines),
-                              ("expect", expect_lines), ("configs", config_lines)):
+        write_lines = [f"{event:02x}{offset:04x}{address:03x}{strobe:01x}{data:08x}"
+                       for event, offset, address, data, strobe in self.writes]
+        files = [("beats", beat_lines), ("events", event_lines), ("expect", expect_lines),
+                 ("configs", config_lines)]
+        if schedule_lines:
+            files.append(("schedule", schedule_lines))
+        if write_lines:
+            files.append(("writes", write_lines))
+        for suffix, lines in files:
             path = folder / f"{self.name}_{suffix}.hex"
             path.write_text("\n".join([HEADER] + lines) + "\n")
         print(f"{self.name}: {len(self.events)} events, {len(beat_lines)} beats, "
-              f"{len(self.configs)} configs")
+              f"{len(self.configs)} configs, {len(self.writes)} register writes")
+        for framing in self.framing:
+            if framing.early:
+                print(f"  {self.name}: {framing.early} early starts, {framing.short} short, {framing.long} long")
 
     def report(self, index, event, output, words, density):
         if not output:
@@ -809,10 +860,161 @@ def config_run(rng):
     return run
 
 
+def slow_cycles(at, count):
+    return [at + index * (model.BEAT_SPREAD - 1) // max(count - 1, 1) for index in range(count)]
+
+
+def early_run(rng):
+    """Stray starts inside and between events, at the edges that the schedule gives."""
+    run = Run("early", rng)
+    spacing = model.START_SPACING
+
+    def event(at, grid, starts=(), count=model.BEATS_PER_EVENT, pattern=FAST, enabled=True):
+        beats = model.beats_from_grid(grid)[:count]
+        for index in starts:
+            beats[index] = (True, beats[index][1])
+        cycles = slow_cycles(at, count) if pattern == SLOW else [at + index for index in range(count)]
+        run.add(beats=beats, cycles=cycles, pattern=pattern, enabled=enabled)
+
+    def stray(at, count, enabled=True):
+        beats = [(index == 0, rng.getrandbits(model.BEAT_TOWERS * model.TOWER_BITS)) for index in range(count)]
+        run.add(beats=beats, cycles=[at + index for index in range(count)], enabled=enabled)
+
+    # a bit error on beat 40, then starts on the last and on the second beat
+    event(0, full_tile_event(rng, run.configs[0]), starts=(40,))
+    event(spacing, sparse_event(rng), starts=(143,))
+    event(2 * spacing, full_tile_event(rng, run.configs[0]), starts=(1,))
+
+    # early starts after a closed event, 200 and 335 cycles after the accepted one
+    stray(2 * spacing + 200, 4)
+    event(3 * spacing, sparse_event(rng))
+    stray(4 * spacing - 1, 1)
+    event(4 * spacing, full_tile_event(rng, run.configs[0]), starts=(100,), pattern=SLOW)
+
+    # a short event closed by the time-out, and a start at the edge of the time-out
+    event(5 * spacing, sparse_event(rng, seeds=(10, 30)), count=101)
+    stray(5 * spacing + model.BEAT_SPREAD, 2)
+    event(6 * spacing, full_tile_event(rng, run.configs[0]))
+
+    # with ENABLE 0 a start still moves the spacing, and an early one is still counted
+    disabled = 6 * spacing + 400
+    event(disabled, sparse_event(rng), enabled=False)
+    stray(disabled + 200, 1, enabled=False)
+    event(disabled + 300, sparse_event(rng, seeds=(20, 30)), count=20)
+    event(disabled + spacing, full_tile_event(rng, run.configs[0]))
+
+    event(disabled + 2 * spacing, sparse_event(rng), starts=(143,), pattern=SLOW)
+    event(disabled + 3 * spacing, full_tile_event(rng, run.configs[0]), starts=(70,))
+
+    run.frame()
+    framing = run.framing[0]
+    require((framing.early, framing.short, framing.long) == (11, 1, 2),
+            f"early run: {framing.early} early, {framing.short} short, {framing.long} long")
+    opened = [index for index, event in enumerate(run.events) if event["grid"] is not None]
+    require(opened == [0, 1, 2, 4, 6, 7, 9, 13, 14, 15], f"early run: events open in segments {opened}")
+    return run
+
+
+# every mixture of the two values of each register that the commit run writes
+COMMIT_VALUES = {"seed_threshold": (8, 30), "cone_threshold_1": (100, 300), "cone_threshold_2": (200, 400),
+                 "iso_fraction": (0x33, 0xC0)}
+
+
+def mixtures():
+    sets = [{}]
+    for name, values in COMMIT_VALUES.items():
+        sets = [dict(fields, **{name: value}) for fields in sets for value in values]
+    return [model.Config(**fields) for fields in sets]
+
+
+def commit_event(rng, allowed):
+    """Eleven seeds, all in the output, whose words differ between each allowed set and every other mixture.
+
+    Crosses have sums of rings 0 to 2 on both sides of each threshold, towers of at most 8 in rings 3 and
+    4 move their isolation, and two lone towers sit between the two seed thresholds.
+    """
+    sets = mixtures()
+    outer = [(dphi, deta) for dphi in range(-4, 5) for deta in range(-4, 5)
+             if 4 < dphi * dphi + deta * deta <= 16]
+    while True:
+        grid = model.empty_grid()
+        points = spaced_points(rng, 11)
+        cores = [rng.randint(40, 99), rng.randint(100, 199), rng.randint(200, 299), rng.randint(300, 399),
+                 rng.randint(400, 700)] + [rng.randint(60, 450) for _ in range(4)]
+        for (phi, eta), core in zip(points, cores):
+            arm = rng.randint(core // 10, core // 5 - 1)
+            cross(grid, phi, eta, core - 4 * arm, arm)
+            for dphi, deta in rng.sample(outer, rng.randint(0, 8)):
+                put(grid, phi + dphi, eta + deta, rng.randint(1, 8))
+        for phi, eta in points[len(cores):]:
+            put(grid, phi, eta, rng.randint(9, 30))
+            for dphi, deta in rng.sample(outer, rng.randint(0, 2)):
+                put(grid, phi + dphi, eta + deta, rng.randint(1, 4))
+        words = [model.event_words(grid, config) for config in sets]
+        if all(words[sets.index(config)] != words[other] for config in allowed for other in range(len(sets))
+               if sets[other] != config):
+            return grid
+
+
+def commit_run(rng):
+    run = Run("commit", rng)
+    old = model.Config(cone_threshold_1=100, cone_threshold_2=200)
+    new = model.Config(cone_threshold_1=300, cone_threshold_2=400)
+    isolated = model.Config(seed_threshold=30, cone_threshold_1=300, cone_threshold_2=400, iso_fraction=0xC0)
+    first = run.config(**vars(old))
+    plan = (
+        (FAST, (old,)),
+        (FAST, (old,)),
+        (FAST, (old,)),
+        (RANDOM, (old,)),
+        (FAST, (new,)),
+        (SLOW, (new,)),
+        (FAST, (isolated, old)),
+        (FAST, (old, new)),
+        (RANDOM, (new,)),
+        (FAST, (new,)),
+    )
+    for pattern, allowed in plan:
+        run.add(commit_event(rng, allowed), pattern=pattern)
+
+    # CONE_THRESHOLD_2 first, a readout, then CONE_THRESHOLD_1, and no commit yet
+    run.write_register(1, 40, model.CONE_THRESHOLD_2, 400)
+    run.write_register(1, 230, model.CONE_THRESHOLD_1, 300)
+
+    # writes to COMMIT that do nothing, then the commit
+    run.write_register(2, 200, model.COMMIT, 0xFFFFFFFF, 0xE)
+    run.write_register(2, 240, model.COMMIT, 0xFFFFFFFE)
+    run.write_register(2, 280, model.COMMIT, 0)
+    run.write_register(3, 250, model.COMMIT, 1)
+
+    # ISO_FRACTION, a readout, SEED_THRESHOLD, the readout of a slow event, then the commit
+    run.write_register(4, 40, model.ISO_FRACTION, 0xC0)
+    run.write_register(4, 230, model.SEED_THRESHOLD, 30)
+    run.write_register(5, 250, model.COMMIT, 1)
+
+    # commits that meet a readout start
+    for offset, (address, value) in zip((10, 30, 50, 70), ((model.CONE_THRESHOLD_1, 100),
+                                                          (model.CONE_THRESHOLD_2, 200),
+                                                          (model.SEED_THRESHOLD, 8),
+                                                          (model.ISO_FRACTION, 0x33))):
+        run.write_register(6, offset, address, value)
+    run.write_register(6, 136, model.COMMIT, 1)
+    run.write_register(7, 20, model.CONE_THRESHOLD_2, 400)
+    run.write_register(7, 40, model.CONE_THRESHOLD_1, 300)
+    run.write_register(7, 140, model.COMMIT, 1)
+
+    run.settle_configs(first)
+    for index, (event, (_, allowed)) in enumerate(zip(run.events, plan)):
+        seen = [run.configs[event["cfg_a"]], run.configs[event["cfg_b"]]]
+        require(seen == list(allowed) or seen == list(allowed) * 2, f"commit run event {index}: sees {seen}")
+    return run
+
+
 RUNS = {
     "workload": workload, "pileup": pileup_run, "ties": ties_run, "edges": edges_run,
     "malformed": malformed_run, "axi_ready": axi_ready_run, "axi_stall": axi_stall_run,
     "core_reset": core_reset_run, "axi_reset": axi_reset_run, "config": config_run,
+    "early": early_run, "commit": commit_run,
 }
 
 

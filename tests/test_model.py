@@ -122,32 +122,44 @@ def check_grid_case(checker, path, case):
 def build_stream(case, disabled):
     beats = []
     enables = []
+    cycles = []
     for number, segment in enumerate(case["stream"]):
         enabled = number not in disabled
+        first = len(beats)
         if "stray" in segment:
             data = sum(segment["fill"] << (10 * position) for position in range(32))
             beats += [(False, data)] * segment["stray"]
             enables += [enabled] * segment["stray"]
-            continue
-        grid = grid_of(segment)
-        count = segment["beats"]
-        for index in range(min(count, 144)):
-            beats.append((index == 0, beat_of(grid, index)))
-            enables.append(enabled)
-        extra = sum(segment.get("extra_fill", 0) << (10 * position) for position in range(32))
-        for _ in range(max(count - 144, 0)):
-            beats.append((False, extra))
-            enables.append(enabled)
-    return beats, enables
+            if segment.get("start"):
+                beats[first] = (True, data)
+        else:
+            grid = grid_of(segment)
+            count = segment["beats"]
+            for index in range(min(count, 144)):
+                beats.append((index == 0 or index in segment.get("starts", []), beat_of(grid, index)))
+                enables.append(enabled)
+            extra = sum(segment.get("extra_fill", 0) << (10 * position) for position in range(32))
+            for _ in range(max(count - 144, 0)):
+                beats.append((False, extra))
+                enables.append(enabled)
+        cycles += [segment.get("at", 0) + index for index in range(len(beats) - first)]
+    return beats, enables, cycles
 
 
 def check_stream_case(checker, path, case):
     for number, run in enumerate(case["runs"]):
         name = f"{path.stem} run {number}"
         print(f"{name}: {case['title']}")
-        beats, enables = build_stream(case, set(run.get("disabled_segments", [])))
+        beats, enables, cycles = build_stream(case, set(run.get("disabled_segments", [])))
         enable = enables if run["enable"] else False
-        events = tau_model.events_from_beats(beats, enable)
+        timed = case.get("timed", False) and not run.get("untimed", False)
+        framing = tau_model.frame_beats(beats, enable, cycles if timed else None)
+        if "counts" in run:
+            got = {key: getattr(framing, key) for key in run["counts"]}
+            checker.expect(f"{name}: counts", got, run["counts"])
+        if "events" not in run:
+            continue
+        events = framing.events
         checker.expect(f"{name}: event count", len(events), len(run["events"]))
         for index, (event, expected) in enumerate(zip(events, run["events"])):
             grid, flags = event
@@ -166,6 +178,32 @@ def check_stream_case(checker, path, case):
     checker.expect(f"{path.stem}: beats_from_grid", tau_model.beats_from_grid(grid) == expected, True)
 
 
+# Register cases
+
+def number_of(value):
+    return int(value, 16) if isinstance(value, str) else value
+
+
+def check_register_case(checker, path, case):
+    print(f"{path.stem}: {case['title']}")
+    grid = grid_of(case)
+    registers = tau_model.ConfigRegisters()
+    for number, step in enumerate(case["steps"]):
+        name = f"{path.stem} step {number}"
+        if "write" in step:
+            address, data, *strobe = (number_of(value) for value in step["write"])
+            registers.write(address, data, strobe[0] if strobe else 0xF)
+        if "read" in step:
+            got = {address: registers.read(int(address, 16)) for address in step["read"]}
+            want = {address: number_of(value) for address, value in step["read"].items()}
+            checker.expect(f"{name}: reads", got, want)
+        if "words" in step:
+            words = [word_of(entry) for entry in step["words"]]
+            words += [0] * (12 - len(words))
+            got_words = tau_model.event_words(grid, registers.active)
+            checker.expect(f"{name}: words", show(got_words), show(words))
+
+
 def main(arguments):
     directory = pathlib.Path(arguments[0]) if arguments else CASES
     checker = Checker()
@@ -182,6 +220,8 @@ def main(arguments):
         case = json.loads(path.read_text())
         if "stream" in case:
             check_stream_case(checker, path, case)
+        elif "steps" in case:
+            check_register_case(checker, path, case)
         else:
             check_grid_case(checker, path, case)
 
