@@ -83,7 +83,8 @@ $(STAMPS)/$(1).sha1: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: inputs of $(1) changed"; fi
 endef
 
-$(eval $(call stamp_rule,tile-synth,$(TILE_RTL) designs/tau_tile.json constraints/tau_tile_func.sdc flow/tile/config.mk))
+# The file list comes from designs/tau_tile.json, whose bench entries do not reach synthesis.
+$(eval $(call stamp_rule,tile-synth,$(TILE_RTL) constraints/tau_tile_func.sdc flow/tile/config.mk))
 $(eval $(call stamp_rule,tile-floorplan,flow/tile/floorplan.mk flow/tile/floorplan.tcl flow/common/scan_swap.tcl flow/tile/pdn.tcl))
 $(eval $(call stamp_rule,tile-place,flow/tile/place.mk flow/tile/slices.tcl flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl))
 $(eval $(call stamp_rule,tile-cts,flow/tile/cts.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl))

@@ -5,11 +5,6 @@
 set ::clock_tree_built 1
 read_sdc $::env(TAU_SDC)
 catch {unset_case_analysis [get_ports scan_enable]}
-
-# The flow times scan_enable for hold only. The functional mode holds it constant and
-# the shift mode times its setup at the 10 ns shift period, so its setup at the core
-# period would only cost repair effort on every scan flop's SE pin.
-set_false_path -setup -from [get_ports scan_enable]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

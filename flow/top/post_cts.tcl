@@ -108,4 +108,19 @@ puts "post-cts: $added delay buffers at the axi_clk root"
 detailed_placement
 
 # repair timing with the tree in place
-source $::env(COMMON_FLOW)/post_cts.tcl
+# The flow times scan_enable for hold only. The functional mode holds it constant and
+# the shift mode times its setup at the 10 ns shift period, so its setup at the core
+# period would only cost repair effort on every scan flop's SE pin.
+read_sdc $::env(TAU_SDC)
+catch {unset_case_analysis [get_ports scan_enable]}
+set_false_path -setup -from [get_ports scan_enable]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+
+# legalize the repair buffers and join them to the grid
+detailed_placement
+check_placement -verbose
+global_connect
+report_worst_slack -max
+report_worst_slack -min

@@ -46,7 +46,7 @@ top-final: $(TOP_FINAL) $(TOP_GDS)
 TOP_STAMPS := $(TOP_WORK)/stamps
 TILE_STAMPS := $(STAMPS)
 STAMPS := $(TOP_STAMPS)
-$(eval $(call stamp_rule,top-synth,$(TOP_RTL) designs/tau_top.json constraints/tau_top_func.sdc flow/top/config.mk $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB)))
+$(eval $(call stamp_rule,top-synth,$(TOP_RTL) constraints/tau_top_func.sdc flow/top/config.mk $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB)))
 $(eval $(call stamp_rule,top-floorplan,flow/top/floorplan.tcl flow/top/geometry.tcl flow/top/macros.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl scripts/top_outline.py))
 $(eval $(call stamp_rule,top-place,flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl))
 $(eval $(call stamp_rule,top-cts,flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/common/post_cts.tcl))
