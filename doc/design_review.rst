@@ -149,10 +149,12 @@ Findings
      - A ``tower_start`` at beat 100 (a link error) left the event never read
        out and its 48 region sums in the median array, so every later event was
        one output group off and its density was wrong.
-     - A ``tower_start`` closes any open event. Missing beats count as zero,
-       beats after the 144th are dropped, the median array and the half-row
-       register are cleared, and both cases are counted in status (Vavau-TAU
-       interface, section Malformed events).
+     - An event is closed at its 144th beat or 168 cycles after its first
+       beat, whichever comes first. Missing beats count as zero, beats after
+       the 144th are dropped, the median array and the half-row register are
+       cleared, and both cases are counted in status (Vavau-TAU interface,
+       section Malformed events). A start inside an event is handled as in
+       R14.
      - ``+test=malformed``: events of 100 and 146 beats, and starts on beat 1
        and on an odd beat, each followed by normal events that must match the
        model within the latency bound (384 cycles at 2 lanes), at the spacing
@@ -179,6 +181,60 @@ Findings
      - ``+test=core_reset`` and ``+test=axi_reset``: each reset alone in
        mid-traffic, outputs checked from the stated edge, and an access in the
        first cycle after each reset ends.
+
+   * - R14
+     - serious
+     - One bit error raised ``tower_start`` 40 cycles into a healthy event N.
+       N closed short, the false event took the other buffer half and its
+       readout, and the next healthy event was read out about 160 cycles late
+       (about 254 cycles of latency against 224 at 4 lanes). Its phi wrap then
+       read rows 0 to 3 of the event after it, and the false event gave a
+       second 12-word output.
+     - A start that comes less than 336 cycles (168 at 4 lanes) after the last
+       accepted one is ignored, its beat is handled as a beat without a
+       start, and it is counted in ``STATUS.EARLY_COUNT`` and
+       ``ERROR.EARLY_START`` (Vavau-TAU interface, section Malformed events).
+     - ``+test=early``: a start on beat 40 of a full-rate event and on beats
+       1, 70 and 100 and the last beat of other events, early starts after a
+       closed event, a start at exactly the spacing, and starts while
+       ``ENABLE`` is 0. Every event matches the model within 384 cycles, and
+       an assertion allows one output per accepted start. Model cases
+       ``early_start.json``.
+   * - R15
+     - serious
+     - The plan turned each SRAM by 90 degrees to face its pins north. In a
+       FinFET process the bit cells' fins and gates run one way, so a turned
+       array cannot be built, and the abstract hides it from DRC and LVS.
+     - SRAMs are placed only in R0, R180, MX or MY. They stand upright (R0)
+       with a 90 um band, and the top's outline and row-bus wiring follow
+       from that (Vavau-TAU specification, section Floorplan).
+     - ``make top-check``: the SRAM orientation check holds all five at R0.
+   * - R16
+     - serious
+     - The top's IR-drop run saw only its own cells and 5 x 6 mW for the
+       SRAMs. The eight tiles, which hold most of the cells and draw their
+       current through the top's M7 to M9 mesh, had no load in it, because
+       their Liberty views carry no power.
+     - Each tile instance is loaded with the power of the tile's own
+       sign-off run on the top's workload (the default of ``signoff`` for a
+       hardened block), applied at the tile's M6 supply pins. The top is fed
+       from bump pads on M9.
+     - ``signoff run`` on the top (``power`` and ``ir``) after the tile's
+       own run; ``make power-levels`` compares the top's macro power with
+       eight tiles and five SRAMs.
+   * - R17
+     - serious
+     - Software changed the cone thresholds from 100/200 to 300/400 with two
+       writes, and a readout started between them. That event ran with
+       100/400, a mixture of both settings, and a seed with an inner sum of
+       250 got radius 2 where either setting gives 1 or 3.
+     - The thresholds are staging registers. A write to ``COMMIT`` copies all
+       four to the active set in one cycle, and each readout samples the
+       active set (Vavau-TAU interface, section AXI4-Lite registers).
+     - ``+test=commit``: readouts between the writes of a multi-register
+       update, writes to ``COMMIT`` that must do nothing, and commits at a
+       readout start. Each event matches the model with exactly the old or
+       the new set. Model cases ``config_commit.json``.
 
 Found sound
 -----------

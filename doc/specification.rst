@@ -659,7 +659,11 @@ routes signals to M7, with the power mesh on M7, M8 and M9.
 The five SRAMs stand upright (R0) along the south edge in row-bit order, west
 to east, each centred under the fifth of the tile row that reads its
 columns. Each has its pin edge on its west side, facing a logic column that
-holds its write and read registers. They are not turned, because the router
+holds its write and read registers. An SRAM may only be placed in R0, R180,
+MX or MY, never turned by 90 degrees, because fins and gates run in one
+direction in a FinFET process and a turned bit-cell array could not be
+built. The abstract has no transistors, so neither DRC nor LVS would see a
+turned macro, and ``make top-check`` holds every SRAM at R0. The router also
 finds no access point on the M4 pins of a turned macro, as the run record
 SRAM orientation at the top shows. The SRAMs, 84 um high, and their logic
 columns form a band about 90 um high. The feeder is placed at the west end of

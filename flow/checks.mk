@@ -124,3 +124,8 @@ check-flat:
 	$(call flat_session,FF,$(call check_libs,FF) $(CHECK_SRAM_LIB),$(CHECK_TOP_SPEF_FF),$(CHECK_TILE_SPEF_FF)) || status=1; \
 	grep '^flat:' $(CHECKS_OUT)/flat_FF.log; \
 	exit $$status
+
+# the top's macro power against the tile's own run and the SRAMs' allowance
+.PHONY: power-levels
+power-levels:
+	$(PYTHON) scripts/check_power_levels.py $(CHECK_TILE_SIGNOFF)/report.json $(CHECK_TOP_SIGNOFF)/report.json

@@ -26,6 +26,7 @@ step top-signoff signoff run signoff/tau_top.toml -j "$SIGNOFF_JOBS"
 
 # own checks on the final databases and netlists
 step layout-checks $MAKE --no-print-directory checks
+step power-levels $MAKE --no-print-directory power-levels
 step scan-tile $MAKE --no-print-directory gate-scan-tile
 step scan-top $MAKE --no-print-directory gate-scan-top
 step four-state $MAKE --no-print-directory gate-xstate
