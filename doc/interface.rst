@@ -120,8 +120,10 @@ next state of ``s_axi_bvalid`` and ``s_axi_rvalid``.
 Scan chain numbering
 ~~~~~~~~~~~~~~~~~~~~
 
-Chains 0 to 15 hold the top's ``clk`` flip-flops and chain 16 its ``axi_clk``
-flip-flops. Chains ``17 + 20t`` to ``36 + 20t`` pass through tile ``t``.
+Chains 0 to 14 hold the top's ``clk`` flip-flops in the logic band, chain 15
+its ``clk`` flip-flops in the north strip, and chain 16 its ``axi_clk``
+flip-flops. Chains ``17 + 20t`` to ``36 + 20t`` pass through tile ``t``. The
+pins of chains 0 to 14 are on the south edge, all others on the north edge.
 
 Tower input
 -----------

@@ -523,7 +523,10 @@ The block has full scan: every flop is a scan flop. Each chain holds at most
 300 flops, never mixes the two clock domains and never ends on a
 synchronizer's first stage, so that no output is driven by a flop that samples
 an asynchronous pin. The top has 16 ``clk`` chains and one ``axi_clk`` chain,
-and each tile has 20 chains, 177 in all, numbered as the Vavau-TAU interface,
+and each tile has 20 chains, 177 in all. The chains are stitched by location
+after global placement: 15 ``clk`` chains through the logic band, one
+through the ``clk`` flops of the north strip, and the ``axi_clk`` chain. They
+are numbered as the Vavau-TAU interface,
 section Scan chain numbering, states. ``scan_in`` and ``scan_out`` are 177
 bits wide, one bit per chain.
 
@@ -695,9 +698,10 @@ west         ``tower_valid``, ``tower_start``, ``tower_data``, ``clk``,
              ``rst_n`` (324), beside the feeder
 east         ``cand_valid``, ``cand_last``, ``cand_data`` (34)
 north        ``s_axi_*``, ``axi_clk``, ``axi_rst_n`` (108), ``scan_enable``,
-             and ``scan_in`` and ``scan_out`` (354), each tile's chains
-             above that tile
-south        none
+             and ``scan_in`` and ``scan_out`` of chains 15 to 176 (324),
+             each tile's chains above that tile
+south        ``scan_in`` and ``scan_out`` of the band's chains 0 to 14 (30),
+             under the tiles whose stretch of the band they serve
 ============ ================================================================
 
 Clock trees

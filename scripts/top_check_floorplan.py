@@ -158,6 +158,9 @@ def main():
             return "west"
         if name.startswith("cand_"):
             return "east"
+        chain = index_of(r"^scan_(?:in|out)\[(\d+)\]$", name)
+        if chain is not None and chain < 15:
+            return "south"
         return "north"
 
     chains = sum(1 for bterm in block.getBTerms() if bterm.getName().startswith("scan_in["))
@@ -178,14 +181,14 @@ def main():
                 if rank.get(box.getTechLayer().getName(), 99) > rank[SIGNAL_TOP]:
                     high.append(name)
         chain = index_of(r"^scan_(?:in|out)\[(\d+)\]$", name)
-        if chain is not None and chain != 16:
-            tile = chain // 2 if chain < 16 else (chain - 17) // tile_chains
+        if chain is not None and chain not in (15, 16):
+            tile = chain // 2 if chain < 15 else (chain - 17) // tile_chains
             box = bterm.getBBox()
             centre = (box.xMin() + box.xMax()) / 2
             if not boxes[tile].xMin() <= centre <= boxes[tile].xMax():
                 above.append("%s not over tile %d" % (name, tile))
-    report("pin sides", not wrong, "towers, clk and rst_n west, candidates east, the rest north; wrong: %s" % wrong[:4])
-    report("scan pins", not above, "each chain's pins over the tile it serves; wrong: %s" % above[:4])
+    report("pin sides", not wrong, "towers, clk and rst_n west, candidates east, band scan chains south, the rest north; wrong: %s" % wrong[:4])
+    report("scan pins", not above, "each band or tile chain's pins under or over its tile; wrong: %s" % above[:4])
 
     # routing layers
     signal_top = config.get("MAX_ROUTING_LAYER")

@@ -29,6 +29,18 @@ gds = "build/tile/results/asap7/tau_tile/base/6_final.gds"
 lib = { slow = "$views/tau_tile_slow.lib", fast = "$views/tau_tile_fast.lib", typical = "$views/tau_tile_typical.lib" }
 
 
+# The registers are at most 16 bits wide, so the upper half of a write is never read.
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "every register holds at most 16 bits; the upper write data and its strobes are ignored, as the interface states"
+
+# AXI4-Lite responses here are OKAY (00) or SLVERR (10) only.
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY or SLVERR, whose low bit is 0; EXOKAY and DECERR are never given"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]

@@ -1,7 +1,8 @@
 # Scan chain stitching by location
 
-# SCAN_CHAIN_GROUPS holds one triple for each clock domain: the clock port, the first
-# chain and the number of chains. The domain's flops are cut into equal vertical strips,
+# SCAN_CHAIN_GROUPS holds four entries for each group of chains: the clock port, the
+# first chain, the number of chains, and the part of the core that they take (all, or
+# the south or north half). The group's flops are cut into equal vertical strips,
 # one for each chain, and each strip is walked in columns that run alternately away from
 # and back towards the edge with the chain's ports, so that a chain starts and ends near
 # its pins. SDFH has only QN, so every flop inverts the shifted data.
@@ -121,13 +122,38 @@ puts "scan stitch: $total scan flops"
 
 set stitched 0
 set dead_nets {}
-foreach {clock first count} $::env(SCAN_CHAIN_GROUPS) {
+foreach {clock first count region} $::env(SCAN_CHAIN_GROUPS) {
   if {![info exists domain_flops($clock)]} {
     utl::error FLW 932 "scan stitch: no scan flop is clocked from $clock"
   }
-  set flops [lsort -integer -index 1 $domain_flops($clock)]
+
+  # take the group's flops from its clock domain
+  set flops {}
+  set rest {}
+  foreach entry $domain_flops($clock) {
+    set y [lindex $entry 2]
+    switch $region {
+      all { set mine 1 }
+      south { set mine [expr {$y < $core_middle}] }
+      north { set mine [expr {$y >= $core_middle}] }
+      default { utl::error FLW 938 "scan stitch: unknown region $region" }
+    }
+    if {$mine} {
+      lappend flops $entry
+    } else {
+      lappend rest $entry
+    }
+  }
+  if {[llength $rest] > 0} {
+    set domain_flops($clock) $rest
+  } else {
+    unset domain_flops($clock)
+  }
+  set flops [lsort -integer -index 1 $flops]
   set size [llength $flops]
-  unset domain_flops($clock)
+  if {$size == 0} {
+    utl::error FLW 939 "scan stitch: no flop of $clock in the $region part"
+  }
 
   # order the chains' ports from west to east
   set ports {}

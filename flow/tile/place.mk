@@ -9,7 +9,7 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_FLOW)/slices.tcl
 # Twenty chains of about 250 flops each run in vertical strips from the scan pins on the
 # north edge and back.
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
-export SCAN_CHAIN_GROUPS = clk 0 20
+export SCAN_CHAIN_GROUPS = clk 0 20 all
 export SCAN_COLUMN_WIDTH = 1.5
 export SCAN_CHAIN_LIMIT = 300
 

@@ -83,10 +83,11 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export HOLD_SLACK_MARGIN = 10
 
 # scan chains
-# The core chains run from their pins on the north edge down to the band under their
-# tile and back; the AXI chain stays in the strip.
+# Fifteen core chains run through the logic band from their pins on the south edge and
+# back. The core flops of the north strip form chain 15 and the AXI flops chain 16, both
+# with pins in the middle of the north edge.
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
-export SCAN_CHAIN_GROUPS = clk 0 16 axi_clk 16 1
+export SCAN_CHAIN_GROUPS = clk 0 15 south clk 15 1 north axi_clk 16 1 all
 export SCAN_COLUMN_WIDTH = 3.0
 export SCAN_CHAIN_LIMIT = 300
 

@@ -47,6 +47,7 @@ proc top_edge_pins {names side from to} {
       west { set location [list [top_um [$die xMin]] [top_um $along]] }
       east { set location [list [top_um [$die xMax]] [top_um $along]] }
       north { set location [list [top_um $along] [top_um [$die yMax]]] }
+      south { set location [list [top_um $along] [top_um [$die yMin]]] }
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     incr index
@@ -74,8 +75,8 @@ top_edge_pins [top_ports cand_valid cand_last cand_data*] east [$die yMin] $tile
 set centre [expr {([lindex [top_tile_box 3] 2] + [lindex [top_tile_box 4] 0]) / 2}]
 set centre_pins [top_ports axi_rst_n axi_clk scan_enable]
 set axi_west [top_ports s_axi_awvalid s_axi_awready s_axi_awaddr* s_axi_wvalid s_axi_wready \
-  s_axi_wdata* s_axi_wstrb* s_axi_bvalid s_axi_bready s_axi_bresp* {scan_in\[16\]}]
-set axi_east [top_ports {scan_out\[16\]} s_axi_arvalid s_axi_arready s_axi_araddr* s_axi_rvalid \
+  s_axi_wdata* s_axi_wstrb* s_axi_bvalid s_axi_bready s_axi_bresp* {scan_in\[15\]} {scan_in\[16\]}]
+set axi_east [top_ports {scan_out\[16\]} {scan_out\[15\]} s_axi_arvalid s_axi_arready s_axi_araddr* s_axi_rvalid \
   s_axi_rready s_axi_rdata* s_axi_rresp*]
 set axi_step [top_dbu 0.192]
 set half [expr {[llength $centre_pins] * [top_dbu 0.432] / 2}]
@@ -87,11 +88,9 @@ top_edge_pins $axi_east north [expr {$centre + $half}] [expr {$centre + $half + 
 set reserved [list [expr {$centre - $half - $axi_reach - [top_dbu 1.0]}] \
   [expr {$centre + $half + $axi_reach + [top_dbu 1.0]}]]
 
-# scan pins over their tiles
-# Chains 0 to 15 are the top's core chains and chain 16 its AXI chain. The rest pass
-# through the tiles, the same number through each, tile t's after tile t-1's. The top's
-# core chains 2t and 2t + 1 are stitched through the band under tile t, so their pins
-# share that stretch of the edge.
+# scan pins of the tiles' chains over their tiles
+# Chains 17 and up pass through the tiles, the same number through each, tile t's after
+# tile t-1's, and their pins stand on the north edge over the tile.
 set tile_chains [expr {([llength [top_ports scan_in*]] - 17) / 8}]
 for {set t 0} {$t < 8} {incr t} {
   lassign [top_tile_box $t] x0 y0 x1 y1
@@ -99,15 +98,38 @@ for {set t 0} {$t < 8} {incr t} {
   set to [expr {$x1 - [top_dbu 2.0]}]
   if {$to > [lindex $reserved 0] && $from < [lindex $reserved 0]} { set to [lindex $reserved 0] }
   if {$from < [lindex $reserved 1] && $to > [lindex $reserved 1]} { set from [lindex $reserved 1] }
-  set chains [list [expr {2 * $t}] [expr {2 * $t + 1}]]
-  for {set i 0} {$i < $tile_chains} {incr i} {
-    lappend chains [expr {17 + $tile_chains * $t + $i}]
-  }
   set names {}
-  foreach chain $chains {
+  for {set i 0} {$i < $tile_chains} {incr i} {
+    set chain [expr {17 + $tile_chains * $t + $i}]
     lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
   }
   top_edge_pins $names north $from $to
+}
+
+# scan pins of the band's chains on the south edge
+# Chains 0 to 14 are stitched through the logic band, chains 2t and 2t + 1 under tile t
+# (chain 14 alone under tile 7), so their pins stand on the south edge below that
+# stretch, beside the SRAM in it. A pin on the north edge would pull each chain across
+# the tile row, where no buffer can be placed. Chain 15 holds the clk flops of the north
+# strip and has its pins there with the AXI chain.
+for {set t 0} {$t < 8} {incr t} {
+  lassign [top_tile_box $t] x0 y0 x1 y1
+  set from [expr {$x0 + [top_dbu 2.0]}]
+  set to [expr {$x1 - [top_dbu 2.0]}]
+  for {set k 0} {$k < 5} {incr k} {
+    lassign [top_sram_box $k] s0 s1 s2 s3
+    set s0 [expr {$s0 - [top_dbu 2.0]}]
+    set s2 [expr {$s2 + [top_dbu 2.0]}]
+    if {$s2 <= $from || $s0 >= $to} continue
+    if {$s0 - $from >= $to - $s2} { set to $s0 } else { set from $s2 }
+  }
+  set names {}
+  foreach chain [list [expr {2 * $t}] [expr {2 * $t + 1}]] {
+    if {$chain < 15} {
+      lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+  }
+  top_edge_pins $names south $from $to
 }
 
 # refuse ports that have no place
