@@ -4,7 +4,7 @@
 # command on the tile and then on the top, and then the project's own checks. Every step
 # runs even when an earlier one failed, and the summary lists each step's outcome.
 SIGNOFF_SUMMARY := $(BUILD)/signoff_summary
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 6
 
 .PHONY: signoff signoff-tile-layout signoff-top-layout top-bumps top-bumps-check
 

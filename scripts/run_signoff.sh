@@ -16,12 +16,13 @@ step() {
   grep -h "^SIGNOFF " "$SIGNOFF_SUMMARY/$name.log" | tail -1
 }
 
-# layout of the tile and its views, then its sign-off
+# layout of the tile and its views
 step tile-layout $MAKE --no-print-directory signoff-tile-layout
-step tile-signoff signoff run signoff/tau_tile.toml -j "$SIGNOFF_JOBS"
 
-# layout of the top, then its sign-off
+# the tile's sign-off beside the top's layout, then the top's sign-off, which needs both
+step tile-signoff signoff run signoff/tau_tile.toml -j "$SIGNOFF_JOBS" &
 step top-layout $MAKE --no-print-directory signoff-top-layout
+wait
 step top-signoff signoff run signoff/tau_top.toml -j "$SIGNOFF_JOBS"
 
 # own checks on the final databases and netlists

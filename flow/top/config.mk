@@ -74,44 +74,7 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 
-# placement
-export PLACE_DENSITY = 0.55
-export GPL_TIMING_DRIVEN = 1
-# Cells take under a tenth of the free core, so the routability loop only costs time
-# (seven of the first run's eight minutes of global placement).
-export GPL_ROUTABILITY_DRIVEN = 0
-export HOLD_SLACK_MARGIN = 10
-
-# scan chains
-# Fifteen core chains run through the logic band from their pins on the south edge and
-# back. The core flops of the north strip form chain 15 and the AXI flops chain 16, both
-# with pins in the middle of the north edge.
-export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
-export SCAN_CHAIN_GROUPS = clk 0 15 south clk 15 1 north axi_clk 16 1 all
-export SCAN_COLUMN_WIDTH = 3.0
-export SCAN_CHAIN_LIMIT = 300
-
-# supplies of repair buffers
-export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/connect_supplies.tcl
-
-# clock trees
-# The tiles are sinks of the clk tree with the insertion delay of their views. The SRAM
-# clock pins are hung on the register tree after it is built, and the axi_clk root is
-# delayed to the clk tree's mean arrival.
-export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
-export TOP_AXI_ROOT_BUFFER = BUFx4_ASAP7_75t_L
-export TOP_AXI_ROOT_STEP = 12
-export SETUP_SLACK_MARGIN = 5
-
-# routing
-export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/connect_supplies.tcl
-export DETAILED_ROUTE_END_ITERATION = 64
-
-# final report and GDS
-# The SRAM is an abstract without layout, and the tile's GDS comes from its own flow.
-export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/pre_final.tcl
-export TOP_TILE_GDS ?= $(TAU_ROOT)/build/tile/results/asap7/tau_tile/base/6_final.gds
-export ADDITIONAL_GDS = $(TOP_TILE_GDS)
-export GDS_ALLOW_EMPTY = fakeram_256x128
+# later stages
+include $(TOP_FLOW)/place.mk
+include $(TOP_FLOW)/cts.mk
+include $(TOP_FLOW)/route.mk

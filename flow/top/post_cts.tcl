@@ -27,53 +27,142 @@ proc top_clock_source {net} {
   return ""
 }
 
-# find the leaf clock nets that reach flops straight from the clk port, with no clock gate
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm CLK] getNet]
-  if {[llength [$net getBTerms]] > 0} continue
-  if {[top_clock_source $net] ne "clk"} continue
-  lassign [[$inst findITerm CLK] getAvgXY] found x y
-  lappend leaves [list $x $y $net $inst]
+# clock arrival of clk at a pin at the slow corner, in ps, midway between early and late
+proc top_arrival {inst pin} {
+  sta::worst_slack_cmd max
+  set sta_pin [get_pins -quiet "[$inst getName]/$pin"]
+  if {$sta_pin eq ""} {
+    return ""
+  }
+  set arrivals [::clock_arrival::at_vertex [lindex [$sta_pin vertices] 0] rise]
+  if {![dict exists $arrivals clk slow]} {
+    return ""
+  }
+  return [expr {[dict get $arrivals clk slow] * 1e12}]
 }
-puts "post-cts: [llength $leaves] flops on free-running clk leaves"
 
-# hang each SRAM clock pin on the leaf net of the nearest free-running flop of its
-# original clock
+# find the flop that drives a net, through buffers and inverters that repair added
+proc top_driving_flop {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match SDFH* $master]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# time the tree as built
+set ::clock_tree_built 1
+read_sdc $::env(TAU_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# collect the free-running clock buffers of clk with their output arrival
+set taps {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [top_clock_source $net] ne "clk"} continue
+  set arrival [top_arrival $inst Y]
+  if {$arrival eq ""} continue
+  lassign [[$inst findITerm Y] getAvgXY] found x y
+  lappend taps [list $arrival $x $y $net]
+}
+puts "post-cts: [llength $taps] free-running clk buffers to hang the SRAM clocks on"
+if {[llength $taps] == 0} {
+  utl::error FLW 941 "post-cts: no free-running clock buffer of clk"
+}
+
+# hang each SRAM clock pin on a free-running buffer
+# The registers that drive an SRAM's inputs sit behind clock gates, whose branches the
+# tree balances only coarsely against the free-running ones. Each SRAM is to be clocked
+# the set lead ahead of the mean arrival at those registers, so that the tree and not
+# delay cells meets its input hold. It takes the latest buffer within reach that is not
+# later than that target, and buffers are added in front of its pin until its own
+# arrival reaches the target.
+set lead $::env(TOP_SRAM_CLOCK_LEAD)
+set reach [expr {$::env(TOP_SRAM_CLOCK_REACH) * $dbu}]
+set step $::env(TOP_AXI_ROOT_STEP)
 foreach entry $::top_sram_clocks {
   lassign $entry sram clock_name
-  set pin [$sram findITerm clk]
-  set box [$sram getBBox]
-  set sram_x [$box xMin]
-  set sram_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set total 0.0
+  set count 0
+  foreach iterm [$sram getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set flop [top_driving_flop $net]
+    if {$flop eq ""} continue
+    set arrival [top_arrival $flop CLK]
+    if {$arrival eq ""} continue
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 943 "post-cts: no register drives [$sram getName]"
+  }
+  set target [expr {$total / $count - $lead}]
+  lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
   set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf x y net flop
-    set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
+  foreach near {1 0} {
+    foreach tap $taps {
+      lassign $tap arrival x y net
+      if {$arrival > $target + $step} continue
+      if {$near && abs($x - $pin_x) + abs($y - $pin_y) > $reach} continue
+      if {$best eq "" || $arrival > [lindex $best 0]} {
+        set best $tap
+      }
     }
+    if {$best ne ""} break
   }
   if {$best eq ""} {
-    utl::error FLW 941 "post-cts: no leaf clock net for [$sram getName]"
+    utl::error FLW 944 "post-cts: no clock buffer of clk arrives before [$sram getName] needs it"
   }
-  $pin connect [lindex $best 2]
-  puts [format "post-cts: %s clock on %s beside %s, %.1f um away" [$sram getName] \
-    [[lindex $best 2] getName] [[lindex $best 3] getName] [expr {$best_distance / double($dbu)}]]
+  lassign $best arrival x y net
+  set pin [$sram findITerm clk]
+  $pin connect $net
+  estimate_parasitics -placement
+  set name [$sram getName]
+  set tag [regsub -all {[^0-9]} [lindex [split $name .] 1] ""]
+  set added 0
+  set now [top_arrival $sram clk]
+  if {$now eq ""} {
+    utl::error FLW 945 "post-cts: no clock arrival at [$sram getName]/clk"
+  }
+  while {$now < $target - $step && $added < $::env(TOP_SRAM_CLOCK_LIMIT)} {
+    insert_buffer -buffer_cell $::env(TOP_AXI_ROOT_BUFFER) -net [[$pin getNet] getName] \
+      -load_pins [list "$name/clk"] -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+      -buffer_name sram${tag}_clock_delay_$added -net_name sram${tag}_clock_delayed_$added
+    incr added
+    estimate_parasitics -placement
+    set now [top_arrival $sram clk]
+    if {$now eq ""} {
+      utl::error FLW 945 "post-cts: no clock arrival at [$sram getName]/clk"
+    }
+  }
+  puts [format "post-cts: %s clock from %s at %.1f ps, %d delay buffers, %.1f ps at its pin, target %.1f ps from %d input registers" \
+    $name [$net getName] $arrival $added $now $target $count]
 }
 
 # delay the axi_clk root to the clk arrival
 # The AXI strip's tree is much smaller than the core tree, so its flops would be clocked
 # early against the clk flops they exchange data with. Buffers at the root make up the
 # difference of the mean arrivals at the slow corner.
-set ::clock_tree_built 1
-read_sdc $::env(TAU_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
 proc top_mean_arrival {clock} {
   set total 0.0
   set count 0
@@ -90,15 +179,13 @@ proc top_mean_arrival {clock} {
   return [expr {$total / $count * 1e12}]
 }
 
-set axi_port [$block findBTerm axi_clk]
-set root_net [$axi_port getNet]
+set root_net [[$block findBTerm axi_clk] getNet]
 set added 0
-for {set step 0} {$step < 20} {incr step} {
+for {set step 0} {$step < $::env(TOP_AXI_ROOT_LIMIT)} {incr step} {
   set core_arrival [top_mean_arrival clk]
   set axi_arrival [top_mean_arrival axi_clk]
-  set gap [expr {$core_arrival - $axi_arrival}]
   puts [format "post-cts: mean arrival clk %.1f ps, axi_clk %.1f ps" $core_arrival $axi_arrival]
-  if {$gap < $::env(TOP_AXI_ROOT_STEP)} break
+  if {$core_arrival - $axi_arrival < $::env(TOP_AXI_ROOT_STEP)} break
   insert_buffer -buffer_cell $::env(TOP_AXI_ROOT_BUFFER) -net [$root_net getName] \
     -buffer_name axi_clk_delay_$step -net_name axi_clk_delayed_$step
   incr added

@@ -48,8 +48,9 @@ TILE_STAMPS := $(STAMPS)
 STAMPS := $(TOP_STAMPS)
 $(eval $(call stamp_rule,top-synth,$(TOP_RTL) constraints/tau_top_func.sdc flow/top/config.mk $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB)))
 $(eval $(call stamp_rule,top-floorplan,flow/top/floorplan.tcl flow/top/geometry.tcl flow/top/macros.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl scripts/top_outline.py))
-$(eval $(call stamp_rule,top-place,flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl))
-$(eval $(call stamp_rule,top-cts,flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/common/post_cts.tcl))
+$(eval $(call stamp_rule,top-place,flow/top/place.mk flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl))
+$(eval $(call stamp_rule,top-cts,flow/top/cts.mk flow/top/pre_cts.tcl flow/top/post_cts.tcl))
+$(eval $(call stamp_rule,top-route,flow/top/route.mk))
 $(eval $(call stamp_rule,top-final,flow/top/pre_final.tcl $(TOP_TILE_GDS)))
 STAMPS := $(TILE_STAMPS)
 
@@ -74,7 +75,7 @@ $(TOP_CTS): $(TOP_PLACE) $(TOP_STAMPS)/top-cts.sha1
 	$(TOP_FLOW_MAKE) do-cts
 
 # global routing with repair, then detailed routing and fill cells
-$(TOP_GRT): $(TOP_CTS)
+$(TOP_GRT): $(TOP_CTS) $(TOP_STAMPS)/top-route.sha1
 	$(TOP_FLOW_MAKE) do-5_1_grt
 
 $(TOP_ROUTE): $(TOP_GRT)

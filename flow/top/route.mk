@@ -1,0 +1,12 @@
+# Top routing and final settings
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/connect_supplies.tcl
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# final report and GDS
+# The SRAM is an abstract without layout, and the tile's GDS comes from its own flow.
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/pre_final.tcl
+export TOP_TILE_GDS ?= $(TAU_ROOT)/build/tile/results/asap7/tau_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(TOP_TILE_GDS)
+export GDS_ALLOW_EMPTY = fakeram_256x128
