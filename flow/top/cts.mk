@@ -10,10 +10,10 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export TOP_AXI_ROOT_BUFFER = BUFx4_ASAP7_75t_L
 export TOP_AXI_ROOT_STEP = 12
 export TOP_AXI_ROOT_LIMIT = 60
-# Each SRAM is clocked 40 ps ahead of the registers that drive it, from a clock buffer
-# within 120 um of its pin and up to 30 delay buffers, for its 50 ps of input hold.
+# Each SRAM is clocked 40 ps ahead of the registers that drive it, from one of the six
+# nearest early clock buffers and up to 30 delay buffers, for its 50 ps of input hold.
 export TOP_SRAM_CLOCK_LEAD = 40
-export TOP_SRAM_CLOCK_REACH = 120
+export TOP_SRAM_CLOCK_TRIES = 6
 export TOP_SRAM_CLOCK_LIMIT = 30
 
 # repair margins

@@ -92,14 +92,15 @@ if {[llength $taps] == 0} {
 # The registers that drive an SRAM's inputs sit behind clock gates, whose branches the
 # tree balances only coarsely against the free-running ones. Each SRAM is to be clocked
 # the set lead ahead of the mean arrival at those registers, so that the tree and not
-# delay cells meets its input hold. It takes the latest buffer within reach that is not
-# later than that target, and buffers are added in front of its pin until its own
-# arrival reaches the target.
+# delay cells meets its input hold. It takes the nearest buffer whose arrival at the
+# SRAM's own pin is not later than that target, trying the nearest few in turn, because
+# a long wire from a distant leaf adds more delay than the tree saves. Buffers are then
+# added in front of its pin until its arrival reaches the target.
 set lead $::env(TOP_SRAM_CLOCK_LEAD)
-set reach [expr {$::env(TOP_SRAM_CLOCK_REACH) * $dbu}]
 set step $::env(TOP_AXI_ROOT_STEP)
 foreach entry $::top_sram_clocks {
   lassign $entry sram clock_name
+  set name [$sram getName]
   set total 0.0
   set count 0
   foreach iterm [$sram getITerms] {
@@ -114,36 +115,48 @@ foreach entry $::top_sram_clocks {
     incr count
   }
   if {$count == 0} {
-    utl::error FLW 943 "post-cts: no register drives [$sram getName]"
+    utl::error FLW 943 "post-cts: no register drives $name"
   }
   set target [expr {$total / $count - $lead}]
-  lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
-  set best ""
-  foreach near {1 0} {
-    foreach tap $taps {
-      lassign $tap arrival x y net
-      if {$arrival > $target + $step} continue
-      if {$near && abs($x - $pin_x) + abs($y - $pin_y) > $reach} continue
-      if {$best eq "" || $arrival > [lindex $best 0]} {
-        set best $tap
-      }
-    }
-    if {$best ne ""} break
-  }
-  if {$best eq ""} {
-    utl::error FLW 944 "post-cts: no clock buffer of clk arrives before [$sram getName] needs it"
-  }
-  lassign $best arrival x y net
+
+  # try the nearest early buffers
   set pin [$sram findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set candidates {}
+  foreach tap $taps {
+    lassign $tap arrival x y net
+    if {$arrival > $target + $step} continue
+    lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net $arrival]
+  }
+  if {[llength $candidates] == 0} {
+    utl::error FLW 944 "post-cts: no clock buffer of clk arrives before $name needs it"
+  }
+  set best ""
+  foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 [expr {$::env(TOP_SRAM_CLOCK_TRIES) - 1}]] {
+    lassign $candidate distance net arrival
+    $pin disconnect
+    $pin connect $net
+    estimate_parasitics -placement
+    set now [top_arrival $sram clk]
+    if {$now eq ""} {
+      utl::error FLW 945 "post-cts: no clock arrival at $name/clk"
+    }
+    puts [format "post-cts: %s on %s, %.1f um away, arrives at %.1f ps against a target of %.1f ps" \
+      $name [$net getName] [expr {$distance / double($dbu)}] $now $target]
+    if {$best eq "" || $now < [lindex $best 2] || $now <= $target + $step} {
+      set best [list $net $distance $now]
+    }
+    if {$now <= $target + $step} break
+  }
+  lassign $best net distance now
+  $pin disconnect
   $pin connect $net
   estimate_parasitics -placement
-  set name [$sram getName]
+  set now [top_arrival $sram clk]
+
+  # add delay buffers in front of the pin up to the target
   set tag [regsub -all {[^0-9]} [lindex [split $name .] 1] ""]
   set added 0
-  set now [top_arrival $sram clk]
-  if {$now eq ""} {
-    utl::error FLW 945 "post-cts: no clock arrival at [$sram getName]/clk"
-  }
   while {$now < $target - $step && $added < $::env(TOP_SRAM_CLOCK_LIMIT)} {
     insert_buffer -buffer_cell $::env(TOP_AXI_ROOT_BUFFER) -net [[$pin getNet] getName] \
       -load_pins [list "$name/clk"] -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
@@ -152,11 +165,11 @@ foreach entry $::top_sram_clocks {
     estimate_parasitics -placement
     set now [top_arrival $sram clk]
     if {$now eq ""} {
-      utl::error FLW 945 "post-cts: no clock arrival at [$sram getName]/clk"
+      utl::error FLW 945 "post-cts: no clock arrival at $name/clk"
     }
   }
-  puts [format "post-cts: %s clock from %s at %.1f ps, %d delay buffers, %.1f ps at its pin, target %.1f ps from %d input registers" \
-    $name [$net getName] $arrival $added $now $target $count]
+  puts [format "post-cts: %s clock from %s, %d delay buffers, %.1f ps at its pin, target %.1f ps from %d input registers" \
+    $name [$net getName] $added $now $target $count]
 }
 
 # delay the axi_clk root to the clk arrival
