@@ -155,18 +155,32 @@ foreach entry $::top_sram_clocks {
   set now [top_arrival $sram clk]
 
   # add delay buffers in front of the pin up to the target
+  # One buffer is timed first, and the rest of the chain is sized from its delay, since
+  # timing the design again after every buffer takes about a minute.
   set tag [regsub -all {[^0-9]} [lindex [split $name .] 1] ""]
   set added 0
-  while {$now < $target - $step && $added < $::env(TOP_SRAM_CLOCK_LIMIT)} {
-    insert_buffer -buffer_cell $::env(TOP_AXI_ROOT_BUFFER) -net [[$pin getNet] getName] \
-      -load_pins [list "$name/clk"] -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
-      -buffer_name sram${tag}_clock_delay_$added -net_name sram${tag}_clock_delayed_$added
-    incr added
+  set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+  for {set round 0} {$round < 3 && $now < $target - $step} {incr round} {
+    if {$added == 0} {
+      set batch 1
+    } else {
+      set batch [expr {max(1, int(round(($target - $now) / $delay)))}]
+    }
+    set batch [expr {min($batch, $::env(TOP_SRAM_CLOCK_LIMIT) - $added)}]
+    if {$batch <= 0} break
+    set before $now
+    for {set k 0} {$k < $batch} {incr k} {
+      insert_buffer -buffer_cell $::env(TOP_AXI_ROOT_BUFFER) -net [[$pin getNet] getName] \
+        -load_pins [list "$name/clk"] -location $location \
+        -buffer_name sram${tag}_clock_delay_$added -net_name sram${tag}_clock_delayed_$added
+      incr added
+    }
     estimate_parasitics -placement
     set now [top_arrival $sram clk]
     if {$now eq ""} {
       utl::error FLW 945 "post-cts: no clock arrival at $name/clk"
     }
+    set delay [expr {max(5.0, ($now - $before) / $batch)}]
   }
   puts [format "post-cts: %s clock from %s, %d delay buffers, %.1f ps at its pin, target %.1f ps from %d input registers" \
     $name [$net getName] $added $now $target $count]
@@ -192,17 +206,31 @@ proc top_mean_arrival {clock} {
   return [expr {$total / $count * 1e12}]
 }
 
+# One buffer is timed first and the rest of the chain is sized from its delay.
 set root_net [[$block findBTerm axi_clk] getNet]
 set added 0
-for {set step 0} {$step < $::env(TOP_AXI_ROOT_LIMIT)} {incr step} {
+set core_arrival [top_mean_arrival clk]
+set axi_arrival [top_mean_arrival axi_clk]
+puts [format "post-cts: mean arrival clk %.1f ps, axi_clk %.1f ps" $core_arrival $axi_arrival]
+for {set round 0} {$round < 3 && $core_arrival - $axi_arrival >= $::env(TOP_AXI_ROOT_STEP)} {incr round} {
+  if {$added == 0} {
+    set batch 1
+  } else {
+    set batch [expr {max(1, int(round(($core_arrival - $axi_arrival) / $delay)))}]
+  }
+  set batch [expr {min($batch, $::env(TOP_AXI_ROOT_LIMIT) - $added)}]
+  if {$batch <= 0} break
+  set before $axi_arrival
+  for {set k 0} {$k < $batch} {incr k} {
+    insert_buffer -buffer_cell $::env(TOP_AXI_ROOT_BUFFER) -net [$root_net getName] \
+      -buffer_name axi_clk_delay_$added -net_name axi_clk_delayed_$added
+    incr added
+  }
+  estimate_parasitics -placement
   set core_arrival [top_mean_arrival clk]
   set axi_arrival [top_mean_arrival axi_clk]
-  puts [format "post-cts: mean arrival clk %.1f ps, axi_clk %.1f ps" $core_arrival $axi_arrival]
-  if {$core_arrival - $axi_arrival < $::env(TOP_AXI_ROOT_STEP)} break
-  insert_buffer -buffer_cell $::env(TOP_AXI_ROOT_BUFFER) -net [$root_net getName] \
-    -buffer_name axi_clk_delay_$step -net_name axi_clk_delayed_$step
-  incr added
-  estimate_parasitics -placement
+  set delay [expr {max(5.0, ($axi_arrival - $before) / $batch)}]
+  puts [format "post-cts: mean arrival clk %.1f ps, axi_clk %.1f ps after %d delay buffers" $core_arrival $axi_arrival $added]
 }
 puts "post-cts: $added delay buffers at the axi_clk root"
 detailed_placement
