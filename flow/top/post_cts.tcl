@@ -155,16 +155,18 @@ foreach entry $::top_sram_clocks {
   set now [top_arrival $sram clk]
 
   # add delay buffers in front of the pin up to the target
-  # One buffer is timed first, and the rest of the chain is sized from its delay, since
-  # timing the design again after every buffer takes about a minute.
+  # The delay of one buffer in a chain is measured once, from the second buffer of the
+  # first chain, because the first buffer also takes the wire off the pin. The chain is
+  # then sized from it, short of the target, and corrected once, since timing the
+  # design again takes about a minute.
   set tag [regsub -all {[^0-9]} [lindex [split $name .] 1] ""]
   set added 0
   set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
-  for {set round 0} {$round < 3 && $now < $target - $step} {incr round} {
-    if {$added == 0} {
+  for {set round 0} {$round < 4 && $now < $target - $step} {incr round} {
+    if {![info exists ::top_chain_delay]} {
       set batch 1
     } else {
-      set batch [expr {max(1, int(round(($target - $now) / $delay)))}]
+      set batch [expr {max(1, int(($target - $now) / $::top_chain_delay))}]
     }
     set batch [expr {min($batch, $::env(TOP_SRAM_CLOCK_LIMIT) - $added)}]
     if {$batch <= 0} break
@@ -180,7 +182,10 @@ foreach entry $::top_sram_clocks {
     if {$now eq ""} {
       utl::error FLW 945 "post-cts: no clock arrival at $name/clk"
     }
-    set delay [expr {max(5.0, ($now - $before) / $batch)}]
+    if {![info exists ::top_chain_delay] && $added >= 2} {
+      set ::top_chain_delay [expr {max(5.0, $now - $before)}]
+      puts [format "post-cts: one delay buffer in a chain adds %.1f ps" $::top_chain_delay]
+    }
   }
   puts [format "post-cts: %s clock from %s, %d delay buffers, %.1f ps at its pin, target %.1f ps from %d input registers" \
     $name [$net getName] $added $now $target $count]
@@ -206,21 +211,20 @@ proc top_mean_arrival {clock} {
   return [expr {$total / $count * 1e12}]
 }
 
-# One buffer is timed first and the rest of the chain is sized from its delay.
+# The chain is sized from the delay of one buffer that the SRAM chains measured, short
+# of the gap, and corrected once.
 set root_net [[$block findBTerm axi_clk] getNet]
 set added 0
 set core_arrival [top_mean_arrival clk]
 set axi_arrival [top_mean_arrival axi_clk]
 puts [format "post-cts: mean arrival clk %.1f ps, axi_clk %.1f ps" $core_arrival $axi_arrival]
+if {![info exists ::top_chain_delay]} {
+  set ::top_chain_delay 20.0
+}
 for {set round 0} {$round < 3 && $core_arrival - $axi_arrival >= $::env(TOP_AXI_ROOT_STEP)} {incr round} {
-  if {$added == 0} {
-    set batch 1
-  } else {
-    set batch [expr {max(1, int(round(($core_arrival - $axi_arrival) / $delay)))}]
-  }
+  set batch [expr {max(1, int(($core_arrival - $axi_arrival) / $::top_chain_delay))}]
   set batch [expr {min($batch, $::env(TOP_AXI_ROOT_LIMIT) - $added)}]
   if {$batch <= 0} break
-  set before $axi_arrival
   for {set k 0} {$k < $batch} {incr k} {
     insert_buffer -buffer_cell $::env(TOP_AXI_ROOT_BUFFER) -net [$root_net getName] \
       -buffer_name axi_clk_delay_$added -net_name axi_clk_delayed_$added
@@ -229,7 +233,6 @@ for {set round 0} {$round < 3 && $core_arrival - $axi_arrival >= $::env(TOP_AXI_
   estimate_parasitics -placement
   set core_arrival [top_mean_arrival clk]
   set axi_arrival [top_mean_arrival axi_clk]
-  set delay [expr {max(5.0, ($axi_arrival - $before) / $batch)}]
   puts [format "post-cts: mean arrival clk %.1f ps, axi_clk %.1f ps after %d delay buffers" $core_arrival $axi_arrival $added]
 }
 puts "post-cts: $added delay buffers at the axi_clk root"
