@@ -23,3 +23,11 @@ top-bumps: $(TOP_FINAL)
 # The committed bump list must be the one that the routed top gives.
 top-bumps-check: top-bumps
 	diff -u signoff/tau_top.bumps.toml $(TOP_BUMPS)
+
+# layout pictures of the routed levels, from the flow's final reports
+.PHONY: pictures
+TILE_PICTURE := $(TILE_WORK)/reports/asap7/tau_tile/base/final_all.webp.png
+TOP_PICTURE := $(TOP_WORK)/reports/asap7/tau_top/base/final_all.webp.png
+pictures: $(TILE_FINAL) $(TOP_FINAL)
+	convert $(TILE_PICTURE) -resize 50% runs/tau_tile_routed.png
+	convert $(TOP_PICTURE) -resize 1000x1000 runs/tau_top_routed.png

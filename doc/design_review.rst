@@ -11,8 +11,8 @@ gets the same review, and its findings are added here.
 In the table, ``+test=NAME`` is a run of the top-level testbench. Model cases
 live in ``tests/cases/model/`` and run with ``make model-test``. The
 floorplan checks run with ``make tile-check`` and ``make top-check``, and
-``signoff run`` names the sign-off groups. A row marked "not yet run" is
-covered by a later layout or netlist pass, and no result is claimed for it.
+``signoff run`` names the sign-off groups. The figures of the layout rows
+come from the run record First full pass.
 
 Findings
 --------
@@ -84,9 +84,12 @@ Findings
        views, the SRAM clock pins are hung on the register tree after CTS, and
        hold buffers are counted in the top's cells (Vavau-TAU specification,
        section Clock trees).
-     - Not yet run. The top run through CTS and hold repair will report the
-       buffers it adds, and the flat timing run at FF will check hold on the
-       tile row inputs and the SRAM inputs.
+     - ``post_cts.tcl`` clocks each SRAM 40 ps ahead of its write registers
+       from a free-running tap and a delay chain, and ``make check-hold``
+       counts the top's hold buffers after the tree. The first full pass
+       added about 3,550 hold buffers at the tree and more at global route
+       (run record First full pass). Flat timing at FF (``make check-flat``)
+       reports hold at the tile row inputs and the SRAM inputs.
    * - R6
      - serious
      - At about 137 mW on 490 x 160 um (1.75 W/mm^2), a top fed from one point
@@ -95,8 +98,10 @@ Findings
      - Shares of 0.5% for the tile and 2.5% for the top. Each bump pad is given
        as several source points on its M9 straps (Vavau-TAU specification,
        section Power).
-     - Not yet run. ``signoff run --only power,ir`` at both levels with the
-       bump sources and the activity of ``+test=workload``.
+     - ``signoff run`` at both levels, with the top fed at 42 bump pads per
+       rail from ``signoff/tau_top.bumps.toml`` and the activity of the
+       bench. The tile's first whole run reads 0.58% at 10.79 mW against its
+       0.5% share, which stands in ``signoff/pending``.
    * - R7
      - serious
      - A core sized as synthesized area over 0.52 reads 56 to 62% once placed
@@ -106,9 +111,9 @@ Findings
      - Utilization is measured on the placed database, and the core is sized so
        that it reads 52% there. The top's width follows from that tile
        (Vavau-TAU specification, section Floorplan).
-     - ``make tile-check`` measures the utilization of the placed tile against
-       52% and fails outside 1% of it. The routed utilization is not yet run.
-       It is recorded beside the placed figure once a tile is routed.
+     - ``make tile-check`` and ``make check-utilization`` measure the placed
+       tile against 52% (52.07%) and record the routed figure beside it
+       (58.20%).
    * - R8
      - minor
      - The ``axi_clk`` tree (about 100 ps) beside the ``clk`` tree (about 300
@@ -116,9 +121,11 @@ Findings
        configuration bit and 200 ps of setup on the status paths.
      - The ``axi_clk`` root is delayed to match ``clk`` at the AXI strip
        (Vavau-TAU specification, section Clock trees).
-     - Not yet run. Post-CTS timing at SS and FF of the paths between the two
-       clocks in both directions, with their skew, on the top (``signoff run
-       --only slack,clocks``).
+     - ``post_cts.tcl`` delays the ``axi_clk`` root with a chain of 28 buffers,
+       which brought its mean arrival from 91 ps to 764 ps against 755 ps for
+       ``clk`` at the slow corner. ``make check-clocks`` reports the offset on
+       the crossing register pairs in both directions, and ``signoff run``
+       times the paths.
    * - R9
      - serious
      - With every input registered at its pin, a master holding ``bready`` high
@@ -140,10 +147,11 @@ Findings
      - Every clock gate's enable is forced on while its domain is in reset
        (Vavau-TAU specification, section Resets).
      - ``+test=core_reset``: a core reset in mid-readout followed by an event
-       checked against the model. The four-state Icarus run after reset.
-       Gate-level runs from random and all-ones starts (``signoff run --only
-       gatesim``) are not yet run. They need the synthesized and final
-       netlists.
+       checked against the model. ``make gate-xstate``, a four-state Icarus
+       run of the final netlists in which no control output is unknown after
+       reset, and ``make gate-random``, the same bench from random, all-ones
+       and all-zeros flop starts. ``signoff run`` runs the bench on the final
+       netlist (``gatesim``), which passed at the tile.
    * - R11
      - serious
      - A ``tower_start`` at beat 100 (a link error) left the event never read

@@ -1,4 +1,5 @@
-include = "signoff/tau_top.limits.toml"
+# The bump sources of the IR check are generated from the routed top by make top-bumps.
+include = ["signoff/tau_top.limits.toml", "signoff/tau_top.bumps.toml"]
 design = "designs/tau_top.json"
 patience = 4
 related_clocks = [["clk", "axi_clk"]]
