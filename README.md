@@ -16,42 +16,45 @@ One hardened tile (`tau_tile`) is placed eight times under the top level
 (`tau_top`), which also holds the feeder, the median selector, the event
 buffer, the row bus, the AXI slave and the candidate output.
 
-![Placed top level](runs/tau_top_placed.png)
+![Routed tile](runs/tau_tile_routed.png)
+
+The routed tile, 63.9 x 127.8 um, from the flow's final report (run record
+First full pass). The three gaps between the groups of M6 straps are the
+bands kept open for the top's wires.
 
 Status
 ------
 
-The design is placed at full size at both levels; it is not signed off.
-Clock trees, routing, GDS and the full `signoff run` are the next pass. The
-figures below come from the RTL and flow of commit 8cb914e (later commits
-change documents, checks and build rules only) and the runs named beside
-them; their records are in the runs folder. The mutant figures and the
-tile's placed figures were measured again by `make ci` on a clean clone of
-commit 7991a55, with the same results.
+Both levels are laid out from the committed scripts; neither is signed off.
+The tile is routed to GDS and has had a whole `signoff run`. TOP_STATUS
+
+The RTL is frozen at commit 93c7dca. A later change to `rtl/` needs a reason
+from a report, a review or a failing test, named in its commit message.
+
+The figures come from `make signoff` on commit SIGNOFF_COMMIT, whose tile
+layout was built by the same scripts (run record First full pass), unless a
+row names another run.
+
+The tile's whole run reads `SIGNOFF OPEN`: 24 checks pass, among them
+slack in both modes at SS, TT and FF, clocks, DRC, LVS, equivalence, the
+gate-level bench and crossings, and three items stand in `signoff/pending`.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| Function | bit-exact against the reference model | every candidate word of the ten testbench runs matches | `signoff run --only lock,design,bench` at both levels | met |
-| Seed lanes per tile | 4 or 2, nearest 24,000 cells | 2 lanes, 26,976 cells (4 lanes: 36,873) | flow synthesis, run record Seed lanes per tile | decided |
-| Latency, last beat to last word | 384 cycles at 2 lanes (locked: 224, the 4-lane figure) | 367 (workload), 374 (after a short event) | testbench `+test=workload`, `+test=malformed` | 2-lane bound met; locked goal open, `signoff/pending` |
+| Function | bit-exact against the reference model | every candidate word of the 12 testbench runs matches, RTL and the tile's final netlist | `signoff run` (bench, gatesim) | met |
+| Latency, last beat to last word | 384 cycles at 2 lanes (locked: 224, the 4-lane figure) | 367 (workload), 373 (after a short event) | testbench `+test=workload`, `+test=early` | 2-lane bound met; locked goal open, `signoff/pending` |
 | Event spacing | 336 cycles at 2 lanes (locked: 168, the 4-lane figure) | 336 | testbench `+test=workload` | 2-lane goal met; locked goal open, `signoff/pending` |
-| Mutants | 85% of 30, 70% of 20 in control | top 90% and 75%, tile 93% and 95% | `signoff run --only mutants` | met |
-| Tile utilization | 52%, placed | 52.08% on 63.882 x 127.764 um | `make tile-check`, run record Placement at two lanes | met at placement |
-| Tile setup at SS, placed | placement target: WNS no worse than -45 ps, ideal clocks | +65.0 ps, TNS 0 | `make tile-timing` | met at placement |
-| Tile hold at FF, placed | no violation | +14.4 ps, ideal clocks | `make tile-timing` | met at placement |
-| Global-route overflow | none | tile 0, top 0 | `make tile-route-estimate`, `make top-route-estimate` | met |
-| SLVT share | at most 25% of cells | tile 15.7%, top 4.5% | `make tile-check`, `make top-timing` | met |
-| Top setup at SS, placed | placement target: WNS no worse than -45 ps, ideal clocks | -17.8 ps, TNS -68.9 ps (median bank read) | `make top-timing` | met at placement |
-| Top hold at FF, placed | no violation | -12.7 ps at the SRAMs' `wd_in`, ideal clocks | `make top-timing` | open, repaired after the clock tree; `signoff/pending` row `tau_*:slack` |
-| Top floorplan | tiles in one row, channels at most 10 um, SRAMs south, pins on their edges | 570.186 x 227.070 um, channels 7.83 um, SRAMs upright (run record SRAM orientation at the top) | `make top-check` | met |
-| Scan | full scan, chains of at most 300 flops | every flop a scan flop; chains not stitched | `make tile-check` | open; `signoff/pending` row `scan_chains` |
-| Clock trees, routing, IR drop, DRC, LVS | as the specification | not run | | open; `signoff/pending` rows `tau_*:clocks`, `routing`, `ir`, `drc`, `lvs` and the rest |
-| Coverage | 90% of lines and branches | met at the top | `signoff run --only coverage` | met |
-| Sign-off | `SIGNOFF PASS` at both levels | `SIGNOFF PARTIAL` from `--only` and `--early` runs | `make ci` | open: every check that needs the final database stands in `signoff/pending` |
-
-The SRAMs stand upright with their pins facing the logic band, not turned to
-face north, because the router finds no access point on a turned macro's
-pins. The logic band is therefore about 90 um high instead of 25 um.
+| Coverage | 90% of lines and branches at both levels | tile 100% and 97.2% | `signoff run` (coverage) | met |
+| Mutants | 85% of 30, 70% of 20 in control | tile 93% and 95% | `signoff run` (mutants) | met |
+| Tile setup and hold | met at SS and FF, both modes, 5% OCV | setup +5.4 ps (func, SS), hold +6.2 ps (func, FF) | `signoff run` on the tile | met |
+| Tile clock | port registers within 30 ps of the mean | latency 292 ps, skew 48 ps, port skew 26 ps (SS) | `signoff run` (clocks) | met |
+| Tile utilization | 52% placed, routed recorded | 52.07% placed, 58.20% routed | `make check-utilization` | met |
+| Tile routing and DRC | no violation | 0 router violations, 0 DRC (12,309 markers of stock-block rules not judged) | `signoff run` (routing, drc) | met |
+| Tile static IR drop | 0.5% per rail (the tile's share) | 0.58% VDD and VSS at 10.79 mW | `signoff run` (ir) | open, `signoff/pending` |
+| Scan ports | a buffer at every port | 18 tile `scan_out` ports meet their last flop directly | `signoff run` (electrical) | open, `signoff/pending` |
+| Scan chains | at most 300 flops, no mixed clocks, none ending on a synchronizer's first stage | tile 20 chains of 246 or 247 | `make check-scan`, `make gate-scan-tile` | TILE_SCAN_STATE |
+| Slice containment | every window and lane register in its slice | 1,280 window and 1,868 lane registers, none outside | `make check-slices` | met |
+TOP_ROWS
 
 Known weaknesses
 ----------------
@@ -59,8 +62,22 @@ Known weaknesses
 - The SRAM macro has a typical timing view only, so every figure that
   rests on it (its read path, its hold at the fast corner) is an estimate,
   timed with a 10% derate.
-- The top is placed with tile views taken from the placed tile, with ideal
-  clocks; the routed tile's views will replace them.
+- The top's clock tree runs about 755 ps deep at SS, because the tree
+  builder puts the tiles and the top's 14 clock gates on one macro tree
+  across the 570 um die and balances the gated branches only coarsely. The
+  SRAMs and the `axi_clk` root are brought to it by delay chains of up to 28
+  buffers, and hold repair adds thousands of buffers (run record First full
+  pass).
+- The flow's own repair at the tile still times the setup of `scan_enable`
+  at the core period, so part of its effort goes to paths that sign-off
+  holds constant (`func`) or times at 10 ns (`shift`).
+- The scan chains are stitched after the flow buffers the ports, so the scan
+  ports meet their first and last flops without a buffer.
+- The tile's supply straps on M6 alone keep its static drop at 0.58%, over
+  its 0.5% share.
+- The gate-level scan shift runs both clocks in phase, so it would not see a
+  chain that mixes the two domains; `make check-scan` traces that in the
+  database instead.
 - The tile's list orders two candidates of equal ET by their arrival, which
   is exact only because seeds arrive in phi, then eta order.
 - The merge unit ignores west words that arrive before its own hand-over,
@@ -87,16 +104,17 @@ Documents
 | doc/specification.rst | the design: function, pipeline, latency, clocks, resets, modes, floorplan, power |
 | doc/interface.rst | ports, candidate word, AXI4-Lite registers, resets, colliding requests, tile ports |
 | doc/design_review.rst | review findings, their fixes and the tests or runs that cover them |
-| runs/ | run table (`runs/index.rst`) and records: lane count, SRAM orientation, placed figures, pictures |
+| runs/ | run table (`runs/index.rst`) and records: lane count, SRAM orientation, placed figures, scan stitching and clock trees, the first full pass, pictures |
 
 Tools
 -----
 
 The flow uses the tools installed on the build machine: OpenROAD-flow-scripts
-(`$FLOW_HOME`) with OpenROAD and Yosys (with `read_slang`), Verilator, KLayout
-and its Python module, Python 3, GNU make, and the ASAP7 platform of the flow.
-The sign-off command `signoff` judges the design; only its `SIGNOFF PASS` is
-signed off.
+(`$FLOW_HOME`) with OpenROAD, OpenSTA and Yosys (with `read_slang`),
+Verilator, Icarus Verilog, KLayout and its Python module, Python 3, GNU make,
+ImageMagick (`convert`, for the pictures only) and the ASAP7 platform of the
+flow. The sign-off command `signoff` judges the design; only its
+`SIGNOFF PASS` is signed off.
 
 Test command
 ------------
@@ -105,11 +123,24 @@ Test command
 make ci
 ```
 
-It runs, at both levels, `signoff run --only lock,design,bench,mutants`, the
-reference model's test, the tile flow through global placement with its
-floorplan and scan check, and `signoff run --early` on each level. Other
-targets: `make bench` (testbench runs), `make model-test`, `make tile-place`,
-`make tile-check`, `make tile-timing`, `make tile-route-estimate`,
-`make top-place`, `make top-check`, `make top-timing`, `make top-route-estimate`.
+It runs, at both levels, `signoff run --only lock,design,bench,coverage,mutants`,
+the reference model's test, the tile flow through placement with its
+floorplan and scan check, and `signoff run --early` on the placed tile and on
+the top synthesized against the placed tile's views.
+
+`make signoff` builds both levels to GDS, the tile's views (abstract LEF with
+the M6 bands open, Liberty at SS, TT and FF, each written in a session of its
+own) and the top's bump list, runs `signoff run` on the tile beside the top's
+layout and then on the top, and then the project's own checks: `make checks`
+(utilization, SLVT share, slice containment, scan chains traced in the
+database, clock arrival and skew, hold buffers at the top, flat timing of the
+top with the eight tiles at SS and FF), `make power-levels`, and the
+gate-level runs `make gate-scan-tile gate-scan-top gate-xstate gate-random`.
+It takes about three hours on 15 cores. Each stage reruns only when the
+content of its inputs changes.
+
+Other targets: `make bench`, `make model-test`, `make tile-place tile-cts
+tile-route tile-final tile-abstract tile-check`, `make top-place top-cts
+top-route top-final top-check top-bumps`, `make pictures`.
 
 `build/` holds every generated file and may be a link to a cache folder.
