@@ -2,9 +2,9 @@ First full pass
 ===============
 
 This record covers the first run of both levels from placement to GDS and the
-first whole ``signoff run`` at each level, started by ``make signoff`` on
-commit 8130c86. The stitching and clock tree decisions that led to it are in
-the run record Scan stitching and clock trees.
+first whole ``signoff run`` at each level, by ``make signoff``. The stitching
+and clock tree decisions that led to it are in the run record Scan stitching
+and clock trees.
 
 Tile
 ----
@@ -49,3 +49,61 @@ fast      133 to 179
 of hold buffers, clock tree and repair). ``check_slices.py`` finds all 1,280
 window registers and 1,868 lane pipeline registers inside their slices in the
 final database.
+
+The tile's whole run, ``signoff run signoff/tau_tile.toml`` from ``make
+signoff``, reads ``SIGNOFF OPEN``: 24 checks pass, and three items are open.
+
+============================== ===================================================
+Check                          Tile figure
+============================== ===================================================
+slack                          setup +5.4 ps (func, SS), hold +6.2 ps (func, FF),
+                               setup +2,738 ps and hold +6.2 ps in shift
+clocks                         latency 292 ps, skew 48 ps, port skew 26 ps, clock
+                               slew 39.7 ps (SS)
+placement                      58.2% of the core, 30,651 cells, 4,468.9 um2
+routing                        235,533 um, 324,434 vias, 0 router violations
+drc, lvs                       0 violations (12,309 markers of 14 stock-block rules
+                               not judged); LVS traced from the GDS
+power                          10.79 mW (workload, typical), 3.62 mW of it clock
+ir                             0.577% VDD, 0.582% VSS at its M6 pins: open
+electrical                     18 ``scan_out`` ports meet their last flop with no
+                               buffer: open
+record                         no ``runs/signoff.csv`` yet: open
+bench, gatesim, coverage,      pass: 12 runs on RTL and on the final netlist, lines
+mutants                        100%, branches 97.2%, mutants 93% and 95%
+============================== ===================================================
+
+Top
+---
+
+The top was built with the routed tile's views. Its clock tree took 14
+minutes at the slow corner, most of it in ``post_cts.tcl``::
+
+    post-cts: one delay buffer in a chain adds 24.8 ps
+    post-cts: u_event_buffer.g_sram\[4\].u_sram.u_macro clock from clknet_leaf_1_clk, 5 delay buffers, 718.0 ps at its pin, target 717.9 ps from 138 input registers
+    post-cts: mean arrival clk 754.8 ps, axi_clk 763.7 ps after 28 delay buffers
+
+========= ================= ============== ==============
+SRAM      Tap arrival (ps)  Delay buffers  At its pin (ps)
+========= ================= ============== ==============
+0         492               9              738 (target 734)
+1         491               8              715 (target 706)
+2         229               20             727 (target 716)
+3         498               8              708 (target 719)
+4         625               5              718 (target 718)
+========= ================= ============== ==============
+
+The tree is about 755 ps deep: the tree builder puts the eight tiles and the
+top's 14 clock gates on one macro tree across the die (average sink wire 467
+um in the first tree), and builds the gated branches below. Repair after the
+tree left setup at +5.1 ps with placement parasitics and inserted about
+3,550 hold buffers, but left 7.3 ns of hold TNS, worst -110.8 ps at
+``u_cand_out.word_count_q[1]/SI``. Those are scan hops between flops of
+different gate branches, which the tree skews by about 100 ps.
+
+Global routing had no overflow (511,434 um, 8.7% of the resources). Its
+repair started on 1,951 hold endpoints and, after 40 minutes, had halved the
+hold TNS from -19.2 ns; it was stopped, and this pass routes without that
+repair (``SKIP_INCREMENTAL_REPAIR`` in ``flow/top/route.mk``). The next pass
+has to bring the gated branches together in the tree, not mend the skew with
+delay cells.

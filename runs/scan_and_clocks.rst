@@ -65,3 +65,15 @@ pin whose arrival lies 40 ps ahead of the mean arrival at the registers that
 drive its inputs, measured at the slow corner after the tree is built, so
 that the tree and not delay cells meets its 50 ps input hold. The root delay
 may take up to 60 buffers.
+
+Two more attempts were needed. Choosing the buffer by its own arrival
+ignored the wire to the SRAM: SRAM 4 took a leaf 188 um away that met its
+target at the leaf but arrived at 1,071 ps at the SRAM, against 718 ps. Each
+SRAM now takes the nearest early buffer and is timed at its own pin. Then
+the delay chains were sized from the first buffer's delay, which also takes
+the long wire off the pin and added only about 5 ps, so SRAM 4's chain
+overshot to 1,104 ps and the ``axi_clk`` root to 1,056 ps against 755 ps,
+with hold repair starting on 3,749 endpoints at -346.6 ps. The delay of one
+chained buffer is now measured from the second buffer of the first chain
+(24.8 ps), and every chain is sized short of its target and corrected. The
+results are in the run record First full pass.

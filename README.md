@@ -26,14 +26,16 @@ Status
 ------
 
 Both levels are laid out from the committed scripts; neither is signed off.
-The tile is routed to GDS and has had a whole `signoff run`. TOP_STATUS
+The tile is routed to GDS and has had a whole `signoff run`. The top has its
+clock trees and global routing; its detailed routing, GDS and whole run are
+in progress in this pass, and its rows below say what has been measured.
 
 The RTL is frozen at commit 93c7dca. A later change to `rtl/` needs a reason
 from a report, a review or a failing test, named in its commit message.
 
-The figures come from `make signoff` on commit SIGNOFF_COMMIT, whose tile
-layout was built by the same scripts (run record First full pass), unless a
-row names another run.
+The tile's figures come from its whole run in `make signoff` on commit
+149a7ee, and the top's from the flow stages of that run (run record First
+full pass).
 
 The tile's whole run reads `SIGNOFF OPEN`: 24 checks pass, among them
 slack in both modes at SS, TT and FF, clocks, DRC, LVS, equivalence, the
@@ -52,9 +54,11 @@ gate-level bench and crossings, and three items stand in `signoff/pending`.
 | Tile routing and DRC | no violation | 0 router violations, 0 DRC (12,309 markers of stock-block rules not judged) | `signoff run` (routing, drc) | met |
 | Tile static IR drop | 0.5% per rail (the tile's share) | 0.58% VDD and VSS at 10.79 mW | `signoff run` (ir) | open, `signoff/pending` |
 | Scan ports | a buffer at every port | 18 tile `scan_out` ports meet their last flop directly | `signoff run` (electrical) | open, `signoff/pending` |
-| Scan chains | at most 300 flops, no mixed clocks, none ending on a synchronizer's first stage | tile 20 chains of 246 or 247 | `make check-scan`, `make gate-scan-tile` | TILE_SCAN_STATE |
+| Scan chains | at most 300 flops, no mixed clocks, none ending on a synchronizer's first stage | tile 20 chains of 246 or 247 | stitch log, `signoff run` (gatesim) | met at the tile; the own chain checks run in `make signoff` |
 | Slice containment | every window and lane register in its slice | 1,280 window and 1,868 lane registers, none outside | `make check-slices` | met |
-TOP_ROWS
+| Top clock trees | `clk` balanced against the tiles' insertion; SRAMs on the register tree; `axi_clk` delayed to `clk` | `clk` about 755 ps deep at SS; SRAMs within 11 ps of their targets; `axi_clk` mean 764 ps against 755 ps | `make top-cts` (flow log) | built; hold open |
+| Top hold after the tree | no violation | about 3,550 hold buffers; -110.8 ps and 7.3 ns TNS left, at scan hops between gate branches | `make top-cts` (flow log, placement parasitics) | open, `signoff/pending` row `tau_top:slack` |
+| Top global routing | no overflow | 0 overflow, 511,434 um | `make top-grt` | met |
 
 Known weaknesses
 ----------------
