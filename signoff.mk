@@ -28,6 +28,11 @@ top-bumps-check: top-bumps
 .PHONY: pictures
 TILE_PICTURE := $(TILE_WORK)/reports/asap7/tau_tile/base/final_all.webp.png
 TOP_PICTURE := $(TOP_WORK)/reports/asap7/tau_top/base/final_all.webp.png
-pictures: $(TILE_FINAL) $(TOP_FINAL)
+.PHONY: tile-routed-picture top-routed-picture
+pictures: tile-routed-picture top-routed-picture
+
+tile-routed-picture: $(TILE_FINAL)
 	convert $(TILE_PICTURE) -resize 50% runs/tau_tile_routed.png
+
+top-routed-picture: $(TOP_FINAL)
 	convert $(TOP_PICTURE) -resize 1000x1000 runs/tau_top_routed.png

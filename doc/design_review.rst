@@ -87,8 +87,8 @@ Findings
      - ``post_cts.tcl`` clocks each SRAM 40 ps ahead of its write registers
        from a free-running tap and a delay chain, and ``make check-hold``
        counts the top's hold buffers after the tree. The first full pass
-       added about 3,550 hold buffers at the tree and more at global route
-       (run record First full pass). Flat timing at FF (``make check-flat``)
+       added 7,940 hold buffers at the tree, 310 of them ending on SRAM
+       inputs and 76 on tile inputs (run record First full pass). Flat timing at FF (``make check-flat``)
        reports hold at the tile row inputs and the SRAM inputs.
    * - R6
      - serious

@@ -96,9 +96,10 @@ SRAM      Tap arrival (ps)  Delay buffers  At its pin (ps)
 The tree is about 755 ps deep: the tree builder puts the eight tiles and the
 top's 14 clock gates on one macro tree across the die (average sink wire 467
 um in the first tree), and builds the gated branches below. Repair after the
-tree left setup at +5.1 ps with placement parasitics and inserted about
-3,550 hold buffers, but left 7.3 ns of hold TNS, worst -110.8 ps at
-``u_cand_out.word_count_q[1]/SI``. Those are scan hops between flops of
+tree left setup at +5.1 ps with placement parasitics and inserted 7,940 hold
+buffers (counted by ``make check-hold``: 310 end on SRAM inputs, 76 on tile
+inputs, the rest on the top's registers), but left 7.3 ns of hold TNS, worst
+-110.8 ps at ``u_cand_out.word_count_q[1]/SI``. Those are scan hops between flops of
 different gate branches, which the tree skews by about 100 ps.
 
 Global routing had no overflow (511,434 um, 8.7% of the resources). Its
@@ -107,3 +108,29 @@ hold TNS from -19.2 ns; it was stopped, and this pass routes without that
 repair (``SKIP_INCREMENTAL_REPAIR`` in ``flow/top/route.mk``). The next pass
 has to bring the gated branches together in the tree, not mend the skew with
 delay cells.
+
+Own checks
+----------
+
+The project's own checks ran on the tile's final database and netlist and
+on the top after its clock tree (``4_cts.odb``). The top's later stages add
+wires and fill cells but no logic, since its repair after global routing is
+skipped, so the netlist checks hold for its final netlist as well. Flat
+timing (``make check-flat``) and the clock report (``make check-clocks``)
+need the top's parasitics and were not run.
+
+==================================== ============================================ ======
+Check                                Result                                       State
+==================================== ============================================ ======
+``make check-scan``                  177 chains traced clean, longest 273 flops;  pass
+                                     4,929 tile and 4,390 top flops on chains
+``make gate-scan-tile``              20 chains, 4,929 flops shift through         pass
+``make gate-scan-top``               177 chains, 43,822 flops shift through       pass
+``make gate-xstate``                 no control output unknown after reset, one   pass
+                                     event gives the model's 12 words
+``make check-slvt``                  tile 14.77%, top 4.56%, with 8 tiles 13.67%  pass
+``make check-hold``                  7,940 hold buffers at the top, against the   fail
+                                     script's own bar of 1,600
+``make check-utilization``           52.07% placed, 58.20% routed                 pass
+``check_slices.py``                  0 of 3,148 registers outside their slice     pass
+==================================== ============================================ ======

@@ -19,7 +19,7 @@ top   chains stitched, scan pins north placement                                
 tile  first full pass                  sign-off     +5.4     0        +6.2      0        4,469 um2, 0 DRC first_pass.rst
 top   SRAMs on the nearest leaf        clock tree                     -280.2             3,817 hold ends  scan_and_clocks.rst
 top   SRAM taps by tap arrival         clock tree                     -346.6             chain overshoot  scan_and_clocks.rst
-top   chains from one buffer's delay   clock tree   +5.1              -110.8             3,550 hold bufs  first_pass.rst
+top   chains from one buffer's delay   clock tree   +5.1              -110.8             7,940 hold bufs  first_pass.rst
 top   same, after global route         global route                             0                         first_pass.rst
 ===== ================================ ============ ======== ======== ========= ======== ================ ====================
 

@@ -54,10 +54,13 @@ gate-level bench and crossings, and three items stand in `signoff/pending`.
 | Tile routing and DRC | no violation | 0 router violations, 0 DRC (12,309 markers of stock-block rules not judged) | `signoff run` (routing, drc) | met |
 | Tile static IR drop | 0.5% per rail (the tile's share) | 0.58% VDD and VSS at 10.79 mW | `signoff run` (ir) | open, `signoff/pending` |
 | Scan ports | a buffer at every port | 18 tile `scan_out` ports meet their last flop directly | `signoff run` (electrical) | open, `signoff/pending` |
-| Scan chains | at most 300 flops, no mixed clocks, none ending on a synchronizer's first stage | tile 20 chains of 246 or 247 | stitch log, `signoff run` (gatesim) | met at the tile; the own chain checks run in `make signoff` |
+| Scan chains | at most 300 flops, no mixed clocks, none ending on a synchronizer's first stage | tile 20 chains of 246 or 247; top 15 of 272 or 273, 1 of 166 (`clk`) and 1 of 141 (`axi_clk`), and 160 through the tiles; all 43,822 flops shift through | `make check-scan`, `make gate-scan-tile gate-scan-top` (top after its tree) | met |
+| Four-state run | no control output unknown after reset | none, on the tile's final and the top's post-tree netlists; one event matches the model | `make gate-xstate` | met |
+| Random starts | the design recovers from any flop state by reset | GATE_RANDOM | `make gate-random` | GATE_RANDOM_STATE |
+| SLVT share | at most 25% of cells | tile 14.8%, top 4.6%, whole macro 13.7% | `make check-slvt` (top after its tree) | met |
 | Slice containment | every window and lane register in its slice | 1,280 window and 1,868 lane registers, none outside | `make check-slices` | met |
 | Top clock trees | `clk` balanced against the tiles' insertion; SRAMs on the register tree; `axi_clk` delayed to `clk` | `clk` about 755 ps deep at SS; SRAMs within 11 ps of their targets; `axi_clk` mean 764 ps against 755 ps | `make top-cts` (flow log) | built; hold open |
-| Top hold after the tree | no violation | about 3,550 hold buffers; -110.8 ps and 7.3 ns TNS left, at scan hops between gate branches | `make top-cts` (flow log, placement parasitics) | open, `signoff/pending` row `tau_top:slack` |
+| Top hold after the tree | no violation | 7,940 hold buffers (`make check-hold`); -110.8 ps and 7.3 ns TNS left, at scan hops between gate branches | `make top-cts` (flow log, placement parasitics) | open, `signoff/pending` row `tau_top:slack` |
 | Top global routing | no overflow | 0 overflow, 511,434 um | `make top-grt` | met |
 
 Known weaknesses
