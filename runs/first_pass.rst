@@ -1,10 +1,12 @@
 First full pass
 ===============
 
-This record covers the first run of both levels from placement to GDS and the
-first whole ``signoff run`` at each level, by ``make signoff``. The stitching
-and clock tree decisions that led to it are in the run record Scan stitching
-and clock trees.
+This record covers the first run of both levels from placement towards GDS
+by ``make signoff`` on commit 149a7ee. The tile reached GDS and its whole
+``signoff run``. The top reached global routing; its detailed routing was
+still running when the pass ended, so its GDS and whole run were not
+reached. The stitching and clock tree decisions that led here are in the run
+record Scan stitching and clock trees.
 
 Tile
 ----
@@ -128,6 +130,8 @@ Check                                Result                                     
 ``make gate-scan-top``               177 chains, 43,822 flops shift through       pass
 ``make gate-xstate``                 no control output unknown after reset, one   pass
                                      event gives the model's 12 words
+``make gate-random``                 two random starts, all QN at 1, all QN at 0: pass
+                                     defined outputs after reset, model's words
 ``make check-slvt``                  tile 14.77%, top 4.56%, with 8 tiles 13.67%  pass
 ``make check-hold``                  7,940 hold buffers at the top, against the   fail
                                      script's own bar of 1,600

@@ -27,15 +27,17 @@ Status
 
 Both levels are laid out from the committed scripts; neither is signed off.
 The tile is routed to GDS and has had a whole `signoff run`. The top has its
-clock trees and global routing; its detailed routing, GDS and whole run are
-in progress in this pass, and its rows below say what has been measured.
+scan chains, clock trees and global routing; its detailed routing was running
+when this pass ended, so its GDS, its whole `signoff run`, flat timing and
+the clock report were not reached. The rows below say what was measured.
 
 The RTL is frozen at commit 93c7dca. A later change to `rtl/` needs a reason
 from a report, a review or a failing test, named in its commit message.
 
 The tile's figures come from its whole run in `make signoff` on commit
-149a7ee, and the top's from the flow stages of that run (run record First
-full pass).
+149a7ee, the top's from the flow stages of that run, and the own checks from
+the same databases (run record First full pass). CI (`make ci`) passed on a
+clean clone of commit 140beaf and CI_LANDING.
 
 The tile's whole run reads `SIGNOFF OPEN`: 24 checks pass, among them
 slack in both modes at SS, TT and FF, clocks, DRC, LVS, equivalence, the
@@ -46,8 +48,8 @@ gate-level bench and crossings, and three items stand in `signoff/pending`.
 | Function | bit-exact against the reference model | every candidate word of the 12 testbench runs matches, RTL and the tile's final netlist | `signoff run` (bench, gatesim) | met |
 | Latency, last beat to last word | 384 cycles at 2 lanes (locked: 224, the 4-lane figure) | 367 (workload), 373 (after a short event) | testbench `+test=workload`, `+test=early` | 2-lane bound met; locked goal open, `signoff/pending` |
 | Event spacing | 336 cycles at 2 lanes (locked: 168, the 4-lane figure) | 336 | testbench `+test=workload` | 2-lane goal met; locked goal open, `signoff/pending` |
-| Coverage | 90% of lines and branches at both levels | tile 100% and 97.2% | `signoff run` (coverage) | met |
-| Mutants | 85% of 30, 70% of 20 in control | tile 93% and 95% | `signoff run` (mutants) | met |
+| Coverage | 90% of lines and branches at both levels | tile 100% and 97.2%; top 99.7% and 98.1% (CI on commit 140beaf) | `signoff run` (coverage) | met |
+| Mutants | 85% of 30, 70% of 20 in control | tile 93% and 95% (whole run); top 87% and 70% (CI on commit 140beaf) | `signoff run` (mutants) | met, the top's control figure at its bar |
 | Tile setup and hold | met at SS and FF, both modes, 5% OCV | setup +5.4 ps (func, SS), hold +6.2 ps (func, FF) | `signoff run` on the tile | met |
 | Tile clock | port registers within 30 ps of the mean | latency 292 ps, skew 48 ps, port skew 26 ps (SS) | `signoff run` (clocks) | met |
 | Tile utilization | 52% placed, routed recorded | 52.07% placed, 58.20% routed | `make check-utilization` | met |
@@ -56,7 +58,7 @@ gate-level bench and crossings, and three items stand in `signoff/pending`.
 | Scan ports | a buffer at every port | 18 tile `scan_out` ports meet their last flop directly | `signoff run` (electrical) | open, `signoff/pending` |
 | Scan chains | at most 300 flops, no mixed clocks, none ending on a synchronizer's first stage | tile 20 chains of 246 or 247; top 15 of 272 or 273, 1 of 166 (`clk`) and 1 of 141 (`axi_clk`), and 160 through the tiles; all 43,822 flops shift through | `make check-scan`, `make gate-scan-tile gate-scan-top` (top after its tree) | met |
 | Four-state run | no control output unknown after reset | none, on the tile's final and the top's post-tree netlists; one event matches the model | `make gate-xstate` | met |
-| Random starts | the design recovers from any flop state by reset | GATE_RANDOM | `make gate-random` | GATE_RANDOM_STATE |
+| Random starts | the design recovers from any flop state by reset | two random starts, all flops at 1 and all at 0: outputs defined after reset, one event matches the model | `make gate-random` | met |
 | SLVT share | at most 25% of cells | tile 14.8%, top 4.6%, whole macro 13.7% | `make check-slvt` (top after its tree) | met |
 | Slice containment | every window and lane register in its slice | 1,280 window and 1,868 lane registers, none outside | `make check-slices` | met |
 | Top clock trees | `clk` balanced against the tiles' insertion; SRAMs on the register tree; `axi_clk` delayed to `clk` | `clk` about 755 ps deep at SS; SRAMs within 11 ps of their targets; `axi_clk` mean 764 ps against 755 ps | `make top-cts` (flow log) | built; hold open |
@@ -91,13 +93,18 @@ Known weaknesses
   which is safe because every tile hands over in the same cycle.
 - The configuration and offset sets in the tile have no reset; the top
   writes both for every event before the tile uses them.
-- Mutants that survive the testbench, within the bars: at the top, a bit of
-  the short-event zero-row compare, the tile's offset write strobe inverted
-  (the offset bus holds its value between writes), a list compare, the
-  event buffer's tail load and readout start terms, the lost reset of the
-  feeder's flush flag, the window gate's reset term and the configuration
-  write stage; in the tile, a clock gate's test enable, a list compare and
-  the offset gate enable.
+- Mutants that survive the testbench, within the bars (CI on commit
+  140beaf, top 26 of 30 and 14 of 20, tile 29 of 30 and 19 of 20): at the
+  top, a bit of the short-event zero-row compare, the tile's offset write
+  strobe inverted (the offset bus holds its value between writes), two list
+  compares, the event buffer's tail load and readout start terms, the lost
+  reset of the feeder's flush flag, the window gate's reset term, the
+  configuration write stage, and one register decode compare of the AXI
+  writes held true. The last one means a write that also reaches another
+  register: the bench writes even threshold values, so a stray hit on
+  `COMMIT`, whose bit 0 commits, goes unseen. A write of an odd value without
+  a commit is the missing test. The sampled mutants differ between runs, so
+  the figures move by a few points (the tile's whole run caught 28 of 30).
 - At 2 lanes a slot tests two adjacent seed columns and so holds at most
   one seed: the list's second insertion port, needed at 4 lanes, is never
   used, and its mutants survive for that reason.
