@@ -107,7 +107,9 @@ different gate branches, which the tree skews by about 100 ps.
 Global routing had no overflow (511,434 um, 8.7% of the resources). Its
 repair started on 1,951 hold endpoints and, after 40 minutes, had halved the
 hold TNS from -19.2 ns; it was stopped, and this pass routes without that
-repair (``SKIP_INCREMENTAL_REPAIR`` in ``flow/top/route.mk``). The next pass
+repair (``SKIP_INCREMENTAL_REPAIR`` in ``flow/top/route.mk``). Detailed
+routing then started; its first iteration had reached 80% with 5,385
+violations after 22 minutes at 8 threads when the pass ended. The next pass
 has to bring the gated branches together in the tree, not mend the skew with
 delay cells.
 

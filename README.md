@@ -37,7 +37,8 @@ from a report, a review or a failing test, named in its commit message.
 The tile's figures come from its whole run in `make signoff` on commit
 149a7ee, the top's from the flow stages of that run, and the own checks from
 the same databases (run record First full pass). CI (`make ci`) passed on a
-clean clone of commit 140beaf and CI_LANDING.
+clean clone of commit 140beaf and again of commit 15f9baf (later commits change
+documents, `signoff/pending` and the picture target only).
 
 The tile's whole run reads `SIGNOFF OPEN`: 24 checks pass, among them
 slack in both modes at SS, TT and FF, clocks, DRC, LVS, equivalence, the
@@ -150,8 +151,10 @@ layout and then on the top, and then the project's own checks: `make checks`
 database, clock arrival and skew, hold buffers at the top, flat timing of the
 top with the eight tiles at SS and FF), `make power-levels`, and the
 gate-level runs `make gate-scan-tile gate-scan-top gate-xstate gate-random`.
-It takes about three hours on 15 cores. Each stage reruns only when the
-content of its inputs changes.
+In the first full pass the tile's layout took about 95 minutes at 8
+threads (61 of them in detailed routing) and its whole run 26 minutes, and
+the top's layout through global routing about 45 minutes. Each stage reruns
+only when the content of its inputs changes.
 
 Other targets: `make bench`, `make model-test`, `make tile-place tile-cts
 tile-route tile-final tile-abstract tile-check`, `make top-place top-cts
