@@ -148,6 +148,27 @@ $(TILE_VIEWS)/tau_tile.lef: $(TILE_VIEW_DB) flow/tile/write_abstract.tcl
 	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tile/write_abstract.tcl \
 	  RUN_LOG_NAME_STEM=views_lef TILE_VIEW_STAGE=$(TILE_VIEW_STAGE) TILE_VIEW=$@
 
+# early views
+# The top's synthesis, floorplan and placement read views of the tile after its clock
+# tree, so that they can run while the tile is routed. Its clock tree and later stages
+# read the routed tile's views.
+TILE_EARLY_VIEWS ?= $(TILE_WORK)/views_cts
+.PHONY: tile-early-views
+tile-early-views: $(TILE_EARLY_VIEWS)/tau_tile.lef $(TILE_EARLY_VIEWS)/tau_tile_slow.lib $(TILE_EARLY_VIEWS)/tau_tile_fast.lib
+
+$(TILE_EARLY_VIEWS)/tau_tile_views.sdc: constraints/tau_tile_func.sdc
+	mkdir -p $(TILE_EARLY_VIEWS)
+	grep -v set_driving_cell $< > $@
+
+$(TILE_EARLY_VIEWS)/tau_tile_%.lib: $(TILE_CTS) $(TILE_EARLY_VIEWS)/tau_tile_views.sdc flow/tile/write_timing_view.tcl
+	$(TILE_ORFS) run CORNERS=$* RUN_SCRIPT=$(CURDIR)/flow/tile/write_timing_view.tcl \
+	  RUN_LOG_NAME_STEM=views_cts_$* TILE_VIEW_STAGE=4_cts TILE_VIEW_SDC=$(TILE_EARLY_VIEWS)/tau_tile_views.sdc TILE_VIEW=$@
+
+$(TILE_EARLY_VIEWS)/tau_tile.lef: $(TILE_CTS) flow/tile/write_abstract.tcl
+	mkdir -p $(TILE_EARLY_VIEWS)
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tile/write_abstract.tcl \
+	  RUN_LOG_NAME_STEM=views_cts_lef TILE_VIEW_STAGE=4_cts TILE_VIEW=$@
+
 # layout picture
 tile-picture: $(TILE_VIEWS)/tau_tile_placed.png
 

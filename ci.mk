@@ -44,7 +44,7 @@ ci-flow:
 	signoff run signoff/tau_tile.toml --early $(TILE_PLACE) --out $(SIGNOFF_OUT)/ci_tile_early -j 8
 	@echo "ci: tile views and synthesis of the top"
 	$(MAKE) --no-print-directory tile-abstract NUM_CORES=8 TILE_VIEW_STAGE=3_place TILE_VIEWS=$(CI_VIEWS)
-	$(MAKE) --no-print-directory top-synth NUM_CORES=8 TOP_CORES=8 TILE_VIEW_STAGE=3_place TILE_VIEWS=$(CI_VIEWS) TOP_WORK=$(CI_TOP)
+	$(MAKE) --no-print-directory top-synth NUM_CORES=8 TOP_CORES=8 TILE_VIEW_STAGE=3_place TILE_VIEWS=$(CI_VIEWS) TOP_EARLY_VIEWS=$(CI_VIEWS) TOP_WORK=$(CI_TOP)
 	@echo "ci: early sign-off of the synthesized top"
 	signoff run signoff/tau_top.toml --early $(CI_TOP)/results/asap7/tau_top/base/1_2_yosys.v -D views=$(CI_VIEWS) \
 	  --out $(SIGNOFF_OUT)/ci_top_early -j 8

@@ -20,10 +20,10 @@ step() {
 step tile-layout $MAKE --no-print-directory signoff-tile-layout
 
 # the tile's sign-off beside the top's layout, then the top's sign-off, which needs both
-step tile-signoff signoff run signoff/tau_tile.toml -j "$SIGNOFF_JOBS" &
+step tile-signoff signoff run signoff/tau_tile.toml --record -j "$SIGNOFF_JOBS" &
 step top-layout $MAKE --no-print-directory signoff-top-layout
 wait
-step top-signoff signoff run signoff/tau_top.toml -j "$SIGNOFF_JOBS"
+step top-signoff signoff run signoff/tau_top.toml --record -j "$SIGNOFF_JOBS"
 
 # own checks on the final databases and netlists
 step layout-checks $MAKE --no-print-directory checks

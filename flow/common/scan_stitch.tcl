@@ -70,6 +70,34 @@ proc scan_port_position {bterm} {
   utl::error FLW 931 "scan stitch: port [$bterm getName] is not placed"
 }
 
+# put a buffer between a scan port and the chain
+# The flow buffers the ports before the chains exist, so the stitch gives each scan port
+# a buffer of its own: sign-off wants a buffer at every port that switches. The buffer
+# stands at the port's pin, and legalization moves it into a row. It is not marked
+# dont_touch, because hold repair then fails (RSZ-3009) on the port's net.
+# For an input, it is driven from the port's net and drives a new net, which is returned.
+# For an output, it is driven from the chain's last net and drives the port's net.
+proc scan_port_buffer {bterm in_net name out_name {out_net ""}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+  if {$master eq "NULL"} {
+    utl::error FLW 941 "scan stitch: no cell $::env(SCAN_PORT_BUFFER) for the port buffers"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  if {$out_net eq ""} {
+    set out_net [odb::dbNet_create $block $out_name]
+  }
+  [$inst findITerm A] connect $in_net
+  [$inst findITerm Y] connect $out_net
+  set core [$block getCoreArea]
+  lassign [scan_port_position $bterm] x y
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $out_net
+}
+
 # pair each synchronizer's first stage with the other flop of its instance
 # Synthesis names the second stage after the synchronizer's output, so the pair is
 # found by the instance path. The second stage takes the first stage's position, so
@@ -121,6 +149,7 @@ foreach inst $scan_flops {
 puts "scan stitch: $total scan flops"
 
 set stitched 0
+set chains 0
 set dead_nets {}
 foreach {clock first count region} $::env(SCAN_CHAIN_GROUPS) {
   if {![info exists domain_flops($clock)]} {
@@ -204,13 +233,14 @@ foreach {clock first count region} $::env(SCAN_CHAIN_GROUPS) {
       set order [linsert $order [expr {[lsearch -exact $order $inst] + 1}] $partner]
     }
 
-    # connect scan_in to the first SI and each QN to the next SI
+    # connect scan_in through its port buffer to the first SI and each QN to the next SI
     set scan_in [scan_port "scan_in\[$chain\]"]
     set net [$scan_in getNet]
     if {$net eq "NULL"} {
       set net [odb::dbNet_create $block "scan_in_net_$chain"]
       $scan_in connect $net
     }
+    set net [scan_port_buffer $scan_in $net "scan_in_buffer_$chain" "scan_in_buffered_$chain"]
     foreach inst $order {
       set si [$inst findITerm SI]
       $si disconnect
@@ -218,17 +248,20 @@ foreach {clock first count region} $::env(SCAN_CHAIN_GROUPS) {
       set net [[$inst findITerm QN] getNet]
     }
 
-    # drive scan_out from the last QN
+    # drive scan_out from the last QN through its port buffer
     set scan_out [scan_port "scan_out\[$chain\]"]
     set old [$scan_out getNet]
     if {$old ne "NULL"} {
       $scan_out disconnect
       lappend dead_nets $old
     }
-    $scan_out connect $net
+    set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
+    $scan_out connect $out_net
+    scan_port_buffer $scan_out $net "scan_out_buffer_$chain" "" $out_net
     puts "scan stitch: chain $chain on $clock holds $length flops, [expr {$columns}] columns,\
  from [[lindex $order 0] getName] to [[lindex $order end] getName]"
     incr stitched $length
+    incr chains
   }
 }
 
@@ -259,4 +292,4 @@ foreach net [lsort -unique $dead_nets] {
   }
   odb::dbNet_destroy $net
 }
-puts "scan stitch: $stitched flops on chains, $removed tie cells removed"
+puts "scan stitch: $stitched flops on chains, $removed tie cells removed, [expr {2 * $chains}] port buffers"

@@ -14,7 +14,10 @@ set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 define_pdn_grid -name {tile} -voltage_domains {CORE} -pins {M6}
 add_pdn_stripe -grid {tile} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {tile} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
-add_pdn_stripe -grid {tile} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
+# The M5 straps stand every 2.7 um. At 5.4 um the routed tile dropped 0.58% of the supply
+# from its M6 pins (run record First full pass); halving the pitch halves the current
+# that each M5 strap, each M2 to M5 via stack and each rail span carries.
+add_pdn_stripe -grid {tile} -layer {M5} -width {0.12} -spacing {0.072} -pitch {2.7} -offset {0.300}
 
 # M6 straps between the bands
 # The bands are kept free of M6 for the top, so the straps are laid zone by zone in the

@@ -12,6 +12,8 @@ export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 export SCAN_CHAIN_GROUPS = clk 0 20 all
 export SCAN_COLUMN_WIDTH = 1.5
 export SCAN_CHAIN_LIMIT = 300
+# Each scan port gets a buffer of its own in the stitch step.
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
 # global placement
 export PLACE_DENSITY = 0.62

@@ -15,6 +15,8 @@ export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 export SCAN_CHAIN_GROUPS = clk 0 15 south clk 15 1 north axi_clk 16 1 all
 export SCAN_COLUMN_WIDTH = 3.0
 export SCAN_CHAIN_LIMIT = 300
+# Each scan port gets a buffer of its own in the stitch step.
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
 # supplies of repair buffers
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/connect_supplies.tcl

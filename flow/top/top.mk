@@ -11,14 +11,26 @@ TOP_TILE_SLOW_LIB ?= $(TILE_VIEWS)/tau_tile_slow.lib
 TOP_TILE_FAST_LIB ?= $(TILE_VIEWS)/tau_tile_fast.lib
 TOP_TILE_GDS ?= $(TAU_ROOT)/build/tile/results/asap7/tau_tile/base/6_final.gds
 
+# The top's synthesis, floorplan and placement read the tile's early views (after its
+# clock tree); the clock tree and later stages read the routed tile's views. Both
+# abstracts must be equal, since the floorplan takes the tile's outline and pins from
+# the early one.
+TOP_EARLY_VIEWS ?= $(TAU_ROOT)/build/tile/views_cts
+TOP_EARLY_LEF ?= $(TOP_EARLY_VIEWS)/tau_tile.lef
+TOP_EARLY_SLOW_LIB ?= $(TOP_EARLY_VIEWS)/tau_tile_slow.lib
+TOP_EARLY_FAST_LIB ?= $(TOP_EARLY_VIEWS)/tau_tile_fast.lib
+
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS after the design's
 # settings, so the list is given on the flow's command line.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-TOP_FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TAU_ROOT)/flow/top/config.mk \
+TOP_FLOW_BASE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TAU_ROOT)/flow/top/config.mk \
   TAU_ROOT=$(TAU_ROOT) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) \
-  TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_SLOW_LIB=$(TOP_TILE_SLOW_LIB) TOP_TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) \
   TOP_TILE_GDS=$(TOP_TILE_GDS) DONT_USE_CELLS="$(TOP_DONT_USE)"
+TOP_FLOW_EARLY = $(TOP_FLOW_BASE) \
+  TOP_TILE_LEF=$(TOP_EARLY_LEF) TOP_TILE_SLOW_LIB=$(TOP_EARLY_SLOW_LIB) TOP_TILE_FAST_LIB=$(TOP_EARLY_FAST_LIB)
+TOP_FLOW_MAKE = $(TOP_FLOW_BASE) \
+  TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_SLOW_LIB=$(TOP_TILE_SLOW_LIB) TOP_TILE_FAST_LIB=$(TOP_TILE_FAST_LIB)
 
 TOP_SYNTH := $(TOP_RESULTS)/1_synth.odb
 TOP_FLOORPLAN := $(TOP_RESULTS)/2_floorplan.odb
@@ -46,32 +58,35 @@ top-final: $(TOP_FINAL) $(TOP_GDS)
 TOP_STAMPS := $(TOP_WORK)/stamps
 TILE_STAMPS := $(STAMPS)
 STAMPS := $(TOP_STAMPS)
-$(eval $(call stamp_rule,top-synth,$(TOP_RTL) constraints/tau_top_func.sdc flow/top/config.mk $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB)))
+$(eval $(call stamp_rule,top-synth,$(TOP_RTL) constraints/tau_top_func.sdc flow/top/config.mk $(TOP_EARLY_LEF) $(TOP_EARLY_SLOW_LIB) $(TOP_EARLY_FAST_LIB)))
 $(eval $(call stamp_rule,top-floorplan,flow/top/floorplan.tcl flow/top/geometry.tcl flow/top/macros.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl scripts/top_outline.py))
 $(eval $(call stamp_rule,top-place,flow/top/place.mk flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl))
-$(eval $(call stamp_rule,top-cts,flow/top/cts.mk flow/top/pre_cts.tcl flow/top/post_cts.tcl))
+$(eval $(call stamp_rule,top-cts,flow/top/cts.mk flow/top/pre_cts.tcl flow/top/post_cts.tcl $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB)))
 $(eval $(call stamp_rule,top-route,flow/top/route.mk))
 $(eval $(call stamp_rule,top-final,flow/top/pre_final.tcl $(TOP_TILE_GDS)))
 STAMPS := $(TILE_STAMPS)
 
 # The tile's views and GDS come from the tile flow's rules.
-$(TOP_STAMPS)/top-synth.sha1: | $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB)
+$(TOP_STAMPS)/top-synth.sha1: | $(TOP_EARLY_LEF) $(TOP_EARLY_SLOW_LIB) $(TOP_EARLY_FAST_LIB)
+$(TOP_STAMPS)/top-cts.sha1: | $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB)
 $(TOP_STAMPS)/top-final.sha1: | $(TOP_TILE_GDS)
 
 # synthesis against the tile's views
 $(TOP_SYNTH): $(TOP_STAMPS)/top-synth.sha1
-	$(TOP_FLOW_MAKE) do-yosys-canonicalize do-yosys do-1_synth
+	$(TOP_FLOW_EARLY) do-yosys-canonicalize do-yosys do-1_synth
 
 # floorplan, macros, scan swap, taps and power grid
 $(TOP_FLOORPLAN): $(TOP_SYNTH) $(TOP_STAMPS)/top-floorplan.sha1
-	$(TOP_FLOW_MAKE) do-floorplan
+	$(TOP_FLOW_EARLY) do-floorplan
 
 # placement with scan stitching after global placement
 $(TOP_PLACE): $(TOP_FLOORPLAN) $(TOP_STAMPS)/top-place.sha1
-	$(TOP_FLOW_MAKE) do-place
+	$(TOP_FLOW_EARLY) do-place
 
-# clock trees and timing repair
+# clock trees and timing repair, from here on with the routed tile's views
 $(TOP_CTS): $(TOP_PLACE) $(TOP_STAMPS)/top-cts.sha1
+	@cmp $(TOP_EARLY_LEF) $(TOP_TILE_LEF) || \
+	  (echo "top-cts: the tile's abstract differs from the one the top was floorplanned with"; false)
 	$(TOP_FLOW_MAKE) do-cts
 
 # global routing with repair, then detailed routing and fill cells
@@ -90,7 +105,7 @@ $(TOP_GDS): $(TOP_FINAL)
 
 # slow-corner timing of the placed top, with scan flops and derates
 top-timing: $(TOP_PLACE)
-	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TAU_ROOT)/scripts/top_timing.tcl RUN_LOG_NAME_STEM=3_timing
+	$(TOP_FLOW_EARLY) run RUN_SCRIPT=$(TAU_ROOT)/scripts/top_timing.tcl RUN_LOG_NAME_STEM=3_timing
 
 # layout picture of the placed top
 top-picture: $(TOP_PLACE)
@@ -106,4 +121,12 @@ top-check: $(TOP_PLACE)
 # global route estimate of the placed top
 .PHONY: top-route-estimate
 top-route-estimate: $(TOP_PLACE)
-	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TAU_ROOT)/flow/common/route_estimate.tcl RUN_LOG_NAME_STEM=3_route_estimate
+	$(TOP_FLOW_EARLY) run RUN_SCRIPT=$(TAU_ROOT)/flow/common/route_estimate.tcl RUN_LOG_NAME_STEM=3_route_estimate
+
+# clock tree probe on the placed top: tree only, no repair, no database written
+TOP_CTS_PROBE_ARGS ?= -sink_clustering_enable -repair_clock_nets
+TOP_PROBE_LOG ?= 4_probe
+.PHONY: top-cts-probe
+top-cts-probe: $(TOP_PLACE)
+	$(TOP_FLOW_EARLY) run RUN_SCRIPT=$(TAU_ROOT)/scripts/top_cts_probe.tcl RUN_LOG_NAME_STEM=$(TOP_PROBE_LOG) \
+	  TOP_CTS_PROBE_ARGS="$(TOP_CTS_PROBE_ARGS)"

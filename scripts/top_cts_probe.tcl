@@ -1,0 +1,107 @@
+# Top clock tree probe
+#
+# Builds the top's clock trees on the placed database with the tree builder's flags in
+# TOP_CTS_PROBE_ARGS and reports, at the slow corner with placement parasitics, the
+# mean, lowest and highest clock arrival of the registers behind each clock gate, of
+# the free-running registers and of the tiles' clock pins, and the hold misses at the
+# fast corner before any repair. It writes no database: it is for judging tree
+# settings before a full clock tree stage.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+source $::env(TOP_FLOW)/pre_cts.tcl
+repair_clock_inverters
+set_dont_use $::env(DONT_USE_CELLS)
+puts "probe: clock_tree_synthesis $::env(TOP_CTS_PROBE_ARGS)"
+clock_tree_synthesis {*}$::env(TOP_CTS_PROBE_ARGS)
+
+set ::clock_tree_built 1
+read_sdc $::env(TAU_SDC)
+catch {unset_case_analysis [get_ports scan_enable]}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# the clock gate or port that a clock net comes from, through buffers and inverters
+proc probe_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return "?"
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return "?"
+    }
+  }
+  return "?"
+}
+
+proc probe_arrival {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    return ""
+  }
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  foreach clock {clk axi_clk} {
+    if {[dict exists $arrivals $clock slow]} {
+      return [expr {[dict get $arrivals $clock slow] * 1e12}]
+    }
+  }
+  return ""
+}
+
+sta::worst_slack_cmd max
+array unset groups
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master] || [string match DFF* $master]} {
+    set pin CLK
+  } elseif {$master eq "tau_tile"} {
+    set pin clk
+  } else {
+    continue
+  }
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} continue
+  set source [probe_source $net]
+  if {$master eq "tau_tile"} {
+    set source "tiles ($source)"
+  }
+  set arrival [probe_arrival "[$inst getName]/$pin"]
+  if {$arrival eq ""} continue
+  lappend groups($source) $arrival
+}
+set all {}
+foreach source [lsort [array names groups]] {
+  set values $groups($source)
+  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  puts [format "probe: %-60s %5d sinks  mean %6.1f  low %6.1f  high %6.1f ps" $source [llength $values] \
+    $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  if {![string match "axi*" $source] && ![string match "*axi_clk*" $source]} {
+    lappend all {*}$values
+  }
+}
+puts [format "probe: clk sinks %d, mean %.1f, low %.1f, high %.1f ps" [llength $all] \
+  [expr {[tcl::mathop::+ {*}$all] / double([llength $all])}] [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]
+set buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+    incr buffers
+  }
+}
+puts "probe: $buffers clock tree cells"
+report_worst_slack -min
+report_tns -min
+puts "probe: hold endpoints failing [sta::endpoint_violation_count min]"
+puts "probe: setup endpoints failing [sta::endpoint_violation_count max]"
