@@ -242,7 +242,9 @@ Findings
      - ``+test=commit``: readouts between the writes of a multi-register
        update, writes to ``COMMIT`` that must do nothing, and commits at a
        readout start. Each event matches the model with exactly the old or
-       the new set. Model cases ``config_commit.json``.
+       the new set. Odd values are then staged in all four registers with
+       every register read back after each write, and the events up to the
+       next commit keep the old set. Model cases ``config_commit.json``.
 
 Found sound
 -----------

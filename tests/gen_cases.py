@@ -920,20 +920,25 @@ COMMIT_VALUES = {"seed_threshold": (8, 30), "cone_threshold_1": (100, 300), "con
                  "iso_fraction": (0x33, 0xC0)}
 
 
-def mixtures():
+# odd staged values, which a stray commit by a write to another register would make active
+STAGED_VALUES = {"seed_threshold": (8, 29), "cone_threshold_1": (300, 151), "cone_threshold_2": (400, 351),
+                 "iso_fraction": (0x33, 0x99)}
+
+
+def mixtures(choices=COMMIT_VALUES):
     sets = [{}]
-    for name, values in COMMIT_VALUES.items():
+    for name, values in choices.items():
         sets = [dict(fields, **{name: value}) for fields in sets for value in values]
     return [model.Config(**fields) for fields in sets]
 
 
-def commit_event(rng, allowed):
+def commit_event(rng, allowed, choices=COMMIT_VALUES):
     """Eleven seeds, all in the output, whose words differ between each allowed set and every other mixture.
 
     Crosses have sums of rings 0 to 2 on both sides of each threshold, towers of at most 8 in rings 3 and
     4 move their isolation, and two lone towers sit between the two seed thresholds.
     """
-    sets = mixtures()
+    sets = mixtures(choices)
     outer = [(dphi, deta) for dphi in range(-4, 5) for deta in range(-4, 5)
              if 4 < dphi * dphi + deta * deta <= 16]
     while True:
@@ -1003,8 +1008,23 @@ def commit_run(rng):
     run.write_register(7, 40, model.CONE_THRESHOLD_1, 300)
     run.write_register(7, 140, model.COMMIT, 1)
 
+    # a short event leaves SHORT_EVENT set, so that the register sweep after it also sees a stray clear
+    run.add(beats=model.beats_from_grid(sparse_event(rng, seeds=(10, 30)))[:100])
+
+    # odd values staged by the sweep, two events on the old set, then the commit and two events on the new
+    staged = model.Config(**{name: values[1] for name, values in STAGED_VALUES.items()})
+    require(all(value % 2 for value in vars(staged).values()), f"commit run: staged set {staged} is not odd")
+    for pattern in (FAST, RANDOM):
+        run.add(commit_event(rng, (new,), STAGED_VALUES), pattern=pattern)
+    for pattern in (SLOW, FAST):
+        run.add(commit_event(rng, (staged,), STAGED_VALUES), pattern=pattern)
+
     run.settle_configs(first)
-    for index, (event, (_, allowed)) in enumerate(zip(run.events, plan)):
+    for event in run.events[-2:]:
+        event["cfg_a"] = run.config(**vars(staged))
+        event["cfg_b"] = event["cfg_a"]
+    expected = [allowed for _, allowed in plan] + [(new,)] * 3 + [(staged,)] * 2
+    for index, (event, allowed) in enumerate(zip(run.events, expected)):
         seen = [run.configs[event["cfg_a"]], run.configs[event["cfg_b"]]]
         require(seen == list(allowed) or seen == list(allowed) * 2, f"commit run event {index}: sees {seen}")
     return run
