@@ -4,8 +4,9 @@
 # TOP_CTS_PROBE_ARGS and reports, at the slow corner with placement parasitics, the
 # mean, lowest and highest clock arrival of the registers behind each clock gate, of
 # the free-running registers and of the tiles' clock pins, and the hold misses at the
-# fast corner before any repair. It writes no database: it is for judging tree
-# settings before a full clock tree stage.
+# fast corner before any repair. With TOP_PROBE_BALANCE set to 1 it then balances the
+# clock gates' branches as the clock tree stage does and reports again. It writes no
+# database: it is for judging tree settings before a full clock tree stage.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
@@ -61,47 +62,66 @@ proc probe_arrival {pin_name} {
   return ""
 }
 
-sta::worst_slack_cmd max
-array unset groups
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master] || [string match DFF* $master]} {
-    set pin CLK
-  } elseif {$master eq "tau_tile"} {
-    set pin clk
-  } else {
-    continue
+proc probe_report {} {
+  sta::worst_slack_cmd max
+  array unset groups
+  array unset places
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] || [string match DFF* $master]} {
+      set pin CLK
+    } elseif {$master eq "tau_tile"} {
+      set pin clk
+    } else {
+      continue
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} continue
+    set source [probe_source $net]
+    if {$master eq "tau_tile"} {
+      set source "tiles ($source)"
+    }
+    set arrival [probe_arrival "[$inst getName]/$pin"]
+    if {$arrival eq ""} continue
+    lappend groups($source) $arrival
+    lassign [[$inst findITerm $pin] getAvgXY] found x y
+    lappend places($source) [list $arrival [expr {$x / 1000.0}] [expr {$y / 1000.0}] [$inst getName] [$net getName]]
   }
-  set net [[$inst findITerm $pin] getNet]
-  if {$net eq "NULL"} continue
-  set source [probe_source $net]
-  if {$master eq "tau_tile"} {
-    set source "tiles ($source)"
+  set all {}
+  foreach source [lsort [array names groups]] {
+    set values $groups($source)
+    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    puts [format "probe: %-60s %5d sinks  mean %6.1f  low %6.1f  high %6.1f ps" $source [llength $values] \
+      $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    set sorted [lsort -real -index 0 $places($source)]
+    foreach entry [concat [lrange $sorted 0 2] [lrange $sorted end-2 end]] {
+      lassign $entry arrival x y name leaf
+      puts [format "probe:     %6.1f ps at (%6.1f, %6.1f) %s on %s" $arrival $x $y $name $leaf]
+    }
+    if {![string match "axi*" $source] && ![string match "*axi_clk*" $source]} {
+      lappend all {*}$values
+    }
   }
-  set arrival [probe_arrival "[$inst getName]/$pin"]
-  if {$arrival eq ""} continue
-  lappend groups($source) $arrival
+  puts [format "probe: clk sinks %d, mean %.1f, low %.1f, high %.1f ps" [llength $all] \
+    [expr {[tcl::mathop::+ {*}$all] / double([llength $all])}] [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]
+  set buffers 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+      incr buffers
+    }
+  }
+  puts "probe: $buffers clock tree cells"
+  report_worst_slack -min
+  report_tns -min
+  puts "probe: hold endpoints failing [sta::endpoint_violation_count min]"
+  puts "probe: setup endpoints failing [sta::endpoint_violation_count max]"
 }
-set all {}
-foreach source [lsort [array names groups]] {
-  set values $groups($source)
-  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-  puts [format "probe: %-60s %5d sinks  mean %6.1f  low %6.1f  high %6.1f ps" $source [llength $values] \
-    $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-  if {![string match "axi*" $source] && ![string match "*axi_clk*" $source]} {
-    lappend all {*}$values
-  }
+
+probe_report
+if {[info exists ::env(TOP_PROBE_DB)] && $::env(TOP_PROBE_DB) ne ""} {
+  write_db $::env(TOP_PROBE_DB)
 }
-puts [format "probe: clk sinks %d, mean %.1f, low %.1f, high %.1f ps" [llength $all] \
-  [expr {[tcl::mathop::+ {*}$all] / double([llength $all])}] [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]
-set buffers 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
-    incr buffers
-  }
+if {[info exists ::env(TOP_PROBE_BALANCE)] && $::env(TOP_PROBE_BALANCE) == 1} {
+  source $::env(TOP_FLOW)/balance_gates.tcl
+  probe_report
 }
-puts "probe: $buffers clock tree cells"
-report_worst_slack -min
-report_tns -min
-puts "probe: hold endpoints failing [sta::endpoint_violation_count min]"
-puts "probe: setup endpoints failing [sta::endpoint_violation_count max]"

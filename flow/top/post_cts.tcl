@@ -72,6 +72,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
+# bring the clock gates' registers to the free-running ones
+source $::env(TOP_FLOW)/balance_gates.tcl
+
 # collect the free-running clock buffers of clk with their output arrival
 set taps {}
 foreach inst [$block getInsts] {

@@ -4,7 +4,10 @@ TAU_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 FLOW_HOME ?= /opt/orfs/flow
 TOP_WORK ?= $(TAU_ROOT)/build/top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/tau_top/base
-TOP_CORES ?= 8
+TOP_CORES ?= 6
+# Detailed routing runs alone at the end of a build, so it takes more threads. The
+# router's result depends on the thread count, which is therefore fixed here.
+TOP_ROUTE_CORES ?= 12
 TILE_VIEWS ?= $(TAU_ROOT)/build/tile/views
 TOP_TILE_LEF ?= $(TILE_VIEWS)/tau_tile.lef
 TOP_TILE_SLOW_LIB ?= $(TILE_VIEWS)/tau_tile_slow.lib
@@ -94,7 +97,7 @@ $(TOP_GRT): $(TOP_CTS) $(TOP_STAMPS)/top-route.sha1
 	$(TOP_FLOW_MAKE) do-5_1_grt
 
 $(TOP_ROUTE): $(TOP_GRT)
-	$(TOP_FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_FLOW_MAKE) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final database, reports and GDS with the tiles' layout
 $(TOP_FINAL): $(TOP_ROUTE) $(TOP_STAMPS)/top-final.sha1
@@ -126,7 +129,8 @@ top-route-estimate: $(TOP_PLACE)
 # clock tree probe on the placed top: tree only, no repair, no database written
 TOP_CTS_PROBE_ARGS ?= -sink_clustering_enable -repair_clock_nets
 TOP_PROBE_LOG ?= 4_probe
+TOP_PROBE_BALANCE ?= 1
 .PHONY: top-cts-probe
 top-cts-probe: $(TOP_PLACE)
 	$(TOP_FLOW_EARLY) run RUN_SCRIPT=$(TAU_ROOT)/scripts/top_cts_probe.tcl RUN_LOG_NAME_STEM=$(TOP_PROBE_LOG) \
-	  TOP_CTS_PROBE_ARGS="$(TOP_CTS_PROBE_ARGS)"
+	  TOP_CTS_PROBE_ARGS="$(TOP_CTS_PROBE_ARGS)" TOP_PROBE_BALANCE=$(TOP_PROBE_BALANCE) TOP_PROBE_DB=$(TOP_PROBE_DB)
