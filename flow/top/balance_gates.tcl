@@ -197,7 +197,7 @@ puts "balance: $balance_added delay buffers in front of [llength $entries] clock
 # die. Each leaf's port registers that lie further than the step from the mean are
 # moved: early ones behind delay buffers of their own on the same leaf, late ones onto
 # a new buffer fed from the nearest tree buffer of their branch that arrives early
-# enough but not by much more, padded with delay buffers.
+# enough, padded with delay buffers.
 
 # the clock port of a clock net, through buffers, inverters and clock gates
 proc balance_root {net} {
@@ -302,7 +302,7 @@ foreach inst $port_registers {
 sta::worst_slack_cmd max
 set taps {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} continue
+  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
   set out [[$inst findITerm Y] getNet]
   if {$out eq "NULL" || [balance_root $out] eq ""} continue
   set arrival [balance_arrival $inst Y]
@@ -395,7 +395,9 @@ foreach entry $late {
     if {$tap_branch ne $branch || [$net getName] eq $leaf} continue
     if {$arrival > $target - $::env(TOP_PORT_TAP_LEAD)} continue
     if {$arrival < $target - $::env(TOP_PORT_TAP_LEAD) - $::env(TOP_PORT_TAP_WINDOW)} continue
-    lappend candidates [list [expr {abs($x - $center_x) + abs($y - $center_y)}] $net $arrival]
+    set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+    if {$distance > $::env(TOP_PORT_TAP_REACH) * $dbu} continue
+    lappend candidates [list $distance $net $arrival]
   }
   if {[llength $candidates] == 0} {
     puts "balance: no clock buffer of $branch arrives early enough for the port registers on $leaf; left alone"
@@ -425,20 +427,36 @@ foreach entry $hung {
   if {$mean eq ""} {
     utl::error FLW 946 "balance: no clock arrival at the port registers moved from $leaf to [$net getName]"
   }
-  set count 0
-  if {$mean < $target - $port_step} {
-    set count [expr {max(1, int(($target - $mean) / $::top_chain_delay))}]
-    set head $leaf_buffer
-    for {set k 0} {$k < $count} {incr k} {
-      insert_buffer -buffer_cell $::env(TOP_AXI_ROOT_BUFFER) -net [$net getName] -load_pins [list "[$head getName]/A"] \
-        -location $location -buffer_name ${tag}_port_delay_$k -net_name ${tag}_port_delayed_$k
-      set head [balance_driver $head A]
-    }
+  set count [expr {$mean < $target - $port_step ? max(1, int(($target - $mean) / $::top_chain_delay)) : 0}]
+  set head $leaf_buffer
+  for {set k 0} {$k < $count} {incr k} {
+    insert_buffer -buffer_cell $::env(TOP_AXI_ROOT_BUFFER) -net [$net getName] -load_pins [list "[$head getName]/A"] \
+      -location $location -buffer_name ${tag}_port_delay_$k -net_name ${tag}_port_delayed_$k
+    set head [balance_driver $head A]
   }
   incr port_added $count
-  lappend padded [list $leaf $insts $target $net $count $distance]
+  lappend padded [list $leaf $insts $target $net $count $distance $head $tag $location]
 }
 estimate_parasitics -placement
+
+# correct the chains once
+set corrected 0
+foreach entry $padded {
+  lassign $entry leaf insts target net count distance head tag location
+  set mean [balance_mean $insts]
+  if {$mean >= $target - $port_step} continue
+  set more [expr {max(1, int(($target - $mean) / $::top_chain_delay))}]
+  for {set k $count} {$k < $count + $more} {incr k} {
+    insert_buffer -buffer_cell $::env(TOP_AXI_ROOT_BUFFER) -net [$net getName] -load_pins [list "[$head getName]/A"] \
+      -location $location -buffer_name ${tag}_port_delay_$k -net_name ${tag}_port_delayed_$k
+    set head [balance_driver $head A]
+  }
+  incr port_added $more
+  incr corrected
+}
+if {$corrected > 0} {
+  estimate_parasitics -placement
+}
 foreach entry $padded {
   lassign $entry leaf insts target net count distance
   puts [format "balance: %d port registers from %s onto %s, %.1f um away, %d delay buffers, now %.1f ps against %.1f ps" \

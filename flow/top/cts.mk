@@ -15,11 +15,13 @@ export TOP_AXI_ROOT_LIMIT = 60
 export TOP_GATE_BALANCE_STEP = 12
 export TOP_GATE_BALANCE_LIMIT = 30
 # Port registers further than 20 ps from the mean get delay buffers, or a leaf buffer
-# of their own from a tree buffer that arrives 40 to 190 ps ahead of the mean.
+# of their own from a tree buffer within 80 um that arrives 40 to 490 ps ahead of the
+# mean. The tiles' leaves, clocked early by the tiles' insertion delay, serve too.
 export TOP_PORT_BALANCE_STEP = 20
 export TOP_CHAIN_DELAY_GUESS = 24.8
 export TOP_PORT_TAP_LEAD = 40
-export TOP_PORT_TAP_WINDOW = 150
+export TOP_PORT_TAP_WINDOW = 450
+export TOP_PORT_TAP_REACH = 80
 export TOP_PORT_LEAF_BUFFER = BUFx8_ASAP7_75t_L
 # Each SRAM is clocked 40 ps ahead of the registers that drive it, from one of the six
 # nearest early clock buffers and up to 30 delay buffers, for its 50 ps of input hold.

@@ -1,0 +1,15 @@
+name,figure,value
+tau_tile,bench_event_cycles,336
+tau_tile,bench_latency_cycles,367
+tau_tile,cell_area_um2,4496.47
+tau_tile,core_area_um2,7749.2
+tau_tile,die_area_um2,8161.82
+tau_tile,excepted_endpoints,0
+tau_tile,exceptions,2
+tau_tile,hold_slack_ns,0.010288
+tau_tile,period_ns,0.891
+tau_tile,power_mw,10.8878
+tau_tile,setup_slack_ns,0.000817
+tau_tile,synth_cells,26968
+tau_tile,timed_endpoints,19870
+tau_tile,wire_length_um,243625

@@ -50,7 +50,7 @@ gate-level bench and crossings, and three items stand in `signoff/pending`.
 | Latency, last beat to last word | 384 cycles at 2 lanes (locked: 224, the 4-lane figure) | 367 (workload), 373 (after a short event) | testbench `+test=workload`, `+test=early` | 2-lane bound met; locked goal open, `signoff/pending` |
 | Event spacing | 336 cycles at 2 lanes (locked: 168, the 4-lane figure) | 336 | testbench `+test=workload` | 2-lane goal met; locked goal open, `signoff/pending` |
 | Coverage | 90% of lines and branches at both levels | tile 100% and 97.2%; top 99.7% and 98.1% (CI on commit 140beaf) | `signoff run` (coverage) | met |
-| Mutants | 85% of 30, 70% of 20 in control | tile 93% and 95% (whole run); top 87% and 70% (CI on commit 140beaf) | `signoff run` (mutants) | met, the top's control figure at its bar |
+| Mutants | 85% of 30, 70% of 20 in control | tile 93% and 95% (whole run); top 87% and 75% (`--only bench,mutants` on commit 7824284) | `signoff run` (mutants) | met |
 | Tile setup and hold | met at SS and FF, both modes, 5% OCV | setup +5.4 ps (func, SS), hold +6.2 ps (func, FF) | `signoff run` on the tile | met |
 | Tile clock | port registers within 30 ps of the mean | latency 292 ps, skew 48 ps, port skew 26 ps (SS) | `signoff run` (clocks) | met |
 | Tile utilization | 52% placed, routed recorded | 52.07% placed, 58.20% routed | `make check-utilization` | met |
@@ -94,18 +94,18 @@ Known weaknesses
   which is safe because every tile hands over in the same cycle.
 - The configuration and offset sets in the tile have no reset; the top
   writes both for every event before the tile uses them.
-- Mutants that survive the testbench, within the bars (CI on commit
-  140beaf, top 26 of 30 and 14 of 20, tile 29 of 30 and 19 of 20): at the
-  top, a bit of the short-event zero-row compare, the tile's offset write
-  strobe inverted (the offset bus holds its value between writes), two list
-  compares, the event buffer's tail load and readout start terms, the lost
-  reset of the feeder's flush flag, the window gate's reset term, the
-  configuration write stage, and one register decode compare of the AXI
-  writes held true. The last one means a write that also reaches another
-  register: the bench writes even threshold values, so a stray hit on
-  `COMMIT`, whose bit 0 commits, goes unseen. A write of an odd value without
-  a commit is the missing test. The sampled mutants differ between runs, so
-  the figures move by a few points (the tile's whole run caught 28 of 30).
+- Mutants that survive the testbench, within the bars (top: `signoff run
+  --only bench,mutants` on commit 7824284, 26 of 30 and 15 of 20; tile: CI on
+  commit 140beaf, 29 of 30 and 19 of 20): at the top, a bit of the
+  short-event zero-row compare, the tile's offset write strobe inverted (the
+  offset bus holds its value between writes), two list compares, the event
+  buffer's tail load and readout start terms, the lost reset of the feeder's
+  flush flag, the window gate's reset term and the configuration write
+  stage. The AXI write decode compare held true, which survived before, is
+  now caught by the commit run, which stages odd values in every register
+  without a commit and reads every register back after each write. The
+  sampled mutants differ between runs, so the figures move by a few points
+  (the tile's whole run caught 28 of 30).
 - At 2 lanes a slot tests two adjacent seed columns and so holds at most
   one seed: the list's second insertion port, needed at 4 lanes, is never
   used, and its mutants survive for that reason.
