@@ -21,6 +21,10 @@ top   SRAMs on the nearest leaf        clock tree                     -280.2    
 top   SRAM taps by tap arrival         clock tree                     -346.6             chain overshoot  scan_and_clocks.rst
 top   chains from one buffer's delay   clock tree   +5.1              -110.8             7,940 hold bufs  first_pass.rst
 top   same, after global route         global route                             0                         first_pass.rst
+tile  second full pass                 sign-off     +0.8     0        +10.3     0        4,496 um2, 0 DRC second_pass.rst
+top   tree probe, stock settings       clock tree                     -761.7             626 tree cells   second_pass.rst
+top   gates and ports balanced         clock tree   +5.4              -86.3              10,254 hold bufs second_pass.rst
+top   same, after global route         global route                             0        525,375 um       second_pass.rst
 ===== ================================ ============ ======== ======== ========= ======== ================ ====================
 
 The 64.26 um tile was only measured for its utilization (51.39%). Empty

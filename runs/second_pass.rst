@@ -66,7 +66,110 @@ Detailed routing, 8 threads    61 min, 0 violations    66 min, 0 violations
 The hold repair after the tree started on 2,007 endpoints, most of them
 scan hops (worst ``u_ctrl/stage_phi_q[0][38]/SI`` at -40.2 ps against the
 15 ps margin), and inserted seven times as many buffers as in the first
-pass. The cause was not diagnosed in this pass. The tile's own tree also
-puts its 24 clock gates on the tree builder's macro tree, as the top does, so
-the same gate branch skew is the first suspect. Setup at +0.8 ps leaves no
-room for a larger tile.
+pass. The tree is not the cause: on ``4_cts.odb``, with the tree's own wire
+settings, every gate's registers have their mean arrival within 15 ps of
+each other at SS (315 to 335 ps) and 11 ps at FF, and the free-running ones
+spread over 32 ps at both corners. The first pass's repair ran while setup
+still missed on the ``scan_enable`` pins, which this pass no longer times
+in the flow; whether that held its hold repair back was not checked. Setup
+at +0.8 ps leaves no room for a larger tile.
+
+Top
+---
+
+Clock tree probe
+~~~~~~~~~~~~~~~~
+
+``make top-cts-probe`` builds the top's trees on the placed database and
+reports the slow-corner arrival of each clock gate's registers, of the
+free-running registers and of the tiles' clock pins, before any repair. On
+the top placed with the early tile views, the stock settings gave::
+
+    probe: clk                        624 sinks  mean  853.0  low  806.8  high  974.8 ps
+    probe: tiles (clk)                  8 sinks  mean  490.7  low  460.8  high  508.2 ps
+    probe: u_event_buffer.u_gate_head.u_icg   648 sinks  mean  855.7  low  825.6  high  889.9 ps
+    probe: u_row_bus.u_gate_row.u_icg         640 sinks  mean  844.5  low  795.0  high  879.9 ps
+    probe:      974.8 ps at ( 561.6,   88.4) u_cand_out.cand_data\[5\]$_SDFF_PN0_ on clknet_leaf_7_clk_regs
+
+Every gate's registers lay within 19 ps of the free-running mean, so the
+gate branches were not what spread the tree in this build. The spread lay
+inside the register tree. A trace of the latest leaf showed why::
+
+    clkbuf_leaf_7_clk_regs   BUFx24_ASAP7_75t_L    out 974.0 ps at (565.4, 88.2)
+    wire9369                 BUFx16f_ASAP7_75t_SL  out 892.2 ps at (421.5, 88.2)
+    wire9370                 BUFx12f_ASAP7_75t_SL  out 854.7 ps at (341.7, 88.2)
+    max_length9372           BUFx12f_ASAP7_75t_SL  out 818.1 ps at (253.6, 88.2)
+    clkbuf_2_3_0_clk_regs    BUFx24_ASAP7_75t_L    out 771.1 ps at (234.7, 66.8)
+
+The register tree's root stands at the centre of the top's registers, over
+the tile row, behind 16 delay buffers that the tree builder adds so that the
+registers wait for the tiles' insertion delay. The candidate output
+registers at the east end hang on a 330 um chain of wire buffers below the
+tile row, and the input registers of the towers spread over 807 to 895 ps.
+``-balance_levels`` gave the same tree. A distance of 60 um between buffers
+and macro clusters of at most 60 um changed the spread little, and macro
+clusters of one sink crashed the tree builder (signal 11 in
+``writeClockNetsToDb``).
+
+Balancing after the tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``balance_gates.tcl`` runs in the top's clock tree stage before the SRAMs
+are hung on the tree. It delays any gate whose registers run early, and
+moves the registers on port paths (466 of them, found by walking the
+netlist from each data port to the first register) whose leaf lies further
+than 20 ps from their clock's mean: early ones behind delay buffers on their
+own leaf, late ones onto a leaf buffer of their own from a tree buffer within
+80 um that arrives 40 to 490 ps ahead of the mean, tiles' leaves included,
+padded with delay buffers. With the routed tile's views the mean came to
+786 ps::
+
+    balance: 18 port registers from clknet_leaf_35_clk_regs onto clknet_leaf_5_clk, 47.8 um away, 9 delay buffers, now 777.9 ps against 785.6 ps
+    balance: no clock buffer of clk arrives early enough for the port registers on clknet_leaf_7_clk_regs; left alone
+    balance: 222 port registers moved, 68 buffers added
+
+The candidate output registers (909 ps) and three leaves of tower input
+registers (about 820 to 830 ps) found no tap in reach and stayed late.
+
+The hold repair after the tree then started on 4,167 endpoints and stopped
+with a miss::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    worst slack max 5.43
+    worst slack min -86.34
+
+``make check-hold`` counts 10,254 hold buffers in ``4_cts.odb`` (549 end on
+SRAM inputs, 78 on tile inputs), against 7,940 in the first pass. The worst
+hold path is a scan hop from a row-bus register into a candidate output
+register. The east branch is late at both corners, by the same amount
+(clock arrival with placement parasitics)::
+
+    u_cand_out.word_count_q[1]/CLK   slow 908.7 ps   fast 618.3 ps
+    u_row_bus.row_q[616]/CLK         slow 825.8 ps   fast 539.9 ps
+
+so the hop needs about 90 ps of delay at FF. Repair put three buffers on it
+and stopped. Global routing had no overflow (525,375 um, 8.9% of the
+resources).
+
+Routing and the final database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Detailed routing at 12 threads took 91 minutes and ended with no violation
+after 40 iterations (9,126 after the first, 1,269 after the second, then one
+or two M3 spacing markers for about 30 iterations). 466,043 um of wire.
+
+The flow's final report then stopped::
+
+    [WARNING PSM-0038] Unconnected shape on net VSS at (569.106um, 90.711um) - (569.646um, 90.729um), layer: M1.
+    [WARNING PSM-0039] Unconnected instance PHY_EDGE_ROW_356_9_Right_3523/VSS at location (569.592um, 96.660um).
+    [ERROR PSM-0069] Check connectivity failed on VSS.
+
+Tile 7's row halo of 1.08 um leaves rows two sites wide between the tile and
+the core's east edge. They hold only tap, fill and decap cells, and no VSS
+strap reaches their rails (a VDD one does). The first pass never reached
+this stage, so the sliver went unseen. ``pre_final.tcl`` now removes, in any
+sliver under 2 um beside a tile, the cells and the M1 and M2 rail pieces of
+each supply net that no via from M2 up reaches (1,431 cells, 714 pieces),
+after which ``check_power_grid`` finds both nets connected. The floorplan
+should not make the sliver in the first place; that waits for the next top
+floorplan, as it moves every later stage.
