@@ -6,26 +6,25 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
 
 # clear the row slivers beside the tile row
-# The tiles' row halo leaves rows of two sites between the outer tiles and the core's
-# edge. No strap reaches them, so their rails and the tap, fill and decap cells in
-# them float (PSM-0069 on VSS). They hold no logic and are removed.
+# The tiles' row halo leaves rows of two sites between tile 7 and the core's edge. No
+# VSS strap reaches them, so their rails and the tap, fill and decap cells in them
+# float (PSM-0069). They hold no logic and are removed.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set halo_x [expr {int($::env(MACRO_ROWS_HALO_X) * $dbu)}]
-set halo_y [expr {int($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
-set limit [expr {2 * $dbu}]
+# The final stage's settings leave out the row halo, so a sliver is taken from the
+# tile's edge, and it reaches two rows above and below the tile.
+set halo_y [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set limit [expr {3 * $dbu}]
 set slivers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "tau_tile"} continue
   set box [$inst getBBox]
-  set east [expr {[$box xMax] + $halo_x}]
-  if {[$core xMax] > $east && [$core xMax] - $east < $limit} {
-    lappend slivers [list $east [$core xMax] [$box yMin] [$box yMax]]
+  if {[$core xMax] > [$box xMax] && [$core xMax] - [$box xMax] < $limit} {
+    lappend slivers [list [$box xMax] [$core xMax] [$box yMin] [$box yMax]]
   }
-  set west [expr {[$box xMin] - $halo_x}]
-  if {$west > [$core xMin] && $west - [$core xMin] < $limit} {
-    lappend slivers [list [$core xMin] $west [$box yMin] [$box yMax]]
+  if {[$box xMin] > [$core xMin] && [$box xMin] - [$core xMin] < $limit} {
+    lappend slivers [list [$core xMin] [$box xMin] [$box yMin] [$box yMax]]
   }
 }
 set removed_cells 0
