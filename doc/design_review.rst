@@ -12,7 +12,7 @@ In the table, ``+test=NAME`` is a run of the top-level testbench. Model cases
 live in ``tests/cases/model/`` and run with ``make model-test``. The
 floorplan checks run with ``make tile-check`` and ``make top-check``, and
 ``signoff run`` names the sign-off groups. The figures of the layout rows
-come from the run record First full pass.
+come from the run record Second full pass.
 
 Findings
 --------
@@ -85,11 +85,13 @@ Findings
        hold buffers are counted in the top's cells (Vavau-TAU specification,
        section Clock trees).
      - ``post_cts.tcl`` clocks each SRAM 40 ps ahead of its write registers
-       from a free-running tap and a delay chain, and ``make check-hold``
-       counts the top's hold buffers after the tree. The first full pass
-       added 7,940 hold buffers at the tree, 310 of them ending on SRAM
-       inputs and 76 on tile inputs (run record First full pass). Flat timing at FF (``make check-flat``)
-       reports hold at the tile row inputs and the SRAM inputs.
+       from a free-running tap and a delay chain (all five within 11 ps of
+       their targets), and ``make check-hold`` counts the top's hold buffers
+       after the tree: 10,254, of which 549 end on SRAM inputs and 78 on tile
+       inputs, against 7,940 in the first full pass. The tree's repair
+       stopped at -86.3 ps, on scan hops into the candidate output registers,
+       which the tree clocks about 120 ps late. Flat timing at FF (``make
+       check-flat``) reports hold at the tile row inputs and the SRAM inputs.
    * - R6
      - serious
      - At about 137 mW on 490 x 160 um (1.75 W/mm^2), a top fed from one point
@@ -100,8 +102,8 @@ Findings
        section Power).
      - ``signoff run`` at both levels, with the top fed at 42 bump pads per
        rail from ``signoff/tau_top.bumps.toml`` and the activity of the
-       bench. The tile's first whole run reads 0.58% at 10.79 mW against its
-       0.5% share, which stands in ``signoff/pending``.
+       bench. The tile reads 0.30% at 10.89 mW with its M5 straps at a
+       2.7 um pitch (0.58% at 5.4 um in the first full pass).
    * - R7
      - serious
      - A core sized as synthesized area over 0.52 reads 56 to 62% once placed
@@ -112,8 +114,8 @@ Findings
        that it reads 52% there. The top's width follows from that tile
        (Vavau-TAU specification, section Floorplan).
      - ``make tile-check`` and ``make check-utilization`` measure the placed
-       tile against 52% (52.07%) and record the routed figure beside it
-       (58.20%).
+       tile against 52% (52.26%) and record the routed figure beside it
+       (58.55%).
    * - R8
      - minor
      - The ``axi_clk`` tree (about 100 ps) beside the ``clk`` tree (about 300
@@ -121,8 +123,8 @@ Findings
        configuration bit and 200 ps of setup on the status paths.
      - The ``axi_clk`` root is delayed to match ``clk`` at the AXI strip
        (Vavau-TAU specification, section Clock trees).
-     - ``post_cts.tcl`` delays the ``axi_clk`` root with a chain of 28 buffers,
-       which brought its mean arrival from 91 ps to 764 ps against 755 ps for
+     - ``post_cts.tcl`` delays the ``axi_clk`` root with a chain of 29 buffers,
+       which brought its mean arrival from 91 ps to 789 ps against 796 ps for
        ``clk`` at the slow corner. ``make check-clocks`` reports the offset on
        the crossing register pairs in both directions, and ``signoff run``
        times the paths.

@@ -42,12 +42,6 @@ what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers only OKAY or SLVERR, whose low bit is 0; EXOKAY and DECERR are never given"
 
-# The candidate word's low four bits are zero by its format.
-[[allow]]
-what = "constant_output"
-names = ["cand_data[0]", "cand_data[1]", "cand_data[2]", "cand_data[3]"]
-reason = "bits 3:0 of every candidate word are 0, as the interface's candidate word lays out"
-
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]

@@ -103,8 +103,15 @@ $(TOP_ROUTE): $(TOP_GRT)
 $(TOP_FINAL): $(TOP_ROUTE) $(TOP_STAMPS)/top-final.sha1
 	$(TOP_FLOW_MAKE) do-finish
 
-$(TOP_GDS): $(TOP_FINAL)
-	$(TOP_FLOW_MAKE) do-gds
+# The merge reads the tile's layout with the cells that the platform and the top's DEF
+# also bring left empty, since KLayout adds up the shapes of two cells of one name.
+TOP_TILE_MERGE_GDS := $(TOP_WORK)/tau_tile_merge.gds
+TOP_PLATFORM_GDS = $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds)
+$(TOP_TILE_MERGE_GDS): $(TOP_FINAL) $(TOP_TILE_GDS) $(TAU_ROOT)/scripts/tile_gds_for_top.py
+	$(PYTHON) $(TAU_ROOT)/scripts/tile_gds_for_top.py $(TOP_TILE_GDS) $(TOP_RESULTS)/6_final.def $@ $(TOP_PLATFORM_GDS)
+
+$(TOP_GDS): $(TOP_FINAL) $(TOP_TILE_MERGE_GDS)
+	$(TOP_FLOW_MAKE) TOP_TILE_GDS=$(TOP_TILE_MERGE_GDS) do-gds
 
 # slow-corner timing of the placed top, with scan flops and derates
 top-timing: $(TOP_PLACE)

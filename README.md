@@ -19,52 +19,63 @@ buffer, the row bus, the AXI slave and the candidate output.
 ![Routed tile](runs/tau_tile_routed.png)
 
 The routed tile, 63.9 x 127.8 um, from the flow's final report (run record
-First full pass). The three gaps between the groups of M6 straps are the
+Second full pass). The three gaps between the groups of M6 straps are the
 bands kept open for the top's wires.
+
+![Routed top](runs/tau_top_routed.png)
+
+The routed top, 570.2 x 227.1 um, from the flow's final report of the same
+pass: the eight tiles in a row over the logic band, the five SRAMs standing
+upright along the south edge, and the M7 to M9 mesh over both.
 
 Status
 ------
 
-Both levels are laid out from the committed scripts; neither is signed off.
-The tile is routed to GDS and has had a whole `signoff run`. The top has its
-scan chains, clock trees and global routing; its detailed routing was running
-when this pass ended, so its GDS, its whole `signoff run`, flat timing and
-the clock report were not reached. The rows below say what was measured.
+The tile is signed off: its whole `signoff run`, started by `make signoff`
+on commit fb2786a, reads `SIGNOFF PASS` with all 26 checks passing. The top
+is routed to GDS with no router violation and is not signed off. Its whole
+run on the same commit finds setup and hold misses, port registers outside
+the clock check's window, slew misses on data nets, static drop over its
+share, a GDS merge fault and a gate-level start-up fault; each stands in
+`signoff/pending` with its figure. The rows below say what was measured and
+where.
 
 The RTL is frozen at commit 93c7dca. A later change to `rtl/` needs a reason
 from a report, a review or a failing test, named in its commit message.
 
-The tile's figures come from its whole run in `make signoff` on commit
-149a7ee, the top's from the flow stages of that run, and the own checks from
-the same databases (run record First full pass). CI (`make ci`) passed on a
-clean clone of commit 140beaf and again of commit 15f9baf (later commits change
-documents, `signoff/pending` and the picture target only).
-
-The tile's whole run reads `SIGNOFF OPEN`: 24 checks pass, among them
-slack in both modes at SS, TT and FF, clocks, DRC, LVS, equivalence, the
-gate-level bench and crossings, and three items stand in `signoff/pending`.
+The tile's figures and the top's sign-off figures come from `make signoff`
+on commit fb2786a, and the top's flow figures from the build of that commit
+(run record Second full pass). CI (`make ci` through `.ci/run`) passed on a
+clean clone of commit 56c00d1 in about 20 minutes; later commits change the
+top's final stage, documents, `signoff/pending` and `signoff/tau_top.toml`.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | Function | bit-exact against the reference model | every candidate word of the 12 testbench runs matches, RTL and the tile's final netlist | `signoff run` (bench, gatesim) | met |
 | Latency, last beat to last word | 384 cycles at 2 lanes (locked: 224, the 4-lane figure) | 367 (workload), 373 (after a short event) | testbench `+test=workload`, `+test=early` | 2-lane bound met; locked goal open, `signoff/pending` |
 | Event spacing | 336 cycles at 2 lanes (locked: 168, the 4-lane figure) | 336 | testbench `+test=workload` | 2-lane goal met; locked goal open, `signoff/pending` |
-| Coverage | 90% of lines and branches at both levels | tile 100% and 97.2%; top 99.7% and 98.1% (CI on commit 140beaf) | `signoff run` (coverage) | met |
-| Mutants | 85% of 30, 70% of 20 in control | tile 93% and 95% (whole run); top 87% and 75% (`--only bench,mutants` on commit 7824284) | `signoff run` (mutants) | met |
-| Tile setup and hold | met at SS and FF, both modes, 5% OCV | setup +5.4 ps (func, SS), hold +6.2 ps (func, FF) | `signoff run` on the tile | met |
-| Tile clock | port registers within 30 ps of the mean | latency 292 ps, skew 48 ps, port skew 26 ps (SS) | `signoff run` (clocks) | met |
-| Tile utilization | 52% placed, routed recorded | 52.07% placed, 58.20% routed | `make check-utilization` | met |
-| Tile routing and DRC | no violation | 0 router violations, 0 DRC (12,309 markers of stock-block rules not judged) | `signoff run` (routing, drc) | met |
-| Tile static IR drop | 0.5% per rail (the tile's share) | 0.58% VDD and VSS at 10.79 mW | `signoff run` (ir) | open, `signoff/pending` |
-| Scan ports | a buffer at every port | 18 tile `scan_out` ports meet their last flop directly | `signoff run` (electrical) | open, `signoff/pending` |
-| Scan chains | at most 300 flops, no mixed clocks, none ending on a synchronizer's first stage | tile 20 chains of 246 or 247; top 15 of 272 or 273, 1 of 166 (`clk`) and 1 of 141 (`axi_clk`), and 160 through the tiles; all 43,822 flops shift through | `make check-scan`, `make gate-scan-tile gate-scan-top` (top after its tree) | met |
+| Coverage | 90% of lines and branches at both levels | tile 100% and 97.2%; top 99.7% and 98.1% (CI on commit 56c00d1) | `signoff run` (coverage) | met |
+| Mutants | 85% of 30, 70% of 20 in control | tile 93% and 95%; top 87% and 75% (CI on commit 56c00d1) | `signoff run` (mutants) | met |
+| Tile setup and hold | met at SS and FF, both modes, 5% OCV | setup +0.8 ps (func, SS), hold +10.3 ps (func, FF) | `signoff run` on the tile | met |
+| Tile clock | port registers within 30 ps of the mean | latency 314 ps, skew 36 ps, port skew 21 ps (SS) | `signoff run` (clocks) | met |
+| Tile utilization | 52% placed, routed recorded | 52.26% placed, 58.55% routed | `make check-utilization` | met |
+| Tile routing and DRC | no violation | 0 router violations, 0 DRC (19,827 markers of 13 stock-block rules not judged; the deck ran on 36 of the die's 91 windows) | `signoff run` (routing, drc) | met |
+| Tile static IR drop | 0.5% per rail (the tile's share) | 0.30% (2.1 mV) at 10.89 mW | `signoff run` (ir) | met |
+| Scan ports | a buffer at every port | a buffer at every port of both levels (the top's electrical check fails on slew alone, its six failing items are the slew items) | `signoff run` (electrical) | met |
+| Scan chains | at most 300 flops, no mixed clocks, none ending on a synchronizer's first stage | tile 20 chains of 246 or 247; top 15 of 272 or 273, 1 of 166 (`clk`) and 1 of 141 (`axi_clk`), and 160 through the tiles, all traced clean in the final databases; the tile's 4,929 flops shift through its final netlist | `make check-scan`, `make gate-scan-tile` | met |
 | Four-state run | no control output unknown after reset | none, on the tile's final and the top's post-tree netlists; one event matches the model | `make gate-xstate` | met |
 | Random starts | the design recovers from any flop state by reset | two random starts, all flops at 1 and all at 0: outputs defined after reset, one event matches the model | `make gate-random` | met |
-| SLVT share | at most 25% of cells | tile 14.8%, top 4.6%, whole macro 13.7% | `make check-slvt` (top after its tree) | met |
-| Slice containment | every window and lane register in its slice | 1,280 window and 1,868 lane registers, none outside | `make check-slices` | met |
-| Top clock trees | `clk` balanced against the tiles' insertion; SRAMs on the register tree; `axi_clk` delayed to `clk` | `clk` about 755 ps deep at SS; SRAMs within 11 ps of their targets; `axi_clk` mean 764 ps against 755 ps | `make top-cts` (flow log) | built; hold open |
-| Top hold after the tree | no violation | 7,940 hold buffers (`make check-hold`); -110.8 ps and 7.3 ns TNS left, at scan hops between gate branches | `make top-cts` (flow log, placement parasitics) | open, `signoff/pending` row `tau_top:slack` |
-| Top global routing | no overflow | 0 overflow, 511,434 um | `make top-grt` | met |
+| SLVT share | at most 25% of cells | tile 14.3%, top 4.0%, whole macro 13.1% | `make check-slvt` (final databases) | met |
+| Slice containment | every window and lane register in its slice | 1,280 window and 1,868 lane registers, none outside | `make check-slices` (final tile) | met |
+| Top clock trees | `clk` balanced against the tiles' insertion; SRAMs on the register tree; `axi_clk` delayed to `clk` | `clk` mean 796 ps at SS; SRAMs within 11 ps of their targets; `axi_clk` mean 789 ps; candidate output registers about 120 ps late | `make top-cts` (flow log) | built; port registers open |
+| Top hold after the tree | no violation | 10,254 hold buffers (`make check-hold`, bar 1,600); -86.3 ps and 6.7 ns TNS left, on scan hops into the candidate output registers | `make top-cts` (flow log, placement parasitics) | open, `signoff/pending` |
+| Top routing | no overflow, no violation | global: 0 overflow, 525,375 um; detailed: 0 violations after 40 iterations, 466,043 um, 91 minutes at 12 threads | `make top-route` | met |
+| Top setup and hold | met at SS and FF, both modes, 5% OCV | setup -101.6 ps (func, SS, 64 endpoints); hold -97.5 ps (func, FF, 918 endpoints, 18.4 ns in all) | `signoff run` on the top (slack) | open, `signoff/pending` |
+| Top clock | port registers within 5% of the period (44.6 ps) of the mean | up to 114 ps (`u_cand_out.cand_data[31]` at 887 ps against 773 ps, SS); clock pin slew 155.5 ps at TT on 28 pins against 60 ps | `signoff run` (clocks) | open, `signoff/pending` |
+| Top slew | Liberty's and the SDC's limits | 82 pins over 0.32 ns at SS, worst 0.604 ns | `signoff run` (electrical) | open, `signoff/pending` |
+| Top static IR drop | 2.5% per rail (the top's share), fed at 42 bump pads a rail | 2.93% VDD, 3.00% VSS | `signoff run` (ir) | open, `signoff/pending` |
+| Top LVS | the GDS's cells drawn as their libraries | `tau_tile` drawn with every standard cell twice, from the GDS merge; the flow merges a reduced copy of the tile since | `signoff run` (lvs) | open, `signoff/pending` |
+| Top gate-level bench | every run passes on the synthesized and final netlists | 0 of 24: from seed and all-ones starts the tile's merge unit asserts at time 0 | `signoff run` (gatesim) | open, `signoff/pending` |
 
 Known weaknesses
 ----------------
@@ -72,19 +83,23 @@ Known weaknesses
 - The SRAM macro has a typical timing view only, so every figure that
   rests on it (its read path, its hold at the fast corner) is an estimate,
   timed with a 10% derate.
-- The top's clock tree runs about 755 ps deep at SS, because the tree
-  builder puts the tiles and the top's 14 clock gates on one macro tree
-  across the 570 um die and balances the gated branches only coarsely. The
-  SRAMs and the `axi_clk` root are brought to it by delay chains of up to 28
-  buffers, and hold repair adds thousands of buffers (run record First full
-  pass).
-- The flow's own repair at the tile still times the setup of `scan_enable`
-  at the core period, so part of its effort goes to paths that sign-off
-  holds constant (`func`) or times at 10 ns (`shift`).
-- The scan chains are stitched after the flow buffers the ports, so the scan
-  ports meet their first and last flops without a buffer.
-- The tile's supply straps on M6 alone keep its static drop at 0.58%, over
-  its 0.5% share.
+- The top's `clk` tree runs about 790 ps deep at SS. The tiles need their
+  clock about 260 ps early, so the tree builder delays its register tree
+  behind a chain of delay buffers, and builds that tree as one H-tree over the band whose
+  east end (the candidate output registers) hangs on a 330 um chain of wire
+  buffers and arrives about 120 ps late. The balancing step after the tree
+  brings most port registers within 20 ps of the mean, but leaves the
+  candidate output registers, three leaves of tower input registers and
+  three gated leaves where no tree buffer within 80 um arrives early enough, and hold repair
+  stops at -86 ps on scan hops into them (run record Second full pass).
+- The tile's hold repair after its tree added 3,436 buffers, against 463 in
+  the first pass, for reasons not found; its tree's branches agree within
+  15 ps.
+- Tile 7's row halo leaves an unfed sliver of rows at the core's east edge.
+  The final stage removes its filler cells and rails; the floorplan should
+  not make it.
+- Repair after global routing is skipped at the top, so the top's hold after
+  routing rests on the repair after its tree.
 - The gate-level scan shift runs both clocks in phase, so it would not see a
   chain that mixes the two domains; `make check-scan` traces that in the
   database instead.
@@ -94,9 +109,8 @@ Known weaknesses
   which is safe because every tile hands over in the same cycle.
 - The configuration and offset sets in the tile have no reset; the top
   writes both for every event before the tile uses them.
-- Mutants that survive the testbench, within the bars (top: `signoff run
-  --only bench,mutants` on commit 7824284, 26 of 30 and 15 of 20; tile: CI on
-  commit 140beaf, 29 of 30 and 19 of 20): at the top, a bit of the
+- Mutants that survive the testbench, within the bars (CI on commit
+  56c00d1: top 26 of 30 and 15 of 20, tile 28 of 30 and 19 of 20): at the top, a bit of the
   short-event zero-row compare, the tile's offset write strobe inverted (the
   offset bus holds its value between writes), two list compares, the event
   buffer's tail load and readout start terms, the lost reset of the feeder's
@@ -151,9 +165,12 @@ layout and then on the top, and then the project's own checks: `make checks`
 database, clock arrival and skew, hold buffers at the top, flat timing of the
 top with the eight tiles at SS and FF), `make power-levels`, and the
 gate-level runs `make gate-scan-tile gate-scan-top gate-xstate gate-random`.
-In the first full pass the tile's layout took about 95 minutes at 8
-threads (61 of them in detailed routing) and its whole run 26 minutes, and
-the top's layout through global routing about 45 minutes. Each stage reruns
+In the second full pass the tile's layout took about 95 minutes at 8
+threads (66 of them in detailed routing) and its whole run 20 minutes. The
+top's synthesis, floorplan and placement (about 15 minutes at 6 threads) ran
+while the tile was routed, from the tile's views after its clock tree; its
+tree and global routing took 21 minutes, its detailed routing 91 minutes at
+12 threads and its final stage 10 minutes. Each stage reruns
 only when the content of its inputs changes.
 
 Other targets: `make bench`, `make model-test`, `make tile-place tile-cts
