@@ -173,3 +173,46 @@ each supply net that no via from M2 up reaches (1,431 cells, 714 pieces),
 after which ``check_power_grid`` finds both nets connected. The floorplan
 should not make the sliver in the first place; that waits for the next top
 floorplan, as it moves every later stage.
+
+Whole runs
+----------
+
+``make signoff`` ran on commit fb2786a. Every layout stage was up to date,
+so it went straight to the tile's run, then the top's.
+
+The tile's run reads ``SIGNOFF PASS tau_tile: 26 passed``.
+
+The top's run found these misses (slow corner unless named)::
+
+    fail setup/func/SS: -0.10164 ns (at least 0), u_feeder.tower_data_q[21]$_DFF_P_/QN to u_feeder.quad_q[0][10]$_DFF_P_/D; 64 of 12274 endpoints miss, by 2.032 ns in all
+    fail hold/func/FF: -0.097514 ns (at least 0), u_row_bus.row_q[618]$_SDFF_PP0_/QN to u_cand_out.word_count_q[2]$_SDFFE_PN0P_/SI; 918 of 12272 endpoints miss, by 18.43 ns in all
+    fail port_skew/func/SS/clk: 0.11408 ns (at most 0.04455), u_cand_out.cand_data[31]$_SDFF_PN0_/CLK at 0.8869, mean 0.7728; 48 of 383 port registers over
+    fail slew/func/SS: 82 pins over; worst _23771_/B2 0.6043 ns (at most 0.32)
+    fail drop/VDD: 2.9347 % (at most 2.5), 20.5 mV at clkbuf_2_2_0_clk_regs (185.814, 66.69)
+    fail gds/cells: 1 cells differ between the GDS and the database: tau_tile is not drawn as in its library
+    fail synth/test=workload: fails from seed1, seed2, seed3, ones: %Error: tau_cand_merge.sv:137: Assertion failed in tau_tb.dut.u_g_tile[2].u_tile.u_merge
+
+The timing and clock misses follow from the tree described above. The
+setup miss is new after routing: the flow's own timing after the tree read
++5.4 ps with placement parasitics, and the tower input registers, which the
+balancing step moved onto other leaves, now launch late into the feeder's
+registers. The slew misses are on data nets that repair after global routing
+would have buffered; that repair is skipped at the top.
+
+The LVS fault came from the GDS merge. A comparison of the ``tau_tile`` cell
+in the top's GDS with the tile's own GDS found the same instances and the
+same top-level shapes, but 189 of its 192 child cells with every shape
+twice: the merge reads the platform's standard cells, the tile's GDS with its
+own copies of them, and the top's DEF with vias of the same names, and
+KLayout adds up the shapes of cells that share a name. The GDS step now
+merges a copy of the tile whose standard cells and shared vias are empty
+(``scripts/tile_gds_for_top.py``: 182 standard cells and 7 vias emptied, 3
+vias of the tile's own kept). The top's GDS judged in this run predates that
+change.
+
+The gate-level runs stop at time 0 in all twelve tests from the random and
+all-ones starts. At the top the tile's reset comes from the top's reset
+synchronizer, which the start fills at random, so the merge unit's assertion
+that no list arrives during a merge fires before any reset. The assertion
+needs to wait for the first reset; that is a change to the tile's RTL, with
+this run as its reason, and it reruns the tile's whole flow.
