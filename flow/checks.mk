@@ -128,4 +128,5 @@ check-flat:
 # the top's macro power against the tile's own run and the SRAMs' allowance
 .PHONY: power-levels
 power-levels:
-	$(PYTHON) scripts/check_power_levels.py $(CHECK_TILE_SIGNOFF)/report.json $(CHECK_TOP_SIGNOFF)/report.json
+	$(PYTHON) scripts/check_power_levels.py $(CHECK_TILE_SIGNOFF)/report.json $(CHECK_TOP_SIGNOFF)/report.json \
+	  $(CHECK_TOP_SIGNOFF)/power/instances.tsv

@@ -25,6 +25,7 @@ tile  second full pass                 sign-off     +0.8     0        +10.3     
 top   tree probe, stock settings       clock tree                     -761.7             626 tree cells   second_pass.rst
 top   gates and ports balanced         clock tree   +5.4              -86.3              10,254 hold bufs second_pass.rst
 top   same, after global route         global route                             0        525,375 um       second_pass.rst
+top   second full pass                 sign-off     -101.6   -2,032.0 -97.5     0        4,201 um2        second_pass.rst
 ===== ================================ ============ ======== ======== ========= ======== ================ ====================
 
 The 64.26 um tile was only measured for its utilization (51.39%). Empty

@@ -177,8 +177,10 @@ floorplan, as it moves every later stage.
 Whole runs
 ----------
 
-``make signoff`` ran on commit fb2786a. Every layout stage was up to date,
-so it went straight to the tile's run, then the top's.
+``make signoff`` ran on commit fb2786a from 15:00 to 16:57. Every layout
+stage was up to date, so it went straight to the tile's run (17 minutes),
+then the top's (71 minutes, most of it in DRC on 267 windows), then the own
+checks. Seven of its ten steps passed.
 
 The tile's run reads ``SIGNOFF PASS tau_tile: 26 passed``.
 
@@ -199,16 +201,28 @@ balancing step moved onto other leaves, now launch late into the feeder's
 registers. The slew misses are on data nets that repair after global routing
 would have buffered; that repair is skipped at the top.
 
-The LVS fault came from the GDS merge. A comparison of the ``tau_tile`` cell
-in the top's GDS with the tile's own GDS found the same instances and the
-same top-level shapes, but 189 of its 192 child cells with every shape
-twice: the merge reads the platform's standard cells, the tile's GDS with its
-own copies of them, and the top's DEF with vias of the same names, and
-KLayout adds up the shapes of cells that share a name. The GDS step now
-merges a copy of the tile whose standard cells and shared vias are empty
-(``scripts/tile_gds_for_top.py``: 182 standard cells and 7 vias emptied, 3
-vias of the tile's own kept). The top's GDS judged in this run predates that
-change.
+The LVS and DRC faults came from the GDS merge. A comparison of the
+``tau_tile`` cell in the top's GDS with the tile's own GDS found the same
+instances and the same top-level shapes, but 189 of its 192 child cells
+changed: the merge reads the platform's standard cells, the tile's GDS with
+its own copies of them, and the top's DEF with vias of the same names, and
+KLayout adds up the shapes of cells that share a name. The standard cells came
+out with every shape twice. One shared via, ``VIA45_1_2_58_58``, has an M4
+pad of 480 x 384 nm at the top and 416 x 96 nm in the tile, so every via
+stack of the tile's grid got the top's pad as well; those pads, 2.7 um apart
+along each M5 strap, are where the deck's new M4 markers lie::
+
+    fail rule/M4.AUX.3: 738 of 'M4 may not bend' at (275.32, 92.93) in tau_top, (275.44, 92.93) in tau_top, (278.02, 92.93) in tau_top and 735 more; stock blocks have none
+    fail rule/M4.S.1: 8044 of 'Min. vertical spacing between M4 : 24nm'
+    fail rule/M4.W.3: 17624 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+
+The GDS step now merges a copy of the tile whose standard cells are empty and
+whose seven shared vias carry names of their own
+(``scripts/tile_gds_for_top.py``); in the new GDS every child cell of
+``tau_tile`` has the shapes of the tile's own GDS. ``signoff run --only
+lvs,structure`` on the rebuilt GDS passes both (LVS failing only on its
+pending row, which is gone now). The first try emptied the shared vias
+instead of renaming them; that would have given the tile the top's pad.
 
 The gate-level runs stop at time 0 in all twelve tests from the random and
 all-ones starts. At the top the tile's reset comes from the top's reset
@@ -216,3 +230,48 @@ synchronizer, which the start fills at random, so the merge unit's assertion
 that no list arrives during a merge fires before any reset. The assertion
 needs to wait for the first reset; that is a change to the tile's RTL, with
 this run as its reason, and it reruns the tile's whole flow.
+
+Own checks
+----------
+
+``make signoff`` then ran the project's own checks on the final databases,
+the sign-off runs' netlists and parasitics.
+
+==================================== ============================================ ======
+Check                                Result                                       State
+==================================== ============================================ ======
+``make check-utilization``           52.26% placed, 58.55% routed                 pass
+``make check-slvt``                  tile 14.31%, top 4.00%, with 8 tiles 13.14%  pass
+``make check-slices``                0 of 3,148 registers outside their slice     pass
+``make check-scan``                  177 chains traced clean, longest 273 flops   pass
+``make check-clocks``                tile skew 41.9 ps (SS), 38.6 ps (FF); top    fail
+                                     ``clk`` skew 197.6 ps (SS), 166.6 ps (FF),
+                                     crossings off by -55.2 ps (SS, ``axi_clk``
+                                     to ``clk``) and -69.9 ps (FF, ``clk`` to
+                                     ``axi_clk``) against 30 ps
+``make check-hold``                  10,254 hold buffers at the top (bar 1,600)   fail
+``make check-flat``                  SS: setup -101.5 ps, hold -128.0 ps; FF:     fail
+                                     hold -97.7 ps; tile row inputs +137.0 ps
+                                     (SS), +21.5 ps (FF); SRAM inputs +15.4 ps
+                                     (SS), -24.0 ps (FF)
+``make power-levels``                failed in the run (see below); 133.304 mW    pass
+                                     of macro load against 133.304 mW after the
+                                     fix
+``make gate-scan-tile``              20 chains, 4,929 flops shift through         pass
+``make gate-scan-top``               177 chains, 43,822 flops shift through       pass
+``make gate-xstate``                 no control output unknown after reset        pass
+``make gate-random``                 two random, all-ones and all-zeros starts:   pass
+                                     defined outputs, one event matches
+==================================== ============================================ ======
+
+``make power-levels`` expected the SRAMs to draw the 6 mW allowance alone,
+but sign-off adds that allowance to each SRAM's Liberty power (3.24 mW each
+here), so the check read 13.8% off. It now takes the SRAMs' Liberty power
+from the top's instance table and passes. Given a tile report with its
+power at zero, it fails (188.5% off), and given an instance table without
+its columns, it stops.
+
+The structure check failed on a stale allow entry: the candidate word's low
+four bits are constant in the RTL, but in the layout's netlist scan flops
+drive them. The entry is removed, and ``signoff run --only lvs,structure`` on
+the rebuilt GDS passes structure.

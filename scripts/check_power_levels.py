@@ -23,17 +23,43 @@ def figure(path, name):
     return float(value)
 
 
+# power of the SRAM instances from their Liberty, out of the top's instance table
+def sram_liberty_mw(path):
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        sys.exit(f"power-levels: cannot read {path}: {error}")
+    header = lines[0].split("\t") if lines else []
+    if "cell" not in header or "total_w" not in header:
+        sys.exit(f"power-levels: {path} has no cell and total_w columns")
+    cell, total = header.index("cell"), header.index("total_w")
+    found = []
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != len(header):
+            sys.exit(f"power-levels: {path}: cannot read the line '{line}'")
+        if fields[cell] == "fakeram_256x128":
+            found.append(float(fields[total]) * 1e3)
+    if len(found) != SRAMS:
+        sys.exit(f"power-levels: {path} lists {len(found)} SRAMs, expected {SRAMS}")
+    print(f"power-levels: {len(found)} SRAMs draw {sum(found):.3f} mW by their Liberty in {path}")
+    return sum(found)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("tile_report")
     parser.add_argument("top_report")
+    parser.add_argument("top_instances")
     parser.add_argument("--tolerance-pct", type=float, default=1.0)
     args = parser.parse_args()
 
-    # compare the top's macro load with eight tiles and five SRAMs
+    # compare the top's macro load with eight tiles at their own run's power and five
+    # SRAMs at their Liberty power plus the allowance that sign-off adds to each
     tile_mw = figure(args.tile_report, "power_mw")
     macro_mw = figure(args.top_report, "macro_power_mw")
-    expected = TILES * tile_mw + SRAMS * SRAM_MW
+    expected = TILES * tile_mw + sram_liberty_mw(args.top_instances) + SRAMS * SRAM_MW
     gap = abs(macro_mw - expected) / expected * 100.0
     print(f"power-levels: top macro load {macro_mw:.3f} mW, eight tiles and five SRAMs {expected:.3f} mW, "
           f"difference {gap:.2f}% (at most {args.tolerance_pct:g}%)")

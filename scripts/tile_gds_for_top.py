@@ -2,9 +2,11 @@
 
 The top's merge reads the platform's standard cells, the tile's GDS and the top's DEF,
 and KLayout joins two cells of one name by adding their shapes. The tile's GDS holds
-its own copy of each standard cell and of the vias it shares with the top, so all of
-them came out drawn twice. This copy keeps the tile's wiring but leaves empty every
-cell that the platform or the top's DEF also brings.
+its own copy of each standard cell, so all of them came out drawn twice, and seven vias
+whose names the top's DEF also uses, one of them (VIA45_1_2_58_58) with a larger M4
+pad at the top, which the merge then laid over every via stack of the tile's grid.
+This copy leaves the standard cells empty, so that the merge takes them from the
+platform alone, and gives the shared vias names of their own.
 
 usage: tile_gds_for_top.py TILE_GDS TOP_DEF OUT_GDS PLATFORM_GDS...
 """
@@ -45,12 +47,12 @@ def main():
             cell.clear()
             emptied += 1
         elif cell.name.startswith("VIA_") and cell.name[4:] in top_words:
-            cell.clear()
             shared.append(cell.name)
+            cell.name = "tau_tile_" + cell.name
         else:
             kept.append(cell.name)
     layout.write(out_gds)
-    print(f"tile gds: {emptied} standard cells and {len(shared)} vias of the top emptied: {shared}")
+    print(f"tile gds: {emptied} standard cells emptied, {len(shared)} vias shared with the top renamed: {shared}")
     print(f"tile gds: {len(kept)} cells of the tile's own kept: {kept}")
     print(f"tile gds: wrote {out_gds}")
 

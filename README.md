@@ -36,8 +36,12 @@ on commit fb2786a, reads `SIGNOFF PASS` with all 26 checks passing. The top
 is routed to GDS with no router violation and is not signed off. Its whole
 run on the same commit finds setup and hold misses, port registers outside
 the clock check's window, slew misses on data nets, static drop over its
-share, a GDS merge fault and a gate-level start-up fault; each stands in
-`signoff/pending` with its figure. The rows below say what was measured and
+share, a GDS merge fault (found by LVS and DRC, fixed in the flow since, LVS
+passing on the rebuilt GDS) and a gate-level start-up fault; each open item
+stands in `signoff/pending` with its figure. `make signoff` ran to its end:
+7 of its 10 steps passed, and the top's run, the own layout checks (clock
+skew, hold buffers, flat timing) and the power comparison failed; the last
+passes since its script was fixed. The rows below say what was measured and
 where.
 
 The RTL is frozen at commit 93c7dca. A later change to `rtl/` needs a reason
@@ -62,9 +66,9 @@ top's final stage, documents, `signoff/pending` and `signoff/tau_top.toml`.
 | Tile routing and DRC | no violation | 0 router violations, 0 DRC (19,827 markers of 13 stock-block rules not judged; the deck ran on 36 of the die's 91 windows) | `signoff run` (routing, drc) | met |
 | Tile static IR drop | 0.5% per rail (the tile's share) | 0.30% (2.1 mV) at 10.89 mW | `signoff run` (ir) | met |
 | Scan ports | a buffer at every port | a buffer at every port of both levels (the top's electrical check fails on slew alone, its six failing items are the slew items) | `signoff run` (electrical) | met |
-| Scan chains | at most 300 flops, no mixed clocks, none ending on a synchronizer's first stage | tile 20 chains of 246 or 247; top 15 of 272 or 273, 1 of 166 (`clk`) and 1 of 141 (`axi_clk`), and 160 through the tiles, all traced clean in the final databases; the tile's 4,929 flops shift through its final netlist | `make check-scan`, `make gate-scan-tile` | met |
-| Four-state run | no control output unknown after reset | none, on the tile's final and the top's post-tree netlists; one event matches the model | `make gate-xstate` | met |
-| Random starts | the design recovers from any flop state by reset | two random starts, all flops at 1 and all at 0: outputs defined after reset, one event matches the model | `make gate-random` | met |
+| Scan chains | at most 300 flops, no mixed clocks, none ending on a synchronizer's first stage | tile 20 chains of 246 or 247; top 15 of 272 or 273, 1 of 166 (`clk`) and 1 of 141 (`axi_clk`), and 160 through the tiles, all traced clean in the final databases; all 43,822 flops shift through the final netlists | `make check-scan`, `make gate-scan-tile gate-scan-top` | met |
+| Four-state run | no control output unknown after reset | none, on the tile's and the top's final netlists; one event gives the model's 12 words | `make gate-xstate` | met |
+| Random starts | the design recovers from any flop state by reset | two random starts, all flops at 1 and all at 0, on the final netlists: outputs defined after reset, one event matches the model (4 runs) | `make gate-random` | met |
 | SLVT share | at most 25% of cells | tile 14.3%, top 4.0%, whole macro 13.1% | `make check-slvt` (final databases) | met |
 | Slice containment | every window and lane register in its slice | 1,280 window and 1,868 lane registers, none outside | `make check-slices` (final tile) | met |
 | Top clock trees | `clk` balanced against the tiles' insertion; SRAMs on the register tree; `axi_clk` delayed to `clk` | `clk` mean 796 ps at SS; SRAMs within 11 ps of their targets; `axi_clk` mean 789 ps; candidate output registers about 120 ps late | `make top-cts` (flow log) | built; port registers open |
@@ -74,8 +78,13 @@ top's final stage, documents, `signoff/pending` and `signoff/tau_top.toml`.
 | Top clock | port registers within 5% of the period (44.6 ps) of the mean | up to 114 ps (`u_cand_out.cand_data[31]` at 887 ps against 773 ps, SS); clock pin slew 155.5 ps at TT on 28 pins against 60 ps | `signoff run` (clocks) | open, `signoff/pending` |
 | Top slew | Liberty's and the SDC's limits | 82 pins over 0.32 ns at SS, worst 0.604 ns | `signoff run` (electrical) | open, `signoff/pending` |
 | Top static IR drop | 2.5% per rail (the top's share), fed at 42 bump pads a rail | 2.93% VDD, 3.00% VSS | `signoff run` (ir) | open, `signoff/pending` |
-| Top LVS | the GDS's cells drawn as their libraries | `tau_tile` drawn with every standard cell twice, from the GDS merge; the flow merges a reduced copy of the tile since | `signoff run` (lvs) | open, `signoff/pending` |
+| Top LVS | the GDS's cells drawn as their libraries, metal traced to the cells' pins | the whole run's GDS drew `tau_tile` with every standard cell twice (GDS merge); the GDS rebuilt with the reduced tile copy passes (`--only lvs,structure`, 1 of 1 checks beside structure) | `signoff run` (lvs) | met on the rebuilt GDS |
 | Top gate-level bench | every run passes on the synthesized and final netlists | 0 of 24: from seed and all-ones starts the tile's merge unit asserts at time 0 | `signoff run` (gatesim) | open, `signoff/pending` |
+| Top DRC | no class of marker beyond a stock block's | whole run: 738 M4.AUX.3, 8,044 M4.S.1 and 17,624 M4.W.3 markers on the tiles' grid via stacks, from the GDS merge's via name clash (the deck ran on 267 of 1,334 windows); the rebuilt GDS is being judged | `signoff run` (drc) | open, `signoff/pending` |
+| Top power | recorded | 142.9 mW (workload, typical), of it 87.1 mW in the eight tiles at their own run's 10.89 mW and 46.2 mW in the five SRAMs (Liberty and the 6 mW allowance each) | `signoff run` (power) | recorded |
+| Tile current at the top | each tile counted with its own run's power | macro load 133.304 mW against 133.304 mW from the tile's run and the SRAMs | `make power-levels` | met |
+| Flat timing of the top with its eight tiles | setup and hold met at SS and FF | SS: setup -101.5 ps, hold -128.0 ps; FF: hold -97.7 ps (20.7 ns in all); tile row inputs +137.0 ps (SS) and +21.5 ps (FF); SRAM inputs +15.4 ps (SS) and -24.0 ps (FF) | `make check-flat` | open, `signoff/pending` |
+| Clock skew and crossing offset (own report) | skew at most 89 ps; `clk` and `axi_clk` registers within 30 ps on crossings | tile 41.9 ps (SS), 38.6 ps (FF); top `clk` 197.6 ps (SS), 166.6 ps (FF); `axi_clk` to `clk` -55.2 ps at SS, `clk` to `axi_clk` -69.9 ps at FF | `make check-clocks` | tile met; top open, `signoff/pending` |
 
 Known weaknesses
 ----------------
