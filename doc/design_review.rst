@@ -152,8 +152,12 @@ Findings
        checked against the model. ``make gate-xstate``, a four-state Icarus
        run of the final netlists in which no control output is unknown after
        reset, and ``make gate-random``, the same bench from random, all-ones
-       and all-zeros flop starts. ``signoff run`` runs the bench on the final
-       netlist (``gatesim``), which passed at the tile.
+       and all-zeros flop starts; both pass on the final netlists of both
+       levels (run record Second full pass). ``signoff run`` runs the bench on
+       the final netlist (``gatesim``), which passes at the tile; at the top,
+       whose gate-level runs simulate the tile as its RTL, the random and
+       all-ones starts stop at time 0 on the tile merge unit's assertion,
+       which does not wait for the first reset (``signoff/pending``).
    * - R11
      - serious
      - A ``tower_start`` at beat 100 (a link error) left the event never read

@@ -34,7 +34,8 @@ Status
 The tile is signed off: its whole `signoff run`, started by `make signoff`
 on commit fb2786a, reads `SIGNOFF PASS` with all 26 checks passing. The top
 is routed to GDS with no router violation and is not signed off. Its whole
-run on the same commit finds setup and hold misses, port registers outside
+run on the same commit finds setup and hold misses, a stale allow entry
+(removed since), port registers outside
 the clock check's window, slew misses on data nets, static drop over its
 share, a GDS merge fault (found by LVS and DRC, fixed in the flow since, LVS
 passing on the rebuilt GDS) and a gate-level start-up fault; each open item
