@@ -90,26 +90,35 @@ top's final stage, documents, `signoff/pending` and `signoff/tau_top.toml`.
 Known weaknesses
 ----------------
 
-- The SRAM macro has a typical timing view only, so every figure that
-  rests on it (its read path, its hold at the fast corner) is an estimate,
-  timed with a 10% derate.
+- The SRAM macro has a typical timing view only, so every figure that rests
+  on it (its read path, its hold at the fast corner) is an estimate, timed
+  with a 10% derate.
 - The top's `clk` tree runs about 790 ps deep at SS. The tiles need their
   clock about 260 ps early, so the tree builder delays its register tree
-  behind a chain of delay buffers, and builds that tree as one H-tree over the band whose
-  east end (the candidate output registers) hangs on a 330 um chain of wire
-  buffers and arrives about 120 ps late. The balancing step after the tree
-  brings most port registers within 20 ps of the mean, but leaves the
-  candidate output registers, three leaves of tower input registers and
-  three gated leaves where no tree buffer within 80 um arrives early enough, and hold repair
-  stops at -86 ps on scan hops into them (run record Second full pass).
+  behind a chain of delay buffers, and builds that tree as one H-tree over
+  the band whose east end (the candidate output registers) hangs on a 330 um
+  chain of wire buffers and arrives about 120 ps late. The balancing step
+  after the tree brings most port registers within 20 ps of the mean, but
+  leaves the candidate output registers, three leaves of tower input
+  registers and three gated leaves where no tree buffer within 80 um arrives
+  early enough, and hold repair stops at -86 ps on scan hops into them (run
+  record Second full pass).
 - The tile's hold repair after its tree added 3,436 buffers, against 463 in
-  the first pass, for reasons not found; its tree's branches agree within
-  15 ps.
+  the first pass, for reasons not found; its tree's branches agree within 15
+  ps.
 - Tile 7's row halo leaves an unfed sliver of rows at the core's east edge.
   The final stage removes its filler cells and rails; the floorplan should
   not make it.
 - Repair after global routing is skipped at the top, so the top's hold after
   routing rests on the repair after its tree.
+- The tile merge unit's assertion that no list arrives during a merge does
+  not wait for the first reset. At the top, whose gate-level runs simulate
+  the tile as its RTL and start the top's reset synchronizer at random, it
+  stops every run from random and all-ones starts at time 0.
+- The top's static drop (2.93% and 3.00% against 2.5%) is worst in the band
+  beside SRAM 1; its cause was not looked into.
+- Post-route slew (82 pins over 0.32 ns) is unrepaired at the top, since
+  repair after global routing is skipped there.
 - The gate-level scan shift runs both clocks in phase, so it would not see a
   chain that mixes the two domains; `make check-scan` traces that in the
   database instead.
@@ -119,20 +128,20 @@ Known weaknesses
   which is safe because every tile hands over in the same cycle.
 - The configuration and offset sets in the tile have no reset; the top
   writes both for every event before the tile uses them.
-- Mutants that survive the testbench, within the bars (CI on commit
-  56c00d1: top 26 of 30 and 15 of 20, tile 28 of 30 and 19 of 20): at the top, a bit of the
-  short-event zero-row compare, the tile's offset write strobe inverted (the
-  offset bus holds its value between writes), two list compares, the event
-  buffer's tail load and readout start terms, the lost reset of the feeder's
-  flush flag, the window gate's reset term and the configuration write
-  stage. The AXI write decode compare held true, which survived before, is
-  now caught by the commit run, which stages odd values in every register
-  without a commit and reads every register back after each write. The
-  sampled mutants differ between runs, so the figures move by a few points
-  (the tile's whole run caught 28 of 30).
-- At 2 lanes a slot tests two adjacent seed columns and so holds at most
-  one seed: the list's second insertion port, needed at 4 lanes, is never
-  used, and its mutants survive for that reason.
+- Mutants that survive the testbench, within the bars (CI on commit 56c00d1:
+  top 26 of 30 and 15 of 20, tile 28 of 30 and 19 of 20): at the top, a bit
+  of the short-event zero-row compare, the tile's offset write strobe
+  inverted (the offset bus holds its value between writes), two list
+  compares, the event buffer's tail load and readout start terms, the lost
+  reset of the feeder's flush flag, the window gate's reset term and the
+  configuration write stage. The AXI write decode compare held true, which
+  survived before, is now caught by the commit run, which stages odd values
+  in every register without a commit and reads every register back after
+  each write. The sampled mutants differ between runs, so the figures move
+  by a few points (the tile's whole run caught 29 of 30).
+- At 2 lanes a slot tests two adjacent seed columns and so holds at most one
+  seed: the list's second insertion port, needed at 4 lanes, is never used,
+  and its mutants survive for that reason.
 - The 4-lane build is simulated but not placed.
 
 Documents
