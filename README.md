@@ -152,7 +152,7 @@ Documents
 | doc/specification.rst | the design: function, pipeline, latency, clocks, resets, modes, floorplan, power |
 | doc/interface.rst | ports, candidate word, AXI4-Lite registers, resets, colliding requests, tile ports |
 | doc/design_review.rst | review findings, their fixes and the tests or runs that cover them |
-| runs/ | run table (`runs/index.rst`) and records: lane count, SRAM orientation, placed figures, scan stitching and clock trees, the first full pass, pictures |
+| runs/ | run table (`runs/index.rst`), records (lane count, SRAM orientation, placed figures, scan stitching and clock trees, the first and second full passes), sign-off figures (`runs/signoff.csv`) and pictures |
 
 Tools
 -----
