@@ -221,8 +221,10 @@ whose seven shared vias carry names of their own
 (``scripts/tile_gds_for_top.py``); in the new GDS every child cell of
 ``tau_tile`` has the shapes of the tile's own GDS. ``signoff run --only
 lvs,structure`` on the rebuilt GDS passes both (LVS failing only on its
-pending row, which is gone now). The first try emptied the shared vias
-instead of renaming them; that would have given the tile the top's pad.
+pending row, which is gone now), and ``signoff run --only drc`` on it finds
+no marker outside the stock-block rules (267 of 1,334 windows, as in the
+whole run). The first try emptied the shared vias instead of renaming them;
+that would have given the tile the top's pad.
 
 The gate-level runs stop at time 0 in all twelve tests from the random and
 all-ones starts. At the top the tile's reset comes from the top's reset

@@ -37,8 +37,8 @@ is routed to GDS with no router violation and is not signed off. Its whole
 run on the same commit finds setup and hold misses, a stale allow entry
 (removed since), port registers outside
 the clock check's window, slew misses on data nets, static drop over its
-share, a GDS merge fault (found by LVS and DRC, fixed in the flow since, LVS
-passing on the rebuilt GDS) and a gate-level start-up fault; each open item
+share, a GDS merge fault (found by LVS and DRC, fixed in the flow since; LVS
+and DRC pass on the rebuilt GDS) and a gate-level start-up fault; each open item
 stands in `signoff/pending` with its figure. `make signoff` ran to its end:
 7 of its 10 steps passed, and the top's run, the own layout checks (clock
 skew, hold buffers, flat timing) and the power comparison failed; the last
@@ -81,7 +81,7 @@ top's final stage, documents, `signoff/pending` and `signoff/tau_top.toml`.
 | Top static IR drop | 2.5% per rail (the top's share), fed at 42 bump pads a rail | 2.93% VDD, 3.00% VSS | `signoff run` (ir) | open, `signoff/pending` |
 | Top LVS | the GDS's cells drawn as their libraries, metal traced to the cells' pins | the whole run's GDS drew `tau_tile` with every standard cell twice (GDS merge); the GDS rebuilt with the reduced tile copy passes (`--only lvs,structure`, 1 of 1 checks beside structure) | `signoff run` (lvs) | met on the rebuilt GDS |
 | Top gate-level bench | every run passes on the synthesized and final netlists | 0 of 24: from seed and all-ones starts the tile's merge unit asserts at time 0 | `signoff run` (gatesim) | open, `signoff/pending` |
-| Top DRC | no class of marker beyond a stock block's | whole run: 738 M4.AUX.3, 8,044 M4.S.1 and 17,624 M4.W.3 markers on the tiles' grid via stacks, from the GDS merge's via name clash (the deck ran on 267 of 1,334 windows); the rebuilt GDS is being judged | `signoff run` (drc) | open, `signoff/pending` |
+| Top DRC | no class of marker beyond a stock block's | whole run: 738 M4.AUX.3, 8,044 M4.S.1 and 17,624 M4.W.3 markers on the tiles' grid via stacks, from the GDS merge's via name clash; the rebuilt GDS passes (`--only drc`, 267 of 1,334 windows, 135,574 markers in 19 stock-block rules not judged) | `signoff run` (drc) | met on the rebuilt GDS |
 | Top power | recorded | 142.9 mW (workload, typical), of it 87.1 mW in the eight tiles at their own run's 10.89 mW and 46.2 mW in the five SRAMs (Liberty and the 6 mW allowance each) | `signoff run` (power) | recorded |
 | Tile current at the top | each tile counted with its own run's power | macro load 133.304 mW against 133.304 mW from the tile's run and the SRAMs | `make power-levels` | met |
 | Flat timing of the top with its eight tiles | setup and hold met at SS and FF | SS: setup -101.5 ps, hold -128.0 ps; FF: hold -97.7 ps (20.7 ns in all); tile row inputs +137.0 ps (SS) and +21.5 ps (FF); SRAM inputs +15.4 ps (SS) and -24.0 ps (FF) | `make check-flat` | open, `signoff/pending` |
