@@ -50,9 +50,9 @@ from a report, a review or a failing test, named in its commit message.
 
 The tile's figures and the top's sign-off figures come from `make signoff`
 on commit fb2786a, and the top's flow figures from the build of that commit
-(run record Second full pass). CI (`make ci` through `.ci/run`) passed on a
-clean clone of commit 56c00d1 in about 20 minutes; later commits change the
-top's final stage, documents, `signoff/pending` and `signoff/tau_top.toml`.
+(run record Second full pass). CI (`make ci` through `.ci/run`) passed on clean clones of commit 56c00d1
+and commit af9672b, in about 20 and 27 minutes; the commits after af9672b
+change documents and `signoff/pending` only.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
