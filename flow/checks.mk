@@ -126,7 +126,8 @@ check-flat:
 	exit $$status
 
 # the top's macro power against the tile's own run and the SRAMs' allowance
+CHECK_TOP_LIMITS ?= signoff/tau_top.limits.toml
 .PHONY: power-levels
 power-levels:
 	$(PYTHON) scripts/check_power_levels.py $(CHECK_TILE_SIGNOFF)/report.json $(CHECK_TOP_SIGNOFF)/report.json \
-	  $(CHECK_TOP_SIGNOFF)/power/instances.tsv
+	  $(CHECK_TOP_SIGNOFF)/power/instances.tsv $(CHECK_TOP_LIMITS)

@@ -81,12 +81,3 @@ input_ns = [0.0, 0.100]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.100]
-
-# Goals of the 2-lane build (the locked ones are the 4-lane figures)
-[[goal]]
-figure = "bench_latency_cycles"    # last tower beat to last candidate word
-max = 384
-
-[[goal]]
-figure = "bench_event_cycles"      # one event per 336 cycles at 2 lanes
-max = 336
