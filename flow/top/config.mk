@@ -60,7 +60,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 891
 export TOP_CHANNEL = 8.0
 export TOP_BAND_HEIGHT = 90.0
 export TOP_STRIP_HEIGHT = 8.0
-export TOP_EDGE_MARGIN = 2.16
+# The edge margin is three steps of the tile grid and less than the core inset plus
+# the row halo, so no row is left between an outer tile and the core's edge. Such a
+# row lay beyond the last M7 straps, and its rails floated.
+export TOP_EDGE_MARGIN = 1.296
 TOP_OUTLINE = python3 $(TAU_ROOT)/scripts/top_outline.py $(TOP_TILE_LEF) $(TOP_CHANNEL) $(TOP_BAND_HEIGHT) $(TOP_STRIP_HEIGHT) $(TOP_EDGE_MARGIN)
 export DIE_AREA := $(shell $(TOP_OUTLINE))
 export CORE_AREA := $(shell $(TOP_OUTLINE) --core)

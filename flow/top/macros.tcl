@@ -29,6 +29,20 @@ dict for {t inst} $tiles {
   $inst setPlacementStatus FIRM
 }
 
+# reject row slivers at the core's edges
+# A row narrower than a few microns between an outer tile's halo and the core's edge
+# can miss the M7 straps of one supply, and its rails and cells then float.
+set core [$block getCoreArea]
+set halo [top_dbu $::env(MACRO_ROWS_HALO_X)]
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set west [[[dict get $tiles 0] getBBox] xMin]
+set east [[[dict get $tiles 7] getBBox] xMax]
+foreach {side width} [list west [expr {$west - $halo - [$core xMin]}] east [expr {[$core xMax] - $east - $halo}]] {
+  if {$width >= $site && $width < [top_dbu 5.4]} {
+    utl::error FLW 932 "macros: the $side tile leaves a row [top_um $width] um wide at the core's edge"
+  }
+}
+
 # SRAMs upright on the south edge
 # The router finds no access point on the M4 pins of a turned SRAM, so each stands
 # upright (R0) with its pin edge facing the logic column to its west.

@@ -12,12 +12,17 @@ set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 # rails and mesh
 # The mesh stays above M6, so the band keeps M3 to M6 for the row bus. Rails join M7
 # through stacked vias. The block's supply pins are its M9 straps.
+# M7 straps of one net stand 5.4 um apart, so no rail runs more than about 5 um to a
+# via stack, also at an SRAM's edge. At 0.288 um each stack is one cut wide and takes
+# less of M3 and M5 in the band than the two cuts under a 0.544 um strap.
+# M8 and M9 carry no signals and are drawn at their 2 um maximum width, 0.7 um apart,
+# so every bump pad covers three straps of its net.
 define_pdn_grid -name {top} -voltage_domains {CORE} -pins {M9}
 add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
-add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {4.856} -pitch {10.8} -offset {2.0}
-add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {9.2} -pitch {21.6} -offset {4.0}
-add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {9.2} -pitch {21.6} -offset {6.0}
+add_pdn_stripe -grid {top} -layer {M7} -width {0.288} -spacing {2.412} -pitch {5.4} -offset {2.0}
+add_pdn_stripe -grid {top} -layer {M8} -width {2.0} -spacing {0.7} -pitch {5.4} -offset {4.0}
+add_pdn_stripe -grid {top} -layer {M9} -width {2.0} -spacing {0.7} -pitch {5.4} -offset {6.0}
 
 # vias
 # pdngen packs V6 cuts 34 nm apart where the DRC deck asks for 45, and its V8 arrays
