@@ -71,6 +71,10 @@ tile-final: $(TILE_FINAL) $(TILE_GDS)
 # content stamps
 # A stage reruns when the content of its inputs changes, not their dates, so a
 # fresh checkout beside a kept build folder reuses the stages it has not changed.
+# Stamps are taken under make -n too, so that a dry run lists only the stages whose
+# inputs changed. It cannot know the next netlist, so it never lists the floorplan
+# after a synthesis. A new stamp given a third argument takes that file's date, so
+# that a build folder from before the stamp is judged by that date once.
 STAMPS := $(BUILD)/stamps
 
 .PHONY: FORCE
@@ -78,9 +82,11 @@ FORCE:
 
 define stamp_rule
 $(STAMPS)/$(1).sha1: FORCE
-	@mkdir -p $(STAMPS)
-	@sha1sum $(2) | sha1sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: inputs of $(1) changed"; fi
+	+@mkdir -p $(STAMPS)
+	+@sha1sum $(2) | sha1sum > $$@.new
+	+@if cmp -s $$@.new $$@; then rm $$@.new; \
+	elif [ ! -f $$@ ] && [ -f "$(3)" ]; then mv $$@.new $$@; touch -r $(3) $$@; echo "stamp: $(1) dated as $(notdir $(3))"; \
+	else mv $$@.new $$@; echo "stamp: inputs of $(1) changed"; fi
 endef
 
 # The file list comes from designs/tau_tile.json, whose bench entries do not reach synthesis.
@@ -94,8 +100,14 @@ $(eval $(call stamp_rule,tile-route,flow/tile/route.mk))
 $(TILE_SYNTH): $(STAMPS)/tile-synth.sha1
 	$(TILE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
+# The floorplan follows the content of the netlist, its SDC and the settings, not the
+# date of the synthesized database, so that an RTL edit that leaves the netlist equal
+# ends after synthesis.
+$(eval $(call stamp_rule,tile-netlist,$(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_synth.sdc flow/tile/config.mk,$(TILE_RESULTS)/1_2_yosys.v))
+$(STAMPS)/tile-netlist.sha1: | $(TILE_SYNTH)
+
 # floorplan, scan swap, taps and power grid
-$(TILE_FLOORPLAN): $(TILE_SYNTH) $(STAMPS)/tile-floorplan.sha1
+$(TILE_FLOORPLAN): $(STAMPS)/tile-netlist.sha1 $(STAMPS)/tile-floorplan.sha1
 	$(TILE_ORFS) do-floorplan
 
 # slice placement, global placement, repair and legalization

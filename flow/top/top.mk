@@ -62,9 +62,10 @@ TOP_STAMPS := $(TOP_WORK)/stamps
 TILE_STAMPS := $(STAMPS)
 STAMPS := $(TOP_STAMPS)
 $(eval $(call stamp_rule,top-synth,$(TOP_RTL) constraints/tau_top_func.sdc flow/top/config.mk $(TOP_EARLY_LEF) $(TOP_EARLY_SLOW_LIB) $(TOP_EARLY_FAST_LIB)))
+$(eval $(call stamp_rule,top-netlist,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc flow/top/config.mk $(TOP_EARLY_LEF) $(TOP_EARLY_SLOW_LIB) $(TOP_EARLY_FAST_LIB),$(TOP_RESULTS)/1_2_yosys.v))
 $(eval $(call stamp_rule,top-floorplan,flow/top/floorplan.tcl flow/top/geometry.tcl flow/top/macros.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl scripts/top_outline.py))
 $(eval $(call stamp_rule,top-place,flow/top/place.mk flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl))
-$(eval $(call stamp_rule,top-cts,flow/top/cts.mk flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/balance_gates.tcl $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB)))
+$(eval $(call stamp_rule,top-cts,flow/top/cts.mk flow/top/clock_spine.tcl flow/top/clock_trim.tcl flow/top/post_cts.tcl $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB)))
 $(eval $(call stamp_rule,top-route,flow/top/route.mk))
 $(eval $(call stamp_rule,top-final,flow/top/pre_final.tcl $(TOP_TILE_GDS)))
 STAMPS := $(TILE_STAMPS)
@@ -79,7 +80,10 @@ $(TOP_SYNTH): $(TOP_STAMPS)/top-synth.sha1
 	$(TOP_FLOW_EARLY) do-yosys-canonicalize do-yosys do-1_synth
 
 # floorplan, macros, scan swap, taps and power grid
-$(TOP_FLOORPLAN): $(TOP_SYNTH) $(TOP_STAMPS)/top-floorplan.sha1
+# It follows the content of the netlist, its SDC, the settings and the tile's early
+# views, so that an RTL edit that leaves the netlist equal ends after synthesis.
+$(TOP_STAMPS)/top-netlist.sha1: | $(TOP_SYNTH)
+$(TOP_FLOORPLAN): $(TOP_STAMPS)/top-netlist.sha1 $(TOP_STAMPS)/top-floorplan.sha1
 	$(TOP_FLOW_EARLY) do-floorplan
 
 # placement with scan stitching after global placement
@@ -133,11 +137,9 @@ top-check: $(TOP_PLACE)
 top-route-estimate: $(TOP_PLACE)
 	$(TOP_FLOW_EARLY) run RUN_SCRIPT=$(TAU_ROOT)/flow/common/route_estimate.tcl RUN_LOG_NAME_STEM=3_route_estimate
 
-# clock tree probe on the placed top: tree only, no repair, no database written
-TOP_CTS_PROBE_ARGS ?= -sink_clustering_enable -repair_clock_nets
+# clock distribution probe on the placed top: tree and trimming, no repair
 TOP_PROBE_LOG ?= 4_probe
-TOP_PROBE_BALANCE ?= 1
 .PHONY: top-cts-probe
 top-cts-probe: $(TOP_PLACE)
 	$(TOP_FLOW_EARLY) run RUN_SCRIPT=$(TAU_ROOT)/scripts/top_cts_probe.tcl RUN_LOG_NAME_STEM=$(TOP_PROBE_LOG) \
-	  TOP_CTS_PROBE_ARGS="$(TOP_CTS_PROBE_ARGS)" TOP_PROBE_BALANCE=$(TOP_PROBE_BALANCE) TOP_PROBE_DB=$(TOP_PROBE_DB)
+	  TOP_PROBE_DB=$(TOP_PROBE_DB)
