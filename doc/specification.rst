@@ -549,15 +549,17 @@ Nothing else is a macro. The window, the lists and the median array are
 flip-flops.
 
 The macro's Liberty has a typical view only. It is timed at both corners with
-its delays and constraints derated by 10% against the check. Every figure in
-this page or in the run records that rests on this view is an estimate.
+its delays derated by 10% against the check. Its setup and hold are taken as
+the view gives them, and the flow's hold repair keeps its margin of 15 ps over
+them. Every figure in this page or in the run records that rests on this view
+is an estimate.
 
 ============================== ============== ============ ======================
 Arc                            Typical        Derated      Use
 ============================== ============== ============ ======================
 clock to ``rd_out``            218 ps         240 ps       read path to the row
                                                            register
-setup and hold of the inputs   50 ps          55 ps        write and read
+setup and hold of the inputs   50 ps          50 ps        write and read
                                                            registers beside
 ============================== ============== ============ ======================
 
@@ -643,7 +645,7 @@ routes signals to M7, with the power mesh on M7, M8 and M9.
 
 ::
 
-                  north: s_axi_*, axi_clk, axi_rst_n, scan pins
+                  north: s_axi_*, clk, axi_clk, axi_rst_n, scan pins
     227 +-----------------------------------------------------------+
         | AXI slave, configuration and shadow registers             |
     219 +------+--+------+--+------+--+-----  ...  -----+------+----+
@@ -694,33 +696,137 @@ placed tile's width.
 ============ ================================================================
 Top edge     Pins
 ============ ================================================================
-west         ``tower_valid``, ``tower_start``, ``tower_data``, ``clk``,
-             ``rst_n`` (324), beside the feeder
+west         ``tower_valid``, ``tower_start``, ``tower_data``, ``rst_n``
+             (323), beside the feeder
 east         ``cand_valid``, ``cand_last``, ``cand_data`` (34)
-north        ``s_axi_*``, ``axi_clk``, ``axi_rst_n`` (108), ``scan_enable``,
+north        ``s_axi_*``, ``clk``, ``axi_clk``, ``axi_rst_n`` (109), ``scan_enable``,
              and ``scan_in`` and ``scan_out`` of chains 15 to 176 (324),
              each tile's chains above that tile
 south        ``scan_in`` and ``scan_out`` of the band's chains 0 to 14 (30),
              under the tiles whose stretch of the band they serve
 ============ ================================================================
 
-Clock trees
------------
+Clock distribution
+------------------
 
-The tile builds its own ``clk`` tree, including its clock gates, and its
-routed views give its insertion delay. The top's ``clk`` tree balances the
-top's own flops against each tile's insertion delay from those views. The SRAM
-clock pins are taken off before the tree is built and hung on the register
-tree after it, so that each SRAM is clocked with the write and read registers
-beside it. The ``axi_clk`` root is delayed to match the ``clk`` latency at the
-AXI strip.
+The tile builds its own ``clk`` tree, including its clock gates. Its routed
+views give the insertion delay from its ``clk`` pin to its registers, 234 to
+287 ps at SS (``min_clock_tree_path`` and ``max_clock_tree_path`` of the slow
+view). Every register of the top is to be clocked together with the tiles'
+registers, so the top's distribution is built from the floorplan in three
+parts: a trunk and a spine that bring ``clk`` to one tap under each tile, a
+chain of delay buffers behind each tap that stands in for the tile's
+insertion delay, and a local tree for the registers of each column of the
+band. ``flow/top/clock_spine.tcl`` builds the first two before the tree
+builder runs, and the tree builder builds only the local trees.
 
-Without these measures, the clock of the tile flops (about 85 ps late) and the
-55 ps hold of the SRAM inputs would make hold repair on the paths into the
-tiles and SRAMs cost thousands of buffers in the logic band, and the
-``axi_clk`` tree (about 100 ps beside about 300 ps of ``clk`` at the strip)
-would cost hold delay on every configuration bit. The project's scripts
-measure skew and insertion delay at both levels.
+::
+
+            clk  axi_clk (north edge, above the channel between tiles 3 and 4)
+             |     |
+     trunk   |     |  axi_clk trunk, chain and local tree back up to the strip
+             |
+    +--------+---------------------------------------------------+
+    | tile 0   tile 1   tile 2   tile 3 | tile 4   ...   tile 7   |
+    +---^--------^--------^--------^----|---^-------------^-------+
+        |        |        |        |   root  |             |
+        +---+----+        +---+----+    |    +----  ...  --+
+            +--------+--------+         |
+                     +-------mid--------+------- mid ------ ...
+       tap 0 ... tap 7 on the spine, each with its chain, clock gates,
+       local tree of the band registers below its tile, and SRAM driver
+
+Trunk and spine
+~~~~~~~~~~~~~~~
+
+``clk`` enters on the north edge beside ``axi_clk``, above the channel
+between tiles 3 and 4. A trunk of buffers, one every 60 um at most, runs down
+the channel to the root at the middle of the band's top edge, between the
+SRAMs' top and the tile row. From the root the spine runs east and west along
+that gap and splits three times, with a repeater halfway along each half, so
+that each of the eight taps stands under its tile's ``clk`` pin at the same
+wire length from the root (3.5 tile pitches, about 250 um). The spine's
+buffers are ``BUFx16f`` and the taps ``BUFx12f``, at places computed from the
+tile pins, so the eight tile pins are clocked within a few picoseconds of
+each other.
+
+Each tap drives its tile's ``clk`` pin directly, a few microns above it.
+
+Column chains and local trees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every band register belongs to the column of the nearest tap. The column's
+free-running registers hang on a local tree that the tree builder builds from
+a root buffer. A clock gate whose registers lie in several columns is cloned,
+one gate per column with the same enables, and every gate is placed beside
+its column's tap, so that its registers form a local tree of that column. The
+tower input registers and the candidate output registers are thus local
+trees of the end columns, like any other. The ``clk`` registers of the north
+strip and their two gates form local trees of the root, and reach up the
+channel between tiles 3 and 4 from there.
+
+Each local tree root, each gate and each SRAM starts from a chain of
+``BUFx4`` delay buffers of its own, which stands beside its tap and stands in
+for the tile's insertion delay. Because no two of them share a chain, the
+length of one does not change the delay of another.
+
+After the tree is built, ``flow/top/clock_trim.tcl`` times it at SS with
+placement parasitics and moves each root and gate to the chain node that
+brings the mean clock arrival of its registers nearest to that of the tiles'
+registers, taken as the mean arrival at the tiles' pins plus the middle of
+the tile's insertion delay with the 5% late derate. A chain step is 23 to
+25 ps at SS, so each root and gate then takes the size (``BUFx4`` to
+``BUFx24`` for roots, ``ICGx1`` to ``ICGx5`` for gates) that lands its
+registers nearest to the target. The nodes beyond the one in use are removed.
+
+Each SRAM hangs on its own chain through a buffer, on the node that clocks it
+40 ps ahead of the mean of the registers that drive its inputs, because its
+inputs need 50 ps of hold.
+
+``axi_clk``
+~~~~~~~~~~~
+
+Both ports are driven from one divider outside the block and are aligned at
+the boundary, and they enter side by side. ``axi_clk`` takes a trunk of its
+own, built like the ``clk`` trunk, down the same channel to the band's top
+edge, then a chain and a local tree like the strip's, which reach back up the
+channel to the AXI registers in the strip. The AXI registers and the strip's
+``clk`` registers, which exchange the configuration and status, are thus
+clocked through paths of the same cells and wire lengths, so that they track
+each other from SS to FF. The chain is trimmed to the same target as the
+others. A chain of small buffers at the port alone would match at SS but not
+at FF, where it runs about 70 ps early against the ``clk`` paths, because
+those have more of their delay in wire.
+
+Why
+~~~
+
+A tree builder balances all of the top's registers under one root against
+the tiles' insertion delay. On this floorplan it put one H-tree over the
+570 x 90 um band, waited for the tiles behind 16 delay buffers in series and
+reached the candidate output registers through a 330 um chain of wire
+buffers, which clocked them 110 ps late (run record Second full pass). Here
+every register's clock path is the shared trunk and spine, its own chain and
+a local tree at most 72 um across (the strip's reach about 130 um up the
+channel), so a local tree can only be as far from the tiles as its own skew
+and a fraction of a chain step. The common path of a band
+register and the tile above it ends at their tap, which limits the 5% OCV
+derate on their clock paths to their own chain, local tree and the tile's
+insertion delay.
+
+The scan chains are stitched by location before the tree is built, so a
+scan hop may join two local trees of one column, or of two columns where the
+chain crosses a column boundary. Such a hop sees the difference of two trimmed
+local trees and the 5% OCV derate on their own chains and trees, which the
+flow's hold repair covers.
+
+Two hold costs remain by construction, and the hold repair pays them with
+delay on the data paths. An input port is timed against the register nearest
+the mean arrival, with no common path credited, so its hold check carries the
+OCV derate on the whole latency, about 10% of 800 ps at SS. The same holds
+for the paths between ``clk`` and ``axi_clk``, whose ports share no path.
+Both shrink only with the latency, of which the tile's insertion delay is a
+third.
 
 Power
 -----

@@ -154,7 +154,7 @@ def main():
         return "inside"
 
     def expected_side(name):
-        if name.startswith("tower_") or name in ("clk", "rst_n"):
+        if name.startswith("tower_") or name == "rst_n":
             return "west"
         if name.startswith("cand_"):
             return "east"
@@ -187,7 +187,7 @@ def main():
             centre = (box.xMin() + box.xMax()) / 2
             if not boxes[tile].xMin() <= centre <= boxes[tile].xMax():
                 above.append("%s not over tile %d" % (name, tile))
-    report("pin sides", not wrong, "towers, clk and rst_n west, candidates east, band scan chains south, the rest north; wrong: %s" % wrong[:4])
+    report("pin sides", not wrong, "towers and rst_n west, candidates east, band scan chains south, the rest (clk with axi_clk) north; wrong: %s" % wrong[:4])
     report("scan pins", not above, "each band or tile chain's pins under or over its tile; wrong: %s" % above[:4])
 
     # routing layers

@@ -1,20 +1,20 @@
 # Top clock tree probe
 #
-# Builds the top's clock trees on the placed database with the tree builder's flags in
-# TOP_CTS_PROBE_ARGS and reports, at the slow corner with placement parasitics, the
-# mean, lowest and highest clock arrival of the registers behind each clock gate, of
-# the free-running registers and of the tiles' clock pins, and the hold misses at the
-# fast corner before any repair. With TOP_PROBE_BALANCE set to 1 it then balances the
-# clock gates' branches as the clock tree stage does and reports again. It writes no
-# database: it is for judging tree settings before a full clock tree stage.
+# Builds the top's clock distribution on the placed database as the clock tree stage
+# does (clock_spine.tcl, the tree builder on the local trees, clock_trim.tcl) and
+# reports, at the slow corner with placement parasitics, the mean, lowest and highest
+# clock arrival of the registers behind each clock gate and each local tree, of the
+# tiles' clock pins, and the hold misses before any repair. With TOP_PROBE_DB set it
+# writes the trimmed database, for make check-clocks with estimated parasitics. It is
+# for judging the distribution before a full clock tree stage.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
-source $::env(TOP_FLOW)/pre_cts.tcl
+source $::env(TOP_FLOW)/clock_spine.tcl
 repair_clock_inverters
 set_dont_use $::env(DONT_USE_CELLS)
-puts "probe: clock_tree_synthesis $::env(TOP_CTS_PROBE_ARGS)"
-clock_tree_synthesis {*}$::env(TOP_CTS_PROBE_ARGS)
+puts "probe: clock_tree_synthesis $::env(CTS_ARGS)"
+clock_tree_synthesis {*}$::env(CTS_ARGS)
 
 set ::clock_tree_built 1
 read_sdc $::env(TAU_SDC)
@@ -37,7 +37,7 @@ proc probe_source {net} {
     if {$driver eq ""} {
       return "?"
     }
-    if {[string match ICG* [[$driver getMaster] getName]]} {
+    if {[string match ICG* [[$driver getMaster] getName]] || [regexp {^(clk|axi)_branch} [$driver getName]]} {
       return [$driver getName]
     }
     set net [[$driver findITerm A] getNet]
@@ -53,13 +53,11 @@ proc probe_arrival {pin_name} {
   if {$pin eq ""} {
     return ""
   }
-  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  foreach clock {clk axi_clk} {
-    if {[dict exists $arrivals $clock slow]} {
-      return [expr {[dict get $arrivals $clock slow] * 1e12}]
-    }
+  set value [get_property $pin arrival_max_rise]
+  if {$value eq "" || abs($value) > 1e6} {
+    return ""
   }
-  return ""
+  return $value
 }
 
 proc probe_report {} {
@@ -118,10 +116,10 @@ proc probe_report {} {
 }
 
 probe_report
+source $::env(TOP_FLOW)/clock_trim.tcl
+detailed_placement
+estimate_parasitics -placement
+probe_report
 if {[info exists ::env(TOP_PROBE_DB)] && $::env(TOP_PROBE_DB) ne ""} {
   write_db $::env(TOP_PROBE_DB)
-}
-if {[info exists ::env(TOP_PROBE_BALANCE)] && $::env(TOP_PROBE_BALANCE) == 1} {
-  source $::env(TOP_FLOW)/balance_gates.tcl
-  probe_report
 }

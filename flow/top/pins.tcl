@@ -56,24 +56,26 @@ proc top_edge_pins {names side from to} {
  [format %.3f [top_um $step]] um apart"
 }
 
-# tower input, core clock and reset on the west edge
+# tower input and core reset on the west edge
 # The feeder sits at the west end of the logic band, so the towers enter beside the
-# band and the first SRAM, below the tile row. The core clock and reset come in with
-# them, in the middle of the group.
+# band and the first SRAM, below the tile row. The core reset comes in with them, in
+# the middle of the group.
 set tile_floor [lindex [top_tile_box 0] 1]
 set towers [top_ports tower_data*]
 set west_pins [concat [top_ports tower_valid tower_start] [lrange $towers 0 159] \
-  [top_ports clk rst_n] [lrange $towers 160 end]]
+  [top_ports rst_n] [lrange $towers 160 end]]
 top_edge_pins $west_pins west [$die yMin] $tile_floor
 
 # candidate output on the east edge
 top_edge_pins [top_ports cand_valid cand_last cand_data*] east [$die yMin] $tile_floor
 
-# AXI on the north edge
+# AXI and both clocks on the north edge
 # The AXI slave lies in the strip in the middle of the die, its write channels west and
 # read channels east, with its clock, reset, own scan chain and the scan enable between.
+# clk enters beside axi_clk above the channel between tiles 3 and 4, where the clk
+# trunk runs down to the spine, so that both clocks start from one point.
 set centre [expr {([lindex [top_tile_box 3] 2] + [lindex [top_tile_box 4] 0]) / 2}]
-set centre_pins [top_ports axi_rst_n axi_clk scan_enable]
+set centre_pins [top_ports axi_rst_n axi_clk clk scan_enable]
 set axi_west [top_ports s_axi_awvalid s_axi_awready s_axi_awaddr* s_axi_wvalid s_axi_wready \
   s_axi_wdata* s_axi_wstrb* s_axi_bvalid s_axi_bready s_axi_bresp* {scan_in\[15\]} {scan_in\[16\]}]
 set axi_east [top_ports {scan_out\[16\]} {scan_out\[15\]} s_axi_arvalid s_axi_arready s_axi_araddr* s_axi_rvalid \

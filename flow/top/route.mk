@@ -1,11 +1,7 @@
 # Top routing and final settings
 
 # routing
-# Repair after global routing is skipped in this pass. On the first full top it spent
-# over 40 minutes on 1,951 hold endpoints, most of them scan hops between flops of
-# different clock gate branches that the tree skews by about 100 ps, and had reached
-# half of them. The hold left after the tree's repair is judged at sign-off.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Global routing repairs slew, capacitance, setup and hold on the routed estimate.
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/connect_supplies.tcl
 export DETAILED_ROUTE_END_ITERATION = 64
 
