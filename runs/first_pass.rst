@@ -19,9 +19,10 @@ figures exactly (285,533 um of wire, 348 hold buffers, the same worst path).
 ============================== ====================== =========================
 Stage                          Setup (flow's own)     Hold and repair
 ============================== ====================== =========================
-Clock tree and repair          -9.8 ps on an ICG's    463 hold buffers, hold
-                               ``SE``                 -4.0 ps against a 15 ps
-                                                      margin
+Clock tree and repair          -9.8 ps on an ICG's    463 hold buffers in the
+                               ``SE``                 last round (3,203 in
+                                                      all), hold -4.0 ps
+                                                      against a 15 ps margin
 Global route and repair        -5.4 ps on ``SE``      348 hold buffers, 22
                                pins, 0 overflow       setup buffers
 Detailed route                 \                      0 violations after 15

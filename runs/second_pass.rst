@@ -55,7 +55,7 @@ Unbuffered scan ports          18                      0
 Setup, func SS                 +5.4 ps                 +0.8 ps
 Hold, func FF                  +6.2 ps                 +10.3 ps
 Clock latency, skew, port skew 292, 48, 26 ps          314, 36, 21 ps
-Hold buffers, tree and GRT     463 and 348             3,436 and 568
+Hold buffers, tree and GRT     3,203 and 348           3,436 and 568
 Utilization, placed and routed 52.07%, 58.20%          52.26%, 58.55%
 Cells, cell area               30,651, 4,468.9 um2     31,116, 4,496.5 um2
 Wire                           235,533 um              243,625 um
@@ -65,8 +65,10 @@ Detailed routing, 8 threads    61 min, 0 violations    66 min, 0 violations
 
 The hold repair after the tree started on 2,007 endpoints, most of them
 scan hops (worst ``u_ctrl/stage_phi_q[0][38]/SI`` at -40.2 ps against the
-15 ps margin), and inserted seven times as many buffers as in the first
-pass. The tree is not the cause: on ``4_cts.odb``, with the tree's own wire
+15 ps margin), and inserted 3,436 buffers. The first pass's 463 counted
+only the last round of a repair that never reached its margin; its tree
+stage holds 3,203 hold buffers (run record Tile hold buffers after the clock
+tree). The tree is not the cause: on ``4_cts.odb``, with the tree's own wire
 settings, every gate's registers have their mean arrival within 15 ps of
 each other at SS (315 to 335 ps) and 11 ps at FF, and the free-running ones
 spread over 32 ps at both corners. The first pass's repair ran while setup
