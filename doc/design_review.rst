@@ -251,6 +251,58 @@ Findings
        the new set. Odd values are then staged in all four registers with
        every register read back after each write, and the events up to the
        next commit keep the old set. Model cases ``config_commit.json``.
+   * - R18
+     - serious
+     - Clock distribution review: with ``axi_clk`` behind a chain of 26
+       ``BUFx4`` at its port, the AXI registers met the ``clk`` registers at
+       SS but ran 77 ps early at FF, because a chain of small buffers speeds
+       up from SS to FF more than the ``clk`` paths, which carry more wire.
+       ``u_axi_regs.seed_threshold_q[1]`` into
+       ``active_seed_threshold_q[1]`` missed hold by 123.6 ps at FF before
+       repair. The two ports share no clock path, so every crossing bit
+       also carries the 5% derate on both whole latencies.
+     - ``axi_clk`` takes a trunk of the same buffers beside the ``clk``
+       trunk and a chain and local tree like the strip's ``clk`` registers
+       (Vavau-TAU specification, section Clock distribution). The hold
+       left by the derate is repaired on the data paths and counted.
+     - ``make check-clocks`` on the probe database (run record Top clock
+       distribution): crossing offsets -12.9 and -0.2 ps at SS, -22.0 and
+       +2.8 ps at FF, against +61.5 and -76.7 ps at FF before.
+   * - R19
+     - serious
+     - Clock distribution review: with one chain per column, a clock gate
+       moved along the chain changed the delay of the nodes it passed.
+       Trim predictions missed by up to 67 ps, five gates ended 48 to 75 ps
+       from the target, and a scan hop from ``tail_data_q[496]`` into
+       ``g_bank[1].entry_q[1][36]/SI`` missed hold by 78 ps at SS.
+     - Every local tree root, gate and SRAM has a chain of its own, and the
+       trim sizes each root and gate after picking its node (Vavau-TAU
+       specification, section Clock distribution).
+     - ``make top-cts-probe``: every root and gate within 11 ps of its
+       target after sizing, the ``clk`` registers within -27/+31 ps of
+       their mean at SS and -31/+37 ps at FF (run record Top clock
+       distribution).
+   * - R20
+     - minor
+     - Clock distribution review: the specification's table of top edges
+       still put ``clk`` on the west edge (324 pins) after it moved to the
+       north edge beside ``axi_clk``. The strip's local trees were said to
+       be less than 72 um across, but they start at the root and reach
+       about 130 um up the channel.
+     - Table and sketch corrected (west 323, north 109), and the text of
+       the strip's trees.
+     - ``make top-check`` (pin sides, ``clk`` north).
+   * - R21
+     - minor
+     - Clock distribution review: the specification gave the SRAM's input
+       hold derated to 55 ps, but the SDC derates only the macro's delays,
+       so timing uses 50 ps. The worst SRAM input hold was +2.8 ps at FF
+       before repair.
+     - The specification now states that the checks are taken as the view
+       gives them, with the flow's 15 ps hold margin over them.
+     - Sign-off's ``timing`` check at FF on the SRAM inputs, and ``make
+       check-flat`` at FF.
+
 
 Found sound
 -----------

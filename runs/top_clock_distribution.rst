@@ -75,7 +75,7 @@ SRAM clock pins                            625.6 - 639.4  412.5 - 419.9
 ``axi_clk`` registers                      667.3 - 672.5  438.8 - 444.2
 Crossing offset, ``axi_clk`` to ``clk``    -12.9          -22.0
 Crossing offset, ``clk`` to ``axi_clk``    -0.2           +2.8
-Hold endpoints failing before repair       1,744 (both corners)
+Hold endpoints failing before repair       1,744 in all
 ========================================== ============== ===============
 
 Against the second full pass's tree on the same kind of probe, the
