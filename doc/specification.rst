@@ -640,7 +640,7 @@ configuration, ``tile_index`` and scan pins sit on the north edge.
 Top
 ~~~
 
-The top is a rectangle of about 573 x 227 um, set from the placed tile. It
+The top is a rectangle of 568.5 x 227.1 um, set from the placed tile. It
 routes signals to M7, with the power mesh on M7, M8 and M9.
 
 ::
@@ -839,8 +839,27 @@ M6 straps are its supply pins. The top's mesh on M7, M8 and M9 joins the
 tiles' M6 pins and, through M5 straps across each upright SRAM and M6 straps
 over it, the SRAMs' M4 supply bars. The top is fed from bump pads on M9,
 each given as several source points over its pad rather than one, because a
-single point per bump overstates the drop. Each SRAM is counted at 6 mW.
+single point per bump overstates the drop. Each SRAM is counted at 6 mW, its
+Liberty power at the workload (3.24 mW) and an allowance of 2.76 mW.
 Activity comes from the sustained workload of the top-level testbench.
+
+============ ========= ============= ==========================================
+Layer        Width     Pitch per net Role
+============ ========= ============= ==========================================
+M1, M2       0.018 um  0.54 um       rails on every row
+M7           0.288 um  5.4 um        straps across the rows, one-cut stacks to
+                                     the rails, and the tiles' M6 pins
+M8, M9       2.0 um    5.4 um        mesh, 0.7 um between the nets' straps
+============ ========= ============= ==========================================
+
+The M7 pitch keeps every rail within about 5 um of a via stack of its net,
+also where the rows end at an SRAM's halo. On M9 every 16 um bump pad covers
+three straps of its net, so a pad's current does not run along a single
+strap. The drop was split over the grid's parts on the second full pass's
+layout by making one part ideal at a time: the rails, the stacks, M7 and the
+mesh each took 0.5 to 0.9% of its 2.93% (run record Top power grid and edge
+rows). The band's M3 to M6 carry no straps outside the SRAMs' own grids, so
+that the row bus keeps its tracks.
 
 Before any layout the block's power was estimated at about 137 mW on
 490 x 160 um (1.75 W/mm^2), for 4 lanes and turned SRAMs. That estimate has
@@ -866,8 +885,10 @@ Top outline
 ~~~~~~~~~~~
 
 The row of tiles is ``8 * 64 + 7 * 8 = 568 um`` wide. With the tile pitch
-rounded to the 0.432 um grid and a margin of 2.16 um at each end, the top is
-about 573 um wide. The height is the SRAM band (90 um, holding the upright
+rounded to the 0.432 um grid and a margin of 1.296 um at each end, the top is
+568.5 um wide. The margin is smaller than the core inset and the tiles' row
+halo together (1.62 um), so no row is left between an outer tile and the
+core's edge, where it could miss the straps of one supply. The height is the SRAM band (90 um, holding the upright
 84 um SRAMs), the tiles (128 um), the AXI strip (8 um) and a core inset of
 0.54 um on each side, about 227 um. Both follow the placed tile's size.
 

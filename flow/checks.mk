@@ -34,6 +34,9 @@ CHECK_CHAIN_LIMIT ?= 300
 # clk and axi_clk registers on crossing paths that the delayed axi_clk root must hold.
 CHECK_SKEW_LIMIT_PS ?= 89
 CHECK_OFFSET_LIMIT_PS ?= 30
+# The port skew bar, 5% of the period, for every register of a clock and the tiles'
+# registers against their mean.
+CHECK_MEAN_LIMIT_PS ?= 44.55
 # A tenth of the top's estimated 16,000 cells of its own.
 CHECK_HOLD_LIMIT ?= 1600
 
@@ -94,6 +97,7 @@ CHECK_ALLOW_NO_TREE ?= 0
 clock_session = CLOCK_DB=$(1) CLOCK_CORNER=$(2) CLOCK_LIBS="$(3)" CLOCK_SDC=$(4) CLOCK_SPEF=$(5) \
   CLOCK_RC_TCL=$(CHECK_RC_TCL) CLOCK_ALLOW_NO_TREE=$(CHECK_ALLOW_NO_TREE) \
   CLOCK_SKEW_LIMIT_PS=$(CHECK_SKEW_LIMIT_PS) CLOCK_OFFSET_LIMIT_PS=$(CHECK_OFFSET_LIMIT_PS) \
+  CLOCK_MEAN_LIMIT_PS=$(CHECK_MEAN_LIMIT_PS) \
   CLOCK_REPORT=$(CHECKS_OUT)/clocks_$(6)_$(2).txt $(CHECK_OPENROAD) scripts/clock_report.tcl
 CHECK_TILE_SDC ?= constraints/tau_tile_func.sdc
 CHECK_TOP_SDC ?= constraints/tau_top_func.sdc

@@ -87,3 +87,19 @@ corners. The latest local tree is the tail registers of column 2, whose
 Not yet known from the probe: the hold buffers that repair adds, the setup
 and hold after routing, and the effect of the clock nets on routing in the
 channel between tiles 3 and 4.
+
+The clock check
+---------------
+
+``make check-clocks`` now also holds every register of a clock within the
+port skew bar of their mean, and the tiles' registers, taken at their pins
+plus the middle of the view's insertion delay with the 5% late derate,
+within the same bar of the top's mean. On the probe database it read::
+
+    clock: PASS clk spread             registers -27.1 to +30.9 ps from their mean, limit 44.5
+    clock: PASS clk tiles              tiles' registers -3.1 to +2.5 ps from the top's mean, limit 44.5
+    clock: PASS clk spread             registers -30.7 to +36.4 ps from their mean, limit 44.5
+    clock: PASS clk tiles              tiles' registers +13.4 to +17.6 ps from the top's mean, limit 44.5
+
+(SS, then FF), and failed the spread on the same database with a bar of
+10 ps.

@@ -48,6 +48,8 @@ foreach name {CLOCK_DB CLOCK_CORNER CLOCK_LIBS CLOCK_SDC CLOCK_SPEF CLOCK_REPORT
 }
 set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT_PS)] ? $::env(CLOCK_SKEW_LIMIT_PS) : 90}]
 set offset_limit [expr {[info exists ::env(CLOCK_OFFSET_LIMIT_PS)] ? $::env(CLOCK_OFFSET_LIMIT_PS) : 30}]
+set mean_limit [expr {[info exists ::env(CLOCK_MEAN_LIMIT_PS)] ? $::env(CLOCK_MEAN_LIMIT_PS) : 44.55}]
+set tile_derate [expr {[info exists ::env(CLOCK_TILE_DERATE)] ? $::env(CLOCK_TILE_DERATE) : 1.05}]
 set allow_no_tree [expr {[info exists ::env(CLOCK_ALLOW_NO_TREE)] && $::env(CLOCK_ALLOW_NO_TREE) == 1}]
 foreach path [concat $::env(CLOCK_DB) $::env(CLOCK_LIBS) $::env(CLOCK_SDC)] {
   if {![file exists $path]} {
@@ -135,6 +137,50 @@ foreach clock [get_clocks *] {
   set skew [expr {$high - $low}]
   lappend table [format "%-10s %-9s %7d %9.1f %9.1f %9.1f %9.1f" $name registers [llength $registers] $low $high $mean $skew]
   verdict "$name skew" [expr {$skew <= $skew_limit}] [format "%.1f ps at registers, limit %.1f" $skew $skew_limit]
+  verdict "$name spread" [expr {$high - $mean <= $mean_limit && $mean - $low <= $mean_limit}] \
+    [format "registers %+.1f to %+.1f ps from their mean, limit %.1f" [expr {$low - $mean}] [expr {$high - $mean}] $mean_limit]
+
+  # registers inside the tiles
+  # A tile's registers are clocked at its pin's arrival plus the insertion delay that
+  # its view gives, the middle of its least and greatest rising arrival. The SDC's
+  # late derate of 5% is put on it, as on the top's own clock cells.
+  set tile_pins {}
+  foreach entry $macros {
+    if {[lindex $entry 1] eq "tau_tile"} {
+      lappend tile_pins $entry
+    }
+  }
+  if {[llength $tile_pins] > 0} {
+    set tile_lib [lsearch -inline -glob $::env(CLOCK_LIBS) *tau_tile_*.lib]
+    if {$tile_lib eq ""} {
+      verdict "$name tiles" 0 "no tile view among the libraries, so the tiles' registers cannot be placed"
+    } else {
+      set file [open $tile_lib]
+      set text [read $file]
+      close $file
+      set insertion {}
+      foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+        if {[regexp $pattern $text -> value]} {
+          lappend insertion $value
+        }
+      }
+      if {[llength $insertion] != 2} {
+        verdict "$name tiles" 0 "no clock tree path in $tile_lib"
+      } else {
+        set delay [expr {[lindex [stats $insertion] 2] * $tile_derate}]
+        set offsets {}
+        foreach entry $tile_pins {
+          lappend offsets [expr {[lindex $entry 2] + $delay - $mean}]
+        }
+        lassign [stats $offsets] off_low off_high
+        note [format "%-10s tiles' registers at their pins plus %.1f ps, %+.1f to %+.1f ps from the registers' mean" \
+          $name $delay $off_low $off_high]
+        verdict "$name tiles" [expr {abs($off_low) <= $mean_limit && abs($off_high) <= $mean_limit}] \
+          [format "tiles' registers %+.1f to %+.1f ps from the top's mean, limit %.1f" $off_low $off_high $mean_limit]
+      }
+    }
+  }
   foreach kind {fakeram_256x128 tau_tile} {
     set values {}
     foreach entry $macros {
