@@ -103,3 +103,61 @@ within the same bar of the top's mean. On the probe database it read::
 
 (SS, then FF), and failed the spread on the same database with a bar of
 10 ps.
+
+Hold repair at the clock tree stage
+-----------------------------------
+
+The third full pass first ran the clock tree stage with the distribution
+alone. Its setup met (+5.3 ps), and hold repair reached +0.4 ps with
+6,723 ``BUFx2`` hold buffers after the tree and 7,675 after global routing,
+where setup read -8.0 ps. A trace of each hold buffer to the start and end
+of its path showed where they went::
+
+    2360 ('reg', 'reg/SI')            scan hops
+    1491 ('reg', 'logic,reg/SI')      scan hops sharing a net with logic
+     772 ('logic', 'reg/D')
+     618 ('port:tower_data', 'logic')
+     374 ('port:scan_in', 'logic')
+
+The stitch orders each chain by location, so 1,564 hops along the top's 17
+chains joined two local trees, whose clock paths part at their tap and
+carry the 5% derate on both chains and trees. The tower inputs pay the
+derate on the whole latency against the register nearest the mean.
+
+Two changes followed, both judged on the same placed database by removing
+the hold buffers and repairing again at placement parasitics:
+
+========================================== ============ ============
+Repair after the tree                      Hold cells   Endpoints
+========================================== ============ ============
+``BUFx2`` as before                        6,684        3,652
+``HB`` delay cells free                    3,319        3,652
+chains in local tree order, ``BUFx2``      4,647        2,549
+both                                       2,533        2,549
+========================================== ============ ============
+
+``scan_reorder.tcl`` now orders each chain by local tree after the tree is
+built (1,564 tree changes along the chains fall to 107), and
+``hold_cells.tcl`` frees the HB delay cells for the repairs after the tree
+and after global routing. The platform bars them with the other
+fractional-drive cells to ease congestion, and the top uses under a tenth of
+its routing resources.
+
+The clock tree and global routing stages were then run again with both
+(3 threads, on the same placed database):
+
+====================================== ================== ==================
+Figure                                 before             with both changes
+====================================== ================== ==================
+Setup after the tree (placement)       +5.3 ps            +5.2 ps
+Hold after the tree (placement)        +0.4 ps            +15.0 ps
+Hold cells after the tree              6,723              2,558
+Setup after global routing             -8.0 ps            +3.6 ps
+Hold after global routing              +10.6 ps           +15.0 ps
+Hold cells after global routing        7,675              2,859
+Cells (all)                            29,665             24,896
+Global routing overflow, wire          0, 510,868 um      0, 506,938 um
+====================================== ================== ==================
+
+Detailed routing of the first version was stopped in its second iteration
+and the pass went on from the second.

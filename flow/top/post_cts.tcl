@@ -13,6 +13,12 @@ estimate_parasitics -placement
 source $::env(TOP_FLOW)/clock_trim.tcl
 detailed_placement
 
+# keep scan hops inside one local tree
+source $::env(TOP_FLOW)/scan_reorder.tcl
+
+# free the delay cells for hold repair
+source $::env(TOP_FLOW)/hold_cells.tcl
+
 # repair timing with the tree in place
 # The flow times scan_enable for hold only. The functional mode holds it constant and
 # the shift mode times its setup at the 10 ns shift period, so its setup at the core

@@ -1,7 +1,9 @@
 # Top routing and final settings
 
 # routing
-# Global routing repairs slew, capacitance, setup and hold on the routed estimate.
+# Global routing repairs slew, capacitance, setup and hold on the routed estimate, with
+# the HB delay cells free for hold as after the clock tree.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/hold_cells.tcl
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/connect_supplies.tcl
 export DETAILED_ROUTE_END_ITERATION = 64
 

@@ -1,0 +1,149 @@
+Top ECO after routing
+=====================
+
+The top's hold after routing rests on the repair after its tree, since repair
+after global routing is skipped there, and the routed top of the second full
+pass missed hold at FF and the slew limit at SS. A scripted ECO stage now
+repairs both on the routed database. ``flow/top/eco.tcl`` runs between the
+flow's fill step and its final report, so ``make top-final`` runs
+``do-6_1_fill do-6_1_fill.sdc``, then the ECO through the flow's ``run``
+target (log ``6_eco.log``), then ``do-6_final.sdc do-6_report``.
+
+The stage
+---------
+
+The script works on ``6_1_fill.odb`` and writes its result back under the
+same name, so the final report and the GDS read it unchanged. The input is
+kept as ``6_1_fill_pre_eco.odb`` (and ``.sdc``). The steps are these:
+
+1. Load the database with both corners' libraries, give M8 and M9 the
+   extraction rules' resistance as the final report does, and extract with
+   the platform's rules. The SPEF is read once for each corner, since one
+   read without a corner left the fast corner's hold a few ps off sign-off's
+   on another block.
+2. Report, per corner, the worst setup and hold slack, the failing endpoints
+   and their total, and the pins over their slew and capacitance limits, as
+   ``eco: before ...`` lines. If no hold, slew or capacitance miss is left,
+   the database stays as it is and the stage says so.
+3. Remove the fill cells, open incremental global routing, run
+   ``repair_design``, then ``repair_timing -hold`` with the flow's
+   ``HOLD_SLACK_MARGIN`` (15 ps) and ``SETUP_SLACK_MARGIN`` (5 ps) as the
+   setup margin that hold buffers must leave. Buffer removal is barred, so
+   that every changed net carries a new or resized cell.
+4. Lock every cell that kept its master, legalize, and set them back to
+   placed, so that only new and resized cells move.
+5. Destroy the wires of every net on a new or resized cell, close the
+   incremental global routing, clear the guides of all other nets, and route
+   in detail with the flow's settings. If the router stops with DRT-1231,
+   the nets that it names get their guides back, lose their wires and are
+   routed again.
+6. Place the fill cells again, connect the supplies, check antennas,
+   extract again and report the ``eco: after ...`` lines. The figures of
+   both passes go to ``reports/asap7/tau_top/base/6_eco.rpt``.
+
+Repaired nets get no wire parasitics until the second extraction (the tool
+warns ``EST-0027 no estimated parasitics``), so the repair sees their loads
+as pin capacitance alone. That errs towards more hold buffers and a setup
+margin that looks larger than it is.
+
+Trial on the second full pass
+-----------------------------
+
+The stage ran on a copy of the second full pass's ``5_route.odb``,
+``5_route.sdc`` and the fill step's results, with the routed tile's views, 6
+threads. Its own timing before repair agrees with sign-off's on the same
+database:
+
+============================ ============== ==============
+Figure                       ECO, before    Sign-off (func)
+============================ ============== ==============
+Setup, SS                    -101.6 ps, 65  -101.6 ps, 64
+                             endpoints      endpoints
+Hold, SS                     -82.9 ps       -89.6 ps
+Setup, FF                    +208.6 ps      +213.5 ps
+Hold, FF                     -97.5 ps, 891  -97.5 ps, 918
+                             endpoints,     endpoints,
+                             17.8 ns        18.4 ns
+Slew, SS                     82 pins        82 pins
+Slew, FF                     19 pins        19 pins
+Capacitance                  0              0
+============================ ============== ==============
+
+The flow's SDC leaves ``scan_enable`` free, so shift paths are counted too.
+
+Repair::
+
+    [INFO RSZ-0034] Found 53 slew violations.
+    [INFO RSZ-0039] Resized 7 instances.
+    [INFO RSZ-0038] Inserted 24 buffers in 46 nets.
+    [INFO RSZ-0046] Found 1973 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    eco: 4653 new and 7 resized cells
+
+Hold repair took the fast corner's total from 17.9 ns to 0.19 ns, with
+parasitics as above, and stopped on scan hops into the feeder
+(``u_feeder.half_q[48]$_DFF_P_/SI`` at -50.5 ps) where setup leaves no room.
+Legalization moved the 4,660 new and resized cells by 0.2 um on average and
+33.3 um at most, and 8,789 nets were touched.
+
+============================== =========
+Step                           Time
+============================== =========
+Load                           25 to 29 s
+Extraction                     47 to 56 s
+Timing before                  13 s
+Fill removal                   10 s
+``repair_design``              12 s
+``repair_timing -hold``        78 s
+Legalization                   6 s
+Incremental global route       488 s
+============================== =========
+
+Global routing had no routes in memory after loading, so closing the
+incremental run routed the whole top again (8 minutes, no messages).
+
+Detailed routing
+~~~~~~~~~~~~~~~~
+
+The first try left the guides of all nets in place. The router then assigned
+tracks for every net (151,273 vertical and 111,762 horizontal wires) over the
+existing wires, and its first iteration stood at 289,902 violations at 20% of
+the die and 368,945 at 30%. It was stopped there.
+
+A probe on the routed database, with the wires of 21 nets destroyed and the
+guides of all other nets cleared, assigned tracks for 123 wires, so that only
+those nets were routed. The first iteration still visits the whole die. It
+took about 3 minutes for each tenth of it at 6 threads, with 14 to 18 GB of
+memory, and stood at 187 violations at half the die after 16 minutes, when
+the probe was stopped.
+
+The second try cleared the guides of the 29,037 untouched nets, and track
+assignment then took only the touched nets (31,580 vertical and 22,933
+horizontal wires). The violations stayed as before::
+
+    Completing 10% with 0 violations.
+    elapsed time = 00:03:22, memory = 15949.50 (MB).
+    Completing 20% with 288004 violations.
+    elapsed time = 00:06:55, memory = 19970.73 (MB).
+    Completing 30% with 367184 violations.
+    elapsed time = 00:09:34, memory = 19868.88 (MB).
+
+Since the count hardly changed with the guides, the markers come from the
+repair itself and not from rerouting the untouched nets. The most likely
+cause is the 4,653 new cells, which stand where fill cells stood, under and
+beside the untouched nets' M1 to M3 shapes, but the markers were not read
+(the router writes its report only at the end). The router's own warnings
+name the new repair nets (``net9295``, ``net9309``, ``net9257``) on M2 and
+M3. The try was stopped in its first iteration.
+
+Not run
+-------
+
+No ECO has completed on this database. The figures after the ECO, the final
+report on its result, the antenna check and a comparison with sign-off after
+the ECO are therefore missing. Neither the branch that leaves an unchanged
+database nor the DRT-1231 retry has been exercised, and ``signoff run`` was
+not run. Before the stage can close a top, the router's markers after the
+repair must be read. The next step is to route a database in which only a
+handful of hold buffers were added. A route of that size costs at least half
+an hour at 6 threads, however small the change.
