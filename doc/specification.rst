@@ -525,7 +525,9 @@ synchronizer's first stage, so that no output is driven by a flop that samples
 an asynchronous pin. The top has 16 ``clk`` chains and one ``axi_clk`` chain,
 and each tile has 20 chains, 177 in all. The chains are stitched by location
 after global placement: 15 ``clk`` chains through the logic band, one
-through the ``clk`` flops of the north strip, and the ``axi_clk`` chain. They
+through the ``clk`` flops of the north strip, and the ``axi_clk`` chain. At the
+top, each chain is then ordered by local clock tree once the tree is built
+(section Clock distribution). They
 are numbered as the Vavau-TAU interface,
 section Scan chain numbering, states. ``scan_in`` and ``scan_out`` are 177
 bits wide, one bit per chain.
@@ -815,10 +817,15 @@ derate on their clock paths to their own chain, local tree and the tile's
 insertion delay.
 
 The scan chains are stitched by location before the tree is built, so a
-scan hop may join two local trees of one column, or of two columns where the
-chain crosses a column boundary. Such a hop sees the difference of two trimmed
-local trees and the 5% OCV derate on their own chains and trees, which the
-flow's hold repair covers.
+hop often joins two local trees, whose clock paths part at their tap. Such a
+hop sees the 5% OCV derate on both chains and trees. Once the tree is built,
+``flow/top/scan_reorder.tcl`` orders each of the top's chains by local
+tree: the trees take their turn in the order in which the chain first
+reached them, and keep the stitched order among themselves, so that only
+about one hop per local tree on a chain parts at a tap (107 against 1,564).
+A synchronizer's second stage stays behind its first. The hold repair after
+the tree and after global routing may use the HB delay cells, which the
+platform otherwise bars.
 
 Two hold costs remain by construction, and the hold repair pays them with
 delay on the data paths. An input port is timed against the register nearest
