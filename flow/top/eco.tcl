@@ -83,8 +83,10 @@ eco_step_done "timing before"
 # decide whether anything needs repair
 set misses 0
 foreach corner $::env(CORNERS) {
-  if {[lindex [dict get $before $corner hold] 2] > 0} {
-    incr misses
+  foreach check {setup hold} {
+    if {[lindex [dict get $before $corner $check] 2] > 0} {
+      incr misses
+    }
   }
   incr misses [dict get $before $corner slew]
   incr misses [dict get $before $corner capacitance]
@@ -117,7 +119,7 @@ proc eco_report {before after note} {
 
 if {$misses == 0} {
   eco_report $before $before "nothing misses, database unchanged"
-  puts "eco: no hold, slew or capacitance miss, 6_1_fill.odb left unchanged"
+  puts "eco: no setup, hold, slew or capacitance miss, 6_1_fill.odb left unchanged"
   puts [format "eco: done in %d s" [expr {[clock seconds] - $eco_start}]]
   exit
 }
@@ -137,8 +139,10 @@ eco_step_done "fill removal and global route start"
 repair_design -verbose
 eco_step_done "repair_design"
 
-# repair hold, keeping the setup margin
+# repair setup, then hold, keeping the setup margin
 # Buffer removal is barred, so that every changed net has a new or resized cell on it.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -verbose
+eco_step_done "repair_timing -setup"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -skip_buffer_removal -verbose
 eco_step_done "repair_timing -hold"

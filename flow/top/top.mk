@@ -104,11 +104,11 @@ $(TOP_ROUTE): $(TOP_GRT)
 	$(TOP_FLOW_MAKE) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final database, reports and GDS with the tiles' layout
-# The ECO repairs hold, slew and capacitance on the routed database and writes it back
+# The ECO repairs setup, hold, slew and capacitance on the routed database and writes it back
 # as the fill step's result, ahead of the final report.
 $(TOP_FINAL): $(TOP_ROUTE) $(TOP_STAMPS)/top-final.sha1
 	$(TOP_FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc
-	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TAU_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(TOP_FLOW_MAKE) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TAU_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(TOP_FLOW_MAKE) do-6_final.sdc do-6_report elapsed
 
 # The merge reads the tile's layout with the cells that the platform and the top's DEF
