@@ -124,167 +124,110 @@ if {$misses == 0} {
   exit
 }
 
-# note every cell and its master ahead of repair
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
-# open the incremental routing and clear the fill
-remove_fillers
-global_route -start_incremental
-eco_step_done "fill removal and global route start"
-
-# repair slew and capacitance
-repair_design -verbose
-eco_step_done "repair_design"
-
-# repair setup, then hold, keeping the setup margin
-# Buffer removal is barred, so that every changed net has a new or resized cell on it.
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -verbose
-eco_step_done "repair_timing -setup"
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
-  -skip_buffer_removal -verbose
-eco_step_done "repair_timing -hold"
-
-# sort cells into new, resized and untouched
-set changed {}
-set locked {}
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    lappend changed $inst
-  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-    incr resized
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend locked $inst
+# swap cells between threshold voltage flavors
+# The flavors of a cell share its footprint and pins, so a swap changes neither
+# placement nor wires, and the extracted parasitics still hold. Incremental routing on
+# this database did not converge (run record Top ECO after routing), so the ECO fixes
+# what it can by flavor alone: the cells of a failing setup path become faster, those
+# of a failing hold path slower where setup allows, and the driver of a pin over its
+# slew limit faster.
+set faster {R L L SL SL SL}
+set slower {SL L L R R R}
+proc eco_swap {inst order} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_(R|L|SL)$} $master -> base flavor]} {
+    return 0
   }
+  set next [dict get $order $flavor]
+  if {$next eq $flavor} {
+    return 0
+  }
+  set twin [[ord::get_db] findMaster "${base}_$next"]
+  if {$twin eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $twin
+  dict set ::eco_swaps [$inst getName] "$master ${base}_$next"
+  return 1
 }
-puts "eco: [expr {[llength $changed] - $resized}] new and $resized resized cells"
 
-# legalize the new and resized cells around the locked rest
-if {[env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT]} {
-  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-}
-foreach inst $locked {
-  $inst setPlacementStatus LOCKED
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-eco_step_done legalization
-
-# destroy the wires of every net on a new or resized cell
-proc eco_destroy_wires {nets} {
-  set count 0
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
+# the data path cells of a path, without its registers and macros
+proc eco_path_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [get_property $point pin]]]]
+    if {$inst eq "NULL"} continue
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF|ICG)} $master] || [[$inst getMaster] isBlock]} continue
+    if {[lsearch -exact $cells $inst] < 0} {
+      lappend cells $inst
     }
   }
-  return $count
+  return $cells
 }
-set touched [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched [$net getName] $net
+set ::eco_swaps {}
+
+# speed up failing setup paths
+for {set round 1} {$round <= 3} {incr round} {
+  set swapped 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    foreach inst [eco_path_cells $path] {
+      incr swapped [eco_swap $inst $faster]
+    }
   }
+  puts "eco: setup round $round, $swapped cells made faster"
+  if {$swapped == 0} break
 }
-set destroyed [eco_destroy_wires [dict values $touched]]
-puts "eco: [dict size $touched] nets touched, wires of $destroyed destroyed"
 
-# route the touched nets globally
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-eco_step_done "incremental global route"
-
-# clear the guides of the untouched nets
-# The detailed router assigns tracks to every net that has guides, and the database keeps
-# the guides of every net from global routing, so it would route the whole design again
-# over its own wires. Without guides a net keeps its wires as they are. The guides are
-# kept aside for nets that must be routed again after DRT-1231.
-set saved_guides [dict create]
-foreach net [$block getNets] {
-  if {[dict exists $touched [$net getName]] || [$net isSpecial]} continue
-  set guides {}
-  foreach guide [$net getGuides] {
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
-  }
-  dict set saved_guides [$net getName] $guides
-  $net clearGuides
-}
-puts "eco: guides of [dict size $saved_guides] untouched nets cleared"
-
-# route in detail
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend route_args -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-
-# retry on pins without an access point
-# The router can stop with DRT-1231 on nets that the ECO did not touch. Their wires are
-# destroyed too and the route is run again.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
-  set text [utl::teeStringEnd]
-  if {!$failed} break
-  if {$attempt >= 3 || ![string match *DRT-1231* $message$text]} {
-    error "eco: detailed route failed: $message"
-  }
-  set stuck [dict create]
-  foreach line [split $text \n] {
-    if {![string match *DRT-1231* $line]} continue
-    foreach word [regexp -all -inline {[^\s,;()]+} $line] {
-      set net [$block findNet $word]
-      if {$net eq "NULL"} {
-        set iterm [$block findITerm $word]
-        if {$iterm ne "NULL"} {
-          set net [$iterm getNet]
-        }
-      }
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set stuck [$net getName] $net
+# slow down failing hold paths where setup allows
+set setup_before [sta::worst_slack_cmd max]
+for {set round 1} {$round <= 3} {incr round} {
+  set swapped {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    foreach inst [eco_path_cells $path] {
+      set master [$inst getMaster]
+      if {[eco_swap $inst $slower]} {
+        lappend swapped [list $inst $master]
       }
     }
   }
-  if {[dict size $stuck] == 0} {
-    error "eco: detailed route stopped with DRT-1231 and named no net"
-  }
-  foreach name [dict keys $stuck] {
-    if {![dict exists $saved_guides $name]} continue
-    set net [dict get $stuck $name]
-    foreach guide [dict get $saved_guides $name] {
-      lassign $guide layer via_layer box congested
-      odb::dbGuide_create $net $layer $via_layer $box $congested
+  if {[llength $swapped] > 0 && [sta::worst_slack_cmd max] < min(0.0, $setup_before)} {
+    foreach entry $swapped {
+      lassign $entry inst master
+      $inst swapMaster $master
+      dict unset ::eco_swaps [$inst getName]
     }
-    dict unset saved_guides $name
+    puts "eco: hold round $round undone, it broke setup"
+    break
   }
-  puts "eco: DRT-1231 on [dict size $stuck] nets, wires of [eco_destroy_wires [dict values $stuck]] destroyed, routing again"
+  puts "eco: hold round $round, [llength $swapped] cells made slower"
+  if {[llength $swapped] == 0} break
 }
-eco_step_done "detailed route"
 
-# refill and connect supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
-eco_step_done "fill and supplies"
-
-# time the result on its own extraction
-eco_extract $::env(OBJECTS_DIR)/6_eco_post.spef
+# strengthen the drivers of pins over their slew limit
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 4
+set text [sta::redirect_string_end]
+set swapped 0
+foreach line [split $text \n] {
+  if {![regexp {^\s*(\S+)\s.*\(VIOLATED\)\s*$} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} continue
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$inst ne "NULL" && ![regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
+      incr swapped [eco_swap $inst $faster]
+    }
+  }
+}
+puts "eco: $swapped slew drivers made faster"
+puts "eco: [dict size $::eco_swaps] cells swapped in all"
+dict for {name change} $::eco_swaps {
+  puts "eco: swap $name $change"
+}
+eco_step_done "flavor swaps"
 set after [eco_figures after]
 eco_step_done "timing after"
 
@@ -292,5 +235,5 @@ eco_step_done "timing after"
 write_db $results/6_1_fill_eco.odb
 file rename -force $results/6_1_fill_eco.odb $results/6_1_fill.odb
 write_sdc -no_timestamp $results/6_1_fill.sdc
-eco_report $before $after "[expr {[llength $changed] - $resized}] new and $resized resized cells, [dict size $touched] nets rerouted"
+eco_report $before $after "[dict size $::eco_swaps] cells swapped between flavors, no cell moved and no wire changed"
 puts [format "eco: done in %d s" [expr {[clock seconds] - $eco_start}]]
