@@ -6,9 +6,9 @@ with ideal clocks and placement parasitics, clock tree rows the flow's own
 timing after repair with placement parasitics, and sign-off rows the figures
 of ``signoff run``. Setup is at the slow corner, hold at the fast corner.
 
-===== ================================ ============ ======== ======== ========= ======== ================ ====================
+===== ================================ ============ ======== ======== ========= ======== ================ ==========================
 Level Run                              Stage        WNS (ps) TNS (ps) Hold (ps) Overflow Area or note     Record
-===== ================================ ============ ======== ======== ========= ======== ================ ====================
+===== ================================ ============ ======== ======== ========= ======== ================ ==========================
 tile  4 lanes, 75.6 um wide            placement    +96.5    0        +14.5     0        5,714 um2        lanes.rst
 tile  2 lanes, 64.26 um wide           placement                                         4,033 um2        placement.rst
 tile  2 lanes, 63.882 um wide          placement    +65.0    0        +14.4     0        4,036 um2        placement.rst
@@ -26,7 +26,15 @@ top   tree probe, stock settings       clock tree                     -761.7    
 top   gates and ports balanced         clock tree   +5.4              -86.3              10,254 hold bufs second_pass.rst
 top   same, after global route         global route                             0        525,375 um       second_pass.rst
 top   second full pass                 sign-off     -101.6   -2,032.0 -97.5     0        4,201 um2        second_pass.rst
-===== ================================ ============ ======== ======== ========= ======== ================ ====================
+tile  first pass flow, rebuilt         clock tree                                        3,203 hold bufs  tile_hold_buffers.rst
+top   probe, chains per column         clock tree                     -107.2             1,984 hold ends  top_clock_distribution.rst
+top   probe, own chains, north clk     clock tree                     -81.5              1,744 hold ends  top_clock_distribution.rst
+top   third pass, distribution alone   clock tree   +5.3              +0.4               6,723 hold bufs  top_clock_distribution.rst
+top   same, after global route         global route -8.0              +10.6     0        7,675 hold bufs  top_clock_distribution.rst
+top   chains by tree, HB cells         clock tree   +5.2              +15.0              2,558 hold bufs  top_clock_distribution.rst
+top   same, after global route         global route +3.6              +15.0     0        2,859 hold bufs  top_clock_distribution.rst
+top   same, after detailed route       detail route -25.5    -25.5    -8.1      0        457,926 um       third_pass.rst
+===== ================================ ============ ======== ======== ========= ======== ================ ==========================
 
 The 64.26 um tile was only measured for its utilization (51.39%). Empty
 cells were not recorded. Cell areas include taps and exclude macros.
