@@ -118,6 +118,7 @@ proc eco_report {before after note} {
 }
 
 if {$misses == 0} {
+  close [open $::env(OBJECTS_DIR)/6_eco_swaps.txt w]
   eco_report $before $before "nothing misses, database unchanged"
   puts "eco: no setup, hold, slew or capacitance miss, 6_1_fill.odb left unchanged"
   puts [format "eco: done in %d s" [expr {[clock seconds] - $eco_start}]]
@@ -231,9 +232,14 @@ eco_step_done "flavor swaps"
 set after [eco_figures after]
 eco_step_done "timing after"
 
-# write the result in place of the fill step's database
-write_db $results/6_1_fill_eco.odb
-file rename -force $results/6_1_fill_eco.odb $results/6_1_fill.odb
-write_sdc -no_timestamp $results/6_1_fill.sdc
+# hand the swaps to eco_apply.tcl
+# Extraction drops the router's patches from the wires in memory, so this session
+# never writes the database. eco_apply.tcl makes the swaps on the routed database as
+# it was read.
+set file [open $::env(OBJECTS_DIR)/6_eco_swaps.txt w]
+dict for {name change} $::eco_swaps {
+  puts $file "$name [lindex $change 1]"
+}
+close $file
 eco_report $before $after "[dict size $::eco_swaps] cells swapped between flavors, no cell moved and no wire changed"
 puts [format "eco: done in %d s" [expr {[clock seconds] - $eco_start}]]
