@@ -83,15 +83,15 @@ Findings
      - The top's tree balances to each tile's insertion delay from its routed
        views, the SRAM clock pins are hung on the register tree after CTS, and
        hold buffers are counted in the top's cells (Vavau-TAU specification,
-       section Clock trees).
-     - ``post_cts.tcl`` clocks each SRAM 40 ps ahead of its write registers
-       from a free-running tap and a delay chain (all five within 11 ps of
-       their targets), and ``make check-hold`` counts the top's hold buffers
-       after the tree: 10,254, of which 549 end on SRAM inputs and 78 on tile
-       inputs, against 7,940 in the first full pass. The tree's repair
-       stopped at -86.3 ps, on scan hops into the candidate output registers,
-       which the tree clocks about 120 ps late. Flat timing at FF (``make
-       check-flat``) reports hold at the tile row inputs and the SRAM inputs.
+       section Clock distribution).
+     - ``clock_trim.tcl`` clocks each SRAM 40 ps ahead of its input
+       registers from a chain of its own (all five within 11 ps of their
+       targets), and ``make check-hold`` counts the top's hold cells. In the
+       third full pass: 2,859 after global routing (2,442 ``HB4xp67``),
+       none on SRAM inputs and 3 on tile inputs, against 10,254 ``BUFx2`` in
+       the second (run record Top clock distribution). Sign-off's hold at FF
+       meets on every SRAM and tile input, and misses by 7.1 ps on one tower
+       input (``signoff/pending``).
    * - R6
      - serious
      - At about 137 mW on 490 x 160 um (1.75 W/mm^2), a top fed from one point
@@ -102,8 +102,10 @@ Findings
        section Power).
      - ``signoff run`` at both levels, with the top fed at 42 bump pads per
        rail from ``signoff/tau_top.bumps.toml`` and the activity of the
-       bench. The tile reads 0.30% at 10.89 mW with its M5 straps at a
-       2.7 um pitch (0.58% at 5.4 um in the first full pass).
+       bench. The tile reads 0.30% at 10.89 mW. The top read 2.93% and 3.00%
+       in the second full pass; with 2 um M8 and M9 straps at 5.4 um and M7
+       straps at 5.4 um it reads 0.69% and 0.67% in the third (run records
+       Top power grid and edge rows, Third full pass).
    * - R7
      - serious
      - A core sized as synthesized area over 0.52 reads 56 to 62% once placed
@@ -121,13 +123,13 @@ Findings
      - The ``axi_clk`` tree (about 100 ps) beside the ``clk`` tree (about 300
        ps at the AXI strip) costs about 100 ps of hold delay on each
        configuration bit and 200 ps of setup on the status paths.
-     - The ``axi_clk`` root is delayed to match ``clk`` at the AXI strip
-       (Vavau-TAU specification, section Clock trees).
-     - ``post_cts.tcl`` delays the ``axi_clk`` root with a chain of 29 buffers,
-       which brought its mean arrival from 91 ps to 789 ps against 796 ps for
-       ``clk`` at the slow corner. ``make check-clocks`` reports the offset on
-       the crossing register pairs in both directions, and ``signoff run``
-       times the paths.
+     - ``axi_clk`` takes a trunk like ``clk``'s and a chain and local tree
+       like the strip's ``clk`` registers, trimmed to the same target
+       (Vavau-TAU specification, section Clock distribution).
+     - ``make check-clocks`` reports the offset on the crossing register
+       pairs in both directions at SS and FF: CROSSINGS (third full pass),
+       against -55.2 and -69.9 ps in the second. ``signoff run`` times the
+       paths.
    * - R9
      - serious
      - With every input registered at its pin, a master holding ``bready`` high

@@ -68,3 +68,14 @@ Slew, FF                    2 pins           2 pins
 
 The hold path's cells are all RVT after the swaps, so no flavor is left to
 slow it, and the six drivers left over their slew limit are SLVT already.
+
+The first whole run of sign-off on the result found 19,892 ``Min_Area``
+markers on M2 and about 2,600 corner spacing markers in its routing check::
+
+    note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The ECO had written the database after its extraction, which drops the
+router's patches from the wires in memory. ``eco.tcl`` now only times the
+design and chooses the swaps, and ``eco_apply.tcl`` makes them on a fresh
+read of the routed database. That run was stopped, and the final stage and
+sign-off were run again.
