@@ -127,9 +127,10 @@ Findings
        like the strip's ``clk`` registers, trimmed to the same target
        (Vavau-TAU specification, section Clock distribution).
      - ``make check-clocks`` reports the offset on the crossing register
-       pairs in both directions at SS and FF: CROSSINGS (third full pass),
-       against -55.2 and -69.9 ps in the second. ``signoff run`` times the
-       paths.
+       pairs in both directions: +31.2 and -37.0 ps at SS, +12.1 and -24.7 ps
+       at FF with extracted parasitics in the third full pass (the SS pair
+       over its 30 ps, ``signoff/pending``), against -55.2 and -69.9 ps in
+       the second. ``signoff run`` times the paths, and they meet.
    * - R9
      - serious
      - With every input registered at its pin, a master holding ``bready`` high
@@ -155,11 +156,13 @@ Findings
        run of the final netlists in which no control output is unknown after
        reset, and ``make gate-random``, the same bench from random, all-ones
        and all-zeros flop starts; both pass on the final netlists of both
-       levels (run record Second full pass). ``signoff run`` runs the bench on
-       the final netlist (``gatesim``), which passes at the tile; at the top,
-       whose gate-level runs simulate the tile as its RTL, the random and
-       all-ones starts stop at time 0 on the tile merge unit's assertion,
-       which does not wait for the first reset (``signoff/pending``).
+       levels (third full pass). ``signoff run`` runs the bench on the final
+       netlist (``gatesim``), which passes at the tile; at the top, whose
+       gate-level runs simulate the tile as its RTL, the random and all-ones
+       starts stop at time 0 on three tile assertions that do not wait for
+       the first reset. A guard passes all 24 of them but either changes the
+       tile's netlist or fails the design check (run record Tile assertions
+       before the first reset), so it stays open in ``signoff/pending``.
    * - R11
      - serious
      - A ``tower_start`` at beat 100 (a link error) left the event never read

@@ -79,3 +79,62 @@ router's patches from the wires in memory. ``eco.tcl`` now only times the
 design and chooses the swaps, and ``eco_apply.tcl`` makes them on a fresh
 read of the routed database. That run was stopped, and the final stage and
 sign-off were run again.
+
+Sign-off
+--------
+
+The tile's whole run (commit 46e8e15) passed all 27 checks, with the same
+figures as in the second pass and the new outline goal (8,161.8 um2 against
+8,162). The top's whole run (commit a0b1d19, 14 jobs) gave:
+
+============================== ======================== ========================
+Figure                         Second full pass         Third full pass
+============================== ======================== ========================
+Setup, func SS                 -101.6 ps, 64 endpoints  met
+Hold, func FF                  -97.5 ps, 918 endpoints  -7.1 ps, 1 endpoint
+Port register skew, SS         114 ps (48 of 383 over)  met
+Clock pin slew, TT             155.5 ps on 28 pins      98.6 ps on 65 pins
+Data slew, SS                  82 pins, worst 0.604 ns  6 pins, worst 0.380 ns
+Static IR drop, VDD and VSS    2.93% and 3.00%          0.69% and 0.67%
+LVS, routing                   GDS merge fault (fixed)  pass
+Gate-level runs                0 of 24                  0 of 24
+Hold cells at the top          10,254                   2,859
+Cells of the top (placed)      31,808                   24,896
+============================== ======================== ========================
+
+The remaining hold miss is a tower input whose register the stitch placed
+in column 2, and whose path is already three RVT cells deep. The slew
+misses sit on the core reset's fanout, whose drivers are SLVT after the ECO.
+The clock pins over 60 ps at TT hang on the leaves of local trees around
+SRAM 1, nine to eighteen registers a leaf over long wires. Each of these
+needs a cell added or resized, which the ECO cannot do without incremental
+routing.
+
+Own checks
+~~~~~~~~~~
+
+Scan shift through all 43,822 flops (``make gate-scan-top``, with the
+reordered chains), the four-state run, the random starts, utilization, SLVT
+share (top 5.8%), slice containment and the chain trace passed.
+``make check-clocks`` with the sign-off run's extraction:
+
+======================================== ================== ==================
+Figure                                   SS                 FF
+======================================== ================== ==================
+``clk`` registers from their mean        -27.5 / +33.7 ps   -32.4 / +39.6 ps
+Tiles' registers from that mean          -6.7 / +12.3 ps    +11.3 / +26.2 ps
+Crossing, ``axi_clk`` to ``clk``         +31.2 ps           +12.1 ps
+Crossing, ``clk`` to ``axi_clk``         -37.0 ps           -24.7 ps
+======================================== ================== ==================
+
+The chains were trimmed with placement parasitics, under which the
+crossings read 13 ps or less, and the extracted clock paths to the strip
+came out about 30 ps apart at SS. ``make check-flat`` met hold at both
+corners (SRAM inputs +3.7 ps at FF) and missed setup by 2.2 ps on one tower
+input, because the flat run's mean arrival includes the tiles' registers
+and takes one of them as the input budget's reference, while the two
+``HB4xp67`` hold cells on that input take 255 ps at SS for the hold that FF
+needs. ``make check-hold`` counts 2,859 hold cells against its bar of 1,600.
+
+Not finished when this record was written: the top's DRC, and with it the
+end of the whole run and ``make power-levels``.
