@@ -34,5 +34,6 @@ pictures: tile-routed-picture top-routed-picture
 tile-routed-picture: $(TILE_FINAL)
 	convert $(TILE_PICTURE) -resize 50% runs/tau_tile_routed.png
 
-top-routed-picture: $(TOP_FINAL)
-	convert $(TOP_PICTURE) -resize 1000x1000 runs/tau_top_routed.png
+# The top's picture draws M3 to M7 of its GDS, since its M8 and M9 mesh covers the die.
+top-routed-picture: $(TOP_GDS)
+	$(PYTHON) scripts/top_layout_picture.py $(TOP_GDS) runs/tau_top_routed.png

@@ -24,11 +24,11 @@ bands kept open for the top's wires.
 
 ![Routed top](runs/tau_top_routed.png)
 
-The routed top of the second full pass, 570.2 x 227.1 um, from the flow's
-final report: the eight tiles in a row over the logic band, the five SRAMs
-standing upright along the south edge, and the M7 to M9 mesh over both. The
-third pass's top is 568.5 um wide, and its mesh of 2 um M8 and M9 straps
-covers the picture, so the picture is kept from the second pass.
+The routed top of the third full pass, 568.5 x 227.1 um, drawn from its
+GDS with M3 to M7 only (`make top-routed-picture`), since the M8 and M9
+mesh covers the whole die: the eight tiles in a row with the M6 bands kept
+open for the top, the channels between them, and the logic band with the
+five upright SRAMs along the south edge.
 
 Status
 ------
