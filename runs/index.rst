@@ -34,6 +34,8 @@ top   same, after global route         global route -8.0              +10.6     
 top   chains by tree, HB cells         clock tree   +5.2              +15.0              2,558 hold bufs  top_clock_distribution.rst
 top   same, after global route         global route +3.6              +15.0     0        2,859 hold bufs  top_clock_distribution.rst
 top   same, after detailed route       detail route -25.5    -25.5    -8.1      0        457,926 um       third_pass.rst
+tile  third full pass                  sign-off     +0.8     0        +10.3     0        4,496 um2, 0 DRC second_pass.rst
+top   third full pass                  sign-off     +16.2    0        -7.1      0        3,812 um2, 0 DRC third_pass.rst
 ===== ================================ ============ ======== ======== ========= ======== ================ ==========================
 
 The 64.26 um tile was only measured for its utilization (51.39%). Empty

@@ -15,16 +15,16 @@ tau_tile,timed_endpoints,19870
 tau_tile,wire_length_um,243625
 tau_top,bench_event_cycles,336
 tau_top,bench_latency_cycles,367
-tau_top,cell_area_um2,4201.11
-tau_top,core_area_um2,128612
-tau_top,die_area_um2,129472
+tau_top,cell_area_um2,3812.13
+tau_top,core_area_um2,128222
+tau_top,die_area_um2,129080
 tau_top,excepted_endpoints,8
 tau_top,exceptions,10
-tau_top,hold_slack_ns,-0.097514
+tau_top,hold_slack_ns,-0.007061
 tau_top,max_delays_ns,0.891
 tau_top,period_ns,0.891
-tau_top,power_mw,142.865
-tau_top,setup_slack_ns,-0.101638
+tau_top,power_mw,125.982
+tau_top,setup_slack_ns,0.016209
 tau_top,synth_cells,18808
-tau_top,timed_endpoints,25048
-tau_top,wire_length_um,466044
+tau_top,timed_endpoints,25084
+tau_top,wire_length_um,457927

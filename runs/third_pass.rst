@@ -90,7 +90,7 @@ figures as in the second pass and the new outline goal (8,161.8 um2 against
 ============================== ======================== ========================
 Figure                         Second full pass         Third full pass
 ============================== ======================== ========================
-Setup, func SS                 -101.6 ps, 64 endpoints  met
+Setup, func SS                 -101.6 ps, 64 endpoints  +16.2 ps
 Hold, func FF                  -97.5 ps, 918 endpoints  -7.1 ps, 1 endpoint
 Port register skew, SS         114 ps (48 of 383 over)  met
 Clock pin slew, TT             155.5 ps on 28 pins      98.6 ps on 65 pins
@@ -100,6 +100,7 @@ LVS, routing                   GDS merge fault (fixed)  pass
 Gate-level runs                0 of 24                  0 of 24
 Hold cells at the top          10,254                   2,859
 Cells of the top (placed)      31,808                   24,896
+Power, workload, typical       142.9 mW                 126.0 mW
 ============================== ======================== ========================
 
 The remaining hold miss is a tower input whose register the stitch placed
@@ -136,5 +137,12 @@ and takes one of them as the input budget's reference, while the two
 ``HB4xp67`` hold cells on that input take 255 ps at SS for the hold that FF
 needs. ``make check-hold`` counts 2,859 hold cells against its bar of 1,600.
 
-Not finished when this record was written: the top's DRC, and with it the
-end of the whole run and ``make power-levels``.
+The top's DRC found no marker beyond a stock block's rules (281,673 of
+them, against 135,574 in the second pass, most on the denser M8 and M9
+straps), and the whole run ended::
+
+    SIGNOFF OPEN tau_top (not signed off): 25 passed; open: gatesim, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Power at the workload is 126.0 mW (typical), against 142.9 mW in the second
+pass, of it 8.9 mW in the top's own cells, and ``make power-levels`` finds
+the macro load equal to the tile's run and the SRAMs at 6.0 mW each.

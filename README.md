@@ -36,7 +36,7 @@ Status
 The tile is signed off: its whole `signoff run` on commit 46e8e15 (third
 full pass) reads `SIGNOFF PASS` with all 27 checks passing, including the
 outline goal of 8,162 um2. The top is routed to GDS and is not signed off.
-Its whole run on commit 3eb198c finds these misses, each in
+Its whole run on commit a0b1d19 finds these misses, each in
 `signoff/pending` with its figure and cause:
 
 - hold at FF misses by 7.1 ps on one tower input (`tower_data[129]`);
@@ -47,9 +47,9 @@ Its whole run on commit 3eb198c finds these misses, each in
 - the gate-level runs stop at time 0 on a tile assertion that does not wait
   for the first reset.
 
-Setup, port register skew, static IR drop, the power grid, LVS, routing
-and every other check of the top that has ended pass; the DRC of the whole
-run had not ended when this was written (see the table). Of the project's
+Its run ends `SIGNOFF OPEN`: 25 checks pass, setup, port register skew,
+static IR drop, the power grid, LVS, routing and DRC among them, and the four
+open checks (gatesim, slack, clocks, electrical) hold only the misses above. Of the project's
 own checks, scan shift through all 43,822 flops, the four-state run, the
 random starts, utilization, SLVT share, slice containment and the chain
 trace pass; the hold cell count, the flat setup of one tower input (-2.2 ps)
@@ -81,20 +81,20 @@ a clean clone of commit 46e8e15 in 22 minutes.
 | Slice containment | every window and lane register in its slice | 1,280 window and 1,868 lane registers, none outside | `make check-slices` | met |
 | Top hold cells | what the data paths need | 2,859 (2,442 `HB4xp67`), from 10,254 `BUFx2` in the second pass; bar of `make check-hold` 1,600 | `make check-hold` | open, `signoff/pending` |
 | Top routing | no overflow, no violation | global: 0 overflow, 506,938 um; detailed: 0 violations, 457,926 um, 65 minutes at 12 threads | `make top-route` | met |
-| Top setup and hold | met at SS and FF, both modes, 5% OCV | setup met at SS; hold -7.1 ps at FF on 1 of 12,290 endpoints | `signoff run` on the top (slack) | hold open, `signoff/pending` |
+| Top setup and hold | met at SS and FF, both modes, 5% OCV | setup +16.2 ps (func, SS); hold -7.1 ps at FF on 1 of 12,290 endpoints | `signoff run` on the top (slack) | hold open, `signoff/pending` |
 | Top clock | port registers within 44.6 ps of the mean; clock pin slew 60 ps at TT | port skew met; clock pin slew 98.6 ps on 65 of 4,390 pins | `signoff run` (clocks) | slew open, `signoff/pending` |
 | Top slew | Liberty's and the SDC's limits | 6 pins over 0.32 ns at SS, worst 0.380 ns | `signoff run` (electrical) | open, `signoff/pending` |
 | Top static IR drop | 2.5% per rail (the top's share), fed at 42 bump pads a rail | 0.69% VDD, 0.67% VSS (1.0% and 1.0% with the tile's 0.30%) | `signoff run` (ir) | met |
 | Top LVS | the GDS's metal traced to the cells' pins | 7 of 7 items pass (a first run, whose ECO had written the database without the router's patches, missed 5 M2 shapes and failed routing; fixed) | `signoff run` (lvs, routing) | met |
-| Top DRC | no class of marker beyond a stock block's | not ended when this was written; the second pass's rebuilt GDS passed on 267 of 1,334 windows | `signoff run` (drc) | open until the run ends |
+| Top DRC | no class of marker beyond a stock block's | no marker beyond a stock block's rules (281,673 markers of the stock-block rules not judged) | `signoff run` (drc) | met |
 | Top gate-level bench | every run passes on the synthesized and final netlists | 0 of 24: from seed and all-ones starts the tile's merge unit asserts at time 0 | `signoff run` (gatesim) | open, `signoff/pending` |
-| Top power | recorded | the power check passes (4 of 4 items); the SRAMs draw 16.2 mW by their Liberty, and each counts at 6 mW with its allowance of 2.76 mW | `signoff run` (power) | recorded |
-| Tile current at the top | each tile counted with its own run's power | run after the top's whole run ends | `make power-levels` | not yet run |
+| Top power | recorded | 126.0 mW (workload, typical): 87.1 mW in the eight tiles at their own run's 10.89 mW, 30.0 mW in the five SRAMs (16.2 mW by their Liberty and 2.76 mW allowance each), 8.9 mW in the top's own cells | `signoff run` (power) | recorded |
+| Tile current at the top | each tile counted with its own run's power | macro load 117.120 mW against 117.120 mW from the tile's run and the SRAMs at 6.0 mW each | `make power-levels` | met |
 | Flat timing of the top with its eight tiles | setup and hold met at SS and FF | SS: setup -2.2 ps on one tower input (the flat mean takes a tile register as its reference), hold +18.7 ps; FF: hold +2.3 ps; tile row inputs +125.6 ps (SS) and +30.3 ps (FF); SRAM inputs +45.2 ps (SS) and +3.7 ps (FF) | `make check-flat` | setup open, `signoff/pending` |
 | Clock check (own report) | registers and tiles' registers within 44.6 ps of the mean; crossings within 30 ps | `clk` registers -27.5 to +33.7 ps from their mean at SS and -32.4 to +39.6 ps at FF; tiles' registers -6.7 to +12.3 ps (SS) and +11.3 to +26.2 ps (FF) from it; crossings +31.2 and -37.0 ps at SS, +12.1 and -24.7 ps at FF; tile skew 41.9 and 38.6 ps | `make check-clocks` (extracted parasitics) | spread and tiles met; crossing at SS open, `signoff/pending` |
 
 The tile's figures come from its whole run on commit 46e8e15 and the top's
-from its whole run on commit 3eb198c, both started by hand with the commands
+from its whole run on commit a0b1d19, both started by hand with the commands
 that `make signoff` runs; the top's flow figures come from the build of that
 commit (run record Third full pass).
 
