@@ -147,3 +147,27 @@ not run. Before the stage can close a top, the router's markers after the
 repair must be read. The next step is to route a database in which only a
 handful of hold buffers were added. A route of that size costs at least half
 an hour at 6 threads, however small the change.
+
+Third full pass
+---------------
+
+On the third pass's routed top the stage found one setup miss (-25.5 ps),
+one hold miss at FF (-8.1 ps) and 20 slew pins. It repaired them with 6
+buffers, one resize and 214 hold buffers, and its detailed routing of the
+423 touched nets stood again at 322,803 violations at a fifth of the die,
+so it was stopped. The cause was not found in either pass.
+
+The stage now swaps threshold voltage flavors only: ``eco.tcl`` extracts,
+times and chooses the swaps, and ``eco_apply.tcl`` makes them on a fresh
+read of the routed database, because ``extract_parasitics`` drops the
+router's patches from the wires in memory (a first version wrote the
+extracted database, and sign-off's routing check then found 19,892
+``Min_Area`` markers on M2). On that top it swapped 24 cells::
+
+    eco: after slow setup worst 11.1 ps, 0 endpoints miss, 0.0 ps in all
+    eco: after fast hold worst -4.2 ps, 1 endpoints miss, -4.2 ps in all
+    eco: after slow slew 6 pins over the limit
+
+Sign-off then read setup +16.2 ps at SS, hold -7.1 ps on the one input at
+FF and 6 slew pins (run record Third full pass). A miss that needs a cell
+added or resized stays open until incremental routing works on this design.
