@@ -1,16 +1,18 @@
 Top ECO after routing
 =====================
 
-The top's hold after routing rests on the repair after its tree, since repair
-after global routing is skipped there, and the routed top of the second full
-pass missed hold at FF and the slew limit at SS. A scripted ECO stage now
-repairs both on the routed database. ``flow/top/eco.tcl`` runs between the
+In the second full pass the top's hold after routing rested on the repair
+after its tree, since repair after global routing was skipped there, and the
+routed top missed hold at FF and the slew limit at SS. A scripted ECO stage
+was written to repair both on the routed database; its first version, below,
+repaired and routed again, and the present one swaps flavors only (section
+Third full pass). ``flow/top/eco.tcl`` runs between the
 flow's fill step and its final report, so ``make top-final`` runs
 ``do-6_1_fill do-6_1_fill.sdc``, then the ECO through the flow's ``run``
 target (log ``6_eco.log``), then ``do-6_final.sdc do-6_report``.
 
-The stage
----------
+The first version
+-----------------
 
 The script works on ``6_1_fill.odb`` and writes its result back under the
 same name, so the final report and the GDS read it unchanged. The input is
