@@ -780,6 +780,11 @@ the tile's insertion delay with the 5% late derate. A chain step is 23 to
 25 ps at SS, so each root and gate then takes the size (``BUFx4`` to
 ``BUFx24`` for roots, ``ICGx1`` to ``ICGx5`` for gates) that lands its
 registers nearest to the target. The nodes beyond the one in use are removed.
+The trim sees placement parasitics only. On the routed top of the third full
+pass, with extracted parasitics, the ``clk`` registers lay within 34 ps (SS)
+and 40 ps (FF) of their mean, the tiles' registers within 27 ps of it, and
+the ``axi_clk`` registers 31 to 37 ps early against their ``clk`` partners
+at SS, where the placement parasitics had put them within 13 ps.
 
 Each SRAM hangs on its own chain through a buffer, on the node that clocks it
 40 ps ahead of the mean of the registers that drive its inputs, because its
