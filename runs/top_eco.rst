@@ -173,3 +173,17 @@ extracted database, and sign-off's routing check then found 19,892
 Sign-off then read setup +16.2 ps at SS, hold -7.1 ps on the one input at
 FF and 6 slew pins (run record Third full pass). A miss that needs a cell
 added or resized stays open until incremental routing works on this design.
+
+Incremental routing probe
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a copy of the third pass's routed database, one ``BUFx2`` was put on a
+net by hand: fill removed, legalized, the wires of the two nets destroyed,
+then ``global_route -start_incremental`` and ``-end_incremental`` after the
+edit, and ``detailed_route`` at 12 threads. Its first iteration stood at 229
+violations at 80% of the die after 21 minutes, when the probe's time limit
+stopped it. The same router on the unchanged database stood at 94 at 20%.
+So incremental routing itself works here, and the 300,000 violations of the
+repair ECO come from its own sequence: incremental global routing opened
+before the repair, the placement locks, or the cleared guides. Which one was
+not found, and the probe did not run to its end.
