@@ -109,10 +109,13 @@ Known weaknesses
   mean arrival with no common path credited, and `clk` and `axi_clk` share
   no path, so those paths carry the 5% derate on their whole latency (about
   10% of it for hold), which the hold repair pays on the data paths.
-- The incremental detailed routing of the ECO did not converge on either
+- The repair ECO's incremental detailed routing did not converge on either
   routed top (over 300,000 violations within a fifth of the die), so the
   ECO swaps threshold voltage flavors only. It cannot add a buffer, which
-  leaves the last hold miss, the slew misses and the clock pin slew open.
+  leaves the last hold miss, the slew misses and the clock pin slew open. A
+  one-buffer probe with global routing opened after the edit routed at an
+  ordinary violation count, so the fault lies in the repair ECO's own
+  sequence (run record Top ECO after routing).
 - The local trees around SRAM 1 reach their registers over long leaf wires,
   and 65 clock pins exceed 60 ps at TT. The tree builder's leaf clustering
   is left at its defaults.
