@@ -61,7 +61,8 @@ distribution built from the floorplan (run record Top clock distribution),
 a power grid at the drop's causes (run record Top power grid and edge rows),
 repair after global routing and an ECO after routing (run record Third full
 pass). The tile was not rebuilt. CI (`make ci` through `.ci/run`) passed on
-a clean clone of commit 46e8e15 in 22 minutes.
+clean clones of commits 46e8e15 and 6263048, in 22 and 19 minutes; the
+commit after 6263048 changes this README only.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
