@@ -178,10 +178,19 @@ module tau_cand_list
   assign handover_valid = handover_q;
   assign handover_list = entry_q;
 
+  // Note the first reset
+  // The registers and the top's reset synchronizer start random, so the check
+  // below waits for the first reset.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (reset)
+      reset_seen <= 1'b1;
+
   // The next event's first candidates come long after the hand-over
   always @(posedge clk)
     if (!reset && handover_q)
-      assert (!upper_valid_q);
+      assert (!reset_seen || !upper_valid_q);
 
   // Seeds are never adjacent in a row, so a slot gives at most two
   always @(posedge clk)

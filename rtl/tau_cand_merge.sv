@@ -131,9 +131,18 @@ module tau_cand_merge
   assign chain_out_valid = chain_out_valid_q;
   assign chain_out_data = chain_out_data_q;
 
+  // Note the first reset
+  // The registers and the top's reset synchronizer start random, so the check
+  // below waits for the first reset.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (reset)
+      reset_seen <= 1'b1;
+
   // A new list must not arrive while the previous one is merged
   always @(posedge clk)
     if (!reset && handover_valid)
-      assert (!busy_q && !pending_q);
+      assert (!reset_seen || (!busy_q && !pending_q));
 
 endmodule

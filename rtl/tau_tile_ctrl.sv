@@ -198,9 +198,18 @@ module tau_tile_ctrl
     assign annulus_offset[radius] = offset_q[(radius + RADII) * OFFSET_BITS +: OFFSET_BITS];
   end
 
+  // Note the first reset
+  // The registers and the top's reset synchronizer start random, so the check
+  // below waits for the first reset.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (reset)
+      reset_seen <= 1'b1;
+
   // Rows must come no faster than one row step
   always @(posedge clk)
     if (!reset && row_valid)
-      assert (!issue_valid_q || issue_last_slot);
+      assert (!reset_seen || !issue_valid_q || issue_last_slot);
 
 endmodule
