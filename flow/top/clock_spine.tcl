@@ -339,5 +339,8 @@ lappend ::top_consumers [list [$block findInst axi_branch] A Y $chain $::env(TOP
 lappend tree_nets [$net getName]
 
 # build only the local trees
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [join $tree_nets " "]]
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $::env(TOP_LEAF_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(TOP_LEAF_CLUSTER_DIAMETER) \
+  -clk_nets [join $tree_nets " "]]
 puts "clock spine: [llength $tree_nets] local trees and [dict size $::top_chains] chains"

@@ -148,7 +148,7 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 
 # size the local trees' root buffers and the clock gates
-# One chain step is about 40 ps at SS, so the size of the cell that starts each local
+# One chain step is 23 to 26 ps at SS, so the size of the cell that starts each local
 # tree is picked from a few that together span about one step. All roots and gates
 # take one size at a time, and each then keeps the size that brought its registers
 # nearest to the target.
@@ -232,7 +232,16 @@ foreach entry $::top_sram_clocks {
   set y [spine_chain_row $branch]
   set chain [spine_chain $start $x $y $::env(TOP_CHAIN_LENGTH)]
   set tag [regsub -all {[^0-9]} [lindex [split $name .] 1] ""]
-  set driver [spine_cell $::env(TOP_SRAM_CLOCK_BUFFER) sram${tag}_clock $x [expr {$y - $row_height}]]
+  # The driver stands just outside the SRAM's edge beside its clock pin, so that the
+  # chain node drives the long wire to it and the driver only the pin (25 fF). Beside
+  # the chain, a BUFx4 took 104 ps of slew to an SRAM 34 um away (third full pass).
+  set box [$sram getBBox]
+  if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
+    set driver_x [expr {[$box xMin] - $::env(TOP_SRAM_CLOCK_GAP) * [$block getDbUnitsPerMicron]}]
+  } else {
+    set driver_x [expr {[$box xMax] + $::env(TOP_SRAM_CLOCK_GAP) * [$block getDbUnitsPerMicron]}]
+  }
+  set driver [spine_cell $::env(TOP_SRAM_CLOCK_BUFFER) sram${tag}_clock $driver_x $pin_y]
   [$driver findITerm A] connect [lindex [trim_nodes $chain] $::env(TOP_CHAIN_GUESS)]
   set out [spine_net sram${tag}_clock_out]
   [$driver findITerm Y] connect $out

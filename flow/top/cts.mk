@@ -22,7 +22,17 @@ export TOP_TILE_INSERTION_DERATE = 1.05
 # Each SRAM is clocked 40 ps ahead of the registers that drive it, for its 50 ps of
 # input hold.
 export TOP_SRAM_CLOCK_LEAD = 40
-export TOP_SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export TOP_SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+# distance of the SRAM's clock driver from the SRAM's edge, beyond the row halo (um)
+export TOP_SRAM_CLOCK_GAP = 3.0
+# leaf clusters of the local trees: at most this many registers within this diameter
+# (um). Clustered by the buffer's load limit alone, leaves reached 19 registers over
+# 34 um and 99 ps of slew at TT against 60 (third full pass).
+export TOP_LEAF_CLUSTER_SIZE = 12
+export TOP_LEAF_CLUSTER_DIAMETER = 20
+# A leaf driver farther than this from the middle of its registers (um) is moved there
+# before the chains are trimmed.
+export TOP_LEAF_REACH = 8
 
 # repair margins
 export HOLD_SLACK_MARGIN = 15

@@ -20,3 +20,8 @@ export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
 # supplies of repair buffers
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/connect_supplies.tcl
+
+# slew margin of every repair_design
+# Extraction read the reset fanout's slews up to 19% above the estimate after global
+# routing (0.380 ns against the 0.32 ns limit at SS, third full pass).
+export SLEW_MARGIN = 20

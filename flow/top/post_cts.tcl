@@ -9,7 +9,9 @@ read_sdc $::env(TAU_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# pick the chain nodes
+# move leaf drivers to their registers, then pick the chain nodes
+source $::env(TOP_FLOW)/clock_leaves.tcl
+estimate_parasitics -placement
 source $::env(TOP_FLOW)/clock_trim.tcl
 detailed_placement
 
