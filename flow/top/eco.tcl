@@ -1,137 +1,31 @@
-# Top ECO after routing
+# Top ECO: timing and flavor swaps
 
-source $::env(SCRIPTS_DIR)/load.tcl
-set eco_start [clock seconds]
-set eco_step_start $eco_start
+source $::env(TOP_FLOW)/eco_lib.tcl
 set results $::env(RESULTS_DIR)
-
-# report the time of each step
-proc eco_step_done {step} {
-  set now [clock seconds]
-  puts [format "eco: %s took %d s" $step [expr {$now - $::eco_step_start}]]
-  set ::eco_step_start $now
-}
 
 # keep the routed database as it came from the fill step
 file copy -force $results/6_1_fill.odb $results/6_1_fill_pre_eco.odb
 file copy -force $results/6_1_fill.sdc $results/6_1_fill_pre_eco.sdc
-load_design 6_1_fill_pre_eco.odb 6_1_fill_pre_eco.sdc
+eco_load 6_1_fill_pre_eco.odb 6_1_fill_pre_eco.sdc
 set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-  set_dont_use $::env(DONT_USE_CELLS)
-}
-source $::env(TOP_FLOW)/hold_cells.tcl
-
-# set the mesh layers' resistance
-# The platform gives M8 and M9 none. These are the extraction rules' values, as in the
-# final report.
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
 eco_step_done load
 
-# extract and read the parasitics for each corner
-# One read without a corner leaves the fast corner's hold a few ps off sign-off's, so
-# the same SPEF is read once for every corner.
-define_process_corner -ext_model_index 0 X
-proc eco_extract {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  file delete -force $::env(DESIGN_NAME).totCap
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
+# time the routed top on its extraction
+# The database is not written in this session. The SPEF, the figures and the swaps
+# go to the objects folder for eco_apply.tcl and eco_check.tcl.
 eco_extract $::env(OBJECTS_DIR)/6_eco_pre.spef
 eco_step_done extraction
 
-# count timing and electrical misses per corner
-proc eco_figures {stage} {
-  set figures [dict create]
-  foreach corner $::env(CORNERS) {
-    foreach {side check} {max setup min hold} {
-      # Read the paths before the next search, which frees them.
-      set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
-      set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1000000 \
-        -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
-      set total 0.0
-      set count 0
-      foreach path $paths {
-        set slack [get_property $path slack]
-        if {$slack >= 0} continue
-        set total [expr {$total + $slack}]
-        incr count
-      }
-      dict set figures $corner $check [list $worst $total $count]
-      puts [format "eco: %s %s %s worst %.1f ps, %d endpoints miss, %.1f ps in all" \
-        $stage $corner $check $worst $count $total]
-    }
-    foreach {flag check} {-max_slew slew -max_capacitance capacitance} {
-      sta::redirect_string_begin
-      report_check_types $flag -violators -scenes $corner -digits 4
-      set text [sta::redirect_string_end]
-      set count [regexp -all -line {\(VIOLATED\)$} $text]
-      dict set figures $corner $check $count
-      puts [format "eco: %s %s %s %d pins over the limit" $stage $corner $check $count]
-    }
-  }
-  return $figures
-}
 set before [eco_figures before]
+eco_save before $before
 eco_step_done "timing before"
-
-# decide whether anything needs repair
-set misses 0
-foreach corner $::env(CORNERS) {
-  foreach check {setup hold} {
-    if {[lindex [dict get $before $corner $check] 2] > 0} {
-      incr misses
-    }
-  }
-  incr misses [dict get $before $corner slew]
-  incr misses [dict get $before $corner capacitance]
-}
-
-# write the report of both passes
-proc eco_report {before after note} {
-  set file [open $::env(REPORTS_DIR)/6_eco.rpt w]
-  puts $file "ECO after routing: $note"
-  puts $file ""
-  puts $file [format "%-8s %-34s %14s %14s" corner figure before after]
-  foreach corner $::env(CORNERS) {
-    foreach check {setup hold} {
-      foreach index {0 1 2} label {"worst slack (ps)" "total negative slack (ps)" "failing endpoints"} {
-        set values {}
-        foreach figures [list $before $after] {
-          set value [lindex [dict get $figures $corner $check] $index]
-          lappend values [expr {$index == 2 ? $value : [format %.1f $value]}]
-        }
-        puts $file [format "%-8s %-34s %14s %14s" $corner "$check $label" {*}$values]
-      }
-    }
-    foreach check {slew capacitance} {
-      puts $file [format "%-8s %-34s %14s %14s" $corner "$check misses (pins)" \
-        [dict get $before $corner $check] [dict get $after $corner $check]]
-    }
-  }
-  close $file
-}
-
-if {$misses == 0} {
-  close [open $::env(OBJECTS_DIR)/6_eco_swaps.txt w]
-  eco_report $before $before "nothing misses, database unchanged"
-  puts "eco: no setup, hold, slew or capacitance miss, 6_1_fill.odb left unchanged"
-  puts [format "eco: done in %d s" [expr {[clock seconds] - $eco_start}]]
-  exit
-}
 
 # swap cells between threshold voltage flavors
 # The flavors of a cell share its footprint and pins, so a swap changes neither
 # placement nor wires, and the extracted parasitics still hold. Incremental routing on
-# this database did not converge (run record Top ECO after routing), so the ECO fixes
-# what it can by flavor alone: the cells of a failing setup path become faster, those
-# of a failing hold path slower where setup allows, and the driver of a pin over its
-# slew limit faster.
+# the database costs a detailed route, so the flavors go first: the cells of a failing
+# setup path become faster, those of a failing hold path slower where setup allows, and
+# the driver of a pin over its slew limit faster. eco_apply.tcl repairs what is left.
 set faster {R L L SL SL SL}
 set slower {SL L L R R R}
 proc eco_swap {inst order} {
@@ -167,6 +61,95 @@ proc eco_path_cells {path} {
   return $cells
 }
 set ::eco_swaps {}
+
+# balance the clock crossing by the flavor of the axi_clk chain
+# The chains were trimmed with placement parasitics, and extraction moved the axi_clk
+# registers about 30 ps against their clk partners at SS in the third full pass. Here
+# the crossing is measured on the extraction: each direction's offset is the mean
+# arrival of the capturing registers minus that of the launching ones (as in make
+# check-clocks), late arrivals at SS. Moving axi_clk later by d changes the two offsets
+# by -d and +d, so the chain buffers that feed axi_branch are swapped one at a time, from
+# the chain's end, to the flavor that moves axi_clk the right way, as long as the worse
+# offset shrinks.
+proc eco_crossing_offsets {} {
+  set offsets {}
+  foreach {from to} {axi_clk clk clk axi_clk} {
+    # Read the paths' ends before any arrival, whose search frees the paths.
+    set ends {launches {} captures {}}
+    foreach delay {max min} {
+      foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay \
+        -group_path_count 100000 -endpoint_path_count 1] {
+        foreach {side list} {startpoint launches endpoint captures} {
+          dict lappend ends $list [get_full_name [get_cells -of_objects [get_property $path $side]]]
+        }
+      }
+    }
+    set launches {}
+    set captures {}
+    foreach list {launches captures} {
+      foreach name [lsort -unique [dict get $ends $list]] {
+        set pin [get_pins -quiet $name/CLK]
+        if {$pin eq "" || [string match ICG* [get_property [get_cells $name] ref_name]]} continue
+        dict set $list $name [get_property $pin arrival_max_rise]
+      }
+    }
+    if {[dict size $launches] == 0 || [dict size $captures] == 0} {
+      return {}
+    }
+    set launch [expr {[tcl::mathop::+ {*}[dict values $launches]] / double([dict size $launches])}]
+    set capture [expr {[tcl::mathop::+ {*}[dict values $captures]] / double([dict size $captures])}]
+    lappend offsets [expr {$capture - $launch}]
+  }
+  return $offsets
+}
+
+proc eco_axi_chain {} {
+  set cells {}
+  set inst [[ord::get_db_block] findInst axi_branch]
+  if {$inst eq "NULL"} {
+    return {}
+  }
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} break
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clk_chain_* [$driver getName]]} break
+    lappend cells $driver
+    set inst $driver
+  }
+  return $cells
+}
+
+set offsets [eco_crossing_offsets]
+if {[llength $offsets] == 2} {
+  lassign $offsets to_clk to_axi
+  set worst [expr {max(abs($to_clk), abs($to_axi))}]
+  puts [format "eco: crossing at SS, clk registers %+.1f ps against axi_clk ones, axi_clk %+.1f ps against clk ones" $to_clk $to_axi]
+  set order [expr {$to_clk > $to_axi ? $slower : $faster}]
+  set moved 0
+  foreach inst [eco_axi_chain] {
+    set master [$inst getMaster]
+    if {![eco_swap $inst $order]} continue
+    lassign [eco_crossing_offsets] next_clk next_axi
+    set next [expr {max(abs($next_clk), abs($next_axi))}]
+    if {$next >= $worst} {
+      $inst swapMaster $master
+      dict unset ::eco_swaps [$inst getName]
+      break
+    }
+    set worst $next
+    incr moved
+    puts [format "eco: crossing with %s swapped, %+.1f and %+.1f ps" [$inst getName] $next_clk $next_axi]
+  }
+  puts "eco: $moved axi_clk chain cells swapped for the crossing"
+} else {
+  puts "eco: no crossing between clk and axi_clk found"
+}
 
 # speed up failing setup paths
 for {set round 1} {$round <= 3} {incr round} {
@@ -229,17 +212,14 @@ dict for {name change} $::eco_swaps {
   puts "eco: swap $name $change"
 }
 eco_step_done "flavor swaps"
-set after [eco_figures after]
-eco_step_done "timing after"
 
 # hand the swaps to eco_apply.tcl
-# Extraction drops the router's patches from the wires in memory, so this session
-# never writes the database. eco_apply.tcl makes the swaps on the routed database as
-# it was read.
 set file [open $::env(OBJECTS_DIR)/6_eco_swaps.txt w]
 dict for {name change} $::eco_swaps {
   puts $file "$name [lindex $change 1]"
 }
 close $file
-eco_report $before $after "[dict size $::eco_swaps] cells swapped between flavors, no cell moved and no wire changed"
-puts [format "eco: done in %d s" [expr {[clock seconds] - $eco_start}]]
+set swapped [eco_figures swapped]
+eco_save swapped $swapped
+eco_step_done "timing after the swaps"
+puts [format "eco: done in %d s" [expr {[clock seconds] - $::eco_start}]]

@@ -7,6 +7,15 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/hold_cells.tcl
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/connect_supplies.tcl
 export DETAILED_ROUTE_END_ITERATION = 64
 
+# ECO after routing
+# The repair with new cells is off by default: the detailed router sweeps the whole top
+# in each of its first iterations however few nets changed, so the repair costs about a
+# second detailed route (its first iteration alone took 62 minutes at 6 threads, run
+# record Top ECO after routing). The flavor swaps always run. The repair's hold margin
+# is smaller than the flow's, because it times on extracted parasitics.
+export TOP_ECO_REPAIR ?= 0
+export TOP_ECO_HOLD_MARGIN = 8
+
 # final report and GDS
 # The SRAM is an abstract without layout, and the tile's GDS comes from its own flow.
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/pre_final.tcl
