@@ -208,6 +208,7 @@ tile-clean:
 
 # full sign-off
 -include signoff.mk
+include flow/handoff.mk
 
 # continuous integration
 -include ci.mk

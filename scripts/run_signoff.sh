@@ -23,10 +23,12 @@ step tile-layout $MAKE --no-print-directory signoff-tile-layout
 step tile-signoff signoff run signoff/tau_tile.toml --record -j "$SIGNOFF_JOBS" &
 step top-layout $MAKE --no-print-directory signoff-top-layout
 wait
+step handoff $MAKE --no-print-directory handoff
 step top-signoff signoff run signoff/tau_top.toml --record -j "$SIGNOFF_JOBS"
 
 # own checks on the final databases and netlists
 step layout-checks $MAKE --no-print-directory checks
+step views $MAKE --no-print-directory check-views
 step power-levels $MAKE --no-print-directory power-levels
 step scan-tile $MAKE --no-print-directory gate-scan-tile
 step scan-top $MAKE --no-print-directory gate-scan-top
