@@ -12,7 +12,8 @@ In the table, ``+test=NAME`` is a run of the top-level testbench. Model cases
 live in ``tests/cases/model/`` and run with ``make model-test``. The
 floorplan checks run with ``make tile-check`` and ``make top-check``, and
 ``signoff run`` names the sign-off groups. The figures of the layout rows
-come from the run record Second full pass.
+come from the run records Second full pass, for the tile, and Third full
+pass, for the top.
 
 Findings
 --------
@@ -308,6 +309,114 @@ Findings
      - Sign-off's ``timing`` check at FF on the SRAM inputs, and ``make
        check-flat`` at FF.
 
+State
+-----
+
+Each finding's state after the third full pass. A row is closed when the run
+or test that covers it passes, and open otherwise, with the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 87
+
+   * - Id
+     - State
+     - Run or test
+   * - R1
+     - closed
+     - ``+test=pileup`` passes in sign-off's bench on the top (third full
+       pass).
+   * - R2
+     - closed
+     - ``+test=ties`` passes, and ``signoff run`` passes its design check on
+       the top, whose tiles take no parameter override (third full pass).
+   * - R3
+     - closed
+     - ``make model-test`` passes in CI (clean clones of 46e8e15 and
+       6263048), and the lone tower of ``+test=ties`` passes.
+   * - R4
+     - closed
+     - ``+test=workload`` measures 367 cycles against 384 at 2 lanes
+       (sign-off goals, third full pass), and 217 against 224 in the 4-lane
+       build (Vavau-TAU specification, section Figures). The
+       ``chain_registers`` check of ``make tile-check`` passes in CI.
+   * - R5
+     - open
+     - ``make check-hold`` counts 2,859 hold cells at the top against its bar
+       of 1,600 (``signoff/pending``, ``hold_buffers``). The SRAM and tile
+       inputs meet hold at FF in sign-off and in ``make check-flat`` (third
+       full pass).
+   * - R6
+     - closed
+     - ``signoff run`` (ir) at both levels, third full pass: 0.69% and 0.67%
+       at the top, 0.30% in the tile.
+   * - R7
+     - closed
+     - ``make check-utilization``: 52.26% placed and 58.55% routed (third
+       full pass).
+   * - R8
+     - open
+     - ``make check-clocks`` reads the crossings at +31.2 and -37.0 ps at SS
+       against 30 ps on the routed top (``signoff/pending``,
+       ``clock_report``). Sign-off times the crossing paths, and they meet.
+   * - R9
+     - closed
+     - ``+test=axi_ready``, ``+test=axi_stall`` and ``+test=axi_reset`` pass
+       in sign-off's bench (third full pass).
+   * - R10
+     - open
+     - ``+test=core_reset`` passes, and ``make gate-xstate`` and ``make
+       gate-random`` pass on the final netlists of both levels. Sign-off's
+       gate-level runs of the top stop at time 0 on tile assertions that do
+       not wait for the first reset (``signoff/pending``,
+       ``tau_top:gatesim``), a fault of the assertions, not of this fix.
+   * - R11
+     - closed
+     - ``+test=malformed`` passes in sign-off's bench (third full pass).
+   * - R12
+     - closed
+     - ``+test=workload`` at 2 lanes: ``FIGURE latency_cycles`` 367 against
+       384 and ``FIGURE event_cycles`` 336 against 336 (sign-off goals, third
+       full pass).
+   * - R13
+     - closed
+     - ``+test=core_reset`` and ``+test=axi_reset`` pass in sign-off's bench
+       (third full pass).
+   * - R14
+     - closed
+     - ``+test=early`` passes in sign-off's bench (third full pass), and
+       ``make model-test`` with ``early_start.json`` passes in CI.
+   * - R15
+     - closed
+     - ``make top-check`` on the placed top of the third full pass: the five
+       SRAMs stand at R0 with their pin edge west, and all 19 checks pass.
+   * - R16
+     - closed
+     - ``signoff run`` (power, ir) on the top counts each tile with its own
+       run's 10.89 mW, and ``make power-levels`` finds the macro load equal
+       to the eight tiles and five SRAMs (third full pass).
+   * - R17
+     - closed
+     - ``+test=commit`` passes in sign-off's bench (third full pass).
+   * - R18
+     - open
+     - As R8. On the routed top of the third full pass the ``axi_clk``
+       registers run 31.2 and 37.0 ps early against their ``clk`` partners at
+       SS (12.1 and 24.7 ps at FF), where placement parasitics had put them
+       within 13 ps.
+   * - R19
+     - closed
+     - ``make check-clocks`` on the routed top of the third full pass: the
+       ``clk`` registers lie within -27.5 and +33.7 ps of their mean at SS
+       and -32.4 and +39.6 ps at FF, and sign-off's hold at SS is met.
+   * - R20
+     - closed
+     - ``make top-check`` on the placed top of the third full pass: pin sides
+       pass, with ``clk`` on the north edge.
+   * - R21
+     - closed
+     - Sign-off's hold at FF meets on every SRAM input, and ``make
+       check-flat`` reads +3.7 ps on the SRAM inputs at FF (third full pass).
 
 Found sound
 -----------

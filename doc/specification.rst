@@ -599,61 +599,142 @@ The tile is a rectangle with a width to height ratio of 1:2. Its utilization
 is the standard-cell area of the placed database, after global placement and
 its repair and with taps included, over the core area. The core is sized so
 that this reads 52%, and ``make tile-check`` measures it. The routed figure
-is recorded beside it. The tile routes on M1 to M6. The 2-lane tile is
-expected at about 64 x 128 um (see Main sizes and margins).
+is recorded beside it. The tile routes on M1 to M6. The die is 63.882 x
+127.764 um with a core margin of 1.08 um on every side, and the core is
+61.722 um wide and 125.55 um high, a whole number of rows (see Main sizes and
+margins).
 
 A third of the tile's M6 tracks are kept for the top. They form three
-horizontal bands, each a ninth of the core height and centred in its third.
-The bands carry routing blockages inside the tile and stay open in its
-abstract. The tile's M6 power straps and its pins lie outside the bands.
+horizontal bands, each a ninth of the core height (13.95 um) and centred in
+its third, at 15.03 to 28.98, 56.88 to 70.83 and 98.73 to 112.68 um. The
+bands carry routing blockages inside the tile and stay open in its abstract.
+The tile's M6 power straps and its pins lie outside the bands.
 
 ::
 
-          north: configuration, tile_index, scan pins on M5
-     128 +---------------------------+---------------------------+
-         |          lane 0           |          lane 1           |
-         |=========== M6 band, a ninth of the height ============|
-         |                           |                           |
-         |=========== M6 band ===================================|
-         |                           |                           |
-         |=========== M6 band ===================================|
-         |                           |                           |
-         +-------------------------------------------------------+
-         | window, 16 column slices, eta 8t-4 (west) to 8t+11    |
-         | list and merge unit beside the chain pins             |
-       0 +-------------------------------------------------------+
-          south: row slice, offsets, chain, clk, rst_n on M5
+            north: configuration, tile_index, scan pins on M5
+   127.8 +-------------------------------+-------------------------------+
+         | lane 0                        | lane 1                        |
+   112.7 |=== M6 band 2, open to the top's wires ========================|
+    98.7 |===============================================================|
+         |                               |                               |
+    70.8 |=== M6 band 1 =================================================|
+    56.9 |===============================================================|
+         | stages 1 to 7 upward          | stages 1 to 7 upward          |
+    29.0 |=== M6 band 0 =================================================|
+    28.7 +-------------------------------+-------------------------------+
+    15.0 |===============================================================|
+         | window, 16 column slices, eta 8t-4 (west) to 8t+11            |
+         | list and merge unit beside the chain pins                     |
+       0 +---------------------------------------------------------------+
+            south: row slice, offsets, chain, clk, rst_n on M5
 
-The window lies across the south part of the tile in 16 column slices in eta
-order, west to east. Each slice stacks the 10 bits of each of the 9 rows in
-bit order. The lanes stand above the window, one vertical stripe per lane in
-lane order, with their pipeline registers in slices that follow their seed
-columns. The list and the merge unit sit at the south edge beside the chain
-pins. A script places and fixes the window and lane registers before global
-placement, and a check holds every one of them inside its slice in the final
+The window lies across the south 22% of the core in 16 column slices in eta
+order, west to east. Each slice stacks its window rows in order and the 10
+bits of each row in bit order. The lanes stand above the window, one vertical
+stripe per lane in lane order, with their pipeline registers stacked by
+stage inside the stripe. A lane tests the seed columns in turn (lane ``l``
+takes columns ``l``, ``l + LANES`` and so on, one in each slot), so a stripe
+follows its lane rather than one seed column. The list and the merge unit
+sit at the south edge beside the chain pins. ``flow/tile/slices.tcl`` places
+and fixes the window and lane registers before global placement, and
+``make check-slices`` holds every one of them inside its slice in the final
 database.
 
 The row-slice pins follow the window's columns, column ``j`` under slice
 ``j``. The other south pins fill the gaps between the columns: the chain input
 at the west end, then the cone offsets, the row strobes with clock and reset
 in the middle, the annulus offsets, and the chain output at the east end. The
-configuration, ``tile_index`` and scan pins sit on the north edge.
+configuration, ``tile_index`` and scan pins sit on the north edge. The pins
+of each edge are spread evenly between points 2 um from its corners, on M5.
+
+Slice placement
+~~~~~~~~~~~~~~~
+
+``flow/tile/slices.tcl`` runs as the flow's hook before global placement
+(``PRE_GLOBAL_PLACE_SKIP_IO_TCL``), after the floorplan has placed the tap
+cells. It finds everything it needs in the database:
+
+- the window registers, by their names under ``u_window``. Synthesis names
+  them after the window's output port and flattens them with row 0, column 0
+  in the highest word, so each name is decoded back to its row, column and
+  bit.
+- the lane pipeline registers, named ``g_lane[l].u_lane.stage<N>_<what>_q``,
+  grouped by lane and stage.
+- the rows of the core, and the places that tap cells already take in them.
+
+From the core and the registers it finds, it derives the slices. The window
+takes the rows below ``TILE_WINDOW_FRACTION`` (0.22) of the core height, 102
+rows up to 28.70 um. A window slice is the core width over the number of
+columns found, 61.722 / 16 = 3.858 um. A lane stripe is the core width over
+the number of lanes found, 61.722 / 2 = 30.861 um, from the window's top to
+the core's top. Inside a stripe each stage takes a band of rows in
+proportion to its register count, stage 1 at the bottom, and the last stage
+reaches the core's top.
+
+Inside a slice or band the registers are filled bottom row first, the
+window's in row and bit order and a lane's in name and bit order. Each row
+takes as many registers as are needed to fit them all into the box's rows,
+the rows in use are spread over the box's height, and each register is
+centred in an equal share of the row's width, or on the nearest free site
+where a tap stands. Every register is then fixed (``FIRM``), so global
+placement and the later steps build the rest of the logic around it. The
+script stops with an error when it finds no window or lane register, or no
+room in a box.
+
+The eighth lane stage drives the lane's outputs, and synthesis names its
+registers after those ports (``cand_*``). They and one register without a
+name, 17 in each lane, fall outside the name pattern and are left to the
+placer. ``make check-slices`` therefore holds each window register inside
+its column slice and each lane register of the pattern inside its lane's
+stripe.
+
+The slices of the tile that the second full pass built, and the third kept,
+as its placement log gives them:
+
+======================== ========= ======= ================ ================
+Slice                    Registers Per row x (um)           y (um)
+======================== ========= ======= ================ ================
+window column 0          50        1       1.08 to 4.94     1.08 to 28.70
+window column 1          70        1       4.94 to 8.79     1.08 to 28.70
+window columns 2 and 3   80 each   1       8.79 to 16.51    1.08 to 28.70
+window columns 4 to 11   90 each   1       16.51 to 47.37   1.08 to 28.70
+window columns 12 and 13 80 each   1       47.37 to 55.09   1.08 to 28.70
+window column 14         70        1       55.09 to 58.94   1.08 to 28.70
+window column 15         50        1       58.94 to 62.80   1.08 to 28.70
+lane stage 1             491       3       lane stripe      28.70 to 79.92
+lane stage 2             155       3       lane stripe      79.92 to 96.12
+lane stage 3             81        3       lane stripe      96.12 to 104.49
+lane stage 4             89        3       lane stripe      104.49 to 113.67
+lane stage 5             37        3       lane stripe      113.67 to 117.45
+lane stage 6             27        3       lane stripe      117.45 to 120.15
+lane stage 7             54        3       lane stripe      120.15 to 126.63
+======================== ========= ======= ================ ================
+
+Lane 0's stripe is 1.08 to 31.94 um and lane 1's 31.94 to 62.80 um, with the
+same stage bands. The outer window columns hold fewer registers, because a
+tower far from the seed columns is read only in the rows near the seed row,
+and synthesis removes the window rows that are never read (column 0, four
+towers from the nearest seed column, keeps only rows 4 to 8). In all, 1,280
+window registers and 1,868 lane registers are fixed.
 
 Top
 ~~~
 
-The top is a rectangle of 568.5 x 227.1 um, set from the placed tile. It
-routes signals to M7, with the power mesh on M7, M8 and M9.
+The top is a rectangle of 568.458 x 227.070 um, set from the tile's outline
+(see Main sizes and margins). It routes signals on M2 to M7, with the power
+mesh on M7, M8 and M9.
 
 ::
 
                   north: s_axi_*, clk, axi_clk, axi_rst_n, scan pins
     227 +-----------------------------------------------------------+
         | AXI slave, configuration and shadow registers             |
-    219 +------+--+------+--+------+--+-----  ...  -----+------+----+
+    218 +------+--+------+--+------+--+-----  ...  -----+------+----+
         |tile 0|  |tile 1|  |tile 2|  |                 |tile 7|    |
-        |64 x  |8 |      |8 |      |8 |       ...       |      |    |
-        |128 um|um|      |um|      |um|                 |      |    |
+        |63.9 x|7.|      |  |      |  |       ...       |      |    |
+        |127.8 |83|      |  |      |  |                 |      |    |
+        |um    |um|      |  |      |  |                 |      |    |
      91 +------+--+------+--+------+--+-----  ...  -----+------+----+
   west  |          +----+       +----+         +----+       +----+  | east
  tower_*| feeder   |<   | logic |<   |   ...   |<   | logic |<   |  |cand_*
@@ -673,39 +754,61 @@ built. The abstract has no transistors, so neither DRC nor LVS would see a
 turned macro, and ``make top-check`` holds every SRAM at R0. The router also
 finds no access point on the M4 pins of a turned macro, as the run record
 SRAM orientation at the top shows. The SRAMs, 84 um high, and their logic
-columns form a band about 90 um high. The feeder is placed at the west end of
+columns form a band 90.18 um high. The feeder is placed at the west end of
 the band next to the tower pins, and the candidate output at the east end
 next to the ``cand_*`` pins. The median selector and the row bus are placed
 in the band between them. The eight tiles sit above the band in one row in
-eta order, tile 0 at the west, with channels of 8 um (at most 10 um). A strip
-of 8 um along the north edge holds the AXI slave and the configuration
-registers beside the ``s_axi_*`` pins and feeds the tiles' north pins.
+eta order, tile 0 at the west, on a pitch of 71.712 um with channels of
+7.83 um (at most 10 um). A strip of 8.05 um along the north edge holds the
+AXI slave and the configuration registers beside the ``s_axi_*`` pins and
+feeds the tiles' north pins.
 
-===== ============ ============ ==================== ======================
-SRAM  Row bits     Eta columns  Read by tiles        Centre from west end
-===== ============ ============ ==================== ======================
-0     127:0        0 to 12      0, 1                 about 59 um
-1     255:128      12 to 25     1, 2, 3              about 173 um
-2     383:256      25 to 38     2, 3, 4              about 287 um
-3     511:384      38 to 51     4, 5, 6              about 400 um
-4     639:512      51 to 63     5, 6, 7              about 514 um
-===== ============ ============ ==================== ======================
+``flow/top/geometry.tcl`` computes every macro position from the die, the
+core and the tile's abstract, and ``flow/top/macros.tcl`` finds the tiles and
+SRAMs by name and places them there, fixed. Tile ``t`` stands at x = 1.296 +
+71.712 t um, with its south edge on the highest row boundary that leaves the
+strip above it (90.72 um). SRAM ``k`` is centred at ``(2k + 1) / 10`` of the
+tile row, from tile 0's west edge to tile 7's east edge, snapped to the
+0.432 um grid, and stands on the core's south edge, rounded up to the M4
+track grid (0.576 um) so that its M4 pins lie on tracks. The macro placement
+stops with an error if an outer tile would leave a row narrower than 5.4 um
+at the core's edge.
 
-The centres put SRAM ``k`` under eta ``12.8k + 6.4`` on a tile pitch of about
-72 um per eight columns. They are given for a 64 um tile and move with the
-placed tile's width.
+===== ============ ============ ==================== ================ ==============
+SRAM  Row bits     Eta columns  Read by tiles        x (um)           Centre (um)
+===== ============ ============ ==================== ================ ==============
+0     127:0        0 to 12      0, 1, 2              49.680           58.040
+1     255:128      12 to 25     1, 2, 3              162.864          171.224
+2     383:256      25 to 38     2, 3, 4, 5           276.048          284.408
+3     511:384      38 to 51     4, 5, 6              389.232          397.592
+4     639:512      51 to 63     5, 6, 7              502.416          510.776
+===== ============ ============ ==================== ================ ==============
+
+A tower that straddles two SRAMs (towers 12, 25, 38 and 51) is read from
+both, so tile 2 reads the low bits of tower 12 from SRAM 0 and tile 5 those
+of tower 38 from SRAM 2. The positions follow from the tile's width and move
+with it.
+
+The pins are placed by ``flow/top/pins.tcl``, which finds the ports by name
+and spreads each group on its edge on the layer's tracks, M4 on the west and
+east edges and M5 on the north and south edges.
 
 ============ ================================================================
 Top edge     Pins
 ============ ================================================================
 west         ``tower_valid``, ``tower_start``, ``tower_data``, ``rst_n``
-             (323), beside the feeder
-east         ``cand_valid``, ``cand_last``, ``cand_data`` (34)
-north        ``s_axi_*``, ``clk``, ``axi_clk``, ``axi_rst_n`` (109), ``scan_enable``,
-             and ``scan_in`` and ``scan_out`` of chains 15 to 176 (324),
-             each tile's chains above that tile
+             (323), beside the feeder, between the south edge and the tile
+             row
+east         ``cand_valid``, ``cand_last``, ``cand_data`` (34), between the
+             south edge and the tile row
+north        ``s_axi_*``, ``clk``, ``axi_clk``, ``axi_rst_n`` (109),
+             ``scan_enable``, and ``scan_in`` and ``scan_out`` of chains 15
+             to 176 (324). The AXI pins, both clocks, ``axi_rst_n``,
+             ``scan_enable`` and chains 15 and 16 stand over the channel
+             between tiles 3 and 4, each tile's chains over that tile
 south        ``scan_in`` and ``scan_out`` of the band's chains 0 to 14 (30),
-             under the tiles whose stretch of the band they serve
+             chains ``2t`` and ``2t + 1`` under tile ``t``, clear of the
+             SRAMs
 ============ ================================================================
 
 Clock distribution
@@ -721,6 +824,9 @@ chain of delay buffers behind each tap that stands in for the tile's
 insertion delay, and a local tree for the registers of each column of the
 band. ``flow/top/clock_spine.tcl`` builds the first two before the tree
 builder runs, and the tree builder builds only the local trees.
+``flow/top/post_cts.tcl`` then moves the leaf drivers, trims the chains,
+hangs the SRAMs on the tree, orders the scan chains by local tree and
+repairs timing.
 
 ::
 
@@ -735,60 +841,101 @@ builder runs, and the tree builder builds only the local trees.
         +---+----+        +---+----+    |    +----  ...  --+
             +--------+--------+         |
                      +-------mid--------+------- mid ------ ...
-       tap 0 ... tap 7 on the spine, each with its chain, clock gates,
-       local tree of the band registers below its tile, and SRAM driver
+       tap 0 ... tap 7 on the spine, each with the chains of its local
+       trees, clock gates and SRAM, the SRAM's driver at the SRAM's pins
 
 Trunk and spine
 ~~~~~~~~~~~~~~~
 
 ``clk`` enters on the north edge beside ``axi_clk``, above the channel
-between tiles 3 and 4. A trunk of buffers, one every 60 um at most, runs down
-the channel to the root at the middle of the band's top edge, between the
-SRAMs' top and the tile row. From the root the spine runs east and west along
-that gap and splits three times, with a repeater halfway along each half, so
-that each of the eight taps stands under its tile's ``clk`` pin at the same
-wire length from the root (3.5 tile pitches, about 250 um). The spine's
-buffers are ``BUFx16f`` and the taps ``BUFx12f``, at places computed from the
-tile pins, so the eight tile pins are clocked within a few picoseconds of
-each other.
+between tiles 3 and 4. A trunk of buffers, one every 60 um at most
+(``TOP_TRUNK_STEP``), runs down the channel to the root at the middle of the
+band's top edge, five buffers in all. The spine lies in the 6.1 um gap
+between the SRAMs' top and the tile row (y = 87.65 um). From the root it
+runs east and west and splits three times, with a repeater halfway along
+each half, so that each of the eight taps stands under its tile's ``clk``
+pin at the same wire length from the root (3.5 tile pitches, 251 um). The
+spine's buffers are ``BUFx16f`` and the taps ``BUFx12f``, at places computed
+from the tile pins, so the eight tile pins are clocked within a few
+picoseconds of each other.
 
-Each tap drives its tile's ``clk`` pin directly, a few microns above it.
+Each tap drives its tile's ``clk`` pin directly, about 3 um below it.
 
 Column chains and local trees
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every band register belongs to the column of the nearest tap. The column's
+Every band register belongs to the column of the nearest tap, and every
+register above the middle of the tile row to the strip. The column's
 free-running registers hang on a local tree that the tree builder builds from
-a root buffer. A clock gate whose registers lie in several columns is cloned,
-one gate per column with the same enables, and every gate is placed beside
-its column's tap, so that its registers form a local tree of that column. The
-tower input registers and the candidate output registers are thus local
-trees of the end columns, like any other. The ``clk`` registers of the north
-strip and their two gates form local trees of the root, and reach up the
-channel between tiles 3 and 4 from there.
+a root buffer. A clock gate goes to the column that holds most of its
+registers. Each other column that holds at least 8 of them
+(``TOP_GATE_CLONE_MIN``) gets a clone of the gate with the same enables, and
+those registers move to the clone. Every gate is placed beside its column's
+tap, so that its registers form a local tree of that column. The tower input
+registers and the candidate output registers are thus local trees of the
+end columns, like any other. The ``clk`` registers of the north strip and
+their two gates form local trees of the root, and reach up the channel
+between tiles 3 and 4 from there. In the third full pass the 14 gates of the
+top took 18 clones, and the distribution held 39 local trees.
 
 Each local tree root, each gate and each SRAM starts from a chain of
-``BUFx4`` delay buffers of its own, which stands beside its tap and stands in
-for the tile's insertion delay. Because no two of them share a chain, the
-length of one does not change the delay of another.
+``BUFx4`` delay buffers of its own, 14 long (``TOP_CHAIN_LENGTH``), which
+is placed in rows beside its tap and stands in for the tile's insertion
+delay. A root starts on node 8 and a gate on node 7 (``TOP_CHAIN_GUESS``)
+until the trim moves it. Because no two of them share a chain, the length of
+one does not change the delay of another.
 
-After the tree is built, ``flow/top/clock_trim.tcl`` times it at SS with
-placement parasitics and moves each root and gate to the chain node that
-brings the mean clock arrival of its registers nearest to that of the tiles'
-registers, taken as the mean arrival at the tiles' pins plus the middle of
-the tile's insertion delay with the 5% late derate. A chain step is 23 to
-25 ps at SS, so each root and gate then takes the size (``BUFx4`` to
-``BUFx24`` for roots, ``ICGx1`` to ``ICGx5`` for gates) that lands its
-registers nearest to the target. The nodes beyond the one in use are removed.
+The tree builder clusters the leaves of the local trees at most 12 registers
+to a leaf (``TOP_LEAF_CLUSTER_SIZE``) within 20 um
+(``TOP_LEAF_CLUSTER_DIAMETER``). Left to the buffer's load limit alone, the
+third full pass's leaves reached 19 registers over 34 um, and 65 clock pins
+around SRAM 1 saw up to 99 ps of slew at TT against 60.
+
+The tree builder also puts a leaf's driver at a point of its own topology,
+which around the SRAMs, where registers stand in clumps, lay up to 34 um
+from the registers it drives. ``flow/top/clock_leaves.tcl`` therefore takes
+every clock buffer whose output drives registers alone and moves it to the
+median of its registers' clock pins when it stands farther than 8 um
+(``TOP_LEAF_REACH``, the x and y distances added) from that point. The long
+wire is then the one into the buffer, which carries a single input pin. The
+moved buffers are legalized before the trim, so that the trim times them
+where they stand.
+
+Chain trim
+~~~~~~~~~~
+
+After the leaves are moved, ``flow/top/clock_trim.tcl`` times the tree at SS
+with placement parasitics and moves each root and gate to the chain node
+that brings the mean clock arrival of its registers nearest to that of the
+tiles' registers, taken as the mean arrival at the tiles' pins plus the
+middle of the tile's insertion delay with the 5% late derate (273.5 ps). It
+does this twice, since a load's move changes its node's delay a little. A
+chain step is 23 to 26 ps at SS, so each root and gate then takes the size
+(``BUFx4`` to ``BUFx24`` for roots, ``ICGx1`` to ``ICGx5`` for gates) that
+lands its registers nearest to the target. The nodes beyond the one in use
+are removed (in the third full pass 260 chain buffers were kept and 356
+removed).
+
 The trim sees placement parasitics only. On the routed top of the third full
 pass, with extracted parasitics, the ``clk`` registers lay within 34 ps (SS)
 and 40 ps (FF) of their mean, the tiles' registers within 27 ps of it, and
 the ``axi_clk`` registers 31 to 37 ps early against their ``clk`` partners
 at SS, where the placement parasitics had put them within 13 ps.
 
-Each SRAM hangs on its own chain through a buffer, on the node that clocks it
-40 ps ahead of the mean of the registers that drive its inputs, because its
-inputs need 50 ps of hold.
+SRAM clocks
+~~~~~~~~~~~
+
+Each SRAM is clocked 40 ps (``TOP_SRAM_CLOCK_LEAD``) ahead of the mean
+arrival of the registers that drive its inputs, because its inputs need
+50 ps of hold. After the roots and gates are trimmed, the SRAM gets a chain
+of its own from the tap of the column that holds its clock pin. Its driver,
+a ``BUFx12f`` (``TOP_SRAM_CLOCK_BUFFER``), stands 3 um
+(``TOP_SRAM_CLOCK_GAP``) outside the SRAM's pin edge, level with its clock
+pin. The chain node drives the long wire to the driver, and the driver only
+the pin (25 fF). The driver's input is then moved, in two rounds, to the
+chain node that lands the SRAM's clock nearest to its goal. In the third
+full pass a ``BUFx4`` beside the chain drove the pin over up to 34 um of wire
+and took 104 ps of slew.
 
 ``axi_clk``
 ~~~~~~~~~~~
@@ -803,7 +950,8 @@ clocked through paths of the same cells and wire lengths, so that they track
 each other from SS to FF. The chain is trimmed to the same target as the
 others. A chain of small buffers at the port alone would match at SS but not
 at FF, where it runs about 70 ps early against the ``clk`` paths, because
-those have more of their delay in wire.
+those have more of their delay in wire. After routing, the ECO sets the
+crossing again on extracted parasitics (see Repair after routing).
 
 Why
 ~~~
@@ -840,6 +988,65 @@ for the paths between ``clk`` and ``axi_clk``, whose ports share no path.
 Both shrink only with the latency, of which the tile's insertion delay is a
 third.
 
+Repair after routing
+--------------------
+
+The top's flow repairs timing after the tree and after global routing, with
+the HB delay cells free for hold. What extraction after detailed routing
+still finds is repaired by an ECO on the routed database, which
+``make top-final`` runs between the flow's fill step and its final report.
+The ECO runs in three sessions, because ``extract_parasitics`` drops the
+detailed router's patches from the wires in memory. No session that
+extracts writes the database or routes, since a database written after
+extraction lost its ``Min_Area`` patches, and a detailed route after
+extraction met over 300,000 violations (run record Top ECO after routing).
+
+=================== ============================================================
+Session (log)       Work
+=================== ============================================================
+``eco.tcl``         Keeps the fill step's database as ``6_1_fill_pre_eco.odb``,
+(``6_eco``)         extracts it with the platform's rules, times both corners and
+                    chooses flavor swaps. Writes the SPEF, the figures and the
+                    list of swaps, and never the database.
+``eco_apply.tcl``   Reads the kept database afresh, makes the swaps and times
+(``6_eco_apply``)   them with the first session's SPEF. Repairs the hold, slew
+                    and capacitance misses that are left with buffers and
+                    resized cells, and routes the changed nets incrementally.
+                    Writes the result as the fill step's database.
+``eco_check.tcl``   Reads that database, extracts and times it again, and writes
+(``6_eco_check``)   ``6_eco.rpt`` with the figures before, after the swaps and
+                    after the repair.
+=================== ============================================================
+
+The first session first balances the crossing between ``clk`` and ``axi_clk``. Each direction's
+offset is the mean late arrival at SS of the capturing registers on the
+crossing paths minus that of the launching ones, as ``make check-clocks``
+measures it. Moving ``axi_clk`` later changes the two offsets by equal and
+opposite amounts, so the buffers of the ``axi_clk`` chain are swapped one at
+a time, from the end next to its local tree, to the flavor that moves
+``axi_clk`` the right way, as long as the worse of the two offsets shrinks.
+Then the cells of each failing setup path are made faster, up to three
+rounds, those of each failing hold path slower where setup allows (a round
+that breaks setup is undone), and the drivers of pins over their slew limit
+faster. The flavors of a cell share its footprint and pins, so no swap
+moves a cell or changes a wire, and the extracted parasitics still hold.
+
+The second session writes the swapped database and stops when no hold, slew
+or capacitance miss is left. Otherwise it removes the fill cells, opens
+incremental global routing, runs ``repair_design`` and then hold repair
+with a margin of 8 ps (``TOP_ECO_HOLD_MARGIN``, against the flow's 15 ps,
+because this timing is within a few picoseconds of sign-off's) and the
+flow's setup margin of 5 ps, with buffer removal barred so that every
+changed net carries a new or resized cell. It locks every other cell,
+legalizes the new and resized ones around them, destroys the wires of every
+net on a changed cell and closes the incremental global routing. Detailed
+routing then runs with the flow's settings. If it stops with ``DRT-1231`` (a
+pin without access), the nets it names lose their wires too and the route
+runs again, up to three times in all. The session stops with an error if
+any routing violation is left. It then places the fill cells again,
+connects the supplies and checks antennas. A setup miss that the swaps
+leave is not repaired here.
+
 Power
 -----
 
@@ -849,33 +1056,56 @@ levels add, the tile is given 0.5% and the top 2.5%.
 The tile has M1 and M2 rails, M5 straps and M6 straps between the bands. The
 M6 straps are its supply pins. The top's mesh on M7, M8 and M9 joins the
 tiles' M6 pins and, through M5 straps across each upright SRAM and M6 straps
-over it, the SRAMs' M4 supply bars. The top is fed from bump pads on M9,
-each given as several source points over its pad rather than one, because a
-single point per bump overstates the drop. Each SRAM is counted at 6 mW, its
-Liberty power at the workload (3.24 mW) and an allowance of 2.76 mW.
-Activity comes from the sustained workload of the top-level testbench.
+over it, the SRAMs' M4 supply bars. The top's supply pins are its M9 straps.
+The top is fed from bump pads on M9, each given as several source points
+over its pad rather than one, because a single point per bump overstates the
+drop. Each SRAM is counted at 6 mW, its Liberty power at the workload
+(3.24 mW) and an allowance of 2.76 mW. Activity comes from the sustained
+workload of the top-level testbench.
 
-============ ========= ============= ==========================================
-Layer        Width     Pitch per net Role
-============ ========= ============= ==========================================
-M1, M2       0.018 um  0.54 um       rails on every row
-M7           0.288 um  5.4 um        straps across the rows, one-cut stacks to
-                                     the rails, and the tiles' M6 pins
-M8, M9       2.0 um    5.4 um        mesh, 0.7 um between the nets' straps
-============ ========= ============= ==========================================
+======= ============ ========= ============= ==================================
+Grid    Layer        Width     Pitch per net Role
+======= ============ ========= ============= ==================================
+tile    M1, M2       0.018 um  0.54 um       rails on every row
+tile    M5           0.12 um   2.7 um        straps across the rows, the nets'
+                                             straps 0.072 um apart
+tile    M6           0.288 um  5.4 um        supply pins, in the four zones
+                                             outside the bands, 1 um clear of
+                                             each band
+SRAM    M5           0.12 um   2.16 um       seven straps across the M4 bars,
+                                             1.5 um clear of the pin edge
+SRAM    M6           0.288 um  5.4 um        straps over the macro to M7
+top     M1, M2       0.018 um  0.54 um       rails on every row
+top     M7           0.288 um  5.4 um        straps across the rows, one-cut
+                                             stacks to the rails, and the
+                                             tiles' M6 pins
+top     M8, M9       2.0 um    5.4 um        mesh, 0.7 um between the nets'
+                                             straps, M9 as the supply pins
+======= ============ ========= ============= ==================================
 
 The M7 pitch keeps every rail within about 5 um of a via stack of its net,
 also where the rows end at an SRAM's halo. On M9 every 16 um bump pad covers
 three straps of its net, so a pad's current does not run along a single
-strap. The drop was split over the grid's parts on the second full pass's
-layout by making one part ideal at a time: the rails, the stacks, M7 and the
-mesh each took 0.5 to 0.9% of its 2.93% (run record Top power grid and edge
-rows). The band's M3 to M6 carry no straps outside the SRAMs' own grids, so
-that the row bus keeps its tracks.
+strap. The via arrays from M2 and M6 up to M7 and from M8 to M9 take a wider
+cut pitch than the grid generator's default, whose V6 cuts break the DRC
+deck's spacing and whose V8 arrays fail sign-off's wire check. The drop was
+split over the grid's parts on the second full pass's layout by making one
+part ideal at a time: the rails, the stacks, M7 and the mesh each took 0.5
+to 0.9% of its 2.93% (run record Top power grid and edge rows). The band's
+M3 to M6 carry no straps outside the SRAMs' own grids, so that the row bus
+keeps its tracks.
 
-Before any layout the block's power was estimated at about 137 mW on
-490 x 160 um (1.75 W/mm^2), for 4 lanes and turned SRAMs. That estimate has
-not been redone for 2 lanes, half the event rate and the larger outline.
+``scripts/bump_sources.py`` places bump pads of 16 um on a 40 um
+checkerboard over the routed top, 14 columns by 6 rows centred on the die,
+VDD and VSS alternating. Each pad is moved along x onto the nearest M9 strap of
+its net, and it feeds the sign-off drop analysis at points 4 um apart on the
+three straps under it, 42 pads and 630 points a rail. The committed
+``signoff/tau_top.bumps.toml`` must equal the list that the routed top gives,
+which ``make signoff`` checks.
+
+The third full pass reads 0.69% (VDD) and 0.67% (VSS) at the top and 0.30%
+in the tile, about 1.0% per rail in all, at a power of 126.0 mW at the
+workload, typical corner (run record Third full pass).
 
 Main sizes and margins
 ----------------------
@@ -885,24 +1115,54 @@ Tile area
 
 The 4-lane tile, its core sized so that the placed database read 52%,
 measured 75.6 x 151.2 um. Scaling its area by the cell counts of the flow's
-synthesis, 26,976 against 36,873, puts the 2-lane tile at about 64 x 128 um. Its core
-is sized on the placed 2-lane database in the same way, and the measured
-outline is given in the run record of the placement, Placement at two lanes.
+synthesis, 26,976 against 36,873, put the 2-lane tile at about 64 x 128 um.
+Its core was then sized on the placed 2-lane database in the same way: a die
+63.882 um wide (1,183 sites of 0.054 um) reads 52.1% placed, against 51.4%
+at 64.26 um (run record Placement at two lanes). The die is twice as high,
+127.764 um. With the core margin of 1.08 um the core is 61.722 um wide and
+125.55 um high, 465 rows of 0.27 um.
 
-A window column slice is 64 / 16 = 4.0 um wide and holds 90 scan flops
-(``SDFHx1``, 1.35 um wide), two to a row, so it is at least 45 rows or
-12.2 um high before spreading.
+A window column slice is 61.722 / 16 = 3.858 um wide, room for two
+``SDFHx1`` (1.35 um) side by side. The window's 22% of the core height is
+102 rows, so the slice script puts the 90 registers of a full column one to
+a row and spreads them over the window's height. A lane stripe is 30.861 um
+wide, and stage 1, its largest, takes 491 registers three to a row.
 
 Top outline
 ~~~~~~~~~~~
 
-The row of tiles is ``8 * 64 + 7 * 8 = 568 um`` wide. With the tile pitch
-rounded to the 0.432 um grid and a margin of 1.296 um at each end, the top is
-568.5 um wide. The margin is smaller than the core inset and the tiles' row
-halo together (1.62 um), so no row is left between an outer tile and the
-core's edge, where it could miss the straps of one supply. The height is the SRAM band (90 um, holding the upright
-84 um SRAMs), the tiles (128 um), the AXI strip (8 um) and a core inset of
-0.54 um on each side, about 227 um. Both follow the placed tile's size.
+``scripts/top_outline.py`` derives the outline from the tile's abstract and
+four settings in ``flow/top/config.mk``:
+
+=================================== ==============================================
+Size                                Derivation
+=================================== ==============================================
+Tile pitch                          63.882 + 8.0 (``TOP_CHANNEL``) = 71.882 um,
+                                    rounded to 166 steps of the 0.432 um grid,
+                                    71.712 um
+Channel between tiles               71.712 - 63.882 = 7.830 um
+Width                               2 x 1.296 (``TOP_EDGE_MARGIN``) + 7 x 71.712
+                                    + 63.882 = 568.458 um, a whole number of
+                                    sites
+Height                              2 x 0.54 (core inset) + 90.0
+                                    (``TOP_BAND_HEIGHT``) + 127.764 + 8.0
+                                    (``TOP_STRIP_HEIGHT``) = 226.844 um, rounded
+                                    up to 841 rows, 227.070 um
+Core                                0.54 um inside the die on every side
+Tile row                            90.720 to 218.484 um, the highest row
+                                    boundary that leaves the strip above it
+Logic band                          0.54 to 90.72 um, 90.18 um high
+AXI strip                           218.484 to 226.53 um, 8.05 um high
+Spine gap                           SRAM top 84.576 um to the tile row,
+                                    6.144 um
+=================================== ==============================================
+
+The 0.432 um step is on both the site grid and the M5 track grid, so every
+tile's pins stay on tracks. The edge margin of 1.296 um, three steps, is
+smaller than the core inset and the tiles' row halo together
+(0.54 + 1.08 = 1.62 um), so no row is left between an outer tile and the
+core's edge, where it could miss the straps of one supply. The band's 90 um
+hold the upright 84 um SRAMs with the spine's gap above them.
 
 Row bus and logic band
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -919,8 +1179,8 @@ east of SRAM 0, 512 write bits cross, falling by 128 at each SRAM after it.
 The worst cut therefore carries about 720 wires. Over an upright SRAM, M1 to
 M4 are blocked, so such a cut is crossed on M6 over the SRAM, about
 ``84 / 0.064 = 1,310`` tracks before the SRAM's M6 power straps take their
-share, and on M4 and M6 in the 6 um above it. Over each tile the three M6
-bands give the top ``3 * 14.0 / 0.064 = 660`` more tracks.
+share, and on M4 and M6 in the 6.1 um gap above it. Over each tile the three
+M6 bands give the top ``3 * 13.95 / 0.064 = 654`` more tracks.
 
 Pin counts
 ~~~~~~~~~~
@@ -935,12 +1195,19 @@ tile north      configuration 52, ``tile_index`` 3, ``scan_enable``,        96
                 ``scan_in`` 20, ``scan_out`` 20
 SRAM pin edge   ``rd_out`` 128, ``wd_in`` 128, ``addr_in`` 8, ``clk``,      267
                 ``ce_in``, ``we_in``
+top west        ``tower_*`` 322, ``rst_n``                                  323
+top east        ``cand_*``                                                  34
+top north       AXI 106, both clocks, ``axi_rst_n``, ``scan_enable``,       434
+                ``scan_in`` and ``scan_out`` of 162 chains
+top south       ``scan_in`` and ``scan_out`` of 15 chains                   30
 =============== =========================================================== =====
 
-On the 64 um south edge the 329 pins are about 0.19 um apart, about four M5
-tracks (48 nm) per pin. The SRAM's 267 pins, 0.288 um apart within a bus, spread
-over the whole of its 84 um west edge, so each SRAM's registers need a logic
-column as tall as the SRAM beside that edge.
+The tile's south pins are spread over its width less 2 um at each corner,
+59.882 um, so they stand 0.182 um apart, about four M5 tracks (48 nm) per
+pin. The SRAM's 267 pins, 0.288 um apart within a bus, spread over the whole
+of its 84 um west edge, so each SRAM's registers need a logic column as tall
+as the SRAM beside that edge. The top's west pins stand 0.24 um apart on M4
+between the south edge and the tile row.
 
 Timing margins
 ~~~~~~~~~~~~~~

@@ -187,3 +187,70 @@ So incremental routing itself works here, and the 300,000 violations of the
 repair ECO come from its own sequence: incremental global routing opened
 before the repair, the placement locks, or the cleared guides. Which one was
 not found, and the probe did not run to its end.
+
+Routing fault found
+-------------------
+
+Both repair runs that met over 300,000 violations had extracted the design in
+the same session before they repaired and routed, and the one-buffer probe
+that routed normally had not. ``extract_parasitics`` drops the router's
+patches from the wires in memory, which is also what cost the first flavor
+ECO its ``Min_Area`` patches. A router that starts from patch-less wires
+finds markers all over the die.
+
+The ECO now runs in three sessions (``eco.tcl``, ``eco_apply.tcl``,
+``eco_check.tcl``). The first extracts, writes the SPEF and chooses the
+swaps, the second reads the routed database afresh, makes the swaps, reads
+the first session's SPEF for each corner and repairs, and the third
+extracts the result. Neither of the first two writes after an extraction.
+
+On the third pass's routed top (scratch folder, 6 threads, with the tile's
+synthesis running beside it), the second session repaired with 5 slew
+buffers and 4 hold buffers (margin 8 ps), legalized them (at most 27.5 um
+moved) and routed 18 nets::
+
+    [INFO RSZ-0038] Inserted 5 buffers in 5 nets.
+    [INFO RSZ-0032] Inserted 4 hold buffers.
+    eco: 18 nets touched, wires of 9 destroyed
+        Completing 10% with 0 violations.
+        Completing 20% with 102 violations.
+        Completing 100% with 529 violations.
+    [INFO DRT-0267] cpu time = 05:03:39, elapsed time = 01:02:13, memory = 20991.04 (MB)
+
+============================ ============================= ===================
+Figure                       Repair after an extraction    Repair, fresh read
+============================ ============================= ===================
+Violations at 20% of the     288,004 (second pass),        102
+first iteration              322,803 (third pass)
+Violations after the first   not reached                   530
+iteration
+Memory                       up to 20 GB at 30%            21 GB at the end
+============================ ============================= ===================
+
+The router's first iteration still swept the whole die, as its second one
+began to (10% in about 7 minutes). In the top's own detailed routing those
+two iterations took 24 and 27 minutes at 12 threads, so a repair ECO costs
+about as much as a second detailed route. The run was stopped in its second
+iteration to free the machine for the tile, so no repaired top has been
+routed to the end, filled and checked. The repair is kept, behind
+``TOP_ECO_REPAIR`` (off by default), and the fourth pass uses the swaps.
+
+Crossing by flavor
+~~~~~~~~~~~~~~~~~~
+
+The first session also measures the crossing between ``clk`` and ``axi_clk``
+on the extraction, as ``make check-clocks`` does, and swaps the buffers of
+the ``axi_clk`` chain to the flavor that moves ``axi_clk`` towards its
+partners, one at a time from the chain's end, while the worse offset
+shrinks. On the third pass's routed top::
+
+    eco: crossing at SS, clk registers +31.4 ps against axi_clk ones, axi_clk -37.4 ps against clk ones
+    eco: crossing with clk_chain_38_10 swapped, +17.4 and -23.4 ps
+    eco: crossing with clk_chain_38_9 swapped, +9.6 and -15.7 ps
+    eco: crossing with clk_chain_38_8 swapped, +1.9 and -8.0 ps
+    eco: crossing with clk_chain_38_7 swapped, -5.9 and -0.2 ps
+
+Its first figures equal ``make check-clocks`` on the same top (+31.2 and
+-37.0 ps). A first version read the clock arrivals between its path queries
+and crashed in ``sta::Properties::getProperty``, since an arrival query
+frees the paths. It now reads the paths' ends first.
