@@ -95,6 +95,7 @@ $(eval $(call stamp_rule,tile-floorplan,flow/tile/floorplan.mk flow/tile/floorpl
 $(eval $(call stamp_rule,tile-place,flow/tile/place.mk flow/tile/slices.tcl flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl))
 $(eval $(call stamp_rule,tile-cts,flow/tile/cts.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl))
 $(eval $(call stamp_rule,tile-route,flow/tile/route.mk))
+$(eval $(call stamp_rule,tile-final,flow/common/eco_lib.tcl flow/common/eco.tcl flow/common/eco_apply.tcl flow/common/eco_check.tcl))
 
 # synthesis
 $(TILE_SYNTH): $(STAMPS)/tile-synth.sha1
@@ -126,8 +127,14 @@ $(TILE_ROUTE): $(TILE_GRT)
 	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final database, reports and GDS
-$(TILE_FINAL): $(TILE_ROUTE)
-	$(TILE_ORFS) do-finish
+# The ECO swaps flavors on the routed database (flow/common/eco.tcl), ahead of the final
+# report. The fourth pass's tile had one scan hop of 105 um at 0.329 ns of slew at SS.
+$(TILE_FINAL): $(TILE_ROUTE) $(STAMPS)/tile-final.sha1
+	$(TILE_ORFS) do-6_1_fill do-6_1_fill.sdc
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_apply.tcl RUN_LOG_NAME_STEM=6_eco_apply
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_check.tcl RUN_LOG_NAME_STEM=6_eco_check
+	$(TILE_ORFS) do-6_final.sdc do-6_report elapsed
 
 $(TILE_GDS): $(TILE_FINAL)
 	$(TILE_ORFS) do-gds

@@ -1034,7 +1034,7 @@ moves a cell or changes a wire, and the extracted parasitics still hold.
 The second session writes the swapped database and stops when no hold, slew
 or capacitance miss is left. Otherwise it removes the fill cells, opens
 incremental global routing, runs ``repair_design`` and then hold repair
-with a margin of 8 ps (``TOP_ECO_HOLD_MARGIN``, against the flow's 15 ps,
+with a margin of 8 ps (``ECO_HOLD_MARGIN``, against the flow's 15 ps,
 because this timing is within a few picoseconds of sign-off's) and the
 flow's setup margin of 5 ps, with buffer removal barred so that every
 changed net carries a new or resized cell. It locks every other cell,

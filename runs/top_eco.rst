@@ -233,7 +233,7 @@ two iterations took 24 and 27 minutes at 12 threads, so a repair ECO costs
 about as much as a second detailed route. The run was stopped in its second
 iteration to free the machine for the tile, so no repaired top has been
 routed to the end, filled and checked. The repair is kept, behind
-``TOP_ECO_REPAIR`` (off by default), and the fourth pass uses the swaps.
+``ECO_REPAIR`` (off by default), and the fourth pass uses the swaps.
 
 Crossing by flavor
 ~~~~~~~~~~~~~~~~~~

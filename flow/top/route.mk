@@ -13,8 +13,9 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # second detailed route (its first iteration alone took 62 minutes at 6 threads, run
 # record Top ECO after routing). The flavor swaps always run. The repair's hold margin
 # is smaller than the flow's, because it times on extracted parasitics.
-export TOP_ECO_REPAIR ?= 0
-export TOP_ECO_HOLD_MARGIN = 8
+export ECO_REPAIR ?= 0
+export ECO_HOLD_MARGIN = 8
+export ECO_REPAIR_TCL = $(TOP_FLOW)/hold_cells.tcl
 
 # final report and GDS
 # The SRAM is an abstract without layout, and the tile's GDS comes from its own flow.

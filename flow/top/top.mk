@@ -67,7 +67,7 @@ $(eval $(call stamp_rule,top-floorplan,flow/top/floorplan.tcl flow/top/geometry.
 $(eval $(call stamp_rule,top-place,flow/top/place.mk flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl))
 $(eval $(call stamp_rule,top-cts,flow/top/cts.mk flow/top/clock_spine.tcl flow/top/clock_trim.tcl flow/top/clock_leaves.tcl flow/top/post_cts.tcl flow/top/scan_reorder.tcl flow/top/hold_cells.tcl $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB)))
 $(eval $(call stamp_rule,top-route,flow/top/route.mk flow/top/hold_cells.tcl))
-$(eval $(call stamp_rule,top-final,flow/top/pre_final.tcl flow/top/eco_lib.tcl flow/top/eco.tcl flow/top/eco_apply.tcl flow/top/eco_check.tcl flow/top/hold_cells.tcl $(TOP_TILE_GDS)))
+$(eval $(call stamp_rule,top-final,flow/top/pre_final.tcl flow/common/eco_lib.tcl flow/common/eco.tcl flow/common/eco_apply.tcl flow/common/eco_check.tcl flow/top/hold_cells.tcl $(TOP_TILE_GDS)))
 STAMPS := $(TILE_STAMPS)
 
 # The tile's views and GDS come from the tile flow's rules.
@@ -109,11 +109,11 @@ $(TOP_ROUTE): $(TOP_GRT)
 # the fill step's result, ahead of the final report.
 $(TOP_FINAL): $(TOP_ROUTE) $(TOP_STAMPS)/top-final.sha1
 	$(TOP_FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc
-	$(TOP_FLOW_MAKE) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TAU_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	$(TOP_FLOW_MAKE) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TAU_ROOT)/flow/top/eco_apply.tcl RUN_LOG_NAME_STEM=6_eco_apply || \
+	$(TOP_FLOW_MAKE) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TAU_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(TOP_FLOW_MAKE) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TAU_ROOT)/flow/common/eco_apply.tcl RUN_LOG_NAME_STEM=6_eco_apply || \
 	  (echo "top-final: the ECO's repair failed, see 6_eco_apply.log; the swaps alone are applied"; \
-	  $(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TAU_ROOT)/flow/top/eco_apply.tcl RUN_LOG_NAME_STEM=6_eco_swaps TOP_ECO_REPAIR=0)
-	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TAU_ROOT)/flow/top/eco_check.tcl RUN_LOG_NAME_STEM=6_eco_check
+	  $(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TAU_ROOT)/flow/common/eco_apply.tcl RUN_LOG_NAME_STEM=6_eco_swaps ECO_REPAIR=0)
+	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TAU_ROOT)/flow/common/eco_check.tcl RUN_LOG_NAME_STEM=6_eco_check
 	$(TOP_FLOW_MAKE) do-6_final.sdc do-6_report elapsed
 
 # The merge reads the tile's layout with the cells that the platform and the top's DEF

@@ -1,6 +1,6 @@
 # Top ECO: repair and incremental routing
 
-source $::env(TOP_FLOW)/eco_lib.tcl
+source [file join [file dirname [info script]] eco_lib.tcl]
 set results $::env(RESULTS_DIR)
 eco_load 6_1_fill_pre_eco.odb 6_1_fill_pre_eco.sdc
 set block [ord::get_db_block]
@@ -39,16 +39,17 @@ proc eco_write {note} {
 
 # Setup misses left after the swaps are not repaired here: buffering a setup path on a
 # routed top is left to the next run's repair (none was seen after the swaps so far).
-# TOP_ECO_REPAIR = 0 (the default, see route.mk) stops after the swaps, as does top.mk's
-# second try when a repair run failed.
+# Unless ECO_REPAIR is 1 (see the top's route.mk), the session stops after the swaps, as
+# does top.mk's second try when a repair run failed.
 if {[eco_misses $swapped {hold slew capacitance}] == 0} {
   eco_write "$count cells swapped between flavors, no cell added and no wire changed"
   exit
 }
-if {!$::env(TOP_ECO_REPAIR)} {
-  eco_write "$count cells swapped between flavors; the repair was not run (TOP_ECO_REPAIR = 0)"
+if {![env_var_equals ECO_REPAIR 1]} {
+  eco_write "$count cells swapped between flavors; the repair was not run (ECO_REPAIR = 0)"
   exit
 }
+source_env_var_if_exists ECO_REPAIR_TCL
 
 # note every cell and its master ahead of repair
 set masters [dict create]
@@ -66,7 +67,7 @@ eco_step_done "fill removal and global route start"
 # is barred, so that every changed net has a new or resized cell on it.
 repair_design -verbose
 eco_step_done "repair_design"
-repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -skip_buffer_removal -verbose
 eco_step_done "repair_timing -hold"
 

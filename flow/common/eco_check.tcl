@@ -1,6 +1,6 @@
 # Top ECO: timing of the result
 
-source $::env(TOP_FLOW)/eco_lib.tcl
+source [file join [file dirname [info script]] eco_lib.tcl]
 eco_load 6_1_fill.odb 6_1_fill.sdc
 eco_extract $::env(OBJECTS_DIR)/6_eco_post.spef
 set after [eco_figures after]

@@ -1,6 +1,6 @@
 # Top ECO: timing and flavor swaps
 
-source $::env(TOP_FLOW)/eco_lib.tcl
+source [file join [file dirname [info script]] eco_lib.tcl]
 set results $::env(RESULTS_DIR)
 
 # keep the routed database as it came from the fill step
@@ -50,8 +50,9 @@ proc eco_swap {inst order} {
 proc eco_path_cells {path} {
   set cells {}
   foreach point [get_property $path points] {
-    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [get_property $point pin]]]]
-    if {$inst eq "NULL"} continue
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$cell eq ""} continue
+    set inst [sta::sta_to_db_inst $cell]
     set master [[$inst getMaster] getName]
     if {[regexp {^(SDF|DFF|ICG)} $master] || [[$inst getMaster] isBlock]} continue
     if {[lsearch -exact $cells $inst] < 0} {
@@ -73,6 +74,9 @@ set ::eco_swaps {}
 # offset shrinks.
 proc eco_crossing_offsets {} {
   set offsets {}
+  if {[llength [get_clocks -quiet {clk axi_clk}]] != 2} {
+    return {}
+  }
   foreach {from to} {axi_clk clk clk axi_clk} {
     # Read the paths' ends before any arrival, whose search frees the paths.
     set ends {launches {} captures {}}
@@ -189,10 +193,13 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # strengthen the drivers of pins over their slew limit
+# A register may drive the pin too (a long scan hop); its faster flavor also shortens
+# its clock to output, so the swaps are undone if they break hold.
+set hold_before [sta::worst_slack_cmd min]
 sta::redirect_string_begin
 report_check_types -max_slew -violators -digits 4
 set text [sta::redirect_string_end]
-set swapped 0
+set slew_swaps {}
 foreach line [split $text \n] {
   if {![regexp {^\s*(\S+)\s.*\(VIOLATED\)\s*$} $line -> name]} continue
   set pin [get_pins -quiet $name]
@@ -200,13 +207,26 @@ foreach line [split $text \n] {
   set net [get_nets -quiet -of_objects $pin]
   if {$net eq ""} continue
   foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
-    if {$inst ne "NULL" && ![regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
-      incr swapped [eco_swap $inst $faster]
+    set cell [get_cells -quiet -of_objects $driver]
+    if {$cell eq ""} continue
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match ICG* [[$inst getMaster] getName]]} continue
+    set master [$inst getMaster]
+    if {[eco_swap $inst $faster]} {
+      lappend slew_swaps [list $inst $master]
     }
   }
 }
-puts "eco: $swapped slew drivers made faster"
+if {[llength $slew_swaps] > 0 && [sta::worst_slack_cmd min] < min(0.0, $hold_before)} {
+  foreach entry $slew_swaps {
+    lassign $entry inst master
+    $inst swapMaster $master
+    dict unset ::eco_swaps [$inst getName]
+  }
+  puts "eco: [llength $slew_swaps] slew drivers made faster and undone, they broke hold"
+} else {
+  puts "eco: [llength $slew_swaps] slew drivers made faster"
+}
 puts "eco: [dict size $::eco_swaps] cells swapped in all"
 dict for {name change} $::eco_swaps {
   puts "eco: swap $name $change"
@@ -216,7 +236,7 @@ eco_step_done "flavor swaps"
 # hand the swaps to eco_apply.tcl
 set file [open $::env(OBJECTS_DIR)/6_eco_swaps.txt w]
 dict for {name change} $::eco_swaps {
-  puts $file "$name [lindex $change 1]"
+  puts $file [list $name [lindex $change 1]]
 }
 close $file
 set swapped [eco_figures swapped]

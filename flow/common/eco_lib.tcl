@@ -18,7 +18,6 @@ proc eco_load {odb sdc} {
   if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
   }
-  source $::env(TOP_FLOW)/hold_cells.tcl
   # The platform gives M8 and M9 no resistance. These are the extraction rules'
   # values, as in the final report.
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
