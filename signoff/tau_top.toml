@@ -81,3 +81,16 @@ input_ns = [0.0, 0.100]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.100]
+
+# The release's views, written by make handoff, against the ones just built
+[[rebuilt]]
+committed = "views/tau_top.lef"
+built = "build/handoff/tau_top.lef"
+
+[[rebuilt]]
+committed = "views/tau_top_slow.lib"
+built = "build/handoff/tau_top_slow.lib"
+
+[[rebuilt]]
+committed = "views/tau_top_fast.lib"
+built = "build/handoff/tau_top_fast.lib"
