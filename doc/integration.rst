@@ -363,10 +363,10 @@ a0b1d19). They will be replaced after the next full run.
 Caveats
 -------
 
-- The macro is not signed off. Its run ended ``SIGNOFF OPEN`` with the hold
-  miss at FF, the clock pin slew and the data slew above, and gate-level
-  runs that stop at time 0 on tile assertions that do not wait for the first
-  reset. Each stands in ``signoff/pending`` with its cause.
+- The macro is not signed off. Its run of the fourth full pass left a hold
+  miss of 1.1 ps at FF on two tower inputs, 11 pins over the data slew
+  limit and 12 clock pins over the clock slew limit, each in
+  ``signoff/pending`` with its cause.
 - The SRAM has a typical timing view only. It is timed at both corners with
   its delays derated by 10%, so every figure that rests on it is an
   estimate: its read path, its input hold at FF, the paths through the

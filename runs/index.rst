@@ -36,6 +36,12 @@ top   same, after global route         global route +3.6              +15.0     
 top   same, after detailed route       detail route -25.5    -25.5    -8.1      0        457,926 um       third_pass.rst
 tile  third full pass                  sign-off     +0.8     0        +10.3     0        4,496 um2, 0 DRC second_pass.rst
 top   third full pass                  sign-off     +16.2    0        -7.1      0        3,812 um2, 0 DRC third_pass.rst
+top   ECO, repair on a fresh read      detail route                             0        530 violations   top_eco.rst
+tile  fourth full pass                 sign-off     +3.9     0        +8.7      0        4,495 um2, 0 DRC fourth_pass.rst
+top   fourth pass, leaves moved        clock tree   +5.1              +15.0              2,711 hold bufs  fourth_pass.rst
+top   same, after global route         global route                             0        3,017 hold bufs  fourth_pass.rst
+top   same, ECO extraction             detail route +16.4    0        -1.3      0        457,414 um       fourth_pass.rst
+top   fourth full pass                 sign-off     SETUP    0        -1.1      0                         fourth_pass.rst
 ===== ================================ ============ ======== ======== ========= ======== ================ ==========================
 
 The 64.26 um tile was only measured for its utilization (51.39%). Empty
