@@ -89,12 +89,18 @@ when it was stopped to leave the machine to sign-off.
 Sign-off
 --------
 
-The top's whole run (commit d76d148 with the build above, 8 jobs) gave:
+The top's whole run (commit d76d148 with the build above, 8 jobs, 73
+minutes) ended::
+
+    SIGNOFF FAIL tau_top (not signed off): 26 passed; failed: gatesim; open: slack, clocks, electrical; not applicable: frozen, antenna, faults, record
+
+DRC, LVS, routing, IR (0.71% and 0.95%), power (124.7 mW), the rebuilt views
+and the goals passed. Against the third pass:
 
 ============================== ======================== ========================
 Figure                         Third full pass          Fourth full pass
 ============================== ======================== ========================
-Setup, func SS                 +16.2 ps                 met
+Setup, func SS                 +16.2 ps                 +16.4 ps
 Hold, func FF                  -7.1 ps, 1 endpoint      -1.1 ps, 2 endpoints
 Clock pin slew, TT             98.6 ps on 65 pins       110.4 ps on 12 pins
 Data slew, SS                  6 pins, worst 0.380 ns   11 pins, worst 0.410 ns

@@ -41,7 +41,7 @@ tile  fourth full pass                 sign-off     +3.9     0        +8.7      
 top   fourth pass, leaves moved        clock tree   +5.1              +15.0              2,711 hold bufs  fourth_pass.rst
 top   same, after global route         global route                             0        3,017 hold bufs  fourth_pass.rst
 top   same, ECO extraction             detail route +16.4    0        -1.3      0        457,414 um       fourth_pass.rst
-top   fourth full pass                 sign-off     SETUP    0        -1.1      0                         fourth_pass.rst
+top   fourth full pass                 sign-off     +16.4    0        -1.1      0        3,870 um2, 0 DRC fourth_pass.rst
 ===== ================================ ============ ======== ======== ========= ======== ================ ==========================
 
 The 64.26 um tile was only measured for its utilization (51.39%). Empty

@@ -50,8 +50,13 @@ after routing), but it costs about a second detailed route and was not run
 in this pass. The top's gate-level runs now pass all 24 runs; the whole run
 still listed their old pending row, and sign-off fails a row with nothing
 under it, so that run ended `SIGNOFF FAIL` on that row alone. The row is
-removed. The other checks pass, setup, port register skew, static IR drop,
-the power grid, LVS and routing among them (see the table).
+removed. Its other 26 checks pass, setup (+16.4 ps at SS), port register
+skew, static IR drop, the power grid, LVS, routing, DRC and the rebuilt
+views among them (see the table). Its last line read:
+
+```
+SIGNOFF FAIL tau_top (not signed off): 26 passed; failed: gatesim; open: slack, clocks, electrical; not applicable: frozen, antenna, faults, record
+```
 
 Of the project's own checks, scan shift through every chain, the four-state
 run, the random starts, utilization, SLVT share, slice containment, the
@@ -62,7 +67,7 @@ against the bar of 1,600) and the clock report (the `clk` registers' spread,
 guard on three tile assertions (commit 1b761a5).
 
 The hand-off views are built by `make handoff` and read back by `make
-check-views`; the top's abstract and its SS and FF Liberty views are
+check-views`, which passed on this pass's views; the top's abstract and its SS and FF Liberty views are
 committed in `views/` and compared by sign-off's `rebuilt` check. The
 integration notes are in doc/integration.rst. Release 1.0 has not been
 made: it needs one `make signoff` from a clean checkout, which was not run.
@@ -72,8 +77,8 @@ made: it needs one `make signoff` from a clean checkout, which was not run.
 | Function | bit-exact against the reference model | every candidate word of the testbench runs matches, RTL and both levels' netlists from reset | `signoff run` (bench, gatesim) | met |
 | Latency, last beat to last word | 384 cycles at 2 lanes | 367 (workload), 373 (after a short event) | testbench `+test=workload`, `+test=early` | met |
 | Event spacing | 336 cycles at 2 lanes | 336 | testbench `+test=workload` | met |
-| Coverage | 90% of lines and branches at both levels | tile 100% and 97.2%; top 99.7% and 98.1% | `signoff run` (coverage) | met |
-| Mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 95%; top passes (survivors listed below) | `signoff run` (mutants) | met |
+| Coverage | 90% of lines and branches at both levels | tile 100% and 97.4%; top 99.7% and 98.2% | `signoff run` (coverage) | met |
+| Mutants | 85% of 30, 70% of 20 in control | tile 93.3% and 95%; top 86.7% and 80% (survivors in the run record Surviving mutants) | `signoff run` (mutants) | met |
 | Tile outline | at most 8,162 um2 | 63.882 x 127.764 um, 8,161.8 um2 | `signoff run` (goals) | met |
 | Tile setup and hold | met at SS and FF, both modes, 5% OCV | setup +3.9 ps (func, SS), hold +8.7 ps (func, FF) | `signoff run` on the tile | met |
 | Tile clock | port registers within 30 ps of the mean | latency 293 ps, skew 34 ps, port skew 22 ps (SS) | `signoff run` (clocks) | met |
@@ -88,12 +93,12 @@ made: it needs one `make signoff` from a clean checkout, which was not run.
 | Top setup and hold | met at SS and FF, both modes, 5% OCV | setup met (ECO extraction +16.4 ps, SS); hold -1.1 ps at FF on 2 of 12,288 endpoints | `signoff run` on the top (slack) | hold open, `signoff/pending` |
 | Top clock | port registers within 44.6 ps of the mean; clock pin slew 60 ps at TT | port skew met; clock pin slew 110.4 ps on 12 of 4,390 pins (65 in the third pass) | `signoff run` (clocks) | slew open, `signoff/pending` |
 | Top slew | Liberty's and the SDC's limits | 11 pins over 0.32 ns at SS, worst 0.410 ns | `signoff run` (electrical) | open, `signoff/pending` |
-| Top static IR drop | 2.5% per rail (the top's share), fed at 42 bump pads a rail | 0.69% VDD, 0.67% VSS (1.0% and 1.0% with the tile's 0.30%) | `signoff run` (ir) | met |
-| Top LVS | the GDS's metal traced to the cells' pins | 7 of 7 items pass (a first run, whose ECO had written the database without the router's patches, missed 5 M2 shapes and failed routing; fixed) | `signoff run` (lvs, routing) | met |
-| Top DRC | no class of marker beyond a stock block's | no marker beyond a stock block's rules (281,673 markers of the stock-block rules not judged) | `signoff run` (drc) | met |
+| Top static IR drop | 2.5% per rail (the top's share), fed at 42 bump pads a rail | 0.71% VDD, 0.95% VSS (1.05% and 1.29% with the tile's 0.34%) | `signoff run` (ir) | met |
+| Top LVS | the GDS's metal traced to the cells' pins | 7 of 7 items pass, 0 of 26,507 nets open, 0 shorts | `signoff run` (lvs, routing) | met |
+| Top DRC | no class of marker beyond a stock block's | no marker beyond a stock block's rules (281,007 markers of 20 stock-block rules not judged; 263 of 1,311 windows) | `signoff run` (drc) | met |
 | Top gate-level bench | every run passes on the synthesized and final netlists | 24 of 24 | `signoff run` (gatesim) | met (the run failed only its stale pending row, now removed) |
-| Top power | recorded | 126.0 mW (workload, typical): 87.1 mW in the eight tiles at their own run's 10.89 mW, 30.0 mW in the five SRAMs (16.2 mW by their Liberty and 2.76 mW allowance each), 8.9 mW in the top's own cells | `signoff run` (power) | recorded |
-| Tile current at the top | each tile counted with its own run's power | macro load 117.120 mW against 117.120 mW from the tile's run and the SRAMs at 6.0 mW each | `make power-levels` | met |
+| Top power | recorded | 124.7 mW (workload, typical), of which 115.9 mW in the eight tiles at their own run's 10.73 mW and the five SRAMs at 6.0 mW each | `signoff run` (power) | recorded |
+| Tile current at the top | each tile counted with its own run's power | macro load 115.859 mW against 115.859 mW from the tile's run and the SRAMs at 6.0 mW each | `make power-levels` | met |
 | Flat timing of the top with its eight tiles | setup and hold met at SS and FF | SS: setup +1.7 ps, hold +21.7 ps; FF: hold +4.1 ps; tile row inputs +101.6 ps (SS) and +16.6 ps (FF); SRAM inputs +34.5 ps (SS) and +4.1 ps (FF) | `make check-flat` | met |
 | Clock check (own report) | registers and tiles' registers within 44.6 ps of the mean; crossings within 30 ps | `clk` registers -49.4 to +38.9 ps from their mean at SS and -44.9 to +48.0 ps at FF (skew 88.3 and 92.9 ps against 89); tiles' registers -5.0 to +13.9 ps (SS) and +9.2 to +26.6 ps (FF) from it; crossings +2.0 and +6.9 ps at SS, +1.0 and -6.7 ps at FF | `make check-clocks` (extracted parasitics) | tiles and crossings met; spread open, `signoff/pending` |
 
