@@ -115,7 +115,10 @@ fails under::
     fail pending/*: nothing fails under the pending row tau_top:gatesim: remove the row
 
 The row is removed in ``signoff/pending``, which also carries the new
-figures of the other rows.
+figures of the other rows. With it removed, the check alone on the same
+build passed::
+
+    PASS  gatesim      24 of 24 items passed, 184 s
 
 The hold miss is a tower input whose register the ECO's own
 timing put at +0.7 ps after a flavor swap, 1.8 ps from sign-off's figure.

@@ -50,7 +50,8 @@ after routing), but it costs about a second detailed route and was not run
 in this pass. The top's gate-level runs now pass all 24 runs; the whole run
 still listed their old pending row, and sign-off fails a row with nothing
 under it, so that run ended `SIGNOFF FAIL` on that row alone. The row is
-removed. Its other 26 checks pass, setup (+16.4 ps at SS), port register
+removed, and `signoff run --only gatesim` on the same build then passed 24
+of 24 items. Its other 26 checks pass, setup (+16.4 ps at SS), port register
 skew, static IR drop, the power grid, LVS, routing, DRC and the rebuilt
 views among them (see the table). Its last line read:
 
