@@ -147,7 +147,15 @@ Crossing, ``clk`` to ``axi_clk``         +6.9 ps            -6.7 ps
 
 The crossing, open since the second pass, now passes. The spread of the
 ``clk`` registers grew from -27.5/+33.7 ps to -49.4/+38.9 ps at SS and now
-fails, as does their skew at FF.
+fails, as does their skew at FF. Grouped by the local tree that clocks them
+(a session on the final database with sign-off's SS extraction), the early
+end is the north strip's own tree (``clk_branch_strip``, 65 registers,
+-40.5 to -48.9 ps from the mean), and the late end lies inside the feeder's
+and event buffer's gated trees (up to +29.0 ps, ``u_gate_quad``). The strip's
+tree hangs on the trunk at the north edge like ``axi_clk``, whose registers
+extraction put 30 to 50 ps earlier than the placement parasitics the trim
+used, and which the ECO now balances by the flavor of its chain. The same
+balance applied to every local tree's chain would meet the strip.
 
 ``make check-hold`` counts 3,017 hold cells (2,584 ``HB4xp67``) against its
 bar of 1,600. ``make check-flat`` passes at both corners: setup +1.7 ps and
