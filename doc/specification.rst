@@ -1018,7 +1018,11 @@ Session (log)       Work
                     after the repair.
 =================== ============================================================
 
-The first session first balances the crossing between ``clk`` and ``axi_clk``. Each direction's
+The first session first balances the ``clk`` local trees: a tree whose
+registers' mean late arrival at SS lies more than 15 ps
+(``ECO_TREE_SLACK``) from that of all ``clk`` registers gets the buffers of
+its own chain swapped, from the chain's end, to the flavor that moves it
+towards the mean, while each swap brings it nearer. It then balances the crossing between ``clk`` and ``axi_clk``. Each direction's
 offset is the mean late arrival at SS of the capturing registers on the
 crossing paths minus that of the launching ones, as ``make check-clocks``
 measures it. Moving ``axi_clk`` later changes the two offsets by equal and

@@ -254,3 +254,30 @@ Its first figures equal ``make check-clocks`` on the same top (+31.2 and
 -37.0 ps). A first version read the clock arrivals between its path queries
 and crashed in ``sta::Properties::getProperty``, since an arrival query
 frees the paths. It now reads the paths' ends first.
+
+Local trees by flavor
+~~~~~~~~~~~~~~~~~~~~~
+
+The fourth pass's routed top read the ``clk`` registers -49.4 to +38.9 ps
+from their mean at SS, its early end the north strip's tree (run record
+Fourth full pass). The first session now balances every ``clk`` local tree
+the same way as the crossing: a tree whose registers' mean lies more than
+``ECO_TREE_SLACK`` (15 ps) from the mean of all ``clk`` registers gets the
+buffers of its own chain swapped from the chain's end while each swap brings
+it nearer, and the crossing is balanced after it. On a copy of the fourth
+pass's routed top (the ECO's own extraction, not sign-off)::
+
+    eco: tree of chain 35, 50 registers, -18.5 ps from the clk mean, now -7.2 ps
+    eco: tree of chain 5, 65 registers, -44.3 ps from the clk mean, now -14.3 ps
+    eco: tree of chain 1, 133 registers, +20.4 ps from the clk mean, now +13.7 ps
+    eco: tree of chain 19, 64 registers, +20.2 ps from the clk mean, now +13.0 ps
+    eco: tree of chain 11, 39 registers, -16.6 ps from the clk mean, now -7.0 ps
+    eco: crossing at SS, clk registers +29.2 ps against axi_clk ones, axi_clk -29.3 ps against clk ones
+    eco: crossing with clk_chain_36_8 swapped, +0.1 and -0.1 ps
+    eco: swapped slow setup worst 19.8 ps, 0 endpoints miss, 0.0 ps in all
+    eco: swapped fast hold worst 0.6 ps, 0 endpoints miss, 0.0 ps in all
+
+The strip's tree moved from -44.3 to -14.3 ps with 7 swaps in all, setup and
+hold kept their margins, and the crossing came back to within a picosecond
+with three ``axi_clk`` swaps. This was not carried through the final report
+and sign-off: the fourth pass's signed figures are from the ECO before it.

@@ -129,6 +129,94 @@ proc eco_axi_chain {} {
   return $cells
 }
 
+# balance the clk local trees by the flavor of their chains
+# The trim places each local tree with placement parasitics, and on the extraction of
+# the fourth full pass the north strip's tree came out 45 ps early. A tree whose
+# registers' mean late arrival at SS lies more than ECO_TREE_SLACK ps from that of all
+# clk registers gets the buffers of its own chain swapped, from the chain's end, to the
+# flavor that moves it towards the mean, while each swap brings it nearer.
+proc eco_chain_of {inst} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[regexp {^clk_chain_(\d+)_\d+$} [$driver getName] -> chain]} {
+      return [list $chain $driver]
+    }
+    set inst $driver
+  }
+  return ""
+}
+
+proc eco_mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set trees {}
+set chain_ends {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match ICG* [get_property $cell ref_name]]} continue
+  set found [eco_chain_of [sta::sta_to_db_inst $cell]]
+  if {$found eq ""} continue
+  lassign $found chain last
+  dict lappend trees $chain $pin
+  dict set chain_ends $chain $last
+}
+set tree_slack [expr {[env_var_exists_and_non_empty ECO_TREE_SLACK] ? $::env(ECO_TREE_SLACK) : 15.0}]
+if {[dict size $trees] > 0} {
+  set target [eco_mean_arrival [concat {*}[dict values $trees]]]
+  set moved 0
+  dict for {chain pins} $trees {
+    set offset [expr {[eco_mean_arrival $pins] - $target}]
+    if {abs($offset) <= $tree_slack} continue
+    set start $offset
+    set order [expr {$offset < 0 ? $slower : $faster}]
+    set inst [dict get $chain_ends $chain]
+    while {$inst ne "" && [string match "clk_chain_${chain}_*" [$inst getName]]} {
+      set master [$inst getMaster]
+      if {[eco_swap $inst $order]} {
+        set next [expr {[eco_mean_arrival $pins] - $target}]
+        if {abs($next) >= abs($offset)} {
+          $inst swapMaster $master
+          dict unset ::eco_swaps [$inst getName]
+          break
+        }
+        set offset $next
+        incr moved
+        if {abs($offset) <= $tree_slack} break
+      }
+      set input [[$inst findITerm A] getNet]
+      set inst ""
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set inst [$iterm getInst]
+        }
+      }
+    }
+    puts [format "eco: tree of chain %s, %d registers, %+.1f ps from the clk mean, now %+.1f ps" \
+      $chain [llength $pins] $start $offset]
+  }
+  puts "eco: $moved chain cells swapped to balance the clk local trees"
+}
+
 set offsets [eco_crossing_offsets]
 if {[llength $offsets] == 2} {
   lassign $offsets to_clk to_axi

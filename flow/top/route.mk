@@ -14,6 +14,9 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # record Top ECO after routing). The flavor swaps always run. The repair's hold margin
 # is smaller than the flow's, because it times on extracted parasitics.
 export ECO_REPAIR ?= 0
+# A clk local tree further than this from the clk registers' mean at SS (ps) is moved by
+# the flavor of its chain.
+export ECO_TREE_SLACK = 15
 export ECO_HOLD_MARGIN = 8
 export ECO_REPAIR_TCL = $(TOP_FLOW)/hold_cells.tcl
 
