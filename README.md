@@ -132,8 +132,11 @@ Known weaknesses
   clock pins over 60 ps at TT from 65 to 12, but leaves that the tree
   builder's H-tree spreads over up to 50 um remain.
 - The spread of the top's `clk` registers grew in the fourth pass to -49.4
-  to +48.0 ps (limit 44.5), while the tiles' registers and the crossings
-  moved into their limits. Which local trees moved was not analysed.
+  to +48.0 ps (limit 44.5), its early end the north strip's local tree,
+  while the tiles' registers and the crossings moved into their limits. The
+  ECO now balances every local tree by the flavor of its chain (the strip's
+  tree from -44.3 to -14.3 ps on a copy of that top, ECO extraction); that
+  step has not yet been through a sign-off run.
 - The top of the fourth pass was clocked on the tile's views from before
   the tile's flavor swap, which moved two table entries of one arc by
   0.008 ps. Its content stamp therefore differs, and `make` rebuilds the top
@@ -198,6 +201,14 @@ It runs, at both levels, `signoff run --only lock,design,bench,coverage,mutants`
 the reference model's test, the tile flow through placement with its
 floorplan and scan check, and `signoff run --early` on the placed tile and on
 the top synthesized against the placed tile's views.
+
+CI (`.ci/run`, which installs what it needs and calls `make ci` with an
+empty home) passed on a clean clone of commit 1eef0a0 in 28 minutes, with
+other runs on the machine beside it (20 minutes alone on an earlier commit).
+Its functional half took 14 minutes, 13 of them in the tile's mutants, and
+its flow half 25, the tile's flow through placement and the early checks.
+The commits after 1eef0a0 change the ECO scripts, records and documents,
+which CI does not run.
 
 `make signoff` builds both levels to GDS, the tile's views (abstract LEF with
 the M6 bands open, Liberty at SS, TT and FF, each written in a session of its
