@@ -35,7 +35,10 @@ back (now written as Tcl lists). The third swapped the register to SLVT::
 The swap moved two table entries of one arc in each of the tile's Liberty
 views by 0.008 ps. The top's clock tree had already been built on the views
 before the swap, so its stamp no longer matches the views and a later
-``make`` rebuilds the top from its clock tree. The whole run of the tile
+``make`` rebuilds the top from its clock tree. The ECO's settings in the
+top's ``route.mk`` were also renamed (``ECO_*``) while its global routing
+ran, and its final stage ran the ECO scripts of commit d76d148 under their
+earlier paths in ``flow/top``. The whole run of the tile
 then read::
 
     SIGNOFF PASS tau_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
