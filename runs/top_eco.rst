@@ -279,5 +279,21 @@ pass's routed top (the ECO's own extraction, not sign-off)::
 
 The strip's tree moved from -44.3 to -14.3 ps with 7 swaps in all, setup and
 hold kept their margins, and the crossing came back to within a picosecond
-with three ``axi_clk`` swaps. This was not carried through the final report
-and sign-off: the fourth pass's signed figures are from the ECO before it.
+with three ``axi_clk`` swaps. The copy was then taken through the second and
+third sessions, and ``make check-clocks`` read it with the third session's
+extraction:
+
+======================================== =================== ===================
+Figure                                   Signed fourth pass  With the balance
+======================================== =================== ===================
+``clk`` registers from their mean, SS    -49.4 / +38.9 ps    -31.5 / +38.6 ps
+``clk`` registers from their mean, FF    -44.9 / +48.0 ps    -36.4 / +47.9 ps
+``clk`` skew, SS and FF (limit 89)       88.3 and 92.9 ps    70.0 and 84.2 ps
+Crossings, SS                            +2.0 / +6.9 ps      -0.2 / -0.1 ps
+Crossings, FF                            +1.0 / -6.7 ps      +0.4 / -8.5 ps
+======================================== =================== ===================
+
+SS now meets every verdict; at FF the late end (+47.9 ps, limit 44.5) stays,
+which lies inside the feeder's and event buffer's gated trees and not in one
+tree's mean. This was not carried through the final report and sign-off: the
+fourth pass's signed figures are from the ECO before it.

@@ -134,9 +134,10 @@ Known weaknesses
 - The spread of the top's `clk` registers grew in the fourth pass to -49.4
   to +48.0 ps (limit 44.5), its early end the north strip's local tree,
   while the tiles' registers and the crossings moved into their limits. The
-  ECO now balances every local tree by the flavor of its chain (the strip's
-  tree from -44.3 to -14.3 ps on a copy of that top, ECO extraction); that
-  step has not yet been through a sign-off run.
+  ECO now balances every local tree by the flavor of its chain: on a copy of
+  that top, `make check-clocks` then met every verdict at SS and missed
+  only the late end at FF (+47.9 ps, inside the gated trees). That step has
+  not yet been through a sign-off run.
 - The top of the fourth pass was clocked on the tile's views from before
   the tile's flavor swap, which moved two table entries of one arc by
   0.008 ps. Its content stamp therefore differs, and `make` rebuilds the top
