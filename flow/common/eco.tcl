@@ -256,10 +256,13 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # slow down failing hold paths where setup allows
+# ECO_HOLD_TARGET (ps, default 0) covers the gap between this extraction's timing and
+# sign-off's.
+set hold_target [expr {[env_var_exists_and_non_empty ECO_HOLD_TARGET] ? $::env(ECO_HOLD_TARGET) : 0.0}]
 set setup_before [sta::worst_slack_cmd max]
 for {set round 1} {$round <= 3} {incr round} {
   set swapped {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_target] {
     foreach inst [eco_path_cells $path] {
       set master [$inst getMaster]
       if {[eco_swap $inst $slower]} {

@@ -1,55 +1,175 @@
 # Top clock leaves
 
-# move leaf drivers to their registers
+# split wide leaves and move leaf drivers to their registers
 # The tree builder puts a leaf's driver at a point of its own topology, which near the
 # SRAMs lay up to 34 um from the registers it drives, and the far registers saw up to
-# 99 ps of slew at TT (third full pass). A driver farther than TOP_LEAF_REACH from the
-# median of its registers is moved there, so that the long wire carries one input
-# instead of the leaf's load.
+# 99 ps of slew at TT (third full pass). Moving each driver to the middle of its
+# registers (fourth full pass) left 12 clock pins over 60 ps at TT: their leaves
+# reached 25 to 57 um, some with registers on both sides of an SRAM, and a driver
+# whose middle fell inside an SRAM was legalized to the SRAM's edge, away from its
+# registers. Leaves with a dummy load were not moved at all, and one of them drove 10
+# registers from across SRAM 1, 57 um away (110 ps at TT, the worst pin).
+#
+# So a leaf whose registers span more than TOP_LEAF_SPAN (half perimeter of their box,
+# um) is split, along its longer side, at the widest gap between neighbouring
+# registers where that gap is a third of the span or more (an SRAM between them), or
+# else at the median; the halves are split again the same way, up to
+# TOP_LEAF_PARTS parts. Each new part gets a copy of the leaf's driver on the same
+# input net, so all parts keep the same depth in the tree. Then every driver farther
+# than TOP_LEAF_REACH from its registers' medoid (the register nearest to all the
+# others, which always stands in a row beside them) is moved there.
 
 set block [ord::get_db_block]
-set reach [expr {$::env(TOP_LEAF_REACH) * [$block getDbUnitsPerMicron]}]
-set moved 0
-set leaves 0
-set farthest 0
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {$::env(TOP_LEAF_REACH) * $dbu}]
+set span [expr {$::env(TOP_LEAF_SPAN) * $dbu}]
+set max_parts $::env(TOP_LEAF_PARTS)
+
+# half perimeter of the box around points {x y iterm}
+proc leaf_hpwl {points} {
+  set xs [lmap p $points {lindex $p 0}]
+  set ys [lmap p $points {lindex $p 1}]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+# split points into at most `parts` groups of a span of at most `span`
+proc leaf_split {points span parts} {
+  if {$parts < 2 || [llength $points] < 4 || [leaf_hpwl $points] <= $span} {
+    return [list $points]
+  }
+  set xs [lmap p $points {lindex $p 0}]
+  set ys [lmap p $points {lindex $p 1}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  set count [llength $sorted]
+  # the widest gap with two registers or more on each side
+  set cut [expr {$count / 2}]
+  set widest 0
+  for {set i 2} {$i <= $count - 2} {incr i} {
+    set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set at $i
+    }
+  }
+  if {$widest * 3 >= [leaf_hpwl $points]} {
+    set cut $at
+  }
+  set first [lrange $sorted 0 [expr {$cut - 1}]]
+  set second [lrange $sorted $cut end]
+  set share [expr {$parts / 2}]
+  concat [leaf_split $first $span [expr {$parts - $share}]] [leaf_split $second $span $share]
+}
+
+# the register nearest to all the others
+proc leaf_medoid {points} {
+  set best ""
+  set best_sum 0
+  foreach p $points {
+    lassign $p x y
+    set sum 0
+    foreach q $points {
+      set sum [expr {$sum + abs([lindex $q 0] - $x) + abs([lindex $q 1] - $y)}]
+    }
+    if {$best eq "" || $sum < $best_sum} {
+      set best [list $x $y]
+      set best_sum $sum
+    }
+  }
+  return $best
+}
+
+# the leaves: nets of a buffer that drives registers' clock pins only, and perhaps a
+# dummy load (clkload*) that the tree builder added to even out the leaves' loads; a
+# dummy load stays on the leaf's first part and moves with its driver
+set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver ""
-  set xs {}
-  set ys {}
+  set points {}
+  set dummies {}
   set others 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
       continue
     }
-    if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+    set inst [$iterm getInst]
+    if {[string match clkload* [$inst getName]]} {
+      lappend dummies $inst
+      continue
+    }
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
       incr others
       continue
     }
     lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
+    lappend points [list $x $y $iterm]
   }
-  if {$driver eq "" || $others > 0 || [llength $xs] == 0} continue
+  if {$driver eq "" || $others > 0 || [llength $points] == 0} continue
   if {![regexp {^BUF} [[$driver getMaster] getName]]} continue
-  incr leaves
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
-  set middle [expr {[llength $xs] / 2}]
-  set x [lindex $xs $middle]
-  set y [lindex $ys $middle]
-  lassign [$driver getLocation] left bottom
+  lappend leaves [list $net $driver $points $dummies]
+}
+
+# split the wide ones
+set split 0
+set copies 0
+set drivers {}
+foreach leaf $leaves {
+  lassign $leaf net driver points dummies
+  set groups [leaf_split $points $span $max_parts]
+  lappend drivers [list $driver [lindex $groups 0] $dummies]
+  if {[llength $groups] == 1} continue
+  incr split
+  set input [[$driver findITerm A] getNet]
+  set part 0
+  foreach group [lrange $groups 1 end] {
+    incr part
+    set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_part$part"]
+    set wire [odb::dbNet_create $block "[$net getName]_part$part"]
+    $wire setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $wire setNonDefaultRule [$net getNonDefaultRule]
+    }
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $wire
+    foreach p $group {
+      set iterm [lindex $p 2]
+      $iterm disconnect
+      $iterm connect $wire
+    }
+    lappend drivers [list $copy $group {}]
+    incr copies
+  }
+}
+
+# move the drivers to their registers
+set moved 0
+set farthest 0
+foreach entry $drivers {
+  lassign $entry driver points dummies
+  lassign [leaf_medoid $points] x y
   set master [$driver getMaster]
+  set placed [expr {[$driver getPlacementStatus] ne "NONE" && [$driver getPlacementStatus] ne "UNPLACED"}]
+  lassign [$driver getLocation] left bottom
   set distance [expr {abs($left + [$master getWidth] / 2 - $x) + abs($bottom + [$master getHeight] / 2 - $y)}]
-  if {$distance <= $reach} continue
-  set farthest [expr {max($farthest, $distance)}]
-  $driver setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-  $driver setPlacementStatus PLACED
+  if {$placed && $distance <= $reach} continue
+  if {$placed} {
+    set farthest [expr {max($farthest, $distance)}]
+  }
+  foreach inst [concat [list $driver] $dummies] {
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+  }
   incr moved
 }
 
 # legalize them ahead of the chain trim
-puts [format "clock leaves: %d of %d leaf drivers moved to their registers, the farthest from %.1f um" \
-  $moved $leaves [expr {$farthest / double([$block getDbUnitsPerMicron])}]]
+puts [format "clock leaves: %d of %d leaves split into %d more parts over %.0f um; %d of %d leaf drivers moved to their registers, the farthest from %.1f um" \
+  $split [llength $leaves] $copies [expr {$span / double($dbu)}] $moved [llength $drivers] [expr {$farthest / double($dbu)}]]
+global_connect
 detailed_placement

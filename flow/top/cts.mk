@@ -33,6 +33,11 @@ export TOP_LEAF_CLUSTER_DIAMETER = 20
 # A leaf driver farther than this from the middle of its registers (um) is moved there
 # before the chains are trimmed.
 export TOP_LEAF_REACH = 8
+# A leaf whose registers span more than this (half perimeter, um) is split, into at
+# most TOP_LEAF_PARTS parts, each with a copy of its driver (clock_leaves.tcl). In the
+# fourth full pass all 12 clock pins over 60 ps at TT hung on leaves of 25 to 57 um.
+export TOP_LEAF_SPAN = 30
+export TOP_LEAF_PARTS = 4
 
 # repair margins
 export HOLD_SLACK_MARGIN = 15

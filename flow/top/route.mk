@@ -2,8 +2,12 @@
 
 # routing
 # Global routing repairs slew, capacitance, setup and hold on the routed estimate, with
-# the HB delay cells free for hold as after the clock tree.
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/hold_cells.tcl
+# the HB delay cells free for hold as after the clock tree. Its repair_design takes a
+# wider slew margin (%) than placement's and splits wires longer than the length given
+# (um), since routed wires came out slower than the estimate (pre_route.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_route.tcl
+export TOP_ROUTE_SLEW_MARGIN = 30
+export TOP_ROUTE_MAX_WIRE = 120
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/connect_supplies.tcl
 export DETAILED_ROUTE_END_ITERATION = 64
 
@@ -18,6 +22,10 @@ export ECO_REPAIR ?= 0
 # the flavor of its chain.
 export ECO_TREE_SLACK = 15
 export ECO_HOLD_MARGIN = 8
+# Hold paths with less slack than this (ps) on the ECO's own extraction get slower
+# flavors. In the fourth full pass a path the swaps brought to +0.7 ps there read
+# -1.1 ps in sign-off.
+export ECO_HOLD_TARGET = 3
 export ECO_REPAIR_TCL = $(TOP_FLOW)/hold_cells.tcl
 
 # final report and GDS

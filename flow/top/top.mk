@@ -66,7 +66,7 @@ $(eval $(call stamp_rule,top-netlist,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1
 $(eval $(call stamp_rule,top-floorplan,flow/top/floorplan.tcl flow/top/geometry.tcl flow/top/macros.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl scripts/top_outline.py))
 $(eval $(call stamp_rule,top-place,flow/top/place.mk flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl))
 $(eval $(call stamp_rule,top-cts,flow/top/cts.mk flow/top/clock_spine.tcl flow/top/clock_trim.tcl flow/top/clock_leaves.tcl flow/top/post_cts.tcl flow/top/scan_reorder.tcl flow/top/hold_cells.tcl $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB)))
-$(eval $(call stamp_rule,top-route,flow/top/route.mk flow/top/hold_cells.tcl))
+$(eval $(call stamp_rule,top-route,flow/top/route.mk flow/top/pre_route.tcl flow/top/hold_cells.tcl))
 $(eval $(call stamp_rule,top-final,flow/top/pre_final.tcl flow/common/eco_lib.tcl flow/common/eco.tcl flow/common/eco_apply.tcl flow/common/eco_check.tcl flow/top/hold_cells.tcl $(TOP_TILE_GDS)))
 STAMPS := $(TILE_STAMPS)
 

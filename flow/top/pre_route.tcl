@@ -1,0 +1,19 @@
+# Top global routing: settings of the repair that follows it
+
+# hold cells as after the clock tree
+source $::env(TOP_FLOW)/hold_cells.tcl
+
+# repair_design after global routing
+# In the fourth full pass the repair on the global route's parasitics left 11 pins over
+# the 0.32 ns slew limit once routed and extracted: a tower input whose wire buffer,
+# beside the port, drove 196 um of wire to its register (0.410 ns), and the far end of
+# a placement buffer's net of 75 loads over 80 um (0.334 ns). Both had passed the 20%
+# margin of placement on the estimate. Here the repair takes a wider margin and splits
+# any wire longer than TOP_ROUTE_MAX_WIRE (um). The flow's procedure is replaced for
+# this stage only: global_route.tcl calls it right after this hook.
+set ::env(SLEW_MARGIN) $::env(TOP_ROUTE_SLEW_MARGIN)
+proc ::repair_design_helper {} {
+  puts "Perform buffer insertion and gate resizing..."
+  log_cmd repair_design -verbose -slew_margin $::env(SLEW_MARGIN) \
+    -max_wire_length $::env(TOP_ROUTE_MAX_WIRE)
+}
