@@ -80,13 +80,15 @@ STAMPS := $(BUILD)/stamps
 .PHONY: FORCE
 FORCE:
 
+# Each make that reads a stamp writes its own temporary file, since two makes side by
+# side (CI's branches) that shared one misread a half-written file as a change.
 define stamp_rule
 $(STAMPS)/$(1).sha1: FORCE
 	+@mkdir -p $(STAMPS)
-	+@sha1sum $(2) | sha1sum > $$@.new
-	+@if cmp -s $$@.new $$@; then rm $$@.new; \
-	elif [ ! -f $$@ ] && [ -f "$(3)" ]; then mv $$@.new $$@; touch -r $(3) $$@; echo "stamp: $(1) dated as $(notdir $(3))"; \
-	else mv $$@.new $$@; echo "stamp: inputs of $(1) changed"; fi
+	+@new=$$$$(mktemp $$@.XXXXXX); sha1sum $(2) | sha1sum > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; \
+	elif [ ! -f $$@ ] && [ -f "$(3)" ]; then mv $$$$new $$@; touch -r $(3) $$@; echo "stamp: $(1) dated as $(notdir $(3))"; \
+	else mv $$$$new $$@; echo "stamp: inputs of $(1) changed"; fi
 endef
 
 # The file list comes from designs/tau_tile.json, whose bench entries do not reach synthesis.

@@ -31,20 +31,33 @@ ci-function:
 	@echo "ci: lock, design, bench, coverage and mutants of the tile"
 	signoff run signoff/tau_tile.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_tile_function -j $(CI_CORES)
 
-# Tile through placement with its checks, then early sign-off of both levels. The top
-# is synthesized in a folder of its own against views of the placed tile.
+# Tile through placement, then three branches side by side (make -j3, each branch's
+# output kept together): the tile's floorplan and scan check, early sign-off of the
+# placed tile, and the placed tile's views with the top synthesized against them and its
+# early sign-off. The top is synthesized in a folder of its own. On a clean clone of
+# 1eef0a0 the branches ran one after another and took 7 of the flow half's 28 minutes.
 CI_VIEWS := $(BUILD)/tile/views_placed
 CI_TOP := $(BUILD)/ci_top
+.PHONY: ci-after-place ci-tile-check ci-tile-early ci-top-early
 ci-flow:
 	@echo "ci: tile synthesis, floorplan and placement"
 	$(MAKE) --no-print-directory tile-place NUM_CORES=8
+	$(MAKE) --no-print-directory -j3 --output-sync=target ci-after-place
+
+ci-after-place: ci-tile-check ci-tile-early ci-top-early
+
+ci-tile-check:
 	@echo "ci: tile floorplan, scan, placement and supply checks"
-	$(MAKE) --no-print-directory tile-check NUM_CORES=8
+	$(MAKE) --no-print-directory -j1 tile-check NUM_CORES=2
+
+ci-tile-early:
 	@echo "ci: early sign-off of the placed tile"
-	signoff run signoff/tau_tile.toml --early $(TILE_PLACE) --out $(SIGNOFF_OUT)/ci_tile_early -j 8
+	signoff run signoff/tau_tile.toml --early $(TILE_PLACE) --out $(SIGNOFF_OUT)/ci_tile_early -j 4
+
+ci-top-early:
 	@echo "ci: tile views and synthesis of the top"
-	$(MAKE) --no-print-directory tile-abstract NUM_CORES=8 TILE_VIEW_STAGE=3_place TILE_VIEWS=$(CI_VIEWS)
-	$(MAKE) --no-print-directory top-synth NUM_CORES=8 TOP_CORES=8 TILE_VIEW_STAGE=3_place TILE_VIEWS=$(CI_VIEWS) TOP_EARLY_VIEWS=$(CI_VIEWS) TOP_WORK=$(CI_TOP)
+	$(MAKE) --no-print-directory -j1 tile-abstract NUM_CORES=4 TILE_VIEW_STAGE=3_place TILE_VIEWS=$(CI_VIEWS)
+	$(MAKE) --no-print-directory -j1 top-synth NUM_CORES=8 TOP_CORES=8 TILE_VIEW_STAGE=3_place TILE_VIEWS=$(CI_VIEWS) TOP_EARLY_VIEWS=$(CI_VIEWS) TOP_WORK=$(CI_TOP)
 	@echo "ci: early sign-off of the synthesized top"
 	signoff run signoff/tau_top.toml --early $(CI_TOP)/results/asap7/tau_top/base/1_2_yosys.v -D views=$(CI_VIEWS) \
 	  --out $(SIGNOFF_OUT)/ci_top_early -j 8

@@ -11,9 +11,8 @@ gets the same review, and its findings are added here.
 In the table, ``+test=NAME`` is a run of the top-level testbench. Model cases
 live in ``tests/cases/model/`` and run with ``make model-test``. The
 floorplan checks run with ``make tile-check`` and ``make top-check``, and
-``signoff run`` names the sign-off groups. The figures of the layout rows
-come from the run records Second full pass, for the tile, and Third full
-pass, for the top.
+``signoff run`` names the sign-off groups. Each finding's state, with the
+run that decides it, is in the State table below.
 
 Findings
 --------
@@ -76,10 +75,23 @@ Findings
        register in its data fan-in with only combinational cells between,
        so a hop is two registers.
    * - R5
-     - open
-     - ``make check-hold`` counts 3,017 hold cells at the top against its bar
-       of 1,600 (``signoff/pending``, ``hold_buffers``). The SRAM and tile
-       inputs meet hold at FF in ``make check-flat`` (fourth full pass).
+     - serious
+     - Tile flops clocked about 85 ps after the top's, and SRAM inputs that
+       need 55 ps of hold, made about 800 row-bus and offset nets and 690 SRAM
+       inputs need hold delay at FF. That is about 7,000 buffers in the logic
+       band, outside the top's cell estimate.
+     - The top's tree balances to each tile's insertion delay from its routed
+       views, the SRAM clock pins are hung on the register tree after CTS, and
+       hold buffers are counted in the top's cells (Vavau-TAU specification,
+       section Clock distribution).
+     - ``clock_trim.tcl`` clocks each SRAM 40 ps ahead of its input
+       registers from a chain of its own (all five within 11 ps of their
+       targets), and ``make check-hold`` counts the top's hold cells. In the
+       third full pass: 2,859 after global routing (2,442 ``HB4xp67``),
+       none on SRAM inputs and 3 on tile inputs, against 10,254 ``BUFx2`` in
+       the second (run record Top clock distribution). Sign-off's hold at FF
+       meets on every SRAM and tile input, and misses by 7.1 ps on one tower
+       input (``signoff/pending``).
    * - R6
      - serious
      - At about 137 mW on 490 x 160 um (1.75 W/mm^2), a top fed from one point
@@ -107,11 +119,18 @@ Findings
        tile against 52% (52.26%) and record the routed figure beside it
        (58.55%).
    * - R8
-     - closed
-     - ``make check-clocks`` on the routed top of the fourth full pass: the
-       crossings read +2.0 and +6.9 ps at SS and +1.0 and -6.7 ps at FF
-       against 30 ps, after the ECO's flavor swap of one ``axi_clk`` chain
-       buffer.
+     - minor
+     - The ``axi_clk`` tree (about 100 ps) beside the ``clk`` tree (about 300
+       ps at the AXI strip) costs about 100 ps of hold delay on each
+       configuration bit and 200 ps of setup on the status paths.
+     - ``axi_clk`` takes a trunk like ``clk``'s and a chain and local tree
+       like the strip's ``clk`` registers, trimmed to the same target
+       (Vavau-TAU specification, section Clock distribution).
+     - ``make check-clocks`` reports the offset on the crossing register
+       pairs in both directions: +31.2 and -37.0 ps at SS, +12.1 and -24.7 ps
+       at FF with extracted parasitics in the third full pass (the SS pair
+       over its 30 ps, ``signoff/pending``), against -55.2 and -69.9 ps in
+       the second. ``signoff run`` times the paths, and they meet.
    * - R9
      - serious
      - With every input registered at its pin, a master holding ``bready`` high
@@ -125,10 +144,25 @@ Findings
        ``+test=axi_reset`` (an access in the first cycle after ``axi_rst_n``
        ends).
    * - R10
-     - closed
-     - Sign-off's gate-level runs of the top pass 24 of 24 from seed and
-       all-ones starts (fourth full pass), with the tile's assertions
-       waiting for the first reset; ``make gate-scan-top`` passes.
+     - serious
+     - A synchronous reset never reaches flops behind a closed clock gate. From
+       an all-ones start, stale lane entries (ET 4095, phi 127) reached the
+       list of the first event, and a core reset in mid-readout leaked old
+       seeds into the next event.
+     - Every clock gate's enable is forced on while its domain is in reset
+       (Vavau-TAU specification, section Resets).
+     - ``+test=core_reset``: a core reset in mid-readout followed by an event
+       checked against the model. ``make gate-xstate``, a four-state Icarus
+       run of the final netlists in which no control output is unknown after
+       reset, and ``make gate-random``, the same bench from random, all-ones
+       and all-zeros flop starts; both pass on the final netlists of both
+       levels (third full pass). ``signoff run`` runs the bench on the final
+       netlist (``gatesim``), which passes at the tile; at the top, whose
+       gate-level runs simulate the tile as its RTL, the random and all-ones
+       starts stop at time 0 on three tile assertions that do not wait for
+       the first reset. A guard passes all 24 of them but either changes the
+       tile's netlist or fails the design check (run record Tile assertions
+       before the first reset), so it stays open in ``signoff/pending``.
    * - R11
      - serious
      - A ``tower_start`` at beat 100 (a link error) left the event never read
@@ -223,15 +257,36 @@ Findings
        every register read back after each write, and the events up to the
        next commit keep the old set. Model cases ``config_commit.json``.
    * - R18
-     - closed
-     - As R8. The ECO measures the crossing on the extraction and swaps the
-       ``axi_clk`` chain's flavor (run record Top ECO after routing).
+     - serious
+     - Clock distribution review: with ``axi_clk`` behind a chain of 26
+       ``BUFx4`` at its port, the AXI registers met the ``clk`` registers at
+       SS but ran 77 ps early at FF, because a chain of small buffers speeds
+       up from SS to FF more than the ``clk`` paths, which carry more wire.
+       ``u_axi_regs.seed_threshold_q[1]`` into
+       ``active_seed_threshold_q[1]`` missed hold by 123.6 ps at FF before
+       repair. The two ports share no clock path, so every crossing bit
+       also carries the 5% derate on both whole latencies.
+     - ``axi_clk`` takes a trunk of the same buffers beside the ``clk``
+       trunk and a chain and local tree like the strip's ``clk`` registers
+       (Vavau-TAU specification, section Clock distribution). The hold
+       left by the derate is repaired on the data paths and counted.
+     - ``make check-clocks`` on the probe database (run record Top clock
+       distribution): crossing offsets -12.9 and -0.2 ps at SS, -22.0 and
+       +2.8 ps at FF, against +61.5 and -76.7 ps at FF before.
    * - R19
-     - open
-     - ``make check-clocks`` on the routed top of the fourth full pass: the
-       ``clk`` registers lie within -49.4 and +38.9 ps of their mean at SS
-       and -44.9 and +48.0 ps at FF, against 44.5 (``signoff/pending``,
-       ``clock_report``). Sign-off's hold at SS is met.
+     - serious
+     - Clock distribution review: with one chain per column, a clock gate
+       moved along the chain changed the delay of the nodes it passed.
+       Trim predictions missed by up to 67 ps, five gates ended 48 to 75 ps
+       from the target, and a scan hop from ``tail_data_q[496]`` into
+       ``g_bank[1].entry_q[1][36]/SI`` missed hold by 78 ps at SS.
+     - Every local tree root, gate and SRAM has a chain of its own, and the
+       trim sizes each root and gate after picking its node (Vavau-TAU
+       specification, section Clock distribution).
+     - ``make top-cts-probe``: every root and gate within 11 ps of its
+       target after sizing, the ``clk`` registers within -27/+31 ps of
+       their mean at SS and -31/+37 ps at FF (run record Top clock
+       distribution).
    * - R20
      - minor
      - Clock distribution review: the specification's table of top edges
@@ -287,10 +342,9 @@ Rows whose figures are not renewed below keep those of the third full pass.
        ``chain_registers`` check of ``make tile-check`` passes in CI.
    * - R5
      - open
-     - ``make check-hold`` counts 2,859 hold cells at the top against its bar
+     - ``make check-hold`` counts 3,017 hold cells at the top against its bar
        of 1,600 (``signoff/pending``, ``hold_buffers``). The SRAM and tile
-       inputs meet hold at FF in sign-off and in ``make check-flat`` (third
-       full pass).
+       inputs meet hold at FF in ``make check-flat`` (fourth full pass).
    * - R6
      - closed
      - ``signoff run`` (ir) at both levels, third full pass: 0.69% and 0.67%
@@ -300,21 +354,21 @@ Rows whose figures are not renewed below keep those of the third full pass.
      - ``make check-utilization``: 52.26% placed and 58.55% routed (third
        full pass).
    * - R8
-     - open
-     - ``make check-clocks`` reads the crossings at +31.2 and -37.0 ps at SS
-       against 30 ps on the routed top (``signoff/pending``,
-       ``clock_report``). Sign-off times the crossing paths, and they meet.
+     - closed
+     - ``make check-clocks`` on the routed top of the fourth full pass: the
+       crossings read +2.0 and +6.9 ps at SS and +1.0 and -6.7 ps at FF
+       against 30 ps, after the ECO's flavor swap of one ``axi_clk`` chain
+       buffer.
    * - R9
      - closed
      - ``+test=axi_ready``, ``+test=axi_stall`` and ``+test=axi_reset`` pass
        in sign-off's bench (third full pass).
    * - R10
-     - open
-     - ``+test=core_reset`` passes, and ``make gate-xstate`` and ``make
-       gate-random`` pass on the final netlists of both levels. Sign-off's
-       gate-level runs of the top stop at time 0 on tile assertions that do
-       not wait for the first reset (``signoff/pending``,
-       ``tau_top:gatesim``), a fault of the assertions, not of this fix.
+     - closed
+     - Sign-off's gate-level runs of the top pass 24 of 24 from seed and
+       all-ones starts (fourth full pass), with the tile's assertions
+       waiting for the first reset, and ``make gate-xstate`` and ``make
+       gate-random`` pass on the final netlists of both levels.
    * - R11
      - closed
      - ``+test=malformed`` passes in sign-off's bench (third full pass).
@@ -344,16 +398,14 @@ Rows whose figures are not renewed below keep those of the third full pass.
      - closed
      - ``+test=commit`` passes in sign-off's bench (third full pass).
    * - R18
-     - open
-     - As R8. On the routed top of the third full pass the ``axi_clk``
-       registers run 31.2 and 37.0 ps early against their ``clk`` partners at
-       SS (12.1 and 24.7 ps at FF), where placement parasitics had put them
-       within 13 ps.
-   * - R19
      - closed
-     - ``make check-clocks`` on the routed top of the third full pass: the
-       ``clk`` registers lie within -27.5 and +33.7 ps of their mean at SS
-       and -32.4 and +39.6 ps at FF, and sign-off's hold at SS is met.
+     - As R8 (fourth full pass).
+   * - R19
+     - open
+     - ``make check-clocks`` on the routed top of the fourth full pass: the
+       ``clk`` registers lie within -49.4 and +38.9 ps of their mean at SS
+       and -44.9 and +48.0 ps at FF, against 44.55 ps (``signoff/pending``,
+       ``clock_report``).
    * - R20
      - closed
      - ``make top-check`` on the placed top of the third full pass: pin sides

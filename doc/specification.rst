@@ -893,13 +893,31 @@ around SRAM 1 saw up to 99 ps of slew at TT against 60.
 
 The tree builder also puts a leaf's driver at a point of its own topology,
 which around the SRAMs, where registers stand in clumps, lay up to 34 um
-from the registers it drives. ``flow/top/clock_leaves.tcl`` therefore takes
-every clock buffer whose output drives registers alone and moves it to the
-median of its registers' clock pins when it stands farther than 8 um
-(``TOP_LEAF_REACH``, the x and y distances added) from that point. The long
-wire is then the one into the buffer, which carries a single input pin. The
-moved buffers are legalized before the trim, so that the trim times them
-where they stand.
+from the registers it drives, and its leaves still reached 25 to 57 um in
+the fourth full pass. ``flow/top/clock_leaves.tcl`` takes every clock
+buffer whose output drives registers alone, or registers and one of the tree
+builder's dummy loads (``clkload*``, which even out the leaves' loads), and
+does two things:
+
+- A leaf whose registers span more than 30 um (``TOP_LEAF_SPAN``, half the
+  perimeter of their box) is split along its longer side, at the widest gap
+  between neighbouring registers where that gap is a third of the span or
+  more (an SRAM standing between them), or else at the median, and the
+  halves again, up to four parts (``TOP_LEAF_PARTS``). Each new part gets a
+  copy of the leaf's driver on the same input net, so every register keeps
+  its depth in the tree.
+- Each driver that stands farther than 8 um (``TOP_LEAF_REACH``, the x and y
+  distances added) from the medoid of its registers (the register nearest to
+  all the others) is moved there, with the leaf's dummy load. The medoid
+  always lies in a row among the registers; the median, used before, could
+  fall inside an SRAM, and its driver was then legalized to the SRAM's far
+  edge.
+
+The long wire is then the one into the buffer, which carries a single input
+pin. The moved buffers are legalized before the trim, so that the trim times
+them where they stand. On the fourth pass's clock tree database the step
+split 21 of 447 leaves and moved 81 drivers; three leaves of three
+registers stayed over 30 um (46 um at most).
 
 Chain trim
 ~~~~~~~~~~
@@ -992,7 +1010,13 @@ Repair after routing
 --------------------
 
 The top's flow repairs timing after the tree and after global routing, with
-the HB delay cells free for hold. What extraction after detailed routing
+the HB delay cells free for hold. The repair after global routing
+(``flow/top/pre_route.tcl``) takes a 30% slew margin
+(``TOP_ROUTE_SLEW_MARGIN``, against placement's 20%) and splits every wire
+longer than 120 um (``TOP_ROUTE_MAX_WIRE``): in the fourth full pass a tower
+input whose wire buffer drove 196 um of wire, and a net of 75 loads over
+80 um, passed the estimate and came out at 0.410 and 0.334 ns once routed,
+against 0.32. What extraction after detailed routing
 still finds is repaired by an ECO on the routed database, which
 ``make top-final`` runs between the flow's fill step and its final report.
 The ECO runs in three sessions, because ``extract_parasitics`` drops the
@@ -1030,8 +1054,10 @@ opposite amounts, so the buffers of the ``axi_clk`` chain are swapped one at
 a time, from the end next to its local tree, to the flavor that moves
 ``axi_clk`` the right way, as long as the worse of the two offsets shrinks.
 Then the cells of each failing setup path are made faster, up to three
-rounds, those of each failing hold path slower where setup allows (a round
-that breaks setup is undone), and the drivers of pins over their slew limit
+rounds, those of each hold path under +3 ps (``ECO_HOLD_TARGET``; in the
+fourth full pass a path that this extraction put at +0.7 ps read -1.1 ps in
+sign-off) slower where setup allows (a round that breaks setup is undone),
+and the drivers of pins over their slew limit
 faster. The flavors of a cell share its footprint and pins, so no swap
 moves a cell or changes a wire, and the extracted parasitics still hold.
 
