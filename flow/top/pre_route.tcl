@@ -11,7 +11,13 @@ source $::env(TOP_FLOW)/hold_cells.tcl
 # margin of placement on the estimate. Here the repair takes a wider margin and splits
 # any wire longer than TOP_ROUTE_MAX_WIRE (um). The flow's procedure is replaced for
 # this stage only: global_route.tcl calls it right after this hook.
+# With those two settings the fifth full pass still left 24 pins over the limit once
+# routed and extracted, all loads of one placement buffer's net (a BUFx6f with 76 loads
+# over 80 um, worst 0.364 ns against 0.250 ns on the placement estimate). The repair
+# also splits every net with more loads than TOP_ROUTE_MAX_FANOUT; clock nets are left
+# to the tree.
 set ::env(SLEW_MARGIN) $::env(TOP_ROUTE_SLEW_MARGIN)
+set_max_fanout $::env(TOP_ROUTE_MAX_FANOUT) [current_design]
 proc ::repair_design_helper {} {
   puts "Perform buffer insertion and gate resizing..."
   log_cmd repair_design -verbose -slew_margin $::env(SLEW_MARGIN) \

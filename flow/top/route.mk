@@ -3,11 +3,14 @@
 # routing
 # Global routing repairs slew, capacitance, setup and hold on the routed estimate, with
 # the HB delay cells free for hold as after the clock tree. Its repair_design takes a
-# wider slew margin (%) than placement's and splits wires longer than the length given
-# (um), since routed wires came out slower than the estimate (pre_route.tcl).
+# wider slew margin (%) than placement's, splits wires longer than the length given
+# (um) and nets with more loads than the fanout given, since routed wires came out
+# slower than the estimate (pre_route.tcl). In the fifth full pass 169 data nets had
+# more than 32 loads and 75 more than 48.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_route.tcl
 export TOP_ROUTE_SLEW_MARGIN = 30
 export TOP_ROUTE_MAX_WIRE = 120
+export TOP_ROUTE_MAX_FANOUT = 48
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/connect_supplies.tcl
 export DETAILED_ROUTE_END_ITERATION = 64
 
