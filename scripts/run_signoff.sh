@@ -24,16 +24,18 @@ step tile-signoff signoff run signoff/tau_tile.toml --record -j "$SIGNOFF_JOBS" 
 step top-layout $MAKE --no-print-directory signoff-top-layout
 wait
 step handoff $MAKE --no-print-directory handoff
-step top-signoff signoff run signoff/tau_top.toml --record -j "$SIGNOFF_JOBS"
 
-# own checks on the final databases and netlists
+# the top's sign-off beside the own checks on the final databases and netlists, which
+# read only the layout and the views; the power comparison reads both sign-off reports
+step top-signoff signoff run signoff/tau_top.toml --record -j "$SIGNOFF_JOBS" &
 step layout-checks $MAKE --no-print-directory checks
 step views $MAKE --no-print-directory check-views
-step power-levels $MAKE --no-print-directory power-levels
 step scan-tile $MAKE --no-print-directory gate-scan-tile
 step scan-top $MAKE --no-print-directory gate-scan-top
 step four-state $MAKE --no-print-directory gate-xstate
 step random-start $MAKE --no-print-directory gate-random
+wait
+step power-levels $MAKE --no-print-directory power-levels
 
 # summary
 passed=0
