@@ -97,7 +97,7 @@ to 103, so the two nets alternate every 2.7 um with 0.7 um between straps.
 The macro has no other supply pin. The tiles and SRAMs are fed through the
 macro's own mesh.
 
-The static IR drop was signed off with the macro fed from bump pads above
+The sign-off run computed the static IR drop with the macro fed from bump pads above
 these straps, and your bump map over the macro must give at least the same:
 
 - pads of 16 um on a 40 um checkerboard, 14 columns by 6 rows centred on the

@@ -6,43 +6,43 @@ with ideal clocks and placement parasitics, clock tree rows the flow's own
 timing after repair with placement parasitics, and sign-off rows the figures
 of ``signoff run``. Setup is at the slow corner, hold at the fast corner.
 
-===== ================================ ============ ======== ======== ========= ======== ================ ==========================
+===== ================================ ============ ======== ======== ========= ======== ================ ====================================
 Level Run                              Stage        WNS (ps) TNS (ps) Hold (ps) Overflow Area or note     Record
-===== ================================ ============ ======== ======== ========= ======== ================ ==========================
-tile  4 lanes, 75.6 um wide            placement    +96.5    0        +14.5     0        5,714 um2        lanes.rst
-tile  2 lanes, 64.26 um wide           placement                                         4,033 um2        placement.rst
-tile  2 lanes, 63.882 um wide          placement    +65.0    0        +14.4     0        4,036 um2        placement.rst
-top   tile stand-in views              placement    +8.7     0                           3,517 um2        sram_orientation.rst
-top   tile's own views                 placement    -129.7   -1,049.0 -12.7              3,622 um2        placement.rst
-top   ENABLE copied, pulses registered placement    -17.8    -68.9    -12.7     0        3,536 um2        placement.rst
-top   chains stitched, scan pins north placement                                         DPL-0036         scan_and_clocks.rst
-tile  first full pass                  sign-off     +5.4     0        +6.2      0        4,469 um2, 0 DRC first_pass.rst
-top   SRAMs on the nearest leaf        clock tree                     -280.2             3,817 hold ends  scan_and_clocks.rst
-top   SRAM taps by tap arrival         clock tree                     -346.6             chain overshoot  scan_and_clocks.rst
-top   chains from one buffer's delay   clock tree   +5.1              -110.8             7,940 hold bufs  first_pass.rst
-top   same, after global route         global route                             0                         first_pass.rst
-tile  second full pass                 sign-off     +0.8     0        +10.3     0        4,496 um2, 0 DRC second_pass.rst
-top   tree probe, stock settings       clock tree                     -761.7             626 tree cells   second_pass.rst
-top   gates and ports balanced         clock tree   +5.4              -86.3              10,254 hold bufs second_pass.rst
-top   same, after global route         global route                             0        525,375 um       second_pass.rst
-top   second full pass                 sign-off     -101.6   -2,032.0 -97.5     0        4,201 um2        second_pass.rst
-tile  first pass flow, rebuilt         clock tree                                        3,203 hold bufs  tile_hold_buffers.rst
-top   probe, chains per column         clock tree                     -107.2             1,984 hold ends  top_clock_distribution.rst
-top   probe, own chains, north clk     clock tree                     -81.5              1,744 hold ends  top_clock_distribution.rst
-top   third pass, distribution alone   clock tree   +5.3              +0.4               6,723 hold bufs  top_clock_distribution.rst
-top   same, after global route         global route -8.0              +10.6     0        7,675 hold bufs  top_clock_distribution.rst
-top   chains by tree, HB cells         clock tree   +5.2              +15.0              2,558 hold bufs  top_clock_distribution.rst
-top   same, after global route         global route +3.6              +15.0     0        2,859 hold bufs  top_clock_distribution.rst
-top   same, after detailed route       detail route -25.5    -25.5    -8.1      0        457,926 um       third_pass.rst
-tile  third full pass                  sign-off     +0.8     0        +10.3     0        4,496 um2, 0 DRC second_pass.rst
-top   third full pass                  sign-off     +16.2    0        -7.1      0        3,812 um2, 0 DRC third_pass.rst
-top   ECO, repair on a fresh read      detail route                             0        530 violations   top_eco.rst
-tile  fourth full pass                 sign-off     +3.9     0        +8.7      0        4,495 um2, 0 DRC fourth_pass.rst
-top   fourth pass, leaves moved        clock tree   +5.1              +15.0              2,711 hold bufs  fourth_pass.rst
-top   same, after global route         global route                             0        3,017 hold bufs  fourth_pass.rst
-top   same, ECO extraction             detail route +16.4    0        -1.3      0        457,414 um       fourth_pass.rst
-top   fourth full pass                 sign-off     +16.4    0        -1.1      0        3,870 um2, 0 DRC fourth_pass.rst
-===== ================================ ============ ======== ======== ========= ======== ================ ==========================
+===== ================================ ============ ======== ======== ========= ======== ================ ====================================
+tile  4 lanes, 75.6 um wide            placement    +96.5    0        +14.5     0        5,714 um2        Seed lanes per tile
+tile  2 lanes, 64.26 um wide           placement                                         4,033 um2        Placement at two lanes
+tile  2 lanes, 63.882 um wide          placement    +65.0    0        +14.4     0        4,036 um2        Placement at two lanes
+top   tile stand-in views              placement    +8.7     0                           3,517 um2        SRAM orientation at the top
+top   tile's own views                 placement    -129.7   -1,049.0 -12.7              3,622 um2        Placement at two lanes
+top   ENABLE copied, pulses registered placement    -17.8    -68.9    -12.7     0        3,536 um2        Placement at two lanes
+top   chains stitched, scan pins north placement                                         DPL-0036         Scan stitching and clock trees
+tile  first full pass                  sign-off     +5.4     0        +6.2      0        4,469 um2, 0 DRC First full pass
+top   SRAMs on the nearest leaf        clock tree                     -280.2             3,817 hold ends  Scan stitching and clock trees
+top   SRAM taps by tap arrival         clock tree                     -346.6             chain overshoot  Scan stitching and clock trees
+top   chains from one buffer's delay   clock tree   +5.1              -110.8             7,940 hold bufs  First full pass
+top   same, after global route         global route                             0                         First full pass
+tile  second full pass                 sign-off     +0.8     0        +10.3     0        4,496 um2, 0 DRC Second full pass
+top   tree probe, stock settings       clock tree                     -761.7             626 tree cells   Second full pass
+top   gates and ports balanced         clock tree   +5.4              -86.3              10,254 hold bufs Second full pass
+top   same, after global route         global route                             0        525,375 um       Second full pass
+top   second full pass                 sign-off     -101.6   -2,032.0 -97.5     0        4,201 um2        Second full pass
+tile  first pass flow, rebuilt         clock tree                                        3,203 hold bufs  Tile hold buffers after the clock tree
+top   probe, chains per column         clock tree                     -107.2             1,984 hold ends  Top clock distribution
+top   probe, own chains, north clk     clock tree                     -81.5              1,744 hold ends  Top clock distribution
+top   third pass, distribution alone   clock tree   +5.3              +0.4               6,723 hold bufs  Top clock distribution
+top   same, after global route         global route -8.0              +10.6     0        7,675 hold bufs  Top clock distribution
+top   chains by tree, HB cells         clock tree   +5.2              +15.0              2,558 hold bufs  Top clock distribution
+top   same, after global route         global route +3.6              +15.0     0        2,859 hold bufs  Top clock distribution
+top   same, after detailed route       detail route -25.5    -25.5    -8.1      0        457,926 um       Third full pass
+tile  third full pass                  sign-off     +0.8     0        +10.3     0        4,496 um2, 0 DRC Second full pass
+top   third full pass                  sign-off     +16.2    0        -7.1      0        3,812 um2, 0 DRC Third full pass
+top   ECO, repair on a fresh read      detail route                             0        530 violations   Top ECO after routing
+tile  fourth full pass                 sign-off     +3.9     0        +8.7      0        4,495 um2, 0 DRC Fourth full pass
+top   fourth pass, leaves moved        clock tree   +5.1              +15.0              2,711 hold bufs  Fourth full pass
+top   same, after global route         global route                             0        3,017 hold bufs  Fourth full pass
+top   same, ECO extraction             detail route +16.4    0        -1.3      0        457,414 um       Fourth full pass
+top   fourth full pass                 sign-off     +16.4    0        -1.1      0        3,870 um2, 0 DRC Fourth full pass
+===== ================================ ============ ======== ======== ========= ======== ================ ====================================
 
 The 64.26 um tile was only measured for its utilization (51.39%). Empty
 cells were not recorded. Cell areas include taps and exclude macros.

@@ -80,7 +80,7 @@ Hold endpoints failing before repair       1,744 in all
 
 Against the second full pass's tree on the same kind of probe, the
 ``clk`` registers' spread fell from 168 ps (807 to 975) to 58 ps, and every
-register now lies within the port skew bar of 44.6 ps of one mean at both
+register now lies within the port skew bar of 44.55 ps of one mean at both
 corners. The latest local tree is the tail registers of column 2, whose
 234 registers spread over 58 ps.
 

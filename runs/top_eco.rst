@@ -6,10 +6,14 @@ after its tree, since repair after global routing was skipped there, and the
 routed top missed hold at FF and the slew limit at SS. A scripted ECO stage
 was written to repair both on the routed database; its first version, below,
 repaired and routed again, and the present one swaps flavors only (section
-Third full pass). ``flow/top/eco.tcl`` runs between the
-flow's fill step and its final report, so ``make top-final`` runs
-``do-6_1_fill do-6_1_fill.sdc``, then the ECO through the flow's ``run``
-target (log ``6_eco.log``), then ``do-6_final.sdc do-6_report``.
+Third full pass). The ECO runs between the flow's fill step and its final
+report, so ``make top-final`` runs ``do-6_1_fill do-6_1_fill.sdc``, then the
+ECO through the flow's ``run`` target, then ``do-6_final.sdc do-6_report``.
+Its first version was one script, ``flow/top/eco.tcl`` (log ``6_eco.log``);
+the present stage is three scripts in ``flow/common`` that the tile's final
+stage runs too, ``eco.tcl``, ``eco_apply.tcl`` and ``eco_check.tcl``, each a
+session of its own (logs ``6_eco.log``, ``6_eco_apply.log`` and
+``6_eco_check.log``; section Routing fault found).
 
 The first version
 -----------------

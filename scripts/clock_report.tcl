@@ -138,7 +138,7 @@ foreach clock [get_clocks *] {
   lappend table [format "%-10s %-9s %7d %9.1f %9.1f %9.1f %9.1f" $name registers [llength $registers] $low $high $mean $skew]
   verdict "$name skew" [expr {$skew <= $skew_limit}] [format "%.1f ps at registers, limit %.1f" $skew $skew_limit]
   verdict "$name spread" [expr {$high - $mean <= $mean_limit && $mean - $low <= $mean_limit}] \
-    [format "registers %+.1f to %+.1f ps from their mean, limit %.1f" [expr {$low - $mean}] [expr {$high - $mean}] $mean_limit]
+    [format "registers %+.1f to %+.1f ps from their mean, limit %.2f" [expr {$low - $mean}] [expr {$high - $mean}] $mean_limit]
 
   # registers inside the tiles
   # A tile's registers are clocked at its pin's arrival plus the insertion delay that
@@ -177,7 +177,7 @@ foreach clock [get_clocks *] {
         note [format "%-10s tiles' registers at their pins plus %.1f ps, %+.1f to %+.1f ps from the registers' mean" \
           $name $delay $off_low $off_high]
         verdict "$name tiles" [expr {abs($off_low) <= $mean_limit && abs($off_high) <= $mean_limit}] \
-          [format "tiles' registers %+.1f to %+.1f ps from the top's mean, limit %.1f" $off_low $off_high $mean_limit]
+          [format "tiles' registers %+.1f to %+.1f ps from the top's mean, limit %.2f" $off_low $off_high $mean_limit]
       }
     }
   }

@@ -63,7 +63,7 @@ Of the project's own checks, scan shift through every chain, the four-state
 run, the random starts, utilization, SLVT share, slice containment, the
 chain trace and flat timing at SS and FF pass. The hold cell count (3,017
 against the bar of 1,600) and the clock report (the `clk` registers' spread,
--49.4 to +48.0 ps against 44.5) miss and stand in `signoff/pending`; the
+-49.4 ps at SS to +48.0 ps at FF against 44.55) miss and stand in `signoff/pending`; the
 `axi_clk` crossing now passes. The RTL changed in this pass only by the
 guard on three tile assertions (commit 1b761a5).
 
@@ -92,7 +92,7 @@ made: it needs one `make signoff` from a clean checkout, which was not run.
 | Top hold cells | what the data paths need | 3,017 (2,584 `HB4xp67`), from 10,254 `BUFx2` in the second pass; bar of `make check-hold` 1,600 | `make check-hold` | open, `signoff/pending` |
 | Top routing | no overflow, no violation | global: 0 overflow; detailed: 0 violations, 457,414 um, 92 minutes at 12 threads beside other runs | `make top-route` | met |
 | Top setup and hold | met at SS and FF, both modes, 5% OCV | setup met (ECO extraction +16.4 ps, SS); hold -1.1 ps at FF on 2 of 12,288 endpoints | `signoff run` on the top (slack) | hold open, `signoff/pending` |
-| Top clock | port registers within 44.6 ps of the mean; clock pin slew 60 ps at TT | port skew met; clock pin slew 110.4 ps on 12 of 4,390 pins (65 in the third pass) | `signoff run` (clocks) | slew open, `signoff/pending` |
+| Top clock | port registers within 44.55 ps of the mean; clock pin slew 60 ps at TT | port skew met; clock pin slew 110.4 ps on 12 of 4,390 pins (65 in the third pass) | `signoff run` (clocks) | slew open, `signoff/pending` |
 | Top slew | Liberty's and the SDC's limits | 11 pins over 0.32 ns at SS, worst 0.410 ns | `signoff run` (electrical) | open, `signoff/pending` |
 | Top static IR drop | 2.5% per rail (the top's share), fed at 42 bump pads a rail | 0.71% VDD, 0.95% VSS (1.05% and 1.29% with the tile's 0.34%) | `signoff run` (ir) | met |
 | Top LVS | the GDS's metal traced to the cells' pins | 7 of 7 items pass, 0 of 26,507 nets open, 0 shorts | `signoff run` (lvs, routing) | met |
@@ -101,7 +101,7 @@ made: it needs one `make signoff` from a clean checkout, which was not run.
 | Top power | recorded | 124.7 mW (workload, typical), of which 115.9 mW in the eight tiles at their own run's 10.73 mW and the five SRAMs at 6.0 mW each | `signoff run` (power) | recorded |
 | Tile current at the top | each tile counted with its own run's power | macro load 115.859 mW against 115.859 mW from the tile's run and the SRAMs at 6.0 mW each | `make power-levels` | met |
 | Flat timing of the top with its eight tiles | setup and hold met at SS and FF | SS: setup +1.7 ps, hold +21.7 ps; FF: hold +4.1 ps; tile row inputs +101.6 ps (SS) and +16.6 ps (FF); SRAM inputs +34.5 ps (SS) and +4.1 ps (FF) | `make check-flat` | met |
-| Clock check (own report) | registers and tiles' registers within 44.6 ps of the mean; crossings within 30 ps | `clk` registers -49.4 to +38.9 ps from their mean at SS and -44.9 to +48.0 ps at FF (skew 88.3 and 92.9 ps against 89); tiles' registers -5.0 to +13.9 ps (SS) and +9.2 to +26.6 ps (FF) from it; crossings +2.0 and +6.9 ps at SS, +1.0 and -6.7 ps at FF | `make check-clocks` (extracted parasitics) | tiles and crossings met; spread open, `signoff/pending` |
+| Clock check (own report) | registers and tiles' registers within 44.55 ps of the mean; crossings within 30 ps | `clk` registers -49.4 to +38.9 ps from their mean at SS and -44.9 to +48.0 ps at FF (skew 88.3 and 92.9 ps against 89); tiles' registers -5.0 to +13.9 ps (SS) and +9.2 to +26.6 ps (FF) from it; crossings +2.0 and +6.9 ps at SS, +1.0 and -6.7 ps at FF | `make check-clocks` (extracted parasitics) | tiles and crossings met; spread open, `signoff/pending` |
 
 The figures come from the fourth full pass (run record Fourth full pass):
 the tile's and the top's whole runs on commit d76d148 and its build, started
@@ -132,7 +132,7 @@ Known weaknesses
   clock pins over 60 ps at TT from 65 to 12, but leaves that the tree
   builder's H-tree spreads over up to 50 um remain.
 - The spread of the top's `clk` registers grew in the fourth pass to -49.4
-  to +48.0 ps (limit 44.5), its early end the north strip's local tree,
+  to +48.0 ps (limit 44.55), its early end the north strip's local tree,
   while the tiles' registers and the crossings moved into their limits. The
   ECO now balances every local tree by the flavor of its chain: on a copy of
   that top, `make check-clocks` then met every verdict at SS and missed
@@ -173,13 +173,19 @@ Known weaknesses
 Documents
 ---------
 
+The documents are in doc/ and the run records in runs/.
+
 | document | contents |
 |---|---|
-| doc/specification.rst | the design: function, pipeline, latency, clocks, resets, modes, floorplan, power |
-| doc/interface.rst | ports, candidate word, AXI4-Lite registers, resets, colliding requests, tile ports |
-| doc/design_review.rst | review findings, their fixes and the tests or runs that cover them |
-| doc/integration.rst | for placing the macro: outline and pins, supplies and bumps, clocks, resets, port budgets, scan, views and rebuilding |
-| runs/ | run table (`runs/index.rst`), records (lane count, SRAM orientation, placed figures, scan stitching and clock trees, the top's clock distribution, power grid and ECO, the tile's hold buffers and start-up assertions, surviving mutants, the first to fourth full passes), sign-off figures (`runs/signoff.csv`) and pictures |
+| Vavau-TAU specification | the design: function, pipeline, latency, clocks, resets, modes, floorplan, power |
+| Vavau-TAU interface | ports, candidate word, AXI4-Lite registers, resets, colliding requests, tile ports |
+| Vavau-TAU design review | review findings, their fixes and the tests or runs that cover them |
+| Vavau-TAU integration notes | for placing the macro: outline and pins, supplies and bumps, clocks, resets, port budgets, scan, views and rebuilding |
+| Runs | the run table, with one row for each run that decided something |
+| run records | Seed lanes per tile, SRAM orientation at the top, Placement at two lanes, Scan stitching and clock trees, Top clock distribution, Top power grid and edge rows, Top ECO after routing, Tile hold buffers after the clock tree, Tile assertions before the first reset, Surviving mutants, and the First to Fifth full passes |
+
+The sign-off figures of each level's whole runs are in `runs/signoff.csv`
+(written by `signoff run --record`), and the layout pictures beside them.
 
 Tools
 -----
@@ -206,29 +212,32 @@ the top synthesized against the placed tile's views.
 CI (`.ci/run`, which installs what it needs and calls `make ci` with an
 empty home) passed on a clean clone of commit 1eef0a0 in 28 minutes, with
 other runs on the machine beside it (20 minutes alone on an earlier commit).
-Its functional half took 14 minutes, 13 of them in the tile's mutants, and
-its flow half 25, the tile's flow through placement and the early checks.
-The commits after 1eef0a0 change the ECO scripts, records and documents,
-which CI does not run.
+Its functional half took 14 minutes and its flow half 25, the tile's flow
+through placement and the early checks, whose three branches after
+placement then ran one after another (7 minutes). In a later CI run on a
+working copy, the mutants took most of the functional half (the top's 763 s,
+the tile's 230 s), and the three branches, now run side by side, took
+2 minutes 31 seconds; that run's first attempt found two makes writing one
+stamp's temporary file at once, which each make now writes on its own. CI
+has not been run on a clean clone since those changes.
 
 `make signoff` builds both levels to GDS, the tile's views (abstract LEF with
-the M6 bands open, Liberty at SS, TT and FF, each written in a session of its
-own) and the top's bump list, runs `signoff run` on the tile beside the top's
-layout and then on the top, and then the project's own checks: `make checks`
+the M6 bands open, Liberty at SS, TT and FF, each written in a session with
+one corner loaded) and the top's bump list; runs `signoff run` on the tile
+beside the top's layout; gathers the views with `make handoff`; and then runs
+`signoff run` on the top beside the project's own checks: `make checks`
 (utilization, SLVT share, slice containment, scan chains traced in the
-database, clock arrival and skew, hold buffers at the top, flat timing of the
-top with the eight tiles at SS and FF), `make power-levels`, and the
+database, clock arrival and skew, hold cells at the top, flat timing of the
+top with the eight tiles at SS and FF), `make check-views`, and the
 gate-level runs `make gate-scan-tile gate-scan-top gate-xstate gate-random`.
-`make handoff` then gathers the views for integration into `build/handoff`
-(the top's GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and mode
-SDCs, and the tile's abstracts), and `make check-views` reads them back
-against the routed top. In the fourth full pass, with other runs beside
-them, the tile's layout took about 2 hours at 8 threads (83 minutes in
-detailed routing) and its whole run 35 minutes at 3 jobs; the top's
-synthesis and placement took 20 minutes, its clock tree and global routing
-30 minutes at 6 threads, its detailed routing 92 minutes at 12 threads, its
-ECO and final stage 21 minutes, and `make handoff` 4 minutes. Each stage
-reruns only when the content of its inputs changes.
+`make power-levels`, which reads both levels' sign-off reports, runs last.
+`make handoff` gathers into `build/handoff` the top's GDS, abstract LEF,
+Liberty at SS and FF (from the functional SDC less `set_driving_cell` and
+`set_load`), netlist, SPEF and mode SDCs, the tile's abstract LEF, Liberty
+at SS, TT and FF and GDS, and a `MANIFEST` with each file's checksum and
+source; `make check-views` reads them back against the routed top. Each
+stage reruns only when the content of its inputs changes; the stage times
+of the last full build are in its run record.
 
 Other targets: `make handoff`, `make check-views`, `make check-views-mutation`, `make bench`, `make model-test`, `make tile-place tile-cts
 tile-route tile-final tile-abstract tile-check`, `make top-place top-cts
