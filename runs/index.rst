@@ -42,6 +42,10 @@ top   fourth pass, leaves moved        clock tree   +5.1              +15.0     
 top   same, after global route         global route                             0        3,017 hold bufs  Fourth full pass
 top   same, ECO extraction             detail route +16.4    0        -1.3      0        457,414 um       Fourth full pass
 top   fourth full pass                 sign-off     +16.4    0        -1.1      0        3,870 um2, 0 DRC Fourth full pass
+tile  fifth full pass                  sign-off     +3.9     0        +8.7      0        27 checks pass   Fifth full pass
+top   fifth pass, leaves split         clock tree   +5.3              +14.9              2,696 hold bufs  Fifth full pass
+top   same, after global route         global route -2.1                        0        2,974 hold bufs  Fifth full pass
+top   same, ECO extraction             detail route +12.9    0        +2.6      0        24 slew pins     Fifth full pass
 ===== ================================ ============ ======== ======== ========= ======== ================ ====================================
 
 The 64.26 um tile was only measured for its utilization (51.39%). Empty
