@@ -1,0 +1,55 @@
+Sixth full pass
+===============
+
+The machine that held the fifth pass's build was replaced, so this pass
+built both levels again from an empty build folder, on a fresh checkout.
+Its flow files are those of commit 28de0cd; the commits after it up to the
+figures below change records and documents only, and the clock report's
+print format. It has one change against the fifth pass (commit 1799a06):
+the repair after the top's global routing also splits every data net with
+more than 48 loads (``TOP_ROUTE_MAX_FANOUT``), for the 24 pins that the
+fifth pass left over the slew limit on one placement buffer's net of 76
+loads. It also runs the own checks beside the top's sign-off run (commit
+28de0cd).
+
+The stages ran with the targets that ``make signoff`` runs: ``make
+tile-early-views``, then ``make top-place`` beside ``make signoff
+SIGNOFF_JOBS=8``, whose first step built the rest of the tile while the top
+was placed, and whose later steps found the top placed.
+
+Stage times
+-----------
+
+============================== ========= ====================================
+Stage                          Time      Note
+============================== ========= ====================================
+Tile synthesis                 1.7 min
+Tile floorplan                 1.1 min
+Tile placement                 about 12  global placement 7.5 min
+Tile clock tree                4.8 min
+Tile global routing            9.4 min
+Tile detailed routing          74 min    8 threads, 0 violations
+Tile ECO and final report      about 6   the same single flavor swap as in
+                                         the fourth and fifth passes
+Tile layout in all             94 min    11:30 to 13:04
+Top synthesis to placement     about 12  beside the tile's routing
+Top clock tree                 7.6 min   6 threads
+============================== ========= ====================================
+
+The tile came out as in the fifth pass: its ECO read setup +3.9 ps at SS and
+hold +8.7 ps at FF before its one swap, and the clock leaf step at the top
+printed the same line::
+
+    clock leaves: 21 of 447 leaves split into 23 more parts over 30 um; 106 of 470 leaf drivers moved to their registers, the farthest from 60.5 um
+
+The top's tree stage ended, as in the fifth pass, with the flow's worst
+slack at +5.27 ps (setup) and +14.86 ps (hold, against its 15 ps margin).
+
+CI
+--
+
+``.ci/run`` passed on a clean clone of commit 8821047 with an empty home
+(``2 passed, 0 failed``, exit status 0) in 29 min 48 s, run at the lowest
+priority beside the tile's detailed routing. The functional half ended after
+18 min 45 s (the top's mutants 844 s, the tile's 274 s), the flow half after
+29 min 47 s.

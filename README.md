@@ -76,7 +76,7 @@ made: it needs one `make signoff` from a clean checkout, which was not run.
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | Function | bit-exact against the reference model | every candidate word of the testbench runs matches, RTL and both levels' netlists from reset | `signoff run` (bench, gatesim) | met |
-| Latency, last beat to last word | 384 cycles at 2 lanes | 367 (workload), 373 (after a short event) | testbench `+test=workload`, `+test=early` | met |
+| Latency, last beat to last word | 384 cycles at 2 lanes | 367 (workload), 374 after a short event, 373 after an early start | testbench `+test=workload`, `+test=malformed`, `+test=early` (sign-off bench, sixth full pass) | met |
 | Event spacing | 336 cycles at 2 lanes | 336 | testbench `+test=workload` | met |
 | Coverage | 90% of lines and branches at both levels | tile 100% and 97.4%; top 99.7% and 98.2% | `signoff run` (coverage) | met |
 | Mutants | 85% of 30, 70% of 20 in control | tile 93.3% and 95%; top 86.7% and 80% (survivors in the run record Surviving mutants) | `signoff run` (mutants) | met |
@@ -210,16 +210,13 @@ floorplan and scan check, and `signoff run --early` on the placed tile and on
 the top synthesized against the placed tile's views.
 
 CI (`.ci/run`, which installs what it needs and calls `make ci` with an
-empty home) passed on a clean clone of commit 1eef0a0 in 28 minutes, with
-other runs on the machine beside it (20 minutes alone on an earlier commit).
-Its functional half took 14 minutes and its flow half 25, the tile's flow
-through placement and the early checks, whose three branches after
-placement then ran one after another (7 minutes). In a later CI run on a
-working copy, the mutants took most of the functional half (the top's 763 s,
-the tile's 230 s), and the three branches, now run side by side, took
-2 minutes 31 seconds; that run's first attempt found two makes writing one
-stamp's temporary file at once, which each make now writes on its own. CI
-has not been run on a clean clone since those changes.
+empty home) passed on a clean clone of commit 8821047 in 30 minutes (run
+record Sixth full pass), run at the lowest priority beside the tile's
+detailed routing: the functional half took 19 minutes, most of it in the
+mutants (the top's 844 s, the tile's 274 s), and the flow half 30, the
+tile's flow through placement and the three checks after it, which run side
+by side. On a clean clone of 1eef0a0, with the three checks one after
+another, it had taken 28 minutes beside other runs.
 
 `make signoff` builds both levels to GDS, the tile's views (abstract LEF with
 the M6 bands open, Liberty at SS, TT and FF, each written in a session with
