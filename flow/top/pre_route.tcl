@@ -18,8 +18,18 @@ source $::env(TOP_FLOW)/hold_cells.tcl
 # to the tree.
 set ::env(SLEW_MARGIN) $::env(TOP_ROUTE_SLEW_MARGIN)
 set_max_fanout $::env(TOP_ROUTE_MAX_FANOUT) [current_design]
+#
+# The repair splits a net over the fanout bound with the smallest buffer and does not
+# size it: in the sixth full pass 90 such nets, scan enable branches among them, were
+# left with a BUFx2 driving 48 loads and 2,392 pins at up to 450 ps on the global
+# route's parasitics (2,254 on the placement estimate). A second pass of the same repair
+# sizes those buffers: on that database it found 119 driver nets over the limit, resized
+# 67 cells (the BUFx2 to BUFx4) and left no pin over it on the placement estimate.
 proc ::repair_design_helper {} {
   puts "Perform buffer insertion and gate resizing..."
-  log_cmd repair_design -verbose -slew_margin $::env(SLEW_MARGIN) \
-    -max_wire_length $::env(TOP_ROUTE_MAX_WIRE)
+  foreach pass {1 2} {
+    log_cmd repair_design -verbose -slew_margin $::env(SLEW_MARGIN) \
+      -max_wire_length $::env(TOP_ROUTE_MAX_WIRE)
+    puts "route repair: pass $pass, [sta::max_slew_violation_count] pins over the slew limit"
+  }
 }
