@@ -44,6 +44,39 @@ printed the same line::
 
 The top's tree stage ended, as in the fifth pass, with the flow's worst
 slack at +5.27 ps (setup) and +14.86 ps (hold, against its 15 ps margin).
+The tile's whole run (13:04 to 13:23, 8 jobs) ended as in the fifth pass,
+with the same figures in ``runs/signoff.csv``::
+
+    SIGNOFF PASS tau_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The fanout bound, first try
+---------------------------
+
+Global routing took 32 min 17 s and ended with no overflow (8.57% of the
+tracks) and the flow's setup at -0.1 ps on one endpoint. Its repair read::
+
+    [INFO RSZ-0034] Found 474 slew violations.
+    [INFO RSZ-0035] Found 90 fanout violations.
+    [INFO RSZ-0036] Found 3 capacitance violations.
+    [INFO RSZ-0037] Found 827 long wires.
+    [INFO RSZ-0039] Resized 160 instances.
+    [INFO RSZ-0038] Inserted 1351 buffers in 1099 nets.
+
+but the stage's own report then listed 2,392 pins over the slew limit, the
+worst at 449.6 ps against 320, all ``SE`` pins of scan flops::
+
+    u_feeder.half_q[262]$_DFF_P_/SE       320.00  449.62 -129.62 (VIOLATED)
+
+A session on the database traced them: each hangs on a net of 49 pins
+driven by a ``BUFx2`` named ``fanout<N>``, which the repair had inserted to
+split a scan enable branch (``place9364``, ``BUFx5``, now driving 8 such
+buffers) and had not sized. The same repair run a second time on that
+database, on the placement estimate, found 119 driver nets over the limit,
+resized 67 cells (each such ``BUFx2`` to a ``BUFx4``) and inserted 126
+buffers, and left no pin over the limit (2,254 before). Detailed routing had
+started on the first database and was stopped after 5 minutes; the repair
+after global routing now runs twice (commit df0f624), and the top was built
+again from global routing.
 
 CI
 --
