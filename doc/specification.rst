@@ -1016,7 +1016,13 @@ the HB delay cells free for hold. The repair after global routing
 longer than 120 um (``TOP_ROUTE_MAX_WIRE``): in the fourth full pass a tower
 input whose wire buffer drove 196 um of wire, and a net of 75 loads over
 80 um, passed the estimate and came out at 0.410 and 0.334 ns once routed,
-against 0.32. What extraction after detailed routing
+against 0.32. It also splits every data net with more than 48 loads
+(``TOP_ROUTE_MAX_FANOUT``), since in the fifth full pass one placement
+buffer's net of 76 loads over 80 um left 24 pins over the limit after
+routing. The split uses the smallest buffer and does not size it, so the
+repair runs twice: the second pass sizes the split's buffers (in the sixth
+full pass, 2,391 pins over the limit after the first pass and none after
+the second, on the global route's parasitics). What extraction after detailed routing
 still finds is repaired by an ECO on the routed database, which
 ``make top-final`` runs between the flow's fill step and its final report.
 The ECO runs in three sessions, because ``extract_parasitics`` drops the
