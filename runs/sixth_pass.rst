@@ -86,3 +86,36 @@ CI
 priority beside the tile's detailed routing. The functional half ended after
 18 min 45 s (the top's mutants 844 s, the tile's 274 s), the flow half after
 29 min 47 s.
+
+Global routing with two repair passes
+-------------------------------------
+
+The stage took 33 min 29 s. The first pass repeated the first try's figures
+and printed ``route repair: pass 1, 2391 pins over the slew limit``; the
+second read::
+
+    [INFO RSZ-0034] Found 195 slew violations.
+    [INFO RSZ-0035] Found 1 fanout violations.
+    [INFO RSZ-0037] Found 15 long wires.
+    [INFO RSZ-0039] Resized 81 instances.
+    [INFO RSZ-0038] Inserted 172 buffers in 205 nets.
+    route repair: pass 2, 0 pins over the slew limit
+
+The timing repair then inserted 285 hold buffers for 264 endpoints. The
+stage ended with no overflow (8.57% of the tracks), the flow's setup at
++2.0 ps and hold at +14.7 ps (margin 15 ps), and three pins over the slew
+limit on the global route's parasitics, which the timing repair and the
+placement legalization after the design repair had made:
+
+    _17210_/B                             320.00  368.85  -48.85 (VIOLATED)
+    place9093/A                           320.00  368.63  -48.63 (VIOLATED)
+    u_event_buffer.head_data_q[475]$_DFF_P_/D  320.00  329.48   -9.48 (VIOLATED)
+
+The first two are loads of one net, ``net9092``, whose ``BUFx5`` at
+x = 37.7 um drives three pins out to x = 146.1 um. One net,
+``place9159`` (a ``BUFx5`` with 83 loads), stayed over the fanout bound in
+both passes, with no slew miss. The flow runs its timing repair after the
+design repair inside the stage, so a repair of these would need a design
+repair after the timing repair (in the replaced ``repair_timing_helper``);
+this pass did not make that change, since it would have cost another
+global route, and let the ECO's flavor swaps take what they could.
