@@ -119,3 +119,47 @@ design repair inside the stage, so a repair of these would need a design
 repair after the timing repair (in the replaced ``repair_timing_helper``);
 this pass did not make that change, since it would have cost another
 global route, and let the ECO's flavor swaps take what they could.
+
+Detailed routing and the ECO
+----------------------------
+
+Detailed routing took 73 min 42 s at 12 threads (24 GB at its peak) and
+ended with 0 violations in its fifth iteration (8,608, 778, 428, 6, 0), with
+455,422 um of wire and 311,541 vias. The three pins over the slew limit at
+global routing were within it once routed and extracted. The ECO's own
+extraction read, before and after its 12 flavor swaps (five chain cells
+that balance ``clk`` local trees, one ``axi_clk`` chain cell for the
+crossing, six cells for hold):
+
+=================== ================== ==================
+Figure              Before the swaps   After (own check)
+=================== ================== ==================
+Setup, SS           +14.2 ps           +13.6 ps
+Hold, SS            +2.3 ps            +12.8 ps
+Hold, FF            -2.4 ps, 5 ends    -0.2 ps, 1 end
+Slew, SS and FF     0 pins over        0 pins over
+Capacitance         0 pins over        0 pins over
+=================== ================== ==================
+
+Its second hold round found no further cell to make slower. The slew misses
+of the fourth and fifth passes are gone: the fanout bound and the second
+repair pass split and sized the nets that caused them.
+
+Clock pin slew at TT
+--------------------
+
+A session on the final database with the final report's SPEF, with the
+typical corner's Liberty loaded alone, measured every register clock pin
+(``CLK``)::
+
+    probe: over u_event_buffer.head_data_q[254]$_DFF_P_/CLK 69.2
+    probe: over u_event_buffer.head_data_q[36]$_DFF_P_/CLK 65.5
+    probe: over u_feeder.tower_data_q[49]$_DFF_P_/CLK 64.0
+    probe: 4420 clock pins, 3 over 60 ps, worst 69.2 at u_event_buffer.head_data_q[254]$_DFF_P_/CLK
+
+against 12 pins at up to 110.4 ps in the fourth pass. The worst leaf,
+``head_clk_col2_part1``, is one of the split parts: its ``BUFx24`` stands
+at x = 159.6 um, at the west edge of SRAM 1, and its three registers lie at
+x = 158.3 to 180.8 um and y = 49.1 to 72.6 um, so the net runs past the
+SRAM. The other two leaves (7 and 13 pins, 22 um wide) stand beside
+SRAM 0. This was a probe, not sign-off's measure.
