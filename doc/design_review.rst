@@ -311,9 +311,10 @@ Findings
 State
 -----
 
-Each finding's state after the fourth full pass. A row is closed when the
+Each finding's state after the sixth full pass. A row is closed when the
 run or test that covers it passes, and open otherwise, with the reason.
-Rows whose figures are not renewed below keep those of the third full pass.
+Rows whose figures are not renewed below keep those of an earlier pass, which
+each row names.
 
 .. list-table::
    :header-rows: 1
@@ -342,9 +343,13 @@ Rows whose figures are not renewed below keep those of the third full pass.
        ``chain_registers`` check of ``make tile-check`` passes in CI.
    * - R5
      - open
-     - ``make check-hold`` counts 3,017 hold cells at the top against its bar
-       of 1,600 (``signoff/pending``, ``hold_buffers``). The SRAM and tile
-       inputs meet hold at FF in ``make check-flat`` (fourth full pass).
+     - ``make check-hold`` counts 2,696 hold cells at the top after the tree
+       and 2,978 after global routing against its bar of 1,600
+       (``signoff/pending``, ``hold_buffers``; sixth full pass). Where they
+       sit is in the run record Fifth full pass: most serve the SRAMs' write
+       data hold, the tower and scan inputs, and the 15 ps margin on scan
+       hops. The SRAM and tile inputs meet hold at FF in ``make check-flat``
+       (fourth full pass).
    * - R6
      - closed
      - ``signoff run`` (ir) at both levels, third full pass: 0.69% and 0.67%
@@ -355,8 +360,8 @@ Rows whose figures are not renewed below keep those of the third full pass.
        full pass).
    * - R8
      - closed
-     - ``make check-clocks`` on the routed top of the fourth full pass: the
-       crossings read +2.0 and +6.9 ps at SS and +1.0 and -6.7 ps at FF
+     - ``make check-clocks`` on the routed top of the sixth full pass: the
+       crossings read +0.4 and +5.2 ps at SS and +0.9 and -1.9 ps at FF
        against 30 ps, after the ECO's flavor swap of one ``axi_clk`` chain
        buffer.
    * - R9
@@ -399,13 +404,14 @@ Rows whose figures are not renewed below keep those of the third full pass.
      - ``+test=commit`` passes in sign-off's bench (third full pass).
    * - R18
      - closed
-     - As R8 (fourth full pass).
+     - As R8 (sixth full pass).
    * - R19
      - open
-     - ``make check-clocks`` on the routed top of the fourth full pass: the
-       ``clk`` registers lie within -49.4 and +38.9 ps of their mean at SS
-       and -44.9 and +48.0 ps at FF, against 44.55 ps (``signoff/pending``,
-       ``clock_report``).
+     - ``make check-clocks`` on the routed top of the sixth full pass: the
+       ``clk`` registers lie within -32.3 and +56.4 ps of their mean at SS
+       and -20.8 and +52.9 ps at FF, against 44.55 ps (``signoff/pending``,
+       ``clock_report``); the tiles' registers lie +3.0 to +13.1 ps (SS) and
+       +15.4 to +25.4 ps (FF) from that mean.
    * - R20
      - closed
      - ``make top-check`` on the placed top of the third full pass: pin sides

@@ -163,3 +163,37 @@ at x = 159.6 um, at the west edge of SRAM 1, and its three registers lie at
 x = 158.3 to 180.8 um and y = 49.1 to 72.6 um, so the net runs past the
 SRAM. The other two leaves (7 and 13 pins, 22 um wide) stand beside
 SRAM 0. This was a probe, not sign-off's measure.
+
+Own checks
+----------
+
+``make checks`` on the final databases (run beside the top's sign-off run,
+after its netlists and parasitics were written):
+
+- utilization 52.57% placed, slice containment, SLVT share (tile 15.12%,
+  top 5.32%, 14.18% with eight tiles) and the chain trace (tile 20 chains of
+  at most 247 flops, top 177 chains of at most 273, every scan flop on a
+  chain) pass;
+- ``make check-hold`` fails: 2,696 hold cells after the tree and 2,978
+  after global routing, against its bar of 1,600;
+- ``make check-clocks`` fails on one verdict at each corner, the spread of
+  the ``clk`` registers around their mean::
+
+      FAIL clk spread             registers -32.3 to +56.4 ps from their mean, limit 44.55
+      FAIL clk spread             registers -20.8 to +52.9 ps from their mean, limit 44.55
+
+  (SS, then FF); the skew is 88.7 ps at SS and 73.7 ps at FF against 89,
+  the tiles' registers lie +3.0 to +13.1 ps (SS) and +15.4 to +25.4 ps (FF)
+  from the mean, and the crossings read +0.4 and +5.2 ps (SS), +0.9 and
+  -1.9 ps (FF) against 30. The early end moved in from -49.4 ps (fourth
+  pass) and the late end out from +48.0 ps. The ECO moved five local trees
+  by one flavor swap of a chain cell each (for example chain 1's 133
+  registers from +21.2 to +14.3 ps, on its own extraction at SS); which
+  registers form the late end was not read in this pass.
+
+The own checks of ``make signoff`` read the netlists and parasitics that the
+top's sign-off run writes, in a folder that the run empties at its start. In
+this pass they were read after the run had written them (15:59:50, the
+top's clock report at 16:01 and flat timing at 16:03), but nothing in the
+order made sure of it; the clock report and flat timing are now started
+after the top's sign-off run ends.
