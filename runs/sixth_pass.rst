@@ -176,6 +176,24 @@ after its netlists and parasitics were written):
   chain) pass;
 - ``make check-hold`` fails: 2,696 hold cells after the tree and 2,978
   after global routing, against its bar of 1,600;
+- ``make check-flat`` fails on setup at SS, -9.8 ps on one tower input,
+  and passes hold at SS (+34.2 ps) and at FF (+0.1 ps, an SRAM's write
+  data; tile inputs +13.8 ps) and setup at FF (+206.9 ps). The path::
+
+      Startpoint: tower_data[31] (input port clocked by clk)
+      Endpoint: u_feeder.tower_data_q[31]$_DFF_P_
+       578.3   ^ g_tile[7].u_tile/g_lane[1].u_lane/stage4_ring2_3_q[11]$_DFF_P_/CLK
+       400.0  978.3 v input external delay
+       117.4 1101.6 v hold12171/Y (HB4xp67_ASAP7_75t_R)
+       144.2 1245.7 v hold9753/Y (HB4xp67_ASAP7_75t_R)
+              -9.8   slack (VIOLATED)
+
+  In flat timing the input's reference, the register nearest the mean
+  arrival, is a register inside tile 7 at 578.3 ps, 20 ps after the top's
+  own ``clk`` mean (558.6 ps), while the top's sign-off and the ECO take it
+  from the tile's views; the two hold cells that the tower input carries
+  for its derated hold check take 262 ps of the 891 ps period. The fourth
+  pass's flat setup was +1.7 ps;
 - ``make check-clocks`` fails on one verdict at each corner, the spread of
   the ``clk`` registers around their mean::
 
