@@ -16,97 +16,54 @@ One hardened tile (`tau_tile`) is placed eight times under the top level
 (`tau_top`), which also holds the feeder, the median selector, the event
 buffer, the row bus, the AXI slave and the candidate output.
 
-![Routed tile](runs/tau_tile_routed.png)
-
-The routed tile, 63.9 x 127.8 um, from the flow's final report (run record
-Fourth full pass). The three gaps between the groups of M6 straps are the
-bands kept open for the top's wires.
-
 ![Routed top](runs/tau_top_routed.png)
 
-The routed top of the fourth full pass, 568.5 x 227.1 um, drawn from its
-GDS with M3 to M7 only (`make top-routed-picture`), since the M8 and M9
-mesh covers the whole die: the eight tiles in a row with the M6 bands kept
-open for the top, the channels between them, and the logic band with the
-five upright SRAMs along the south edge.
+The routed top of the sixth full pass, 568.5 x 227.1 um, drawn from its GDS
+with M3 to M7 only (`make top-routed-picture`), since the M8 and M9 mesh
+covers the whole die: the eight tiles in a row with the M6 bands kept open
+for the top, and the logic band with the five upright SRAMs along the south
+edge. The routed tile's picture, from the flow's final report, is
+`runs/tau_tile_routed.png`.
 
 Status
 ------
 
-The tile is signed off: its whole `signoff run` of the fourth full pass
-(commit d76d148) reads `SIGNOFF PASS` with all 27 checks passing. The top
-is routed to GDS and is not signed off. Its whole run of the same pass finds
-these misses, each in `signoff/pending` with its figure and cause:
+The design is not signed off at every level. The tile is signed off: its
+whole `signoff run` of the sixth full pass reads `SIGNOFF PASS` with all 27
+checks passing. The top is routed to GDS and is not signed off. Its whole `signoff run` of this pass was still running when this was written. The ECO's own extraction and a probe of the final database predict two misses, each in `signoff/pending` with its figure and cause: hold at FF, -0.2 ps on one endpoint after the ECO's flavor swaps, and clock pin slew at TT, 3 of 4,420 register clock pins over 60 ps (worst 69.2 ps). The data slew misses of the fourth and fifth passes are gone. Of the project's own checks, scan shift through every chain, the four-state run, the random starts, the views' read-back, utilization, SLVT share, slice containment and the chain trace pass; the hold cell count, the clock report's spread and flat timing's setup at SS miss (see the table).
 
-- hold at FF misses by 1.1 ps on two tower inputs (`tower_data[317]`);
-- 11 pins exceed the 0.32 ns slew limit at SS (worst 0.410 ns, a tower
-  input register's `D` at the end of a long wire);
-- 12 register clock pins exceed the 60 ps clock slew limit at TT
-  (110.4 ps), on leaves whose registers spread over up to 50 um.
-
-Each needs a cell added on the routed top. The ECO after routing can add
-them (its incremental routing fault is found and fixed, run record Top ECO
-after routing), but it costs about a second detailed route and was not run
-in this pass. The top's gate-level runs now pass all 24 runs; the whole run
-still listed their old pending row, and sign-off fails a row with nothing
-under it, so that run ended `SIGNOFF FAIL` on that row alone. The row is
-removed, and `signoff run --only gatesim` on the same build then passed 24
-of 24 items. Its other 26 checks pass, setup (+16.4 ps at SS), port register
-skew, static IR drop, the power grid, LVS, routing, DRC and the rebuilt
-views among them (see the table). Its last line read:
-
-```
-SIGNOFF FAIL tau_top (not signed off): 26 passed; failed: gatesim; open: slack, clocks, electrical; not applicable: frozen, antenna, faults, record
-```
-
-Of the project's own checks, scan shift through every chain, the four-state
-run, the random starts, utilization, SLVT share, slice containment, the
-chain trace and flat timing at SS and FF pass. The hold cell count (3,017
-against the bar of 1,600) and the clock report (the `clk` registers' spread,
--49.4 ps at SS to +48.0 ps at FF against 44.55) miss and stand in `signoff/pending`; the
-`axi_clk` crossing now passes. The RTL changed in this pass only by the
-guard on three tile assertions (commit 1b761a5).
-
-The hand-off views are built by `make handoff` and read back by `make
-check-views`, which passed on this pass's views; the top's abstract and its SS and FF Liberty views are
-committed in `views/` and compared by sign-off's `rebuilt` check. The
-integration notes are in doc/integration.rst. Release 1.0 has not been
-made: it needs one `make signoff` from a clean checkout, which was not run.
+Release 1.0 has not been made: it needs one `make signoff` from a clean
+checkout that ends with both levels signed off, then `signoff run
+--release` on each level and `make handoff`.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| Function | bit-exact against the reference model | every candidate word of the testbench runs matches, RTL and both levels' netlists from reset | `signoff run` (bench, gatesim) | met |
-| Latency, last beat to last word | 384 cycles at 2 lanes | 367 (workload), 374 after a short event, 373 after an early start | testbench `+test=workload`, `+test=malformed`, `+test=early` (sign-off bench, sixth full pass) | met |
+| Function | bit-exact against the reference model | every candidate word of the testbench runs matches, RTL and both levels' netlists from reset | `signoff run` (bench, gatesim) | met (tile); top gate-level runs pass, sign-off pending |
+| Latency, last beat to last word | 384 cycles at 2 lanes | 367 (workload), 374 after a short event, 373 after an early start | testbench `+test=workload`, `+test=malformed`, `+test=early` | met |
 | Event spacing | 336 cycles at 2 lanes | 336 | testbench `+test=workload` | met |
-| Coverage | 90% of lines and branches at both levels | tile 100% and 97.4%; top 99.7% and 98.2% | `signoff run` (coverage) | met |
-| Mutants | 85% of 30, 70% of 20 in control | tile 93.3% and 95%; top 86.7% and 80% (survivors in the run record Surviving mutants) | `signoff run` (mutants) | met |
+| Coverage | 90% of lines and branches at both levels | tile 100% and 97.4%; top see the run record | `signoff run` (coverage) | met |
+| Mutants | 85% of 30, 70% of 20 in control | tile 93.3% and 95%; top see the run record (survivors in the run record Surviving mutants) | `signoff run` (mutants) | met |
 | Tile outline | at most 8,162 um2 | 63.882 x 127.764 um, 8,161.8 um2 | `signoff run` (goals) | met |
 | Tile setup and hold | met at SS and FF, both modes, 5% OCV | setup +3.9 ps (func, SS), hold +8.7 ps (func, FF) | `signoff run` on the tile | met |
-| Tile clock | port registers within 30 ps of the mean | latency 293 ps, skew 34 ps, port skew 22 ps (SS) | `signoff run` (clocks) | met |
-| Tile utilization | 52% placed, routed recorded | 52.57% placed, 58.53% routed | `make check-utilization` | met |
+| Tile clock | port registers within 30 ps of the mean | latency 293 ps, skew 34 ps, port skew 22 ps (SS); clock pin slew 31.4 ps | `signoff run` (clocks) | met |
+| Tile utilization | 52% placed, routed recorded | 52.57% placed, 58.53% routed | `make check-utilization`, `signoff run` | met |
 | Tile routing and DRC | no violation | 0 router violations, 0 DRC beyond a stock block's rules | `signoff run` (routing, drc) | met |
 | Tile static IR drop | 0.5% per rail (the tile's share) | 0.34% at 10.73 mW | `signoff run` (ir) | met |
-| Scan chains | at most 300 flops, no mixed clocks, none ending on a synchronizer's first stage | tile 20 chains of at most 247; top 17 of at most 273 (ordered by local clock tree) and 160 through the tiles, all traced clean in the final databases | `make check-scan` | met |
-| SLVT share | at most 25% of cells | tile 15.1%, top 5.4%, whole macro 14.2% | `make check-slvt` | met |
+| Scan chains | at most 300 flops, no mixed clocks, none ending on a synchronizer's first stage | tile 20 chains of at most 247; top 177 of at most 273 (17 of the top's own, ordered by local clock tree, and 160 through the tiles), all traced clean in the final databases | `make check-scan` | met |
+| SLVT share | at most 25% of cells | tile 15.1%, top 5.3%, whole macro 14.2% | `make check-slvt` | met |
 | Slice containment | every window and lane register in its slice | 1,280 window and 1,868 lane registers, none outside | `make check-slices` | met |
-| Top hold cells | what the data paths need | 3,017 (2,584 `HB4xp67`), from 10,254 `BUFx2` in the second pass; bar of `make check-hold` 1,600 | `make check-hold` | open, `signoff/pending` |
-| Top routing | no overflow, no violation | global: 0 overflow; detailed: 0 violations, 457,414 um, 92 minutes at 12 threads beside other runs | `make top-route` | met |
-| Top setup and hold | met at SS and FF, both modes, 5% OCV | setup met (ECO extraction +16.4 ps, SS); hold -1.1 ps at FF on 2 of 12,288 endpoints | `signoff run` on the top (slack) | hold open, `signoff/pending` |
-| Top clock | port registers within 44.55 ps of the mean; clock pin slew 60 ps at TT | port skew met; clock pin slew 110.4 ps on 12 of 4,390 pins (65 in the third pass) | `signoff run` (clocks) | slew open, `signoff/pending` |
-| Top slew | Liberty's and the SDC's limits | 11 pins over 0.32 ns at SS, worst 0.410 ns | `signoff run` (electrical) | open, `signoff/pending` |
-| Top static IR drop | 2.5% per rail (the top's share), fed at 42 bump pads a rail | 0.71% VDD, 0.95% VSS (1.05% and 1.29% with the tile's 0.34%) | `signoff run` (ir) | met |
-| Top LVS | the GDS's metal traced to the cells' pins | 7 of 7 items pass, 0 of 26,507 nets open, 0 shorts | `signoff run` (lvs, routing) | met |
-| Top DRC | no class of marker beyond a stock block's | no marker beyond a stock block's rules (281,007 markers of 20 stock-block rules not judged; 263 of 1,311 windows) | `signoff run` (drc) | met |
-| Top gate-level bench | every run passes on the synthesized and final netlists | 24 of 24 | `signoff run` (gatesim) | met (the run failed only its stale pending row, now removed) |
-| Top power | recorded | 124.7 mW (workload, typical), of which 115.9 mW in the eight tiles at their own run's 10.73 mW and the five SRAMs at 6.0 mW each | `signoff run` (power) | recorded |
-| Tile current at the top | each tile counted with its own run's power | macro load 115.859 mW against 115.859 mW from the tile's run and the SRAMs at 6.0 mW each | `make power-levels` | met |
-| Flat timing of the top with its eight tiles | setup and hold met at SS and FF | SS: setup +1.7 ps, hold +21.7 ps; FF: hold +4.1 ps; tile row inputs +101.6 ps (SS) and +16.6 ps (FF); SRAM inputs +34.5 ps (SS) and +4.1 ps (FF) | `make check-flat` | met |
-| Clock check (own report) | registers and tiles' registers within 44.55 ps of the mean; crossings within 30 ps | `clk` registers -49.4 to +38.9 ps from their mean at SS and -44.9 to +48.0 ps at FF (skew 88.3 and 92.9 ps against 89); tiles' registers -5.0 to +13.9 ps (SS) and +9.2 to +26.6 ps (FF) from it; crossings +2.0 and +6.9 ps at SS, +1.0 and -6.7 ps at FF | `make check-clocks` (extracted parasitics) | tiles and crossings met; spread open, `signoff/pending` |
+| Top hold cells | what the data paths need | 2,696 after the tree, 2,978 after global routing; bar of `make check-hold` 1,600 | `make check-hold` | open, `signoff/pending` |
+| Top routing | no overflow, no violation | global: 0 overflow, 8.57% of the tracks; detailed: 0 violations, 455,422 um, 74 minutes at 12 threads | `make top-route` | met |
+| Top slew and capacitance after routing | Liberty's and the SDC's limits | ECO extraction: 0 pins over at SS and FF (24 in the fifth pass, 11 in the fourth) | `make top-final` (ECO) | met on the ECO's extraction |
+| Top setup and hold | met at SS and FF, both modes, 5% OCV | ECO extraction: setup +13.6 ps (SS), hold +12.8 ps (SS) and -0.2 ps at FF on 1 endpoint | `make top-final` (ECO) | hold open, `signoff/pending` |
+| Top clock pin slew | 60 ps at TT | 3 of 4,420 pins over, worst 69.2 ps (probe at TT on the final extraction; 12 at 110.4 ps in the fourth pass) | probe, run record Sixth full pass | open, `signoff/pending` |
+| Flat timing of the top with its eight tiles | setup and hold met at SS and FF | SS: setup -9.8 ps on one tower input, hold +34.2 ps; FF: setup +206.9 ps, hold +0.1 ps (an SRAM's write data), tile inputs +13.8 ps | `make check-flat` | setup open, `signoff/pending` |
+| Clock check (own report) | registers and tiles' registers within 44.55 ps of the mean; crossings within 30 ps | `clk` registers -32.3 to +56.4 ps from their mean at SS and -20.8 to +52.9 ps at FF (skew 88.7 and 73.7 ps against 89); tiles' registers +3.0 to +13.1 ps (SS) and +15.4 to +25.4 ps (FF) from it; crossings +0.4 and +5.2 ps at SS, +0.9 and -1.9 ps at FF | `make check-clocks` (sign-off's extraction) | tiles and crossings met; spread open, `signoff/pending` |
 
-The figures come from the fourth full pass (run record Fourth full pass):
-the tile's and the top's whole runs on commit d76d148 and its build, started
-by hand with the commands that `make signoff` runs, and `make checks` on
-the same databases.
+The figures come from the sixth full pass (run record Sixth full pass): both
+levels built from an empty build folder with the flow files of commit
+df0f624, the tile's and the top's whole runs, and `make checks` on the same
+databases.
 
 Known weaknesses
 ----------------
@@ -124,24 +81,25 @@ Known weaknesses
   session (530 violations after the router's first iteration, against over
   300,000 before), but the router sweeps the whole die in each early
   iteration, so a repair costs about a second detailed route. No repaired
-  top has been routed to the end, and the last hold, slew and clock slew
-  misses wait for it (run record Top ECO after routing).
+  top has been routed to the end, and the last hold and clock slew misses
+  wait for it (run record Top ECO after routing).
 - Leaf clock nets are routed like signals, on M2 and M3, since the clock
   layers (M4 to M7) apply to the tree's inner nets only. Leaf drivers now
-  stand at their registers and leaf clusters are bounded, which took the
-  clock pins over 60 ps at TT from 65 to 12, but leaves that the tree
-  builder's H-tree spreads over up to 50 um remain.
-- The spread of the top's `clk` registers grew in the fourth pass to -49.4
-  to +48.0 ps (limit 44.55), its early end the north strip's local tree,
-  while the tiles' registers and the crossings moved into their limits. The
-  ECO now balances every local tree by the flavor of its chain: on a copy of
-  that top, `make check-clocks` then met every verdict at SS and missed
-  only the late end at FF (+47.9 ps, inside the gated trees). That step has
-  not yet been through a sign-off run.
-- The top of the fourth pass was clocked on the tile's views from before
-  the tile's flavor swap, which moved two table entries of one arc by
-  0.008 ps. Its content stamp therefore differs, and `make` rebuilds the top
-  from its clock tree.
+  stand at their registers and leaves wider than 30 um are split, which
+  took the clock pins over 60 ps at TT from 65 (third pass) to 12 (fourth)
+  and 3 (sixth, a probe); the worst of those leaves runs past an SRAM.
+- The spread of the top's `clk` registers is -32.3 to +56.4 ps at SS and
+  -20.8 to +52.9 ps at FF in the sixth pass (limit 44.55), after the ECO's
+  balance of the local trees by the flavor of their chain cells; the
+  tiles' registers and the crossings lie within their limits.
+- Flat timing takes an input's reference from a register inside a tile,
+  about 20 ps later than the top's own mean, and a tower input with two
+  hold cells then misses setup at SS by 9.8 ps there, while the top's
+  sign-off and ECO, on the tile's views, do not see that reference.
+- The repair after the top's global routing splits nets over 48 loads with
+  buffers that it does not size, so it runs twice; three pins over the slew
+  limit on the global route's parasitics came from the timing repair after
+  it and were within the limit once routed.
 - The HB delay cells are used for hold at the top only. The tile keeps
   `BUFx2` hold buffers, most of them for its 15 ps hold margin.
 - The gate-level scan shift runs both clocks in phase, so it would not see a
