@@ -57,13 +57,26 @@ CHECK_RC_TCL ?= $(FLOW_HOME)/platforms/asap7/setRC.tcl
 # Every check runs, and the target fails if any of them failed.
 CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
-checks:
+# checks-layout reads the flow's databases only; checks-timing reads the netlists and
+# parasitics that sign-off writes, so make signoff runs it after the top's sign-off.
+CHECKS_LAYOUT := utilization slvt slices scan hold
+CHECKS_TIMING := clocks flat
+define run_checks
 	@failed=""; \
-	for check in utilization slvt slices scan clocks hold flat; do \
+	for check in $(1); do \
 	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) check-$$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "checks: FAIL$$failed"; exit 1; fi; \
-	echo "checks: PASS"
+	if [ -n "$$failed" ]; then echo "$(2): FAIL$$failed"; exit 1; fi; \
+	echo "$(2): PASS"
+endef
+
+.PHONY: checks-layout checks-timing
+checks:
+	$(call run_checks,$(CHECKS_LAYOUT) $(CHECKS_TIMING),checks)
+checks-layout:
+	$(call run_checks,$(CHECKS_LAYOUT),checks-layout)
+checks-timing:
+	$(call run_checks,$(CHECKS_TIMING),checks-timing)
 
 # tile utilization, placed and routed
 check-utilization:

@@ -215,3 +215,48 @@ this pass they were read after the run had written them (15:59:50, the
 top's clock report at 16:01 and flat timing at 16:03), but nothing in the
 order made sure of it; the clock report and flat timing are now started
 after the top's sign-off run ends.
+
+Sign-off of the top
+-------------------
+
+The top's whole run (commit df0f624's flow, started 15:58:58 beside the own
+checks, 68 minutes at 8 jobs, 66 of them in DRC) ended::
+
+    SIGNOFF FAIL tau_top (not signed off): 27 passed; failed: rebuilt; open: slack, clocks; not applicable: frozen, antenna, faults, record
+
+- ``slack`` (open): hold -0.18 ps at FF on 1 of 12,288 endpoints, the
+  ECO's -0.2 ps, ``u_event_buffer.head_data_q[503]`` into SRAM 3's
+  ``wd_in[119]``; setup +13.0 ps at SS.
+- ``clocks`` (open): ``slew/func/TT: 69.165 ps (at most 60),
+  u_event_buffer.head_data_q[254]$_DFF_P_/CLK; 3 of 4390 pins over``, the
+  probe's figures; port skew 40.5 ps against 44.55, latency 531 ps.
+- ``electrical`` passes: no slew, capacitance or fanout miss at any
+  corner, for the first time at the top.
+- ``rebuilt`` failed on the slow Liberty view only: the check ran in the
+  run's first two seconds and read the fourth pass's committed view, before
+  this pass's views (written by ``make handoff`` just before) were copied
+  into ``views/`` at 15:59:00. ``signoff run signoff/tau_top.toml --only
+  rebuilt`` on the same build then passed 3 of 3 items (``SIGNOFF PARTIAL``,
+  as an ``--only`` run reads). In a whole run from a clean checkout the
+  committed views must already be this build's.
+- The other 27 checks pass, among them static IR drop (0.69% ``VDD``,
+  1.16% ``VSS``, bar 2.5%), LVS, routing, DRC (no marker beyond the 20
+  stock-block rules on 263 of 1,311 windows), the gate-level runs (24 of
+  24), power (124.96 mW at the workload, typical) and the goals.
+
+``make power-levels`` passed (macro load 115.849 mW, equal to the eight
+tiles and five SRAMs). The top's mutants left 8 survivors (3, 10, 26, 29
+among all, 96, 98, 103, 105 in control; 86.7% and 80%), each one listed in
+the run record Surviving mutants; the tile's left 6, 15 and 92 (93.3% and
+95%), 15 being the tile's own copy of the list compare that 26 and 29 change
+at the top.
+
+Time of the whole pass
+----------------------
+
+From an empty build folder to the last step: 11:07 to 17:07, six hours,
+of which 20 minutes went to the stopped first global route and detailed
+route. The top's stages from the tree: clock tree 7.6 min, global routing
+33.5 min, detailed routing 73.7 min, ECO and final report with GDS about
+25 min, ``make handoff`` 3 min, sign-off 68 min beside the own checks (35
+min).

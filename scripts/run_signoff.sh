@@ -25,16 +25,20 @@ step top-layout $MAKE --no-print-directory signoff-top-layout
 wait
 step handoff $MAKE --no-print-directory handoff
 
-# the top's sign-off beside the own checks on the final databases and netlists, which
-# read only the layout and the views; the power comparison reads both sign-off reports
+# the top's sign-off beside the own checks that read only the flow's databases, the
+# hand-off views and netlists written from the databases; the clock report and flat
+# timing read the netlists and parasitics that the top's sign-off writes into a folder
+# that it empties first, and the power comparison reads both sign-off reports, so those
+# run after it
 step top-signoff signoff run signoff/tau_top.toml --record -j "$SIGNOFF_JOBS" &
-step layout-checks $MAKE --no-print-directory checks
+step layout-checks $MAKE --no-print-directory checks-layout
 step views $MAKE --no-print-directory check-views
 step scan-tile $MAKE --no-print-directory gate-scan-tile
 step scan-top $MAKE --no-print-directory gate-scan-top
 step four-state $MAKE --no-print-directory gate-xstate
 step random-start $MAKE --no-print-directory gate-random
 wait
+step timing-checks $MAKE --no-print-directory checks-timing
 step power-levels $MAKE --no-print-directory power-levels
 
 # summary
