@@ -352,8 +352,8 @@ each row names.
        (fourth full pass).
    * - R6
      - closed
-     - ``signoff run`` (ir) at both levels, third full pass: 0.69% and 0.67%
-       at the top, 0.30% in the tile.
+     - ``signoff run`` (ir) at both levels, sixth full pass: 0.69% and 1.16%
+       at the top, 0.34% in the tile.
    * - R7
      - closed
      - ``make check-utilization``: 52.26% placed and 58.55% routed (third
@@ -371,7 +371,7 @@ each row names.
    * - R10
      - closed
      - Sign-off's gate-level runs of the top pass 24 of 24 from seed and
-       all-ones starts (fourth full pass), with the tile's assertions
+       all-ones starts (sixth full pass), with the tile's assertions
        waiting for the first reset, and ``make gate-xstate`` and ``make
        gate-random`` pass on the final netlists of both levels.
    * - R11
@@ -397,8 +397,8 @@ each row names.
    * - R16
      - closed
      - ``signoff run`` (power, ir) on the top counts each tile with its own
-       run's 10.89 mW, and ``make power-levels`` finds the macro load equal
-       to the eight tiles and five SRAMs (third full pass).
+       run's 10.73 mW, and ``make power-levels`` finds the macro load equal
+       to the eight tiles and five SRAMs (sixth full pass).
    * - R17
      - closed
      - ``+test=commit`` passes in sign-off's bench (third full pass).

@@ -363,10 +363,10 @@ a0b1d19). They will be replaced after the next full run.
 Caveats
 -------
 
-- The macro is not signed off. Its run of the fourth full pass left a hold
-  miss of 1.1 ps at FF on two tower inputs, 11 pins over the data slew
-  limit and 12 clock pins over the clock slew limit, each in
-  ``signoff/pending`` with its cause.
+- The macro is not signed off. Its run of the sixth full pass left a hold
+  miss of 0.18 ps at FF on one SRAM write data input and 3 clock pins over
+  the clock slew limit at TT (69.2 ps), each in ``signoff/pending`` with its
+  cause. The figures below are still those of the third full pass.
 - The SRAM has a typical timing view only. It is timed at both corners with
   its delays derated by 10%, so every figure that rests on it is an
   estimate: its read path, its input hold at FF, the paths through the

@@ -299,7 +299,8 @@ Sizing
 was set at the first synthesis of the tile to 4 or 2, whichever gave a cell
 count nearer the planned 24,000. The flow's synthesis counts 26,976 cells at 2
 lanes and 36,873 at 4, before scan, taps and repair, so 2 lanes are nearer the
-plan. The counts and the decision are in the run record Seed lanes per tile.
+plan. The top's own logic synthesizes to 18,808 cells (sign-off's count in
+the sixth full pass). The counts and the decision are in the run record Seed lanes per tile.
 Three lanes give no gain. Eight seeds would take three slots, but a row can
 only arrive in a read slot, every second cycle, so the row step would still
 be 4 cycles.

@@ -46,6 +46,11 @@ tile  fifth full pass                  sign-off     +3.9     0        +8.7      
 top   fifth pass, leaves split         clock tree   +5.3              +14.9              2,696 hold bufs  Fifth full pass
 top   same, after global route         global route -2.1                        0        2,974 hold bufs  Fifth full pass
 top   same, ECO extraction             detail route +12.9    0        +2.6      0        24 slew pins     Fifth full pass
+tile  sixth full pass                  sign-off     +3.9     0        +8.7      0        27 checks pass   Sixth full pass
+top   fanout bound, one repair pass    global route -0.1                        0        2,392 slew pins  Sixth full pass
+top   fanout bound, two repair passes  global route +2.0              +14.7     0        3 slew pins      Sixth full pass
+top   same, ECO extraction             detail route +13.6    0        -0.2      0        0 slew pins      Sixth full pass
+top   sixth full pass                  sign-off     +13.0    0        -0.2      0        4,191 um2, 0 DRC Sixth full pass
 ===== ================================ ============ ======== ======== ========= ======== ================ ====================================
 
 The 64.26 um tile was only measured for its utilization (51.39%). Empty

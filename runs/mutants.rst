@@ -32,6 +32,8 @@ No.  Level Location                           State                  Reason
            inverted                                                  event's as they are written to set 1. No seed of
                                                                      an event reads its set after the next event's
                                                                      write (see Offset and configuration sets).
+15   tile  ``tau_cand_list.sv``, 106: compare no test can tell at 2  As for 26 at the top: the tile's own list, with
+           of ``lower_above`` inverted        lanes                  the same second insertion port (sixth full pass).
 3    top   ``tau_event_buffer.sv``, 154: bit  no test can tell       A closed event's rows below 64 count as zero
            6 of ``phi`` stuck at 1 in                                rows. That matters only for a row not yet in the
            ``zero_row``                                              SRAM, and every such row is written before the
@@ -196,3 +198,12 @@ model, which is set to 2 lanes and so to a start spacing of 336 cycles.
 Not run: a whole ``signoff run`` of either level with the new check, and
 the tile's mutants check, whose bench is the same one and whose two
 survivors pass it as shown above.
+
+Sixth full pass
+---------------
+
+The whole runs of the sixth full pass left the tile's survivors 6, 15 and
+92 (28 of 30 and 19 of 20 caught) and the top's 3, 10, 26, 29, 96, 98, 103
+and 105 (26 of 30 and 16 of 20 caught). Each is in the table above; 15 is
+new and is the tile-level copy of 26. Sign-off's sample of mutants differs
+from run to run.

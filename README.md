@@ -30,7 +30,29 @@ Status
 
 The design is not signed off at every level. The tile is signed off: its
 whole `signoff run` of the sixth full pass reads `SIGNOFF PASS` with all 27
-checks passing. The top is routed to GDS and is not signed off. Its whole `signoff run` of this pass was still running when this was written. The ECO's own extraction and a probe of the final database predict two misses, each in `signoff/pending` with its figure and cause: hold at FF, -0.2 ps on one endpoint after the ECO's flavor swaps, and clock pin slew at TT, 3 of 4,420 register clock pins over 60 ps (worst 69.2 ps). The data slew misses of the fourth and fifth passes are gone. Of the project's own checks, scan shift through every chain, the four-state run, the random starts, the views' read-back, utilization, SLVT share, slice containment and the chain trace pass; the hold cell count, the clock report's spread and flat timing's setup at SS miss (see the table).
+checks passing. The top is routed to GDS and is not signed off. Its whole run of
+the same pass ended:
+
+```
+SIGNOFF FAIL tau_top (not signed off): 27 passed; failed: rebuilt; open: slack, clocks; not applicable: frozen, antenna, faults, record
+```
+
+- `slack` (open): hold at FF misses by 0.18 ps on 1 of 12,288 endpoints,
+  an event buffer register into SRAM 3's write data;
+- `clocks` (open): 3 of 4,390 register clock pins exceed the 60 ps clock
+  slew limit at TT (69.2 ps), on leaves beside the SRAMs;
+- `rebuilt` (failed): the run compared the previous pass's committed slow
+  Liberty view, since this pass's views were committed during the run;
+  `signoff run --only rebuilt` on the same build then passed 3 of 3.
+
+Both open items need a cell added on the routed top, which the ECO's repair
+can do at the cost of a second detailed route; it was not run. Every other
+check passes, data slew and capacitance now included. Of the project's own
+checks, scan shift through every chain, the four-state run, the random
+starts, the views' read-back, the power comparison, utilization, SLVT share,
+slice containment and the chain trace pass; the hold cell count, the clock
+report's spread and flat timing's setup at SS miss and stand in
+`signoff/pending` (see the table).
 
 Release 1.0 has not been made: it needs one `make signoff` from a clean
 checkout that ends with both levels signed off, then `signoff run
@@ -38,11 +60,11 @@ checkout that ends with both levels signed off, then `signoff run
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| Function | bit-exact against the reference model | every candidate word of the testbench runs matches, RTL and both levels' netlists from reset | `signoff run` (bench, gatesim) | met (tile); top gate-level runs pass, sign-off pending |
+| Function | bit-exact against the reference model | every candidate word of the testbench runs matches, RTL and both levels' netlists from reset (top: 24 of 24 gate-level runs) | `signoff run` (bench, gatesim) | met |
 | Latency, last beat to last word | 384 cycles at 2 lanes | 367 (workload), 374 after a short event, 373 after an early start | testbench `+test=workload`, `+test=malformed`, `+test=early` | met |
 | Event spacing | 336 cycles at 2 lanes | 336 | testbench `+test=workload` | met |
-| Coverage | 90% of lines and branches at both levels | tile 100% and 97.4%; top see the run record | `signoff run` (coverage) | met |
-| Mutants | 85% of 30, 70% of 20 in control | tile 93.3% and 95%; top see the run record (survivors in the run record Surviving mutants) | `signoff run` (mutants) | met |
+| Coverage | 90% of lines and branches at both levels | tile 100% and 97.4%; top 99.7% and 98.2% | `signoff run` (coverage) | met |
+| Mutants | 85% of 30, 70% of 20 in control | tile 93.3% and 95%; top 86.7% and 80% (survivors in the run record Surviving mutants) | `signoff run` (mutants) | met |
 | Tile outline | at most 8,162 um2 | 63.882 x 127.764 um, 8,161.8 um2 | `signoff run` (goals) | met |
 | Tile setup and hold | met at SS and FF, both modes, 5% OCV | setup +3.9 ps (func, SS), hold +8.7 ps (func, FF) | `signoff run` on the tile | met |
 | Tile clock | port registers within 30 ps of the mean | latency 293 ps, skew 34 ps, port skew 22 ps (SS); clock pin slew 31.4 ps | `signoff run` (clocks) | met |
@@ -54,9 +76,14 @@ checkout that ends with both levels signed off, then `signoff run
 | Slice containment | every window and lane register in its slice | 1,280 window and 1,868 lane registers, none outside | `make check-slices` | met |
 | Top hold cells | what the data paths need | 2,696 after the tree, 2,978 after global routing; bar of `make check-hold` 1,600 | `make check-hold` | open, `signoff/pending` |
 | Top routing | no overflow, no violation | global: 0 overflow, 8.57% of the tracks; detailed: 0 violations, 455,422 um, 74 minutes at 12 threads | `make top-route` | met |
-| Top slew and capacitance after routing | Liberty's and the SDC's limits | ECO extraction: 0 pins over at SS and FF (24 in the fifth pass, 11 in the fourth) | `make top-final` (ECO) | met on the ECO's extraction |
-| Top setup and hold | met at SS and FF, both modes, 5% OCV | ECO extraction: setup +13.6 ps (SS), hold +12.8 ps (SS) and -0.2 ps at FF on 1 endpoint | `make top-final` (ECO) | hold open, `signoff/pending` |
-| Top clock pin slew | 60 ps at TT | 3 of 4,420 pins over, worst 69.2 ps (probe at TT on the final extraction; 12 at 110.4 ps in the fourth pass) | probe, run record Sixth full pass | open, `signoff/pending` |
+| Top slew and capacitance after routing | Liberty's and the SDC's limits | ECO extraction: 0 pins over at SS and FF (24 in the fifth pass, 11 in the fourth) | `make top-final` (ECO), `signoff run` (electrical) | met |
+| Top setup and hold | met at SS and FF, both modes, 5% OCV | setup +13.0 ps (SS); hold -0.18 ps at FF on 1 of 12,288 endpoints | `signoff run` on the top (slack) | hold open, `signoff/pending` |
+| Top clock | port registers within 44.55 ps of the mean; clock pin slew 60 ps at TT | port skew 40.5 ps, latency 531 ps (SS); clock pin slew 69.2 ps on 3 of 4,390 pins (12 in the fourth pass) | `signoff run` (clocks) | slew open, `signoff/pending` |
+| Top static IR drop | 2.5% per rail (the top's share), fed at 42 bump pads a rail | 0.69% VDD, 1.16% VSS (1.03% and 1.50% with the tile's 0.34%) | `signoff run` (ir) | met |
+| Top LVS, routing and DRC | the GDS's metal traced to the cells' pins; no class of marker beyond a stock block's | LVS 7 of 7 items; no DRC marker beyond the 20 stock-block rules (280,908 markers there not judged; 263 of 1,311 windows) | `signoff run` (lvs, routing, drc) | met |
+| Top views | the committed abstract and Liberty equal the rebuilt ones | 3 of 3 after the views of this pass were committed; the whole run read the previous slow view | `signoff run --only rebuilt` | met alone; failed in the whole run |
+| Top power | recorded | 124.96 mW (workload, typical), of which 115.85 mW in the eight tiles at their own run's 10.73 mW and the five SRAMs at 6.0 mW each | `signoff run` (power) | recorded |
+| Tile current at the top | each tile counted with its own run's power | macro load 115.849 mW against 115.849 mW from the tile's run and the SRAMs | `make power-levels` | met |
 | Flat timing of the top with its eight tiles | setup and hold met at SS and FF | SS: setup -9.8 ps on one tower input, hold +34.2 ps; FF: setup +206.9 ps, hold +0.1 ps (an SRAM's write data), tile inputs +13.8 ps | `make check-flat` | setup open, `signoff/pending` |
 | Clock check (own report) | registers and tiles' registers within 44.55 ps of the mean; crossings within 30 ps | `clk` registers -32.3 to +56.4 ps from their mean at SS and -20.8 to +52.9 ps at FF (skew 88.7 and 73.7 ps against 89); tiles' registers +3.0 to +13.1 ps (SS) and +15.4 to +25.4 ps (FF) from it; crossings +0.4 and +5.2 ps at SS, +0.9 and -1.9 ps at FF | `make check-clocks` (sign-off's extraction) | tiles and crossings met; spread open, `signoff/pending` |
 
@@ -180,12 +207,14 @@ another, it had taken 28 minutes beside other runs.
 the M6 bands open, Liberty at SS, TT and FF, each written in a session with
 one corner loaded) and the top's bump list; runs `signoff run` on the tile
 beside the top's layout; gathers the views with `make handoff`; and then runs
-`signoff run` on the top beside the project's own checks: `make checks`
-(utilization, SLVT share, slice containment, scan chains traced in the
-database, clock arrival and skew, hold cells at the top, flat timing of the
-top with the eight tiles at SS and FF), `make check-views`, and the
-gate-level runs `make gate-scan-tile gate-scan-top gate-xstate gate-random`.
-`make power-levels`, which reads both levels' sign-off reports, runs last.
+`signoff run` on the top beside the project's own checks that read only
+the flow's databases: `make checks-layout` (utilization, SLVT share, slice
+containment, scan chains traced in the database, hold cells at the top),
+`make check-views`, and the gate-level runs `make gate-scan-tile
+gate-scan-top gate-xstate gate-random`. `make checks-timing` (clock arrival
+and skew, flat timing of the top with the eight tiles at SS and FF), which
+reads the netlists and parasitics that sign-off writes, and `make
+power-levels`, which reads both levels' sign-off reports, run last.
 `make handoff` gathers into `build/handoff` the top's GDS, abstract LEF,
 Liberty at SS and FF (from the functional SDC less `set_driving_cell` and
 `set_load`), netlist, SPEF and mode SDCs, the tile's abstract LEF, Liberty
