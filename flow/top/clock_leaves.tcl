@@ -10,7 +10,8 @@
 # registers. Leaves with a dummy load were not moved at all, and one of them drove 10
 # registers from across SRAM 1, 57 um away (110 ps at TT, the worst pin).
 #
-# So a leaf whose registers span more than TOP_LEAF_SPAN (half perimeter of their box,
+# So a leaf is first split by the macros: registers on the two sides of an SRAM go to
+# parts of their own. Then a leaf whose registers span more than TOP_LEAF_SPAN (half perimeter of their box,
 # um) is split, along its longer side, at the widest gap between neighbouring
 # registers where that gap is a third of the span or more (an SRAM between them), or
 # else at the median; the halves are split again the same way, up to
@@ -62,6 +63,39 @@ proc leaf_split {points span parts} {
   set second [lrange $sorted $cut end]
   set share [expr {$parts / 2}]
   concat [leaf_split $first $span [expr {$parts - $share}]] [leaf_split $second $span $share]
+}
+
+# the macros' boxes: registers on the two sides of one never share a leaf
+# In the sixth full pass a part of three registers, too few to be split, had one
+# register west of SRAM 1 and two east of it (x = 158.3 to 180.8 um); its driver stood
+# at the SRAM's west edge and the wire ran round the SRAM, 84 um tall in a band of
+# 90 um, and the far clock pin read 69.2 ps of slew at TT against 60.
+set barriers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend barriers [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+}
+
+# points grouped by their side of each macro that their rows pass
+proc leaf_sides {points barriers} {
+  set groups [dict create]
+  foreach p $points {
+    lassign $p x y
+    set key ""
+    foreach barrier $barriers {
+      lassign $barrier middle bottom top
+      if {$y < $bottom || $y > $top} {
+        append key -
+      } elseif {$x < $middle} {
+        append key w
+      } else {
+        append key e
+      }
+    }
+    dict lappend groups $key $p
+  }
+  return [dict values $groups]
 }
 
 # the register nearest to all the others
@@ -116,11 +150,19 @@ foreach net [$block getNets] {
 
 # split the wide ones
 set split 0
+set across 0
 set copies 0
 set drivers {}
 foreach leaf $leaves {
   lassign $leaf net driver points dummies
-  set groups [leaf_split $points $span $max_parts]
+  set groups {}
+  set sides [leaf_sides $points $barriers]
+  if {[llength $sides] > 1} {
+    incr across
+  }
+  foreach side $sides {
+    set groups [concat $groups [leaf_split $side $span $max_parts]]
+  }
   lappend drivers [list $driver [lindex $groups 0] $dummies]
   if {[llength $groups] == 1} continue
   incr split
@@ -169,7 +211,7 @@ foreach entry $drivers {
 }
 
 # legalize them ahead of the chain trim
-puts [format "clock leaves: %d of %d leaves split into %d more parts over %.0f um; %d of %d leaf drivers moved to their registers, the farthest from %.1f um" \
-  $split [llength $leaves] $copies [expr {$span / double($dbu)}] $moved [llength $drivers] [expr {$farthest / double($dbu)}]]
+puts [format "clock leaves: %d of %d leaves split into %d more parts over %.0f um or across a macro (%d across); %d of %d leaf drivers moved to their registers, the farthest from %.1f um" \
+  $split [llength $leaves] $copies [expr {$span / double($dbu)}] $across $moved [llength $drivers] [expr {$farthest / double($dbu)}]]
 global_connect
 detailed_placement

@@ -208,6 +208,7 @@ proc trim_driving_flop {net} {
 }
 
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set sram_goals {}
 foreach entry $::top_sram_clocks {
   lassign $entry sram clock_name
   set name [$sram getName]
@@ -253,10 +254,50 @@ foreach entry $::top_sram_clocks {
     set latency [expr {[trim_arrival "$name/clk"] - [lindex $arrivals $node]}]
     lassign [trim_move $input $chain $arrivals $latency $goal] moved expected
   }
+  # The nearest node can leave the SRAM up to half a chain step after its goal, and a
+  # late SRAM clock is what its input hold pays for: in the sixth full pass SRAM 3 came
+  # 11.8 ps late, a lead of 28 ps, and its write data missed hold at FF by 0.18 ps once
+  # routed. So the node before is taken when the nearest is late.
+  if {$expected > $goal && $moved > 0} {
+    incr moved -1
+    $input disconnect
+    $input connect [lindex [trim_nodes $chain] $moved]
+  }
   estimate_parasitics -placement
   puts [format "clock trim: %s on a %s chain, node %d, clock %.1f ps against %.1f ps from %d input registers" \
     $name $branch $moved [trim_arrival "$name/clk"] $goal [llength $inputs]]
+  lappend sram_goals [list $name $driver $goal]
 }
+
+# size the SRAMs' drivers
+# Then each driver takes, of TOP_ROOT_SIZES, the size that brings the SRAM's clock
+# nearest to its goal without passing it, or the earliest if all pass it.
+set sram_best {}
+foreach size $::env(TOP_ROOT_SIZES) {
+  foreach entry $sram_goals {
+    [lindex $entry 1] swapMaster [spine_master $size]
+  }
+  estimate_parasitics -placement
+  foreach entry $sram_goals {
+    lassign $entry name driver goal
+    set early [expr {$goal - [trim_arrival "$name/clk"]}]
+    if {![dict exists $sram_best $name]} {
+      dict set sram_best $name [list $size $early]
+      continue
+    }
+    set best_early [lindex [dict get $sram_best $name] 1]
+    if {($early >= 0 && ($best_early < 0 || $early < $best_early)) || ($early < 0 && $best_early < 0 && $early > $best_early)} {
+      dict set sram_best $name [list $size $early]
+    }
+  }
+}
+foreach entry $sram_goals {
+  lassign $entry name driver goal
+  lassign [dict get $sram_best $name] size early
+  $driver swapMaster [spine_master $size]
+  puts [format "clock trim: %-48s %-22s %5.1f ps ahead of its goal" $name $size $early]
+}
+estimate_parasitics -placement
 
 # remove the chain nodes that no one uses
 set removed 0

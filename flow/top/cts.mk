@@ -19,9 +19,13 @@ export TOP_ROOT_SIZES = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L B
 export TOP_GATE_SIZES = ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
 # The tile's views give its insertion delay without the SDC's late derate of 5%.
 export TOP_TILE_INSERTION_DERATE = 1.05
-# Each SRAM is clocked 40 ps ahead of the registers that drive it, for its 50 ps of
-# input hold.
-export TOP_SRAM_CLOCK_LEAD = 40
+# Each SRAM is clocked at least this far (ps, SS, placement estimate) ahead of the
+# registers that drive it, for its 50 ps of input hold. At 40 ps the write data took
+# hold cells to reach the flow's margin, and after routing SRAM 3's read -0.2 ps at FF
+# (sixth full pass; its lead had come out at 28 ps). The sixth pass's routed top left
+# 312 to 594 ps of setup slack into the SRAMs' inputs at SS and 161.6 ps of hold from
+# SRAM 0's read data at SS, so a wider lead costs neither.
+export TOP_SRAM_CLOCK_LEAD = 60
 export TOP_SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 # distance of the SRAM's clock driver from the SRAM's edge, beyond the row halo (um)
 export TOP_SRAM_CLOCK_GAP = 3.0
