@@ -116,6 +116,20 @@ proc leaf_medoid {points} {
   return $best
 }
 
+# mean arrival (ps, slow corner, placement parasitics) at the clock pins of points
+proc leaf_arrival {points} {
+  set sum 0.0
+  foreach p $points {
+    set inst [[lindex $p 2] getInst]
+    set pin [get_pins -quiet "[$inst getName]/CLK"]
+    if {$pin eq ""} {
+      utl::error FLW 966 "clock leaves: no pin [$inst getName]/CLK"
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $points]}]
+}
+
 # the leaves: nets of a buffer that drives registers' clock pins only, and perhaps a
 # dummy load (clkload*) that the tree builder added to even out the leaves' loads; a
 # dummy load stays on the leaf's first part and moves with its driver
@@ -151,6 +165,7 @@ foreach net [$block getNets] {
 # split the wide ones
 set split 0
 set across 0
+set parts {}
 set copies 0
 set drivers {}
 foreach leaf $leaves {
@@ -166,6 +181,8 @@ foreach leaf $leaves {
   lappend drivers [list $driver [lindex $groups 0] $dummies]
   if {[llength $groups] == 1} continue
   incr split
+  set before [leaf_arrival $points]
+  lappend parts [list $driver [lindex $groups 0] $before]
   set input [[$driver findITerm A] getNet]
   set part 0
   foreach group [lrange $groups 1 end] {
@@ -184,6 +201,7 @@ foreach leaf $leaves {
       $iterm connect $wire
     }
     lappend drivers [list $copy $group {}]
+    lappend parts [list $copy $group $before]
     incr copies
   }
 }
@@ -215,3 +233,56 @@ puts [format "clock leaves: %d of %d leaves split into %d more parts over %.0f u
   $split [llength $leaves] $copies [expr {$span / double($dbu)}] $across $moved [llength $drivers] [expr {$farthest / double($dbu)}]]
 global_connect
 detailed_placement
+
+# keep each part of a split leaf at the leaf's arrival
+# A part's driver takes its input from the net that fed the whole leaf, so a part with
+# few, near registers comes out early. In the seventh pass's first tree a part of four
+# registers west of SRAM 1 came 63 ps ahead of the clk registers' mean, against 44.55:
+# its leaf's 16 siblings, BUFx24 cells on one net, saw 180 ps of input slew and it saw
+# 51. So each part that comes more than half a step ahead of the arrival that its
+# leaf had before the split gets TOP_CHAIN_BUFFER cells in front of its driver, one
+# for each TOP_LEAF_STEP (ps), added one round at a time.
+proc leaf_delay_cell {block master name driver} {
+  set cell [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "${name}_out"]
+  $net setSigType CLOCK
+  set input [$driver findITerm A]
+  set feed [$input getNet]
+  [$cell findITerm A] connect $feed
+  $input disconnect
+  $input connect $net
+  [$cell findITerm Y] connect $net
+  lassign [$driver getLocation] x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+}
+set step $::env(TOP_LEAF_STEP)
+set delay_master [[ord::get_db] findMaster $::env(TOP_CHAIN_BUFFER)]
+set delayed 0
+set delays 0
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set added 0
+  set worst 0.0
+  foreach part $parts {
+    lassign $part driver points before
+    set early [expr {$before - [leaf_arrival $points]}]
+    set worst [expr {max($worst, abs($early))}]
+    set count [expr {int(floor(($early + $step / 2.0) / $step))}]
+    if {$count < 1} continue
+    if {[string first _delay [[[$driver findITerm A] getNet] getName]] < 0} {
+      incr delayed
+    }
+    for {set k 0} {$k < $count} {incr k} {
+      incr delays
+      leaf_delay_cell $block $delay_master "[$driver getName]_delay$delays" $driver
+      incr added
+    }
+  }
+  puts [format "clock leaves: round %d, %d parts, farthest %.1f ps from their leaf's arrival, %d delay cells added" \
+    $round [llength $parts] $worst $added]
+  if {$added == 0} break
+  global_connect
+  detailed_placement
+}
+puts "clock leaves: $delays delay cells ahead of $delayed parts"

@@ -42,6 +42,10 @@ export TOP_LEAF_REACH = 8
 # fourth full pass all 12 clock pins over 60 ps at TT hung on leaves of 25 to 57 um.
 export TOP_LEAF_SPAN = 30
 export TOP_LEAF_PARTS = 4
+# A part of a split leaf that comes out early gets chain buffers ahead of its driver,
+# one for each step (ps) that it is early, in up to three rounds (clock_leaves.tcl). The
+# step is taken no shorter than one chain buffer's delay, so that no round overshoots.
+export TOP_LEAF_STEP = 30
 
 # repair margins
 export HOLD_SLACK_MARGIN = 15

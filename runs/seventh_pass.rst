@@ -1,0 +1,104 @@
+Seventh pass of the top
+=======================
+
+The sixth full pass left the top with two sign-off items open: hold at FF
+on one SRAM write data pin and clock pin slew at TT on three registers, and
+three own checks failing. This pass reads their causes on the sixth pass's
+routed database and builds the top again from its clock tree, on the same
+build folder (the tile, its views and the top's placement are the sixth
+pass's, unchanged).
+
+Causes read on the sixth pass's routed top
+------------------------------------------
+
+Sessions on the final database with sign-off's parasitics, one corner
+loaded at a time.
+
+The late end of the clk spread (+56.4 ps at SS in ``make check-clocks``) is
+one register, ``u_event_buffer.head_data_q[254]``, the same one that read
+69.2 ps of clock pin slew at TT. Its leaf, ``head_clk_col2_part1``, held
+three registers, too few for the leaf split: one west of SRAM 1 and two
+east of it, with its ``BUFx24`` at the SRAM's west edge. The next latest
+register stood at +35.0 ps::
+
+    56.1 u_event_buffer.head_data_q[254]$_DFF_P_/CLK | clkbuf_4_11__f_u_event_buffer.head_clk_col2_part1(592) < clkbuf_3_5_0_u_event_buffer.head_clk_col2(518) < ...
+    35.0 u_event_buffer.tail_data_q[147]$_DFF_P_/CLK | clkbuf_leaf_18_u_event_buffer.tail_clk_col2(593) < ...
+
+The hold miss at FF is SRAM 3's write data. The clock trim hangs each SRAM
+on the chain node nearest to its goal (40 ps ahead of the registers that
+drive it), and one chain step is 23 to 26 ps at SS, so the clock can land
+up to half a step after the goal. The tree stage's lines::
+
+    clock trim: u_event_buffer.g_sram\[3\].u_sram.u_macro on a col5 chain, node 7, clock 615.2 ps against 603.4 ps from 138 input registers
+
+SRAM 3 came 11.8 ps after its goal, a lead of 28 ps. Per SRAM, the worst
+slack at its inputs on the routed top:
+
+=========== ============== ============== ====================== =====================
+SRAM        Lead at the    Write data     Write data hold at FF  Setup into any input
+            tree (ps, SS)  hold at SS                            at SS
+=========== ============== ============== ====================== =====================
+0           44.0           +58.3          +3.9                   +379.6
+1           41.0           +67.1          +15.2                  +443.6
+2           34.4           +56.0          +8.5                   +479.1
+3           28.2           +43.2          -0.2                   +398.6
+4           34.2           +86.7          +34.2                  +312.7
+=========== ============== ============== ====================== =====================
+
+Hold from SRAM 0's read data into its registers was +161.6 ps at SS and
++166.5 ps at FF (the session stopped before the other four SRAMs). A wider
+lead therefore costs neither the inputs' setup nor the outputs' hold.
+
+Changes
+-------
+
+- ``clock_leaves.tcl`` first splits every leaf by the macros: registers on
+  the two sides of an SRAM (or a tile) whose rows they share go to parts of
+  their own, however few they are. The split by span follows within each
+  side.
+- Each part of a split leaf is kept at the arrival that its leaf had before
+  the split: a part that comes more than half a step early gets
+  ``BUFx4`` cells ahead of its driver (``TOP_LEAF_STEP``, 30 ps a cell, in
+  up to three rounds).
+- ``clock_trim.tcl`` takes the node before the nearest when the nearest
+  would clock the SRAM after its goal, then sizes each SRAM's clock driver
+  from ``TOP_ROOT_SIZES`` to come nearest to the goal without passing it.
+- ``TOP_SRAM_CLOCK_LEAD`` is 60 ps (40 before).
+
+The clock tree
+--------------
+
+The first tree with the split by macros (the tree builder's result is
+the same as the sixth pass's) printed::
+
+    clock leaves: 42 of 447 leaves split into 43 more parts over 30 um or across a macro (33 across); 132 of 490 leaf drivers moved to their registers, the farthest from 46.8 um
+
+and a session on it (SS, placement parasitics) found the clk registers
+-62.7 to +21.7 ps from their mean. The early end was four registers of
+``u_row_bus.row_clk_col2`` west of SRAM 1, on their own part: the leaf's
+16 siblings are ``BUFx24`` cells on one net of the local tree's root and
+saw 120 to 183 ps of input slew there, the part's driver 51 ps. The same
+four registers read -60.5 ps on the sixth pass's tree (they then shared a
+driver with two registers 41 um away), and the routed sixth pass had them
+inside -32.3 ps, so the placement estimate overstates this end. That tree
+was not routed; the delay cells ahead of early parts were added and the
+tree built again::
+
+    clock leaves: round 1, 85 parts, farthest 45.5 ps from their leaf's arrival, 2 delay cells added
+    clock leaves: round 2, 85 parts, farthest 26.6 ps from their leaf's arrival, 0 delay cells added
+    clock trim: u_event_buffer.g_sram\[3\].u_sram.u_macro on a col5 chain, node 5, clock 563.9 ps against 583.7 ps from 138 input registers
+    clock trim: u_event_buffer.g_sram\[3\].u_sram.u_macro        BUFx8_ASAP7_75t_L        9.9 ps ahead of its goal
+
+The other four SRAMs ended 0.5 to 3.6 ps ahead of their goals. The same
+session on both trees (SS, placement parasitics):
+
+=============================== ================ ================
+Figure                          Sixth pass tree  Seventh pass tree
+=============================== ================ ================
+clk registers from their mean   -60.5 to +22.5   -38.3 to +21.7
+Write data hold, SRAM 0 to 4    +71.6, +56.0,    +62.0, +63.3,
+(ps, SS)                        +60.3, +47.2,    +62.4, +69.0,
+                                +104.0           +137.1
+Flow's worst setup, hold        +5.20, +19.57    +5.11, +22.87
+Hold cells of the last repair   not read         426
+=============================== ================ ================
