@@ -898,9 +898,15 @@ from the registers it drives, and its leaves still reached 25 to 57 um in
 the fourth full pass. ``flow/top/clock_leaves.tcl`` takes every clock
 buffer whose output drives registers alone, or registers and one of the tree
 builder's dummy loads (``clkload*``, which even out the leaves' loads), and
-does two things:
+does three things:
 
-- A leaf whose registers span more than 30 um (``TOP_LEAF_SPAN``, half the
+- A leaf is first split by the macros: the registers on the two sides of an
+  SRAM (or a tile) whose rows they share go to parts of their own, however
+  few they are. In the sixth full pass a part of three registers, one west
+  of SRAM 1 and two east of it, was too small for the split by span, and its
+  far register read 69.2 ps of clock pin slew at TT against 60 and stood
+  56 ps after the ``clk`` registers' mean.
+- Within each side, a leaf whose registers span more than 30 um (``TOP_LEAF_SPAN``, half the
   perimeter of their box) is split along its longer side, at the widest gap
   between neighbouring registers where that gap is a third of the span or
   more (an SRAM standing between them), or else at the median, and the
@@ -913,12 +919,25 @@ does two things:
   always lies in a row among the registers; the median, used before, could
   fall inside an SRAM, and its driver was then legalized to the SRAM's far
   edge.
+- Each part of a split leaf is kept at the arrival that the whole leaf had
+  before the split. A part's driver takes its input from the net that fed
+  the leaf, so a part of few, near registers can come out early: in the
+  seventh pass four row bus registers west of SRAM 1 stood 63 ps ahead of
+  the ``clk`` registers' mean, since the leaf's 16 siblings, ``BUFx24``
+  cells on one net of their local tree's root, saw up to 183 ps of input
+  slew and the part's driver 51 ps. A part that comes out more than half a
+  step early gets ``BUFx4`` cells ahead of its driver, one for each 30 ps
+  (``TOP_LEAF_STEP``, no shorter than one such cell's delay, so that no
+  round overshoots), in up to three rounds; there two cells went ahead of
+  that part.
 
 The long wire is then the one into the buffer, which carries a single input
 pin. The moved buffers are legalized before the trim, so that the trim times
 them where they stand. On the fourth pass's clock tree database the step
 split 21 of 447 leaves and moved 81 drivers; three leaves of three
-registers stayed over 30 um (46 um at most).
+registers stayed over 30 um (46 um at most). With the split by macros, the
+seventh pass's tree had 42 leaves split into 43 more parts, 33 of the leaves
+across a macro, and 132 drivers moved.
 
 Chain trim
 ~~~~~~~~~~
@@ -944,17 +963,24 @@ at SS, where the placement parasitics had put them within 13 ps.
 SRAM clocks
 ~~~~~~~~~~~
 
-Each SRAM is clocked 40 ps (``TOP_SRAM_CLOCK_LEAD``) ahead of the mean
-arrival of the registers that drive its inputs, because its inputs need
-50 ps of hold. After the roots and gates are trimmed, the SRAM gets a chain
+Each SRAM is clocked at least 60 ps (``TOP_SRAM_CLOCK_LEAD``) ahead of the
+mean arrival of the registers that drive its inputs, because its inputs need
+50 ps of hold. The lead was 40 ps up to the sixth full pass; there the
+write data needed hold cells to reach the flow's margin, and SRAM 3, clocked
+11.8 ps after its goal (a lead of 28 ps), missed hold at FF by 0.2 ps once
+routed, while the setup slack into the SRAMs' inputs was 312 to 594 ps at
+SS and the hold from SRAM 0's read data 161.6 ps. After the roots and gates are trimmed, the SRAM gets a chain
 of its own from the tap of the column that holds its clock pin. Its driver,
 a ``BUFx12f`` (``TOP_SRAM_CLOCK_BUFFER``), stands 3 um
 (``TOP_SRAM_CLOCK_GAP``) outside the SRAM's pin edge, level with its clock
 pin. The chain node drives the long wire to the driver, and the driver only
 the pin (25 fF). The driver's input is then moved, in two rounds, to the
-chain node that lands the SRAM's clock nearest to its goal. In the third
-full pass a ``BUFx4`` beside the chain drove the pin over up to 34 um of wire
-and took 104 ps of slew.
+chain node that lands the SRAM's clock nearest to its goal, and to the node
+before when the nearest would clock the SRAM after its goal. Last, each
+driver takes the size of ``TOP_ROOT_SIZES`` that lands the clock nearest to
+the goal without passing it (in the seventh pass 0.5 to 9.9 ps ahead of
+it). In the third full pass a ``BUFx4`` beside the chain drove the pin over
+up to 34 um of wire and took 104 ps of slew.
 
 ``axi_clk``
 ~~~~~~~~~~~

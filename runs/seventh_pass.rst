@@ -102,3 +102,28 @@ Write data hold, SRAM 0 to 4    +71.6, +56.0,    +62.0, +63.3,
 Flow's worst setup, hold        +5.20, +19.57    +5.11, +22.87
 Hold cells of the last repair   not read         426
 =============================== ================ ================
+
+Global routing
+--------------
+
+The stage took 33 min 26 s (6 threads), as in the sixth pass. Its two
+repair passes read as there (``route repair: pass 1, 2391 pins over the
+slew limit``, ``pass 2, 0 pins``), and the timing repair after them found
+170 setup and 295 hold endpoints and inserted 360 hold buffers. The stage
+ended with no overflow (8.54% of the tracks), no slew or capacitance
+miss, no hold miss, and the flow's setup at -5.38 ps (TNS -17.2 ps) on
+``u_feeder.timeout_q`` into ``u_event_buffer.head_data_q[449]``, a path of
+wire buffers across the band. Detailed routing was started on it: in the
+sixth pass routing and extraction took setup from +2.0 ps at global
+routing to +13.6 ps.
+
+``scripts/hold_sources.py`` on the database counts 2,912 hold cells. By
+what they drive: 1,451 drive logic, whose chains start at the feeder's
+``half_q`` registers (305), the ``tower_data`` ports (286), the event
+buffer's ``tail_data_q`` (221) and ``head_data_q`` (166) registers and the
+``scan_in`` ports (173); 1,245 drive the ``SI`` pin of a scan flop (301 in
+the row bus, 441 in the event buffer's head and tail registers), and 307
+a ``D`` pin (175 of them the feeder's ``tower_data_q``). A cell with loads
+of several kinds counts under each. Against the
+sixth pass's tree (2,696 after the tree, 2,978 after global routing),
+``make check-hold``'s script counts 2,556 after this tree.
