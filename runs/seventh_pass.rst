@@ -127,3 +127,38 @@ a ``D`` pin (175 of them the feeder's ``tower_data_q``). A cell with loads
 of several kinds counts under each. Against the
 sixth pass's tree (2,696 after the tree, 2,978 after global routing),
 ``make check-hold``'s script counts 2,556 after this tree.
+
+Detailed routing and the ECO
+----------------------------
+
+Detailed routing took 72 min 56 s at 12 threads (24.6 GB at its peak) and
+ended with 0 violations in its fourth iteration (8,280, 656, 354, 0), with
+453,091 um of wire and 309,967 vias. The ECO's own extraction read:
+
+=================== ================== ==================
+Figure              Before the swaps   After (own check)
+=================== ================== ==================
+Setup, SS           +13.6 ps           +13.6 ps
+Hold, SS            +5.0 ps            +17.9 ps
+Hold, FF            -1.4 ps, 2 ends    +4.1 ps
+Slew, SS and FF     0 pins over        0 pins over
+Capacitance         0 pins over        0 pins over
+=================== ================== ==================
+
+It swapped 34 cells between flavors, no cell added and no wire changed: 25
+chain cells to balance the ``clk`` local trees, 6 ``axi_clk`` chain cells
+for the crossing and 3 cells for hold. On the routed parasitics 16 local
+trees stood more than 15 ps (``ECO_TREE_SLACK``) from the ``clk``
+registers' mean, against five in the sixth pass, the farthest at -55.9 ps
+(chain 5, 65 registers, now -9.7 ps) and -35.9 ps (chain 35, now -9.3 ps),
+and the ``axi_clk`` registers 52 to 59 ps early against their ``clk``
+partners across the two crossings (after six swaps -0.2 and -6.4 ps)::
+
+    eco: tree of chain 5, 65 registers, -55.9 ps from the clk mean, now -9.7 ps
+    eco: crossing at SS, clk registers +52.3 ps against axi_clk ones, axi_clk -58.8 ps against clk ones
+    eco: crossing with clk_chain_36_5 swapped, -0.2 and -6.4 ps
+
+The trim places each tree on placement parasitics, and the routed tree
+moved further from them in this pass than in the sixth; which wires moved
+the trees was not read. The layout from the start of detailed routing to
+the GDS took 90 minutes (18:36 to 20:06).
