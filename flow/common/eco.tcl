@@ -217,6 +217,83 @@ if {[dict size $trees] > 0} {
   puts "eco: $moved chain cells swapped to balance the clk local trees"
 }
 
+# balance single clk leaves by the flavor of their own cells
+# A leaf is a clock net that drives registers only. Its own cells are its driver and
+# the buffers above it whose output feeds nothing else, such as the delay cells that
+# clock_leaves.tcl puts ahead of a part of a split leaf. In the seventh pass those two
+# cells, placed for a part that the placement parasitics put 63 ps early, left its four
+# registers 52.2 ps after the clk registers' mean once routed (limit 44.55), while every
+# local tree lay within ECO_TREE_SLACK. A leaf whose registers' mean lies more than
+# ECO_LEAF_SLACK ps (30 unless set) from that of all clk registers gets its own cells
+# swapped, from the driver up, while each swap brings it nearer.
+proc eco_leaf_cells {driver} {
+  set cells [list $driver]
+  set inst $driver
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set net [$input getNet]
+    set above ""
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set above [$iterm getInst]
+      } else {
+        incr sinks
+      }
+    }
+    if {$above eq "" || $sinks != 1 || ![regexp {^BUF} [[$above getMaster] getName]]} break
+    if {[string match clk_chain_* [$above getName]]} break
+    lappend cells $above
+    set inst $above
+  }
+  return $cells
+}
+
+set leaf_slack [expr {[env_var_exists_and_non_empty ECO_LEAF_SLACK] ? $::env(ECO_LEAF_SLACK) : 30.0}]
+set leaves {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match ICG* [get_property $cell ref_name]]} continue
+  set iterm [[sta::sta_to_db_inst $cell] findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  dict lappend leaves [[$iterm getNet] getName] $pin
+}
+if {[dict size $leaves] > 0} {
+  set all_pins [concat {*}[dict values $leaves]]
+  set moved 0
+  set target [eco_mean_arrival $all_pins]
+  dict for {name pins} $leaves {
+    set offset [expr {[eco_mean_arrival $pins] - $target}]
+    if {abs($offset) <= $leaf_slack} continue
+    set driver ""
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+    set start $offset
+    set order [expr {$offset < 0 ? $slower : $faster}]
+    foreach inst [eco_leaf_cells $driver] {
+      set master [$inst getMaster]
+      if {![eco_swap $inst $order]} continue
+      set next [expr {[eco_mean_arrival $pins] - $target}]
+      if {abs($next) >= abs($offset)} {
+        $inst swapMaster $master
+        dict unset ::eco_swaps [$inst getName]
+        break
+      }
+      set offset $next
+      incr moved
+      if {abs($offset) <= $leaf_slack} break
+    }
+    puts [format "eco: leaf %s, %d registers, %+.1f ps from the clk mean, now %+.1f ps" \
+      $name [llength $pins] $start $offset]
+  }
+  puts "eco: $moved leaf cells swapped to balance single clk leaves"
+}
+
 set offsets [eco_crossing_offsets]
 if {[llength $offsets] == 2} {
   lassign $offsets to_clk to_axi
