@@ -274,19 +274,13 @@ Findings
        distribution): crossing offsets -12.9 and -0.2 ps at SS, -22.0 and
        +2.8 ps at FF, against +61.5 and -76.7 ps at FF before.
    * - R19
-     - serious
-     - Clock distribution review: with one chain per column, a clock gate
-       moved along the chain changed the delay of the nodes it passed.
-       Trim predictions missed by up to 67 ps, five gates ended 48 to 75 ps
-       from the target, and a scan hop from ``tail_data_q[496]`` into
-       ``g_bank[1].entry_q[1][36]/SI`` missed hold by 78 ps at SS.
-     - Every local tree root, gate and SRAM has a chain of its own, and the
-       trim sizes each root and gate after picking its node (Vavau-TAU
-       specification, section Clock distribution).
-     - ``make top-cts-probe``: every root and gate within 11 ps of its
-       target after sizing, the ``clk`` registers within -27/+31 ps of
-       their mean at SS and -31/+37 ps at FF (run record Top clock
-       distribution).
+     - closed
+     - ``make check-clocks`` on the routed top of the seventh pass: the
+       ``clk`` registers lie -26.2 to +34.2 ps from their mean at SS and
+       -44.3 to +41.1 ps at FF against 44.55 ps (skew 60.4 and 85.4 ps
+       against 89), the tiles' registers -16.3 to +16.2 ps (SS) and +1.8 to
+       +28.6 ps (FF) from it. The FF early end lies 0.25 ps inside the
+       limit.
    * - R20
      - minor
      - Clock distribution review: the specification's table of top edges
@@ -311,7 +305,7 @@ Findings
 State
 -----
 
-Each finding's state after the sixth full pass. A row is closed when the
+Each finding's state after the seventh pass of the top. A row is closed when the
 run or test that covers it passes, and open otherwise, with the reason.
 Rows whose figures are not renewed below keep those of an earlier pass, which
 each row names.
@@ -343,13 +337,18 @@ each row names.
        ``chain_registers`` check of ``make tile-check`` passes in CI.
    * - R5
      - open
-     - ``make check-hold`` counts 2,696 hold cells at the top after the tree
-       and 2,978 after global routing against its bar of 1,600
-       (``signoff/pending``, ``hold_buffers``; sixth full pass). Where they
-       sit is in the run record Fifth full pass: most serve the SRAMs' write
-       data hold, the tower and scan inputs, and the 15 ps margin on scan
-       hops. The SRAM and tile inputs meet hold at FF in ``make check-flat``
-       (fourth full pass).
+     - ``make check-hold`` counts 2,556 hold cells at the top after the tree
+       and 2,912 after global routing against its bar of 1,600
+       (``signoff/pending``, ``hold_buffers``; seventh pass, against 2,696
+       and 2,978 in the sixth). By ``scripts/hold_sources.py`` on the
+       globally routed top, 1,245 of them drive a scan flop's ``SI`` pin
+       (the 15 ps margin on scan hops), 307 a ``D`` pin (175 the tower input
+       registers) and 1,451 logic, whose chains start at the feeder's
+       ``half_q`` registers, the ``tower_data`` and ``scan_in`` ports and the
+       event buffer's data registers (run record Seventh pass of the top).
+       The count after the tree fell by 140 with this pass's tree (wider
+       SRAM clock lead, leaves split by macros); which change took them off
+       was not separated.
    * - R6
      - closed
      - ``signoff run`` (ir) at both levels, sixth full pass: 0.69% and 1.16%
@@ -360,10 +359,10 @@ each row names.
        full pass).
    * - R8
      - closed
-     - ``make check-clocks`` on the routed top of the sixth full pass: the
-       crossings read +0.4 and +5.2 ps at SS and +0.9 and -1.9 ps at FF
-       against 30 ps, after the ECO's flavor swap of one ``axi_clk`` chain
-       buffer.
+     - ``make check-clocks`` on the routed top of the seventh pass: the
+       crossings read -0.3 and -6.4 ps at SS and +5.7 and -19.9 ps at FF
+       against 30 ps, after the ECO's flavor swaps of six ``axi_clk`` chain
+       buffers (52 to 59 ps before them).
    * - R9
      - closed
      - ``+test=axi_ready``, ``+test=axi_stall`` and ``+test=axi_reset`` pass
@@ -371,9 +370,9 @@ each row names.
    * - R10
      - closed
      - Sign-off's gate-level runs of the top pass 24 of 24 from seed and
-       all-ones starts (sixth full pass), with the tile's assertions
-       waiting for the first reset, and ``make gate-xstate`` and ``make
-       gate-random`` pass on the final netlists of both levels.
+       all-ones starts (seventh pass of the top), with the tile's
+       assertions waiting for the first reset, and ``make gate-xstate`` and
+       ``make gate-random`` pass on the final netlists of both levels.
    * - R11
      - closed
      - ``+test=malformed`` passes in sign-off's bench (third full pass).

@@ -316,57 +316,56 @@ put that file on the same path or replace each ``at_mean_arrival`` call by
 Figures of the last run
 -----------------------
 
-These are the figures of the run record Third full pass (the tile built in
-the second full pass and kept, the top's whole sign-off run on commit
-a0b1d19). They will be replaced after the next full run.
+These are the figures of the run record Seventh pass of the top (the tile
+of the sixth full pass, the top built again from its clock tree, and the
+top's whole sign-off run on the views committed with it).
 
 .. list-table::
    :header-rows: 1
    :widths: 45 55
 
    * - Figure
-     - Third full pass
+     - Seventh pass
    * - Sign-off verdict
-     - tile ``SIGNOFF PASS``, top ``SIGNOFF OPEN``
-   * - Mean ``clk`` arrival at its 383 port registers
-     - 564.9 ps (SS), 434.4 ps (TT), 359.6 ps (FF)
+     - tile ``SIGNOFF PASS``, top ``SIGNOFF FAIL`` on ``levels`` alone (the tile's GDS was written again after the tile's own run; that run was repeated and passed), every other check passing
+   * - Mean ``clk`` arrival at its 385 port registers
+     - 559.1 ps (SS), 434.6 ps (TT), 363.3 ps (FF)
    * - ``clk`` port registers, largest offset from that mean
-     - 29.1 ps (SS), 26.5 ps (TT), 27.8 ps (FF), bar 44.55 ps
-   * - Mean ``axi_clk`` arrival at its 83 port registers
-     - 519.8 ps (SS), 393.8 ps (TT), 320.7 ps (FF)
+     - 25.8 ps (SS), 29.0 ps (TT), 36.9 ps (FF), bar 44.55 ps
+   * - Mean ``axi_clk`` arrival at its 84 port registers
+     - 551.5 ps (SS), 406.5 ps (TT), 323.8 ps (FF)
    * - ``axi_clk`` port registers, largest offset from that mean
-     - 2.8 ps (SS), 2.9 ps (TT), 3.0 ps (FF), bar 89.1 ps
+     - 3.2 ps (SS), 3.3 ps (TT), 3.5 ps (FF), bar 89.1 ps
    * - Worst setup slack, ``func``, SS
-     - +16.2 ps, ``tower_data[70]`` into the feeder
+     - +18.7 ps, ``tower_data[62]`` into the feeder
    * - Worst hold slack, FF
-     - -7.1 ps, ``tower_data[129]`` into the feeder (open)
+     - +0.9 ps, ``tower_data[284]`` into the feeder
    * - Worst output setup slack, ``func``, SS
-     - +322.4 ps, ``cand_data[28]``
+     - +320.2 ps, ``cand_data[10]``
+   * - Worst output hold slack, FF
+     - +30.3 ps, ``cand_data[31]``
    * - Static IR drop, the top's own grid
-     - 0.69% ``VDD`` (4.85 mV), 0.67% ``VSS`` (4.68 mV), bar 2.5%
+     - 0.69% ``VDD`` (4.8 mV), 1.16% ``VSS`` (8.1 mV), bar 2.5%
    * - Static IR drop, tile
-     - 0.30%, bar 0.5%
+     - 0.34%, bar 0.5%
    * - Power at the workload, typical
-     - 126.0 mW, of which 87.1 mW in the eight tiles, 30.0 mW in the five
-       SRAMs and 8.9 mW in the top's own cells
+     - not read in this run, which left the tiles out; 124.96 mW in the sixth full pass, of which 115.85 mW in the eight tiles and five SRAMs
    * - Scan chains at the top
      - 272 or 273 flops in chains 0 to 14, 166 in chain 15, 141 in chain 16
    * - Scan chains in the tile
      - 246 or 247 flops each
    * - Clock pin slew, TT
-     - 98.6 ps on 65 of 4,390 pins, bar 60 ps (open)
+     - 22.9 ps at worst on the registers' pins, bar 60 ps
    * - Data slew, SS
-     - 6 pins over 0.32 ns, worst 0.380 ns (open)
+     - 0.276 ns at worst, bar 0.32 ns
    * - DRC windows that sign-off's deck ran on
      - 263 of the die's 1,311
 
 Caveats
 -------
 
-- The macro is not signed off. Its run of the sixth full pass left a hold
-  miss of 0.18 ps at FF on one SRAM write data input and 3 clock pins over
-  the clock slew limit at TT (69.2 ps), each in ``signoff/pending`` with its
-  cause. The figures below are still those of the third full pass.
+- The macro is not signed off yet: its whole run of the seventh pass
+  failed ``levels`` alone (see Figures of the last run), and is repeated.
 - The SRAM has a typical timing view only. It is timed at both corners with
   its delays derated by 10%, so every figure that rests on it is an
   estimate: its read path, its input hold at FF, the paths through the

@@ -1079,7 +1079,14 @@ The first session first balances the ``clk`` local trees: a tree whose
 registers' mean late arrival at SS lies more than 15 ps
 (``ECO_TREE_SLACK``) from that of all ``clk`` registers gets the buffers of
 its own chain swapped, from the chain's end, to the flavor that moves it
-towards the mean, while each swap brings it nearer. It then balances the crossing between ``clk`` and ``axi_clk``. Each direction's
+towards the mean, while each swap brings it nearer. Next it balances single
+leaves: a clock net that drives registers only, whose registers' mean lies
+more than 30 ps (``ECO_LEAF_SLACK``) from that of all ``clk`` registers,
+gets its driver and the buffers above it that feed it alone swapped the
+same way, from the driver up. In the seventh pass this moved seven leaves of
+one gated tree from +31 to +35 ps to +19 to +23 ps, and the row bus part
+that the clock leaf step had delayed from +51.8 to +33.9 ps. It then
+balances the crossing between ``clk`` and ``axi_clk``. Each direction's
 offset is the mean late arrival at SS of the capturing registers on the
 crossing paths minus that of the launching ones, as ``make check-clocks``
 measures it. Moving ``axi_clk`` later changes the two offsets by equal and

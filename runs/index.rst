@@ -51,6 +51,10 @@ top   fanout bound, one repair pass    global route -0.1                        
 top   fanout bound, two repair passes  global route +2.0              +14.7     0        3 slew pins      Sixth full pass
 top   same, ECO extraction             detail route +13.6    0        -0.2      0        0 slew pins      Sixth full pass
 top   sixth full pass                  sign-off     +13.0    0        -0.2      0        4,191 um2, 0 DRC Sixth full pass
+top   leaves split by macros           clock tree                                        -62.7 ps spread  Seventh pass of the top
+top   same, early parts delayed        clock tree   +5.4              +15.0              2,556 hold bufs  Seventh pass of the top
+top   same, after global route         global route -5.4     -17.2              0        2,912 hold bufs  Seventh pass of the top
+top   same, ECO with single leaves     detail route +13.6    0        +4.1      0        0 slew pins      Seventh pass of the top
 ===== ================================ ============ ======== ======== ========= ======== ================ ====================================
 
 The 64.26 um tile was only measured for its utilization (51.39%). Empty

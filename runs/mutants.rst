@@ -207,3 +207,13 @@ The whole runs of the sixth full pass left the tile's survivors 6, 15 and
 and 105 (26 of 30 and 16 of 20 caught). Each is in the table above; 15 is
 new and is the tile-level copy of 26. Sign-off's sample of mutants differs
 from run to run.
+
+Seventh pass of the top
+-----------------------
+
+The top's whole run of the seventh pass drew the same mutants and left the
+same eight survivors (3, 10, 26, 29 among all, 96, 98, 103, 105 in
+control; 26 of 30 and 16 of 20 caught), each in the table above. The
+tile's whole run, repeated in that pass on its rewritten GDS, left 6 and
+92 (29 of 30 and 19 of 20 caught), both in the table; 15 was not left
+this time.

@@ -162,3 +162,117 @@ The trim places each tree on placement parasitics, and the routed tree
 moved further from them in this pass than in the sixth; which wires moved
 the trees was not read. The layout from the start of detailed routing to
 the GDS took 90 minutes (18:36 to 20:06).
+
+The clock report on the routed top
+----------------------------------
+
+The first whole sign-off run on this database (the ECO's 34 swaps) passed
+``slack`` and ``clocks`` and reported only that nothing failed under their
+two pending rows any more; those rows were removed and the run stopped.
+``make check-clocks`` on it, with sign-off's extraction, read::
+
+    clock: FAIL clk spread             registers -26.4 to +51.9 ps from their mean, limit 44.55
+    clock: FAIL clk skew               89.6 ps at registers, limit 89.0
+    clock: FAIL clk spread             registers -44.4 to +45.2 ps from their mean, limit 44.55
+
+(SS, then FF). A session at SS found the late end to be the four row bus
+registers for which the clock leaf step had put two delay cells ahead of
+their part, at +52.2 ps; the next were seven leaves of
+``u_event_buffer.tail_clk_col2`` at +31 to +35 ps::
+
+    52.2 u_row_bus.row_q[163]$_SDFF_PP0_/CLK clkbuf_4_8_0_u_row_bus.row_clk_col2_part1(651) clkbuf_4_8_0_u_row_bus.row_clk_col2_part1_delay2(625)
+
+The placement parasitics had put that part 45.5 ps ahead of its leaf and
+63 ps ahead of the mean; routed, without the two cells it would have stood
+near the mean. The placement estimate is no ground for delay cells on a
+single leaf, and the step is kept only because removing it needs the top
+built again from its clock tree.
+
+Single leaves in the ECO
+------------------------
+
+The ECO now also balances single leaves (commit of this pass,
+``flow/common/eco.tcl``): a clock net that drives registers only, whose
+registers' mean lies more than 30 ps (``ECO_LEAF_SLACK``) from the ``clk``
+registers' mean at SS, gets its driver and the buffers above it that feed
+it alone swapped between flavors, from the driver up, while each swap
+brings it nearer. Like the other swaps it changes no wire. On a copy of
+this pass's routed database it read::
+
+    eco: leaf clknet_leaf_17_u_event_buffer.tail_clk_col2, 12 registers, +34.2 ps from the clk mean, now +22.5 ps
+    eco: leaf clknet_4_8_0_u_row_bus.row_clk_col2_part1, 4 registers, +51.8 ps from the clk mean, now +33.9 ps
+    eco: 10 leaf cells swapped to balance single clk leaves
+
+and ``make check-clocks`` on that copy passed: the ``clk`` registers
+-26.2 to +34.2 ps from their mean at SS (skew 60.4 ps) and -44.3 to
++41.1 ps at FF (skew 85.4 ps), the ECO's setup and hold unchanged. A slack
+of 25 ps moved 15 leaf cells and left the FF spread at -44.3 to +41.6 ps;
+30 was kept. The early end at FF lies 0.25 ps inside the limit.
+
+The tile's ECO runs the same script; its stage ran again with it, swapped
+no leaf cell (``eco: 0 leaf cells swapped``, the same single swap as
+before) and gave a database and views of the same content (SHA-1 of
+``6_final.odb`` and of every view unchanged), so the tile's sign-off of the
+sixth pass stands.
+
+Sign-off of the top
+-------------------
+
+The layout stage ran again from the ECO (20:48 to 21:15, the tile's final
+stage first, see above), ``make handoff`` wrote the views (committed before
+the run), and the top's whole run (21:18 to 22:24, 8 jobs, DRC 55 minutes)
+ended::
+
+    SIGNOFF FAIL tau_top (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, faults, record
+
+``levels`` failed with ``tau_tile: no run of its own has judged this GDS``:
+the tile's final stage had written its GDS again, with the same database,
+after the tile's own run of the sixth pass. The same lack left the tiles'
+power out of the top's figure (39.15 mW, the five SRAMs and the top's own
+cells), and ``make power-levels`` failed on it (macro load 29.984 mW
+against 115.852 mW). Every other check passed:
+
+- ``slack``: setup +18.7 ps at SS (``tower_data[62]`` into the feeder),
+  hold +0.9 ps at FF (``tower_data[284]`` into the feeder), output setup
+  +320.2 ps at SS (``cand_data[10]``), output hold +30.3 ps at FF; the
+  SRAMs' write data no longer limits hold.
+- ``clocks``: clock pin slew at TT 22.9 ps at worst, 0 of 4,390 pins over
+  60 ps (69.2 ps on 3 pins in the sixth pass); port skew of ``clk`` 25.8 ps
+  (SS), 29.0 ps (TT) and 36.9 ps (FF) against 44.55, latency 559 ps at SS.
+- ``electrical``: no slew or capacitance miss at any corner (worst slew
+  0.276 ns at SS against 0.32).
+- ``ir``: 0.69% on ``VDD``, 1.16% on ``VSS`` (bar 2.5%).
+- ``drc``: no marker beyond the 20 stock-block rules (280,180 markers there
+  not judged), 258 rules on 263 of the die's 1,311 windows; ``lvs`` 7 of 7.
+- ``gatesim`` 24 of 24, ``mutants``, ``bench``, ``coverage``, ``rebuilt``
+  (3 of 3, the views of this build) and the goals.
+
+The tile's whole run was repeated on its rewritten GDS (22:25 to 22:36,
+14 jobs) and ended as in the sixth pass, with no row of the tile's in
+``runs/signoff.csv`` changed::
+
+    SIGNOFF PASS tau_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+and the top's whole run was started again after it.
+
+Own checks
+----------
+
+On the same databases, beside and after the run:
+
+- ``make check-clocks`` passes at both levels and both corners: the top's
+  ``clk`` registers -26.2 to +34.2 ps from their mean at SS (skew 60.4 ps)
+  and -44.3 to +41.1 ps at FF (skew 85.4 ps), the tiles' registers -16.3
+  to +16.2 ps (SS) and +1.8 to +28.6 ps (FF) from it, the crossings -0.3
+  and -6.4 ps (SS) and +5.7 and -19.9 ps (FF) against 30.
+- ``make check-flat`` passes: setup +3.4 ps and hold +22.8 ps at SS, hold
+  +5.7 ps at FF (the SRAMs' inputs +5.7 ps, the tiles' row inputs
+  +17.1 ps).
+- ``make check-views``, the scan shift through all 177 chains, the
+  four-state run and the four random-start runs pass; utilization, SLVT
+  (top 5.23%, whole macro 14.17%), slices and the chain trace pass.
+- ``make check-hold`` fails: 2,556 hold cells after the tree and 2,912
+  after global routing, against 1,600.
+- A probe at TT on the final database (all clock pins, clock gates
+  included) found none over 60 ps, the worst 51.8 ps at the ``axi_clk``
+  gate's pin.

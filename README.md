@@ -18,7 +18,7 @@ buffer, the row bus, the AXI slave and the candidate output.
 
 ![Routed top](runs/tau_top_routed.png)
 
-The routed top of the sixth full pass, 568.5 x 227.1 um, drawn from its GDS
+The routed top of the seventh pass, 568.5 x 227.1 um, drawn from its GDS
 with M3 to M7 only (`make top-routed-picture`), since the M8 and M9 mesh
 covers the whole die: the eight tiles in a row with the M6 bands kept open
 for the top, and the logic band with the five upright SRAMs along the south
@@ -28,31 +28,21 @@ edge. The routed tile's picture, from the flow's final report, is
 Status
 ------
 
-The design is not signed off at every level. The tile is signed off: its
-whole `signoff run` of the sixth full pass reads `SIGNOFF PASS` with all 27
-checks passing. The top is routed to GDS and is not signed off. Its whole run of
-the same pass ended:
+The design is not yet signed off at every level. The tile is signed off:
+its whole `signoff run`, repeated in the seventh pass on its rewritten GDS,
+reads `SIGNOFF PASS` with all 27 checks passing. The top is routed to GDS;
+its whole run of the seventh pass ended:
 
 ```
-SIGNOFF FAIL tau_top (not signed off): 27 passed; failed: rebuilt; open: slack, clocks; not applicable: frozen, antenna, faults, record
+SIGNOFF FAIL tau_top (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, faults, record
 ```
 
-- `slack` (open): hold at FF misses by 0.18 ps on 1 of 12,288 endpoints,
-  an event buffer register into SRAM 3's write data;
-- `clocks` (open): 3 of 4,390 register clock pins exceed the 60 ps clock
-  slew limit at TT (69.2 ps), on leaves beside the SRAMs;
-- `rebuilt` (failed): the run compared the previous pass's committed slow
-  Liberty view, since this pass's views were committed during the run;
-  `signoff run --only rebuilt` on the same build then passed 3 of 3.
-
-Both open items need a cell added on the routed top, which the ECO's repair
-can do at the cost of a second detailed route; it was not run. Every other
-check passes, data slew and capacitance now included. Of the project's own
-checks, scan shift through every chain, the four-state run, the random
-starts, the views' read-back, the power comparison, utilization, SLVT share,
-slice containment and the chain trace pass; the hold cell count, the clock
-report's spread and flat timing's setup at SS miss and stand in
-`signoff/pending` (see the table).
+`levels` failed because the tile's final stage had written its GDS again
+(the same database) after the tile's own run; the tile's run was repeated
+on it and passed, and the top's whole run is repeated after it. That run's
+power left the tiles out for the same reason. Every other check passed,
+timing, clocks and electrical included. Of the project's own checks, all
+pass but the hold cell count (see the table).
 
 Release 1.0 has not been made: it needs one `make signoff` from a clean
 checkout that ends with both levels signed off, then `signoff run
@@ -64,33 +54,36 @@ checkout that ends with both levels signed off, then `signoff run
 | Latency, last beat to last word | 384 cycles at 2 lanes | 367 (workload), 374 after a short event, 373 after an early start | testbench `+test=workload`, `+test=malformed`, `+test=early` | met |
 | Event spacing | 336 cycles at 2 lanes | 336 | testbench `+test=workload` | met |
 | Coverage | 90% of lines and branches at both levels | tile 100% and 97.4%; top 99.7% and 98.2% | `signoff run` (coverage) | met |
-| Mutants | 85% of 30, 70% of 20 in control | tile 93.3% and 95%; top 86.7% and 80% (survivors in the run record Surviving mutants) | `signoff run` (mutants) | met |
+| Mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 95%; top 86.7% and 80% (survivors in the run record Surviving mutants) | `signoff run` (mutants) | met |
 | Tile outline | at most 8,162 um2 | 63.882 x 127.764 um, 8,161.8 um2 | `signoff run` (goals) | met |
 | Tile setup and hold | met at SS and FF, both modes, 5% OCV | setup +3.9 ps (func, SS), hold +8.7 ps (func, FF) | `signoff run` on the tile | met |
 | Tile clock | port registers within 30 ps of the mean | latency 293 ps, skew 34 ps, port skew 22 ps (SS); clock pin slew 31.4 ps | `signoff run` (clocks) | met |
 | Tile utilization | 52% placed, routed recorded | 52.57% placed, 58.53% routed | `make check-utilization`, `signoff run` | met |
 | Tile routing and DRC | no violation | 0 router violations, 0 DRC beyond a stock block's rules | `signoff run` (routing, drc) | met |
 | Tile static IR drop | 0.5% per rail (the tile's share) | 0.34% at 10.73 mW | `signoff run` (ir) | met |
-| Scan chains | at most 300 flops, no mixed clocks, none ending on a synchronizer's first stage | tile 20 chains of at most 247; top 177 of at most 273 (17 of the top's own, ordered by local clock tree, and 160 through the tiles), all traced clean in the final databases | `make check-scan` | met |
-| SLVT share | at most 25% of cells | tile 15.1%, top 5.3%, whole macro 14.2% | `make check-slvt` | met |
+| Scan chains | at most 300 flops, no mixed clocks, none ending on a synchronizer's first stage | tile 20 chains of at most 247; top 177 of at most 273 (17 of the top's own, ordered by local clock tree, and 160 through the tiles), all traced clean in the final databases; shift through every chain at gate level | `make check-scan`, `make gate-scan-top` | met |
+| SLVT share | at most 25% of cells | tile 15.1%, top 5.2%, whole macro 14.2% | `make check-slvt` | met |
 | Slice containment | every window and lane register in its slice | 1,280 window and 1,868 lane registers, none outside | `make check-slices` | met |
-| Top hold cells | what the data paths need | 2,696 after the tree, 2,978 after global routing; bar of `make check-hold` 1,600 | `make check-hold` | open, `signoff/pending` |
-| Top routing | no overflow, no violation | global: 0 overflow, 8.57% of the tracks; detailed: 0 violations, 455,422 um, 74 minutes at 12 threads | `make top-route` | met |
-| Top slew and capacitance after routing | Liberty's and the SDC's limits | ECO extraction: 0 pins over at SS and FF (24 in the fifth pass, 11 in the fourth) | `make top-final` (ECO), `signoff run` (electrical) | met |
-| Top setup and hold | met at SS and FF, both modes, 5% OCV | setup +13.0 ps (SS); hold -0.18 ps at FF on 1 of 12,288 endpoints | `signoff run` on the top (slack) | hold open, `signoff/pending` |
-| Top clock | port registers within 44.55 ps of the mean; clock pin slew 60 ps at TT | port skew 40.5 ps, latency 531 ps (SS); clock pin slew 69.2 ps on 3 of 4,390 pins (12 in the fourth pass) | `signoff run` (clocks) | slew open, `signoff/pending` |
+| Top hold cells | what the data paths need | 2,556 after the tree, 2,912 after global routing (1,245 on scan hops); bar of `make check-hold` 1,600 | `make check-hold` | open, `signoff/pending` |
+| Top routing | no overflow, no violation | global: 0 overflow, 8.54% of the tracks; detailed: 0 violations, 453,091 um, 73 minutes at 12 threads | `make top-route` | met |
+| Top slew and capacitance after routing | Liberty's and the SDC's limits | 0 pins over at any corner, worst 0.276 ns at SS against 0.32 | `signoff run` (electrical) | met |
+| Top setup and hold | met at SS and FF, both modes, 5% OCV | setup +18.7 ps (SS, a tower input), hold +0.9 ps (FF, a tower input); outputs +320.2 ps setup, +30.3 ps hold | `signoff run` on the top (slack) | met |
+| Top clock | port registers within 44.55 ps of the mean; clock pin slew 60 ps at TT | port skew 25.8 ps (SS), 29.0 ps (TT), 36.9 ps (FF), latency 559 ps (SS); clock pin slew 22.9 ps, no pin over (69.2 ps on 3 pins in the sixth pass) | `signoff run` (clocks) | met |
 | Top static IR drop | 2.5% per rail (the top's share), fed at 42 bump pads a rail | 0.69% VDD, 1.16% VSS (1.03% and 1.50% with the tile's 0.34%) | `signoff run` (ir) | met |
-| Top LVS, routing and DRC | the GDS's metal traced to the cells' pins; no class of marker beyond a stock block's | LVS 7 of 7 items; no DRC marker beyond the 20 stock-block rules (280,908 markers there not judged; 263 of 1,311 windows) | `signoff run` (lvs, routing, drc) | met |
-| Top views | the committed abstract and Liberty equal the rebuilt ones | 3 of 3 after the views of this pass were committed; the whole run read the previous slow view | `signoff run --only rebuilt` | met alone; failed in the whole run |
-| Top power | recorded | 124.96 mW (workload, typical), of which 115.85 mW in the eight tiles at their own run's 10.73 mW and the five SRAMs at 6.0 mW each | `signoff run` (power) | recorded |
-| Tile current at the top | each tile counted with its own run's power | macro load 115.849 mW against 115.849 mW from the tile's run and the SRAMs | `make power-levels` | met |
-| Flat timing of the top with its eight tiles | setup and hold met at SS and FF | SS: setup -9.8 ps on one tower input, hold +34.2 ps; FF: setup +206.9 ps, hold +0.1 ps (an SRAM's write data), tile inputs +13.8 ps | `make check-flat` | setup open, `signoff/pending` |
-| Clock check (own report) | registers and tiles' registers within 44.55 ps of the mean; crossings within 30 ps | `clk` registers -32.3 to +56.4 ps from their mean at SS and -20.8 to +52.9 ps at FF (skew 88.7 and 73.7 ps against 89); tiles' registers +3.0 to +13.1 ps (SS) and +15.4 to +25.4 ps (FF) from it; crossings +0.4 and +5.2 ps at SS, +0.9 and -1.9 ps at FF | `make check-clocks` (sign-off's extraction) | tiles and crossings met; spread open, `signoff/pending` |
+| Top LVS, routing and DRC | the GDS's metal traced to the cells' pins; no class of marker beyond a stock block's | LVS 7 of 7 items; no DRC marker beyond the 20 stock-block rules (280,180 markers there not judged; 263 of 1,311 windows) | `signoff run` (lvs, routing, drc) | met |
+| Top views | the committed abstract and Liberty equal the rebuilt ones | 3 of 3 in the whole run; read back by `make check-views` | `signoff run` (rebuilt), `make check-views` | met |
+| Top power | recorded | not read: the run left the tiles out (see the status) | `signoff run` (power) | recorded |
+| Tile current at the top | each tile counted with its own run's power | failed on the same run: macro load 29.984 mW against 115.852 mW | `make power-levels` | open until the repeated run |
+| Flat timing of the top with its eight tiles | setup and hold met at SS and FF | SS: setup +3.4 ps, hold +22.8 ps; FF: hold +5.7 ps (the SRAMs' write data), tiles' row inputs +17.1 ps | `make check-flat` | met |
+| Clock check (own report) | registers and tiles' registers within 44.55 ps of the mean; crossings within 30 ps | `clk` registers -26.2 to +34.2 ps from their mean at SS and -44.3 to +41.1 ps at FF (skew 60.4 and 85.4 ps against 89); tiles' registers -16.3 to +16.2 ps (SS) and +1.8 to +28.6 ps (FF) from it; crossings -0.3 and -6.4 ps at SS, +5.7 and -19.9 ps at FF | `make check-clocks` (sign-off's extraction) | met |
 
-The figures come from the sixth full pass (run record Sixth full pass): both
-levels built from an empty build folder with the flow files of commit
-df0f624, the tile's and the top's whole runs, and `make checks` on the same
-databases.
+The top's figures come from the seventh pass (run record Seventh pass of the
+top): the sixth full pass's tile and the top's placement, the top built
+again from its clock tree with the flow files of commit 1b599c3, the
+top's whole sign-off run and `make checks` on the same databases. The
+tile's figures are those of the sixth full pass (run record Sixth full
+pass), whose tile database this pass kept; its whole run was repeated on
+its rewritten GDS.
 
 Known weaknesses
 ----------------
@@ -108,25 +101,36 @@ Known weaknesses
   session (530 violations after the router's first iteration, against over
   300,000 before), but the router sweeps the whole die in each early
   iteration, so a repair costs about a second detailed route. No repaired
-  top has been routed to the end, and the last hold and clock slew misses
-  wait for it (run record Top ECO after routing).
+  top has been routed to the end (run record Top ECO after routing); the
+  seventh pass needed none, since its flavor swaps met hold and the clock
+  slew limit.
 - Leaf clock nets are routed like signals, on M2 and M3, since the clock
   layers (M4 to M7) apply to the tree's inner nets only. Leaf drivers now
-  stand at their registers and leaves wider than 30 um are split, which
-  took the clock pins over 60 ps at TT from 65 (third pass) to 12 (fourth)
-  and 3 (sixth, a probe); the worst of those leaves runs past an SRAM.
-- The spread of the top's `clk` registers is -32.3 to +56.4 ps at SS and
-  -20.8 to +52.9 ps at FF in the sixth pass (limit 44.55), after the ECO's
-  balance of the local trees by the flavor of their chain cells; the
-  tiles' registers and the crossings lie within their limits.
+  stand at their registers, leaves wider than 30 um are split and no leaf
+  has registers on both sides of a macro, which took the clock pins over
+  60 ps at TT from 65 (third pass) to 12 (fourth), 3 (sixth) and none
+  (seventh, worst 51.8 ps at a clock gate's pin, a probe on the final
+  database).
+- The clock leaf step puts delay cells ahead of a part of a split leaf that
+  the placement parasitics show early. In the seventh pass its one such
+  part (two cells) came out 52 ps late once routed; the ECO's balance of
+  single leaves by flavor brought it to +33.9 ps. The step rests on an
+  estimate that routing does not bear out, and removing it needs the top
+  built again from its clock tree.
+- The spread of the top's `clk` registers meets its limit only after the
+  ECO's balance of local trees and single leaves by flavor: on the routed
+  parasitics 16 local trees stood more than 15 ps from the mean (the
+  farthest -55.9 ps), which the trim had placed on placement parasitics.
+  At FF the early end lies 0.25 ps inside the 44.55 ps limit.
 - Flat timing takes an input's reference from a register inside a tile,
-  about 20 ps later than the top's own mean, and a tower input with two
-  hold cells then misses setup at SS by 9.8 ps there, while the top's
-  sign-off and ECO, on the tile's views, do not see that reference.
+  later than the top's own mean, while the top's sign-off takes it from
+  the tile's views; a tower input then keeps only +3.4 ps of setup at SS in
+  flat timing, against +18.7 ps in sign-off.
 - The repair after the top's global routing splits nets over 48 loads with
-  buffers that it does not size, so it runs twice; three pins over the slew
-  limit on the global route's parasitics came from the timing repair after
-  it and were within the limit once routed.
+  buffers that it does not size, so it runs twice. Its timing repair runs
+  after it, and no design repair follows; in the sixth pass that left three
+  pins over the slew limit on the global route's parasitics (none in the
+  seventh), each within the limit once routed.
 - The HB delay cells are used for hold at the top only. The tile keeps
   `BUFx2` hold buffers, most of them for its 15 ps hold margin.
 - The gate-level scan shift runs both clocks in phase, so it would not see a
