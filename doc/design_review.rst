@@ -351,8 +351,8 @@ each row names.
        was not separated.
    * - R6
      - closed
-     - ``signoff run`` (ir) at both levels, sixth full pass: 0.69% and 1.16%
-       at the top, 0.34% in the tile.
+     - ``signoff run`` (ir) at both levels, seventh pass of the top: 0.70%
+       and 1.16% at the top, 0.34% in the tile.
    * - R7
      - closed
      - ``make check-utilization``: 52.26% placed and 58.55% routed (third
@@ -397,7 +397,7 @@ each row names.
      - closed
      - ``signoff run`` (power, ir) on the top counts each tile with its own
        run's 10.73 mW, and ``make power-levels`` finds the macro load equal
-       to the eight tiles and five SRAMs (sixth full pass).
+       to the eight tiles and five SRAMs (seventh pass of the top).
    * - R17
      - closed
      - ``+test=commit`` passes in sign-off's bench (third full pass).

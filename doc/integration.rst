@@ -327,7 +327,7 @@ top's whole sign-off run on the views committed with it).
    * - Figure
      - Seventh pass
    * - Sign-off verdict
-     - tile ``SIGNOFF PASS``, top ``SIGNOFF FAIL`` on ``levels`` alone (the tile's GDS was written again after the tile's own run; that run was repeated and passed), every other check passing
+     - tile ``SIGNOFF PASS``, top ``SIGNOFF PASS`` (30 checks)
    * - Mean ``clk`` arrival at its 385 port registers
      - 559.1 ps (SS), 434.6 ps (TT), 363.3 ps (FF)
    * - ``clk`` port registers, largest offset from that mean
@@ -345,11 +345,11 @@ top's whole sign-off run on the views committed with it).
    * - Worst output hold slack, FF
      - +30.3 ps, ``cand_data[31]``
    * - Static IR drop, the top's own grid
-     - 0.69% ``VDD`` (4.8 mV), 1.16% ``VSS`` (8.1 mV), bar 2.5%
+     - 0.70% ``VDD`` (4.9 mV), 1.16% ``VSS`` (8.1 mV), bar 2.5%
    * - Static IR drop, tile
      - 0.34%, bar 0.5%
    * - Power at the workload, typical
-     - not read in this run, which left the tiles out; 124.96 mW in the sixth full pass, of which 115.85 mW in the eight tiles and five SRAMs
+     - 125.0 mW, of which 115.85 mW in the eight tiles (10.73 mW each, their own run) and the five SRAMs (6.0 mW each), 9.2 mW in the top's own cells
    * - Scan chains at the top
      - 272 or 273 flops in chains 0 to 14, 166 in chain 15, 141 in chain 16
    * - Scan chains in the tile
@@ -364,8 +364,6 @@ top's whole sign-off run on the views committed with it).
 Caveats
 -------
 
-- The macro is not signed off yet: its whole run of the seventh pass
-  failed ``levels`` alone (see Figures of the last run), and is repeated.
 - The SRAM has a typical timing view only. It is timed at both corners with
   its delays derated by 10%, so every figure that rests on it is an
   estimate: its read path, its input hold at FF, the paths through the

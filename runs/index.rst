@@ -55,6 +55,8 @@ top   leaves split by macros           clock tree                               
 top   same, early parts delayed        clock tree   +5.4              +15.0              2,556 hold bufs  Seventh pass of the top
 top   same, after global route         global route -5.4     -17.2              0        2,912 hold bufs  Seventh pass of the top
 top   same, ECO with single leaves     detail route +13.6    0        +4.1      0        0 slew pins      Seventh pass of the top
+tile  sixth pass, GDS rewritten        sign-off     +3.9     0        +8.7      0        27 checks pass   Seventh pass of the top
+top   seventh pass                     sign-off     +18.7    0        +0.9      0        30 checks pass   Seventh pass of the top
 ===== ================================ ============ ======== ======== ========= ======== ================ ====================================
 
 The 64.26 um tile was only measured for its utilization (51.39%). Empty

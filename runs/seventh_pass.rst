@@ -276,3 +276,16 @@ On the same databases, beside and after the run:
 - A probe at TT on the final database (all clock pins, clock gates
   included) found none over 60 ps, the worst 51.8 ps at the ``axi_clk``
   gate's pin.
+
+The top's whole run again
+-------------------------
+
+The top's whole run, repeated after the tile's (22:40 to 23:18, 14 jobs,
+DRC 38 minutes), ended::
+
+    SIGNOFF PASS tau_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+with the figures of the first run, and now the tiles counted: power
+125.02 mW at the workload (typical), of which 115.85 mW in the eight tiles
+and five SRAMs; IR drop 0.70% on ``VDD`` and 1.16% on ``VSS``. ``make
+power-levels`` passed (macro load 115.852 mW against 115.852 mW).

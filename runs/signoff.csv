@@ -23,7 +23,7 @@ tau_top,exceptions,10
 tau_top,hold_slack_ns,0.000924
 tau_top,max_delays_ns,0.891
 tau_top,period_ns,0.891
-tau_top,power_mw,39.1486
+tau_top,power_mw,125.017
 tau_top,setup_slack_ns,0.018656
 tau_top,synth_cells,18808
 tau_top,timed_endpoints,25080

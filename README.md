@@ -28,21 +28,19 @@ edge. The routed tile's picture, from the flow's final report, is
 Status
 ------
 
-The design is not yet signed off at every level. The tile is signed off:
-its whole `signoff run`, repeated in the seventh pass on its rewritten GDS,
-reads `SIGNOFF PASS` with all 27 checks passing. The top is routed to GDS;
-its whole run of the seventh pass ended:
+The design is signed off at both levels. The tile's whole `signoff run`,
+repeated in the seventh pass on its rewritten GDS, reads `SIGNOFF PASS` with
+all 27 checks passing, and the top's whole run of the seventh pass reads:
 
 ```
-SIGNOFF FAIL tau_top (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, faults, record
+SIGNOFF PASS tau_top: 30 passed; not applicable: frozen, antenna, faults, record
 ```
 
-`levels` failed because the tile's final stage had written its GDS again
-(the same database) after the tile's own run; the tile's run was repeated
-on it and passed, and the top's whole run is repeated after it. That run's
-power left the tiles out for the same reason. Every other check passed,
-timing, clocks and electrical included. Of the project's own checks, all
-pass but the hold cell count (see the table).
+Its first whole run on the same database had failed `levels` alone, since
+the tile's final stage had written the tile's GDS again after the tile's own
+run; the tile's run was repeated on it, then the top's. Of the project's own
+checks, all pass but the hold cell count, which stays in `signoff/pending`
+(see the table).
 
 Release 1.0 has not been made: it needs one `make signoff` from a clean
 checkout that ends with both levels signed off, then `signoff run
@@ -69,11 +67,11 @@ checkout that ends with both levels signed off, then `signoff run
 | Top slew and capacitance after routing | Liberty's and the SDC's limits | 0 pins over at any corner, worst 0.276 ns at SS against 0.32 | `signoff run` (electrical) | met |
 | Top setup and hold | met at SS and FF, both modes, 5% OCV | setup +18.7 ps (SS, a tower input), hold +0.9 ps (FF, a tower input); outputs +320.2 ps setup, +30.3 ps hold | `signoff run` on the top (slack) | met |
 | Top clock | port registers within 44.55 ps of the mean; clock pin slew 60 ps at TT | port skew 25.8 ps (SS), 29.0 ps (TT), 36.9 ps (FF), latency 559 ps (SS); clock pin slew 22.9 ps, no pin over (69.2 ps on 3 pins in the sixth pass) | `signoff run` (clocks) | met |
-| Top static IR drop | 2.5% per rail (the top's share), fed at 42 bump pads a rail | 0.69% VDD, 1.16% VSS (1.03% and 1.50% with the tile's 0.34%) | `signoff run` (ir) | met |
+| Top static IR drop | 2.5% per rail (the top's share), fed at 42 bump pads a rail | 0.70% VDD, 1.16% VSS (1.04% and 1.50% with the tile's 0.34%) | `signoff run` (ir) | met |
 | Top LVS, routing and DRC | the GDS's metal traced to the cells' pins; no class of marker beyond a stock block's | LVS 7 of 7 items; no DRC marker beyond the 20 stock-block rules (280,180 markers there not judged; 263 of 1,311 windows) | `signoff run` (lvs, routing, drc) | met |
 | Top views | the committed abstract and Liberty equal the rebuilt ones | 3 of 3 in the whole run; read back by `make check-views` | `signoff run` (rebuilt), `make check-views` | met |
-| Top power | recorded | not read: the run left the tiles out (see the status) | `signoff run` (power) | recorded |
-| Tile current at the top | each tile counted with its own run's power | failed on the same run: macro load 29.984 mW against 115.852 mW | `make power-levels` | open until the repeated run |
+| Top power | recorded | 125.02 mW (workload, typical), of which 115.85 mW in the eight tiles at their own run's 10.73 mW and the five SRAMs at 6.0 mW each | `signoff run` (power) | recorded |
+| Tile current at the top | each tile counted with its own run's power | macro load 115.852 mW against 115.852 mW from the tile's run and the SRAMs | `make power-levels` | met |
 | Flat timing of the top with its eight tiles | setup and hold met at SS and FF | SS: setup +3.4 ps, hold +22.8 ps; FF: hold +5.7 ps (the SRAMs' write data), tiles' row inputs +17.1 ps | `make check-flat` | met |
 | Clock check (own report) | registers and tiles' registers within 44.55 ps of the mean; crossings within 30 ps | `clk` registers -26.2 to +34.2 ps from their mean at SS and -44.3 to +41.1 ps at FF (skew 60.4 and 85.4 ps against 89); tiles' registers -16.3 to +16.2 ps (SS) and +1.8 to +28.6 ps (FF) from it; crossings -0.3 and -6.4 ps at SS, +5.7 and -19.9 ps at FF | `make check-clocks` (sign-off's extraction) | met |
 
