@@ -9,9 +9,10 @@ mesh uses M7, M8 and M9, and its supply pins are M9 straps that expect
 bump pads directly above them. What the ports do is given in the Vavau-TAU
 interface, and how the block is built in the Vavau-TAU specification.
 
-The macro is not signed off. The last run ended with open checks, listed
-under Caveats, and the figures of that run are collected in one table under
-Figures of the last run, which is renewed after each full run.
+The macro is signed off (whole sign-off runs of the seventh pass of the
+top, both levels ``SIGNOFF PASS``); release 1.0 has not been made. The
+figures of that run are collected in one table under Figures of the last
+run, which is renewed after each full run, and its limits under Caveats.
 
 Outline and pins
 ----------------
