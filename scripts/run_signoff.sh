@@ -16,8 +16,12 @@ step() {
   grep -h "^SIGNOFF " "$SIGNOFF_SUMMARY/$name.log" | tail -1
 }
 
-# layout of the tile and its views
+# the tile to its clock tree and its early views, then its routing beside the top's
+# synthesis, floorplan and placement, which read only the early views
+step tile-early $MAKE --no-print-directory tile-early-views
+step top-place $MAKE --no-print-directory top-place &
 step tile-layout $MAKE --no-print-directory signoff-tile-layout
+wait
 
 # the tile's sign-off beside the top's layout, then the top's sign-off, which needs both
 step tile-signoff signoff run signoff/tau_tile.toml --record -j "$SIGNOFF_JOBS" &

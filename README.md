@@ -207,7 +207,9 @@ another, it had taken 28 minutes beside other runs.
 
 `make signoff` builds both levels to GDS, the tile's views (abstract LEF with
 the M6 bands open, Liberty at SS, TT and FF, each written in a session with
-one corner loaded) and the top's bump list; runs `signoff run` on the tile
+one corner loaded) and the top's bump list, the top's synthesis, floorplan
+and placement beside the tile's routing, since they read only the tile's
+views after its clock tree; runs `signoff run` on the tile
 beside the top's layout; gathers the views with `make handoff`; and then runs
 `signoff run` on the top beside the project's own checks that read only
 the flow's databases: `make checks-layout` (utilization, SLVT share, slice
