@@ -274,13 +274,19 @@ Findings
        distribution): crossing offsets -12.9 and -0.2 ps at SS, -22.0 and
        +2.8 ps at FF, against +61.5 and -76.7 ps at FF before.
    * - R19
-     - closed
-     - ``make check-clocks`` on the routed top of the seventh pass: the
-       ``clk`` registers lie -26.2 to +34.2 ps from their mean at SS and
-       -44.3 to +41.1 ps at FF against 44.55 ps (skew 60.4 and 85.4 ps
-       against 89), the tiles' registers -16.3 to +16.2 ps (SS) and +1.8 to
-       +28.6 ps (FF) from it. The FF early end lies 0.25 ps inside the
-       limit.
+     - serious
+     - Clock distribution review: with one chain per column, a clock gate
+       moved along the chain changed the delay of the nodes it passed.
+       Trim predictions missed by up to 67 ps, five gates ended 48 to 75 ps
+       from the target, and a scan hop from ``tail_data_q[496]`` into
+       ``g_bank[1].entry_q[1][36]/SI`` missed hold by 78 ps at SS.
+     - Every local tree root, gate and SRAM has a chain of its own, and the
+       trim sizes each root and gate after picking its node (Vavau-TAU
+       specification, section Clock distribution).
+     - ``make top-cts-probe``: every root and gate within 11 ps of its
+       target after sizing, the ``clk`` registers within -27/+31 ps of
+       their mean at SS and -31/+37 ps at FF (run record Top clock
+       distribution).
    * - R20
      - minor
      - Clock distribution review: the specification's table of top edges
@@ -305,7 +311,8 @@ Findings
 State
 -----
 
-Each finding's state after the seventh pass of the top. A row is closed when the
+Each finding's state after the release 1.0 build (run record Release 1.0:
+``make signoff`` from a clean checkout). A row is closed when the
 run or test that covers it passes, and open otherwise, with the reason.
 Rows whose figures are not renewed below keep those of an earlier pass, which
 each row names.
@@ -337,10 +344,11 @@ each row names.
        ``chain_registers`` check of ``make tile-check`` passes in CI.
    * - R5
      - open
-     - ``make check-hold`` counts 2,556 hold cells at the top after the tree
-       and 2,912 after global routing against its bar of 1,600
-       (``signoff/pending``, ``hold_buffers``; seventh pass, against 2,696
-       and 2,978 in the sixth). By ``scripts/hold_sources.py`` on the
+     - ``make check-hold`` counts 2,539 hold cells at the top after the tree
+       and 2,767 after global routing against its bar of 1,600
+       (``signoff/pending``, ``hold_buffers``; release 1.0 build, against
+       2,556 and 2,912 in the seventh pass and 2,696 and 2,978 in the
+       sixth). In the seventh pass, by ``scripts/hold_sources.py`` on the
        globally routed top, 1,245 of them drive a scan flop's ``SI`` pin
        (the 15 ps margin on scan hops), 307 a ``D`` pin (175 the tower input
        registers) and 1,451 logic, whose chains start at the feeder's
@@ -351,18 +359,19 @@ each row names.
        was not separated.
    * - R6
      - closed
-     - ``signoff run`` (ir) at both levels, seventh pass of the top: 0.70%
-       and 1.16% at the top, 0.34% in the tile.
+     - ``signoff run`` (ir) at both levels, release 1.0 build: 0.70%
+       and 1.18% at the top, 0.34% in the tile.
    * - R7
      - closed
      - ``make check-utilization``: 52.26% placed and 58.55% routed (third
        full pass).
    * - R8
      - closed
-     - ``make check-clocks`` on the routed top of the seventh pass: the
-       crossings read -0.3 and -6.4 ps at SS and +5.7 and -19.9 ps at FF
-       against 30 ps, after the ECO's flavor swaps of six ``axi_clk`` chain
-       buffers (52 to 59 ps before them).
+     - ``make check-clocks`` on the routed top of the release 1.0 build: the
+       crossings read -1.5 and -0.3 ps at SS and -1.0 and -7.4 ps at FF
+       against 30 ps (seventh pass: -0.3 and -6.4 ps at SS, +5.7 and
+       -19.9 ps at FF, after the ECO's flavor swaps of six ``axi_clk``
+       chain buffers, 52 to 59 ps before them).
    * - R9
      - closed
      - ``+test=axi_ready``, ``+test=axi_stall`` and ``+test=axi_reset`` pass
@@ -370,7 +379,7 @@ each row names.
    * - R10
      - closed
      - Sign-off's gate-level runs of the top pass 24 of 24 from seed and
-       all-ones starts (seventh pass of the top), with the tile's
+       all-ones starts (release 1.0 build), with the tile's
        assertions waiting for the first reset, and ``make gate-xstate`` and
        ``make gate-random`` pass on the final netlists of both levels.
    * - R11
@@ -396,8 +405,8 @@ each row names.
    * - R16
      - closed
      - ``signoff run`` (power, ir) on the top counts each tile with its own
-       run's 10.73 mW, and ``make power-levels`` finds the macro load equal
-       to the eight tiles and five SRAMs (seventh pass of the top).
+       run's 10.74 mW, and ``make power-levels`` finds the macro load equal
+       to the eight tiles and five SRAMs (release 1.0 build).
    * - R17
      - closed
      - ``+test=commit`` passes in sign-off's bench (third full pass).
@@ -405,20 +414,24 @@ each row names.
      - closed
      - As R8 (sixth full pass).
    * - R19
-     - open
-     - ``make check-clocks`` on the routed top of the sixth full pass: the
-       ``clk`` registers lie within -32.3 and +56.4 ps of their mean at SS
-       and -20.8 and +52.9 ps at FF, against 44.55 ps (``signoff/pending``,
-       ``clock_report``); the tiles' registers lie +3.0 to +13.1 ps (SS) and
-       +15.4 to +25.4 ps (FF) from that mean.
+     - closed
+     - ``make check-clocks`` on the routed top of the release 1.0 build: the
+       ``clk`` registers lie within -29.6 and +36.0 ps of their mean at SS
+       and -22.2 and +40.7 ps at FF, against 44.55 ps; the tiles' registers
+       lie +5.1 to +19.2 ps (SS) and +19.1 to +31.9 ps (FF) from that mean.
+       (Sixth full pass: +56.4 ps at SS and +52.9 ps at FF, open then.)
    * - R20
      - closed
      - ``make top-check`` on the placed top of the third full pass: pin sides
        pass, with ``clk`` on the north edge.
    * - R21
      - closed
-     - Sign-off's hold at FF meets on every SRAM input, and ``make
-       check-flat`` reads +3.7 ps on the SRAM inputs at FF (third full pass).
+     - Sign-off's hold at FF meets on every SRAM input (+5.0 ps at worst,
+       SRAM 0's write data), and ``make check-flat`` reads +5.0 ps on the
+       SRAM inputs at FF (release 1.0 build; +3.7 ps in the third full
+       pass). ``make check-flat`` fails setup at SS on a tower input
+       (-13.2 ps), a different finding, listed in ``signoff/pending``
+       (``flat_setup``).
 
 Found sound
 -----------

@@ -9,9 +9,10 @@ mesh uses M7, M8 and M9, and its supply pins are M9 straps that expect
 bump pads directly above them. What the ports do is given in the Vavau-TAU
 interface, and how the block is built in the Vavau-TAU specification.
 
-The macro is signed off (whole sign-off runs of the seventh pass of the
-top, both levels ``SIGNOFF PASS``); release 1.0 has not been made. The
-figures of that run are collected in one table under Figures of the last
+The macro is signed off: release 1.0 (commit 92b4a3d) was built by
+``make signoff`` from a clean checkout, and both levels read ``SIGNOFF
+PASS`` in their release runs. The views delivered are that build's. The
+figures of that build are collected in one table under Figures of the last
 run, which is renewed after each full run, and its limits under Caveats.
 
 Outline and pins
@@ -317,48 +318,48 @@ put that file on the same path or replace each ``at_mean_arrival`` call by
 Figures of the last run
 -----------------------
 
-These are the figures of the run record Seventh pass of the top (the tile
-of the sixth full pass, the top built again from its clock tree, and the
-top's whole sign-off run on the views committed with it).
+These are the figures of the run record Release 1.0: ``make signoff`` from
+a clean checkout, with the whole sign-off runs of both levels, whose views
+are the committed ones.
 
 .. list-table::
    :header-rows: 1
    :widths: 45 55
 
    * - Figure
-     - Seventh pass
+     - Release 1.0
    * - Sign-off verdict
-     - tile ``SIGNOFF PASS``, top ``SIGNOFF PASS`` (30 checks)
+     - tile ``SIGNOFF PASS`` (28 checks), top ``SIGNOFF PASS`` (31 checks), both with ``--release``
    * - Mean ``clk`` arrival at its 385 port registers
-     - 559.1 ps (SS), 434.6 ps (TT), 363.3 ps (FF)
+     - 523.0 ps (SS), 400.8 ps (TT), 331.4 ps (FF)
    * - ``clk`` port registers, largest offset from that mean
-     - 25.8 ps (SS), 29.0 ps (TT), 36.9 ps (FF), bar 44.55 ps
+     - 26.4 ps (SS), 30.8 ps (TT), 35.7 ps (FF), bar 44.55 ps
    * - Mean ``axi_clk`` arrival at its 84 port registers
-     - 551.5 ps (SS), 406.5 ps (TT), 323.8 ps (FF)
+     - 524.1 ps (SS), 392.3 ps (TT), 316.5 ps (FF)
    * - ``axi_clk`` port registers, largest offset from that mean
-     - 3.2 ps (SS), 3.3 ps (TT), 3.5 ps (FF), bar 89.1 ps
+     - 3.6 ps (SS), 3.7 ps (TT), 3.9 ps (FF), bar 89.1 ps
    * - Worst setup slack, ``func``, SS
-     - +18.7 ps, ``tower_data[62]`` into the feeder
+     - +13.9 ps, ``tower_data[14]`` into the feeder
    * - Worst hold slack, FF
-     - +0.9 ps, ``tower_data[284]`` into the feeder
+     - +5.0 ps, SRAM 0's write data bit 121 from the event buffer
    * - Worst output setup slack, ``func``, SS
-     - +320.2 ps, ``cand_data[10]``
+     - +293.3 ps, ``cand_data[10]``
    * - Worst output hold slack, FF
-     - +30.3 ps, ``cand_data[31]``
+     - +28.0 ps, ``scan_out[15]``
    * - Static IR drop, the top's own grid
-     - 0.70% ``VDD`` (4.9 mV), 1.16% ``VSS`` (8.1 mV), bar 2.5%
+     - 0.70% ``VDD`` (4.9 mV), 1.18% ``VSS`` (8.3 mV), bar 2.5%
    * - Static IR drop, tile
      - 0.34%, bar 0.5%
    * - Power at the workload, typical
-     - 125.0 mW, of which 115.85 mW in the eight tiles (10.73 mW each, their own run) and the five SRAMs (6.0 mW each), 9.2 mW in the top's own cells
+     - 125.1 mW, of which 115.90 mW in the eight tiles (10.74 mW each, their own run) and the five SRAMs (6.0 mW each), 9.2 mW in the top's own cells
    * - Scan chains at the top
      - 272 or 273 flops in chains 0 to 14, 166 in chain 15, 141 in chain 16
    * - Scan chains in the tile
      - 246 or 247 flops each
    * - Clock pin slew, TT
-     - 22.9 ps at worst on the registers' pins, bar 60 ps
+     - 19.6 ps at worst on the registers' pins, bar 60 ps
    * - Data slew, SS
-     - 0.276 ns at worst, bar 0.32 ns
+     - 0.294 ns at worst, bar 0.32 ns
    * - DRC windows that sign-off's deck ran on
      - 263 of the die's 1,311
 

@@ -57,6 +57,12 @@ top   same, after global route         global route -5.4     -17.2              
 top   same, ECO with single leaves     detail route +13.6    0        +4.1      0        0 slew pins      Seventh pass of the top
 tile  sixth pass, GDS rewritten        sign-off     +3.9     0        +8.7      0        27 checks pass   Seventh pass of the top
 top   seventh pass                     sign-off     +18.7    0        +0.9      0        30 checks pass   Seventh pass of the top
+tile  release 1.0, clean checkout      sign-off     +5.1     0        +6.8      0        26 checks pass   Release 1.0
+top   release 1.0, after GRT           global route -11.1    -26.8              0        2,767 hold bufs  Release 1.0
+top   release 1.0, ECO extraction      detail route +15.8    0        +4.2      0        13 swaps         Release 1.0
+top   release 1.0, seventh's views     sign-off     +13.9    0        +5.0      0        rebuilt fails    Release 1.0
+tile  release 1.0, --release           sign-off     +5.1     0        +6.8      0        28 checks pass   Release 1.0
+top   release 1.0, --release, views    sign-off     +13.9    0        +5.0      0        31 checks pass   Release 1.0
 ===== ================================ ============ ======== ======== ========= ======== ================ ====================================
 
 The 64.26 um tile was only measured for its utilization (51.39%). Empty

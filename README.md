@@ -18,7 +18,7 @@ buffer, the row bus, the AXI slave and the candidate output.
 
 ![Routed top](runs/tau_top_routed.png)
 
-The routed top of the seventh pass, 568.5 x 227.1 um, drawn from its GDS
+The routed top of the release 1.0 build, 568.5 x 227.1 um, drawn from its GDS
 with M3 to M7 only (`make top-routed-picture`), since the M8 and M9 mesh
 covers the whole die: the eight tiles in a row with the M6 bands kept open
 for the top, and the logic band with the five upright SRAMs along the south
@@ -28,23 +28,30 @@ edge. The routed tile's picture, from the flow's final report, is
 Status
 ------
 
-The design is signed off at both levels. The tile's whole `signoff run`,
-repeated in the seventh pass on its rewritten GDS, reads `SIGNOFF PASS` with
-all 27 checks passing, and the top's whole run of the seventh pass reads:
+The design is signed off at both levels, and release 1.0 is commit
+92b4a3d. Its build ran `make signoff` from a clean checkout of commit
+a5df041 (whose build inputs equal 92b4a3d's) in 4 h 54 min; 92b4a3d adds
+the top's abstract and Liberty views that this build wrote. The release
+runs of `signoff run --release` on that build read:
 
 ```
-SIGNOFF PASS tau_top: 30 passed; not applicable: frozen, antenna, faults, record
+SIGNOFF PASS tau_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+SIGNOFF PASS tau_top: 31 passed; not applicable: frozen, antenna, faults
 ```
 
-Its first whole run on the same database had failed `levels` alone, since
-the tile's final stage had written the tile's GDS again after the tile's own
-run; the tile's run was repeated on it, then the top's. Of the project's own
-checks, all pass but the hold cell count, which stays in `signoff/pending`
-(see the table).
+Inside `make signoff`, the tile's run read `SIGNOFF PASS` and the top's
+failed `rebuilt` alone, since the committed views were still the seventh
+pass's: two builds of the same files differ by a few picoseconds (see
+Known weaknesses), so the views had to come from this build (run record
+Release 1.0, with each step's time).
 
-Release 1.0 has not been made: it needs one `make signoff` from a clean
-checkout that ends with both levels signed off, then `signoff run
---release` on each level and `make handoff`.
+Open: two of the project's own checks fail and stay in `signoff/pending`
+with their figures and causes: `make check-hold` (2,767 hold cells after
+global routing against its bar of 1,600; in the seventh pass 1,245 of
+2,912 served scan hops with their 15 ps hold margin) and `make check-flat` (setup -13.2 ps at SS on a
+tower input, whose reference flat timing takes from a register inside a
+tile, 62 ps after the top's mean; sign-off reads +13.9 ps there). All
+other own checks pass.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -54,34 +61,32 @@ checkout that ends with both levels signed off, then `signoff run
 | Coverage | 90% of lines and branches at both levels | tile 100% and 97.4%; top 99.7% and 98.2% | `signoff run` (coverage) | met |
 | Mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 95%; top 86.7% and 80% (survivors in the run record Surviving mutants) | `signoff run` (mutants) | met |
 | Tile outline | at most 8,162 um2 | 63.882 x 127.764 um, 8,161.8 um2 | `signoff run` (goals) | met |
-| Tile setup and hold | met at SS and FF, both modes, 5% OCV | setup +3.9 ps (func, SS), hold +8.7 ps (func, FF) | `signoff run` on the tile | met |
-| Tile clock | port registers within 30 ps of the mean | latency 293 ps, skew 34 ps, port skew 22 ps (SS); clock pin slew 31.4 ps | `signoff run` (clocks) | met |
+| Tile setup and hold | met at SS and FF, both modes, 5% OCV | setup +5.1 ps (func, SS), hold +6.8 ps (func, FF) | `signoff run` on the tile | met |
+| Tile clock | port registers within 30 ps of the mean | latency 292 ps, skew 33.4 ps, port skew 21.6 ps (SS); clock pin slew 30.8 ps | `signoff run` (clocks) | met |
 | Tile utilization | 52% placed, routed recorded | 52.57% placed, 58.53% routed | `make check-utilization`, `signoff run` | met |
 | Tile routing and DRC | no violation | 0 router violations, 0 DRC beyond a stock block's rules | `signoff run` (routing, drc) | met |
-| Tile static IR drop | 0.5% per rail (the tile's share) | 0.34% at 10.73 mW | `signoff run` (ir) | met |
+| Tile static IR drop | 0.5% per rail (the tile's share) | 0.34% at 10.74 mW | `signoff run` (ir) | met |
 | Scan chains | at most 300 flops, no mixed clocks, none ending on a synchronizer's first stage | tile 20 chains of at most 247; top 177 of at most 273 (17 of the top's own, ordered by local clock tree, and 160 through the tiles), all traced clean in the final databases; shift through every chain at gate level | `make check-scan`, `make gate-scan-top` | met |
-| SLVT share | at most 25% of cells | tile 15.1%, top 5.2%, whole macro 14.2% | `make check-slvt` | met |
+| SLVT share | at most 25% of cells | tile 15.1%, top 5.4%, whole macro 14.2% | `make check-slvt` | met |
 | Slice containment | every window and lane register in its slice | 1,280 window and 1,868 lane registers, none outside | `make check-slices` | met |
-| Top hold cells | what the data paths need | 2,556 after the tree, 2,912 after global routing (1,245 on scan hops); bar of `make check-hold` 1,600 | `make check-hold` | open, `signoff/pending` |
-| Top routing | no overflow, no violation | global: 0 overflow, 8.54% of the tracks; detailed: 0 violations, 453,091 um, 73 minutes at 12 threads | `make top-route` | met |
-| Top slew and capacitance after routing | Liberty's and the SDC's limits | 0 pins over at any corner, worst 0.276 ns at SS against 0.32 | `signoff run` (electrical) | met |
-| Top setup and hold | met at SS and FF, both modes, 5% OCV | setup +18.7 ps (SS, a tower input), hold +0.9 ps (FF, a tower input); outputs +320.2 ps setup, +30.3 ps hold | `signoff run` on the top (slack) | met |
-| Top clock | port registers within 44.55 ps of the mean; clock pin slew 60 ps at TT | port skew 25.8 ps (SS), 29.0 ps (TT), 36.9 ps (FF), latency 559 ps (SS); clock pin slew 22.9 ps, no pin over (69.2 ps on 3 pins in the sixth pass) | `signoff run` (clocks) | met |
-| Top static IR drop | 2.5% per rail (the top's share), fed at 42 bump pads a rail | 0.70% VDD, 1.16% VSS (1.04% and 1.50% with the tile's 0.34%) | `signoff run` (ir) | met |
-| Top LVS, routing and DRC | the GDS's metal traced to the cells' pins; no class of marker beyond a stock block's | LVS 7 of 7 items; no DRC marker beyond the 20 stock-block rules (280,180 markers there not judged; 263 of 1,311 windows) | `signoff run` (lvs, routing, drc) | met |
-| Top views | the committed abstract and Liberty equal the rebuilt ones | 3 of 3 in the whole run; read back by `make check-views` | `signoff run` (rebuilt), `make check-views` | met |
-| Top power | recorded | 125.02 mW (workload, typical), of which 115.85 mW in the eight tiles at their own run's 10.73 mW and the five SRAMs at 6.0 mW each | `signoff run` (power) | recorded |
-| Tile current at the top | each tile counted with its own run's power | macro load 115.852 mW against 115.852 mW from the tile's run and the SRAMs | `make power-levels` | met |
-| Flat timing of the top with its eight tiles | setup and hold met at SS and FF | SS: setup +3.4 ps, hold +22.8 ps; FF: hold +5.7 ps (the SRAMs' write data), tiles' row inputs +17.1 ps | `make check-flat` | met |
-| Clock check (own report) | registers and tiles' registers within 44.55 ps of the mean; crossings within 30 ps | `clk` registers -26.2 to +34.2 ps from their mean at SS and -44.3 to +41.1 ps at FF (skew 60.4 and 85.4 ps against 89); tiles' registers -16.3 to +16.2 ps (SS) and +1.8 to +28.6 ps (FF) from it; crossings -0.3 and -6.4 ps at SS, +5.7 and -19.9 ps at FF | `make check-clocks` (sign-off's extraction) | met |
+| Top hold cells | what the data paths need | 2,539 after the tree, 2,767 after global routing (1,245 of 2,912 on scan hops in the seventh pass); bar of `make check-hold` 1,600 | `make check-hold` | open, `signoff/pending` |
+| Top routing | no overflow, no violation | global: 0 overflow, 8.55% of the tracks; detailed: 0 violations, 452,832 um, 67 minutes at 12 threads | `make top-route` | met |
+| Top slew and capacitance after routing | Liberty's and the SDC's limits | 0 pins over at any corner, worst 0.294 ns at SS against 0.32 | `signoff run` (electrical) | met |
+| Top setup and hold | met at SS and FF, both modes, 5% OCV | setup +13.9 ps (SS, a tower input), hold +5.0 ps (FF, SRAM 0's write data); outputs +293.3 ps setup, +28.0 ps hold | `signoff run` on the top (slack) | met |
+| Top clock | port registers within 44.55 ps of the mean; clock pin slew 60 ps at TT | port skew 26.4 ps (SS), 30.8 ps (TT), 35.7 ps (FF), latency 524 ps (SS); clock pin slew 19.6 ps, no pin over (69.2 ps on 3 pins in the sixth pass) | `signoff run` (clocks) | met |
+| Top static IR drop | 2.5% per rail (the top's share), fed at 42 bump pads a rail | 0.70% VDD, 1.18% VSS (1.04% and 1.52% with the tile's 0.34%) | `signoff run` (ir) | met |
+| Top LVS, routing and DRC | the GDS's metal traced to the cells' pins; no class of marker beyond a stock block's | LVS 7 of 7 items; no DRC marker beyond the 20 stock-block rules (280,137 markers there not judged; 263 of 1,311 windows) | `signoff run` (lvs, routing, drc) | met |
+| Top views | the committed abstract and Liberty equal the rebuilt ones | 3 of 3 in the release run (1 of 3 in `make signoff`'s run, against the seventh pass's views); read back by `make check-views` | `signoff run` (rebuilt), `make check-views` | met |
+| Top power | recorded | 125.06 mW (workload, typical), of which 115.90 mW in the eight tiles at their own run's 10.74 mW and the five SRAMs at 6.0 mW each | `signoff run` (power) | recorded |
+| Tile current at the top | each tile counted with its own run's power | macro load 115.904 mW against 115.904 mW from the tile's run and the SRAMs | `make power-levels` | met |
+| Flat timing of the top with its eight tiles | setup and hold met at SS and FF | SS: setup -13.2 ps (TNS -23.2 ps, tower inputs timed against a register inside tile 3), hold +30.3 ps; FF: hold +5.0 ps (the SRAMs' write data), tiles' row inputs +12.8 ps | `make check-flat` | open, `signoff/pending` |
+| Clock check (own report) | registers and tiles' registers within 44.55 ps of the mean; crossings within 30 ps | `clk` registers -29.6 to +36.0 ps from their mean at SS and -22.2 to +40.7 ps at FF (skew 65.5 and 62.9 ps against 89); tiles' registers +5.1 to +19.2 ps (SS) and +19.1 to +31.9 ps (FF) from it; crossings -1.5 and -0.3 ps at SS, -1.0 and -7.4 ps at FF | `make check-clocks` (sign-off's extraction) | met |
 
-The top's figures come from the seventh pass (run record Seventh pass of the
-top): the sixth full pass's tile and the top's placement, the top built
-again from its clock tree with the flow files of commit 1b599c3, the
-top's whole sign-off run and `make checks` on the same databases. The
-tile's figures are those of the sixth full pass (run record Sixth full
-pass), whose tile database this pass kept; its whole run was repeated on
-its rewritten GDS.
+Every figure of the table comes from the release 1.0 build (run record
+Release 1.0): `make signoff` from a clean checkout of commit a5df041, its
+whole `signoff run` on each level and its own checks, with the release runs
+of `signoff run --release` for the views. The latency and event spacing are
+the testbench's, which these runs repeat.
 
 Known weaknesses
 ----------------
@@ -119,11 +124,22 @@ Known weaknesses
   ECO's balance of local trees and single leaves by flavor: on the routed
   parasitics 16 local trees stood more than 15 ps from the mean (the
   farthest -55.9 ps), which the trim had placed on placement parasitics.
-  At FF the early end lies 0.25 ps inside the 44.55 ps limit.
+  In the seventh pass the early end at FF lay 0.25 ps inside the
+  44.55 ps limit; in the release build the late end at FF lies 3.9 ps
+  inside it (+40.7 ps).
 - Flat timing takes an input's reference from a register inside a tile,
   later than the top's own mean, while the top's sign-off takes it from
-  the tile's views; a tower input then keeps only +3.4 ps of setup at SS in
-  flat timing, against +18.7 ps in sign-off.
+  the tile's views. In the release build a tower input reads -13.2 ps of
+  setup at SS in flat timing (reference clocked at 584.9 ps, the top's mean
+  523 ps), against +13.9 ps in sign-off; in the seventh pass +3.4 against
+  +18.7 ps. `make check-flat` fails on it and stays listed.
+- Two builds of the same files at the same thread counts differ: the tile's
+  clock tree stage creates the same buffers at the same places in another
+  order, and detailed routing follows the database's order (tile 236,913
+  against 236,891 um). The tile's views move by a few picoseconds, the top
+  built on them by more, and the top's committed Liberty views (up to 9 ps
+  at the ports) equal only the build that wrote them. Whether the order can
+  be fixed was not examined.
 - The repair after the top's global routing splits nets over 48 loads with
   buffers that it does not size, so it runs twice. Its timing repair runs
   after it, and no design repair follows; in the sixth pass that left three
@@ -169,7 +185,7 @@ The documents are in doc/ and the run records in runs/.
 | Vavau-TAU design review | review findings, their fixes and the tests or runs that cover them |
 | Vavau-TAU integration notes | for placing the macro: outline and pins, supplies and bumps, clocks, resets, port budgets, scan, views and rebuilding |
 | Runs | the run table, with one row for each run that decided something |
-| run records | Seed lanes per tile, SRAM orientation at the top, Placement at two lanes, Scan stitching and clock trees, Top clock distribution, Top power grid and edge rows, Top ECO after routing, Tile hold buffers after the clock tree, Tile assertions before the first reset, Surviving mutants, and the First to Fifth full passes |
+| run records | Seed lanes per tile, SRAM orientation at the top, Placement at two lanes, Scan stitching and clock trees, Top clock distribution, Top power grid and edge rows, Top ECO after routing, Tile hold buffers after the clock tree, Tile assertions before the first reset, Surviving mutants, the First to Sixth full passes, Seventh pass of the top, and Release 1.0 |
 
 The sign-off figures of each level's whole runs are in `runs/signoff.csv`
 (written by `signoff run --record`), and the layout pictures beside them.
@@ -197,7 +213,9 @@ floorplan and scan check, and `signoff run --early` on the placed tile and on
 the top synthesized against the placed tile's views.
 
 CI (`.ci/run`, which installs what it needs and calls `make ci` with an
-empty home) passed on a clean clone of commit 8821047 in 30 minutes (run
+empty home) took 1,189 s, just under the 20 minutes aimed at, in CI's run
+on commit e69dcaf. Earlier, it passed on a clean clone of commit 8821047
+in 30 minutes (run
 record Sixth full pass), run at the lowest priority beside the tile's
 detailed routing: the functional half took 19 minutes, most of it in the
 mutants (the top's 844 s, the tile's 274 s), and the flow half 30, the
