@@ -428,10 +428,10 @@ each row names.
      - closed
      - Sign-off's hold at FF meets on every SRAM input (+5.0 ps at worst,
        SRAM 0's write data), and ``make check-flat`` reads +5.0 ps on the
-       SRAM inputs at FF (release 1.0 build; +3.7 ps in the third full
-       pass). ``make check-flat`` fails setup at SS on a tower input
-       (-13.2 ps), a different finding, listed in ``signoff/pending``
-       (``flat_setup``).
+       SRAM inputs at FF (release 1.0 build's files, with the port
+       reference registers that sign-off takes; +3.7 ps in the third full
+       pass). Run records Release 1.0 and Flat timing against the port
+       registers.
 
 Found sound
 -----------

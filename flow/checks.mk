@@ -129,18 +129,62 @@ check-hold:
 	  --report $(CHECKS_OUT)/hold_buffers.txt
 
 # flat timing of the top with eight tile copies, one session a corner
+# The port budgets count from the mean clock arrival at the port registers. A first
+# session reads the top as sign-off does and writes a copy of the SDC that names the
+# register which at_mean_arrival picks there; on the flat netlist it would pick among
+# the tiles' registers as well.
 # The session log goes beside the report, because report_checks prints full paths.
+reference_session = REF_DB=$(CHECK_TOP_DB) REF_CORNER=$(1) REF_LIBS="$(2)" REF_SPEF=$(3) REF_SDC=$(CHECK_TOP_SDC) \
+  REF_OUT=$(CHECKS_OUT)/flat_$(1).sdc $(CHECK_OPENROAD) scripts/flat_reference.tcl > $(CHECKS_OUT)/flat_reference_$(1).log 2>&1
 flat_session = FLAT_CORNER=$(1) FLAT_LIBS="$(2)" FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
-  FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) FLAT_TOP_SPEF=$(3) FLAT_TILE_SPEF=$(4) FLAT_SDC=$(CHECK_TOP_SDC) \
+  FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) FLAT_TOP_SPEF=$(3) FLAT_TILE_SPEF=$(4) FLAT_SDC=$(CHECKS_OUT)/flat_$(1).sdc \
   FLAT_REPORT=$(CHECKS_OUT)/flat_$(1).txt $(CHECK_STA) scripts/flat_timing.tcl > $(CHECKS_OUT)/flat_$(1).log 2>&1
+flat_corner = rm -f $(CHECKS_OUT)/flat_$(1).sdc; \
+	$(call reference_session,$(1),$(call check_libs,$(1)) $(CHECK_TILE_VIEWS)/tau_tile_$(2).lib $(CHECK_SRAM_LIB),$(CHECK_TOP_SPEF_$(1))) || status=1; \
+	grep '^reference:' $(CHECKS_OUT)/flat_reference_$(1).log; \
+	$(call flat_session,$(1),$(call check_libs,$(1)) $(CHECK_SRAM_LIB),$(CHECK_TOP_SPEF_$(1)),$(CHECK_TILE_SPEF_$(1))) || status=1; \
+	grep '^flat:' $(CHECKS_OUT)/flat_$(1).log
 
 check-flat:
 	@mkdir -p $(CHECKS_OUT); status=0; \
-	$(call flat_session,SS,$(call check_libs,SS) $(CHECK_SRAM_LIB),$(CHECK_TOP_SPEF_SS),$(CHECK_TILE_SPEF_SS)) || status=1; \
-	grep '^flat:' $(CHECKS_OUT)/flat_SS.log; \
-	$(call flat_session,FF,$(call check_libs,FF) $(CHECK_SRAM_LIB),$(CHECK_TOP_SPEF_FF),$(CHECK_TILE_SPEF_FF)) || status=1; \
-	grep '^flat:' $(CHECKS_OUT)/flat_FF.log; \
+	$(call flat_corner,SS,slow); \
+	$(call flat_corner,FF,fast); \
 	exit $$status
+
+# damaged SDC copies
+# Each case under tests/cases damages the SS copy of the SDC that check-flat wrote, and
+# the flat session must fail on it with the message that the case expects.
+CHECK_FLAT_CASES ?= $(wildcard tests/cases/flat_*.sed)
+.PHONY: check-flat-mutation
+check-flat-mutation:
+	@failed=0; mkdir -p $(CHECKS_OUT)/mutation; \
+	for case in $(CHECK_FLAT_CASES); do \
+	  name=$$(basename $$case .sed); file=$$(sed -n 's/^# file: //p' $$case); \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); copy=$(CHECKS_OUT)/mutation/$$name.sdc; \
+	  if [ ! -f $(CHECKS_OUT)/$$file ]; then \
+	    echo "check-flat-mutation: no $(CHECKS_OUT)/$$file, run make check-flat first"; failed=1; break; \
+	  fi; \
+	  sed -f $$case $(CHECKS_OUT)/$$file > $$copy; \
+	  if cmp -s $(CHECKS_OUT)/$$file $$copy; then \
+	    echo "check-flat-mutation: $$name changed nothing in $$file"; failed=1; continue; \
+	  fi; \
+	  echo "check-flat-mutation: $$name, $$file damaged, check running"; \
+	  FLAT_CORNER=SS FLAT_LIBS="$(call check_libs,SS) $(CHECK_SRAM_LIB)" FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	    FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) FLAT_TOP_SPEF=$(CHECK_TOP_SPEF_SS) FLAT_TILE_SPEF=$(CHECK_TILE_SPEF_SS) \
+	    FLAT_SDC=$$copy FLAT_REPORT=$(CHECKS_OUT)/mutation/$$name.txt \
+	    $(CHECK_STA) scripts/flat_timing.tcl > $(CHECKS_OUT)/mutation/$$name.log 2>&1; \
+	  status=$$?; \
+	  grep '^flat: FAIL' $(CHECKS_OUT)/mutation/$$name.log | head -4; \
+	  if [ $$status -eq 0 ]; then \
+	    echo "check-flat-mutation: $$name passed the check"; failed=1; \
+	  elif ! grep -Eq "$$expect" $(CHECKS_OUT)/mutation/$$name.log; then \
+	    echo "check-flat-mutation: $$name failed, but not with '$$expect'"; failed=1; \
+	  else \
+	    echo "check-flat-mutation: $$name caught"; \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "check-flat-mutation: FAIL"; exit 1; fi; \
+	echo "check-flat-mutation: PASS"
 
 # the top's macro power against the tile's own run and the SRAMs' allowance
 CHECK_TOP_LIMITS ?= signoff/tau_top.limits.toml

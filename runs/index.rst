@@ -63,6 +63,7 @@ top   release 1.0, ECO extraction      detail route +15.8    0        +4.2      
 top   release 1.0, seventh's views     sign-off     +13.9    0        +5.0      0        rebuilt fails    Release 1.0
 tile  release 1.0, --release           sign-off     +5.1     0        +6.8      0        28 checks pass   Release 1.0
 top   release 1.0, --release, views    sign-off     +13.9    0        +5.0      0        31 checks pass   Release 1.0
+top   flat, sign-off's port reference  sign-off     +5.1     0        +0.4      0        check-flat pass  Flat timing against the port registers
 ===== ================================ ============ ======== ======== ========= ======== ================ ====================================
 
 The 64.26 um tile was only measured for its utilization (51.39%). Empty

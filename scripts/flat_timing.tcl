@@ -88,6 +88,33 @@ if {[llength [get_cells -filter "ref_name =~ SDFH*" $pattern]] == 0} {
   stop "tile [lindex $tiles 0] has no registers: the tile netlist did not link"
 }
 
+# port reference registers
+# The SDC copy names the top's register at the mean clock arrival of each clock (see
+# scripts/flat_reference.tcl); each must be one register pin outside the tiles.
+set in [open $::env(FLAT_SDC)]
+set sdc_text [read $in]
+close $in
+set references [lsort -unique [regexp -all -inline {reference_pin \[get_pins \{[^\}]*\}\]} $sdc_text]]
+if {[regexp {\[at_mean_arrival } $sdc_text]} {
+  stop "$::env(FLAT_SDC) still calls at_mean_arrival, which on the flat netlist takes the tiles' registers into the mean"
+}
+if {[llength $references] == 0} {
+  stop "$::env(FLAT_SDC) names no port reference register"
+}
+foreach reference $references {
+  regexp {\{([^\}]*)\}} $reference -> name
+  set found [get_pins -quiet $name]
+  if {[llength $found] != 1} {
+    stop "port reference $name matches [llength $found] pins"
+  }
+  foreach tile $tiles {
+    if {[string first "$tile/" $name] == 0} {
+      stop "port reference $name lies inside $tile"
+    }
+  }
+  note "port reference register $name"
+}
+
 # parasitics, top then each tile copy
 if {$parasitics} {
   read_spef $::env(FLAT_TOP_SPEF)

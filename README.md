@@ -45,13 +45,18 @@ pass's: two builds of the same files differ by a few picoseconds (see
 Known weaknesses), so the views had to come from this build (run record
 Release 1.0, with each step's time).
 
-Open: two of the project's own checks fail and stay in `signoff/pending`
-with their figures and causes: `make check-hold` (2,767 hold cells after
+Open: one of the project's own checks fails and stays in `signoff/pending`
+with its figures and causes: `make check-hold` (2,767 hold cells after
 global routing against its bar of 1,600; in the seventh pass 1,245 of
-2,912 served scan hops with their 15 ps hold margin) and `make check-flat` (setup -13.2 ps at SS on a
-tower input, whose reference flat timing takes from a register inside a
-tile, 62 ps after the top's mean; sign-off reads +13.9 ps there). All
-other own checks pass.
+2,912 served scan hops with their 15 ps hold margin), missed by three
+recorded attempts. All other own checks pass. `make check-flat` failed
+setup at SS in the release build because it timed the ports against a
+register inside a tile; it now takes the port reference registers that
+sign-off takes (the specification's port registers) and passes on the
+release build's files (run record Flat timing against the port
+registers). Inside `make signoff`, the top's `rebuilt` check can pass only
+for a build at the same paths as the one that wrote the committed views
+(see Known weaknesses).
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -79,13 +84,16 @@ other own checks pass.
 | Top views | the committed abstract and Liberty equal the rebuilt ones | 3 of 3 in the release run (1 of 3 in `make signoff`'s run, against the seventh pass's views); read back by `make check-views` | `signoff run` (rebuilt), `make check-views` | met |
 | Top power | recorded | 125.06 mW (workload, typical), of which 115.90 mW in the eight tiles at their own run's 10.74 mW and the five SRAMs at 6.0 mW each | `signoff run` (power) | recorded |
 | Tile current at the top | each tile counted with its own run's power | macro load 115.904 mW against 115.904 mW from the tile's run and the SRAMs | `make power-levels` | met |
-| Flat timing of the top with its eight tiles | setup and hold met at SS and FF | SS: setup -13.2 ps (TNS -23.2 ps, tower inputs timed against a register inside tile 3), hold +30.3 ps; FF: hold +5.0 ps (the SRAMs' write data), tiles' row inputs +12.8 ps | `make check-flat` | open, `signoff/pending` |
+| Flat timing of the top with its eight tiles | setup and hold met at SS and FF, ports against the top's port registers | SS: setup +5.1 ps (inside tile 0; `tower_data[14]` +13.5 ps), hold +20.8 ps; FF: hold +0.4 ps (a tile scan input), SRAM inputs +5.0 ps, tiles' row inputs +12.8 ps; fails on each damaged SDC of `make check-flat-mutation` | `make check-flat` on the release build's files | met |
 | Clock check (own report) | registers and tiles' registers within 44.55 ps of the mean; crossings within 30 ps | `clk` registers -29.6 to +36.0 ps from their mean at SS and -22.2 to +40.7 ps at FF (skew 65.5 and 62.9 ps against 89); tiles' registers +5.1 to +19.2 ps (SS) and +19.1 to +31.9 ps (FF) from it; crossings -1.5 and -0.3 ps at SS, -1.0 and -7.4 ps at FF | `make check-clocks` (sign-off's extraction) | met |
 
 Every figure of the table comes from the release 1.0 build (run record
 Release 1.0): `make signoff` from a clean checkout of commit a5df041, its
 whole `signoff run` on each level and its own checks, with the release runs
-of `signoff run --release` for the views. The latency and event spacing are
+of `signoff run --release` for the views. The flat timing row comes from
+`make check-flat` and `make check-flat-mutation` as changed later, run on
+that build's netlists, parasitics and databases (run record Flat timing
+against the port registers). The latency and event spacing are
 the testbench's, which these runs repeat.
 
 Known weaknesses
@@ -127,12 +135,14 @@ Known weaknesses
   In the seventh pass the early end at FF lay 0.25 ps inside the
   44.55 ps limit; in the release build the late end at FF lies 3.9 ps
   inside it (+40.7 ps).
-- Flat timing takes an input's reference from a register inside a tile,
-  later than the top's own mean, while the top's sign-off takes it from
-  the tile's views. In the release build a tower input reads -13.2 ps of
-  setup at SS in flat timing (reference clocked at 584.9 ps, the top's mean
-  523 ps), against +13.9 ps in sign-off; in the seventh pass +3.4 against
-  +18.7 ps. `make check-flat` fails on it and stays listed.
+- The tile's fast view gives its scan inputs more hold than its netlist
+  has at the top: from `scan_in[175]` into tile 7, flat timing reads
+  +0.4 ps at FF where sign-off, through the view, reads +12.6 ps. `make
+  check-flat` passes with no margin there.
+- `make check-flat` takes its port reference registers from a session that
+  reads the top as sign-off does, so it depends on sign-off's rule for
+  them; read on the flat netlist, that rule picks a register inside a tile
+  (26.8 ps later at SS) and the tower inputs then miss setup by 13.2 ps.
 - Two builds of the same files at the same thread counts differ: the tile's
   clock tree stage creates the same buffers at the same places in another
   order, and detailed routing follows the database's order (tile 236,913
@@ -245,7 +255,7 @@ source; `make check-views` reads them back against the routed top. Each
 stage reruns only when the content of its inputs changes; the stage times
 of the last full build are in its run record.
 
-Other targets: `make handoff`, `make check-views`, `make check-views-mutation`, `make bench`, `make model-test`, `make tile-place tile-cts
+Other targets: `make handoff`, `make check-views`, `make check-views-mutation`, `make check-flat-mutation`, `make bench`, `make model-test`, `make tile-place tile-cts
 tile-route tile-final tile-abstract tile-check`, `make top-place top-cts
 top-route top-final top-check top-bumps top-cts-probe`, `make pictures`.
 
