@@ -143,13 +143,16 @@ Known weaknesses
   reads the top as sign-off does, so it depends on sign-off's rule for
   them; read on the flat netlist, that rule picks a register inside a tile
   (26.8 ps later at SS) and the tower inputs then miss setup by 13.2 ps.
-- Two builds of the same files at the same thread counts differ: the tile's
-  clock tree stage creates the same buffers at the same places in another
-  order, and detailed routing follows the database's order (tile 236,913
-  against 236,891 um). The tile's views move by a few picoseconds, the top
-  built on them by more, and the top's committed Liberty views (up to 9 ps
-  at the ports) equal only the build that wrote them. Whether the order can
-  be fixed was not examined.
+- A build repeats to the byte only in the same checkout and build
+  folders. The tile's timing-driven global placement gives one of two
+  databases as the folders change (same instances and places, different
+  bookkeeping); the clock tree then creates its buffers in another order,
+  and detailed routing follows it (tile 236,913 against 236,891 um). The
+  tile's views move by a few picoseconds and the top built on them by more,
+  so the top's committed Liberty views (up to 9 ps at the ports) equal only
+  a build in the folders of the build that wrote them, and sign-off's
+  `rebuilt` check fails elsewhere. The cause inside the placement stage was
+  not traced (run record Build repeatability).
 - The repair after the top's global routing splits nets over 48 loads with
   buffers that it does not size, so it runs twice. Its timing repair runs
   after it, and no design repair follows; in the sixth pass that left three
@@ -195,7 +198,7 @@ The documents are in doc/ and the run records in runs/.
 | Vavau-TAU design review | review findings, their fixes and the tests or runs that cover them |
 | Vavau-TAU integration notes | for placing the macro: outline and pins, supplies and bumps, clocks, resets, port budgets, scan, views and rebuilding |
 | Runs | the run table, with one row for each run that decided something |
-| run records | Seed lanes per tile, SRAM orientation at the top, Placement at two lanes, Scan stitching and clock trees, Top clock distribution, Top power grid and edge rows, Top ECO after routing, Tile hold buffers after the clock tree, Tile assertions before the first reset, Surviving mutants, the First to Sixth full passes, Seventh pass of the top, and Release 1.0 |
+| run records | Seed lanes per tile, SRAM orientation at the top, Placement at two lanes, Scan stitching and clock trees, Top clock distribution, Top power grid and edge rows, Top ECO after routing, Tile hold buffers after the clock tree, Tile assertions before the first reset, Surviving mutants, the First to Sixth full passes, Seventh pass of the top, Release 1.0, Flat timing against the port registers, and Build repeatability |
 
 The sign-off figures of each level's whole runs are in `runs/signoff.csv`
 (written by `signoff run --record`), and the layout pictures beside them.
