@@ -11,6 +11,9 @@ PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 KLAYOUT ?= klayout
 BUILD := $(CURDIR)/build
 export TAU_ROOT := $(CURDIR)
+# The flow's stages run OpenROAD without address randomization, so that a stage repeats
+# its database in the same folders and environment (scripts/openroad_norandom.sh).
+export OPENROAD_EXE := $(CURDIR)/scripts/openroad_norandom.sh
 
 .PHONY: help
 help:
