@@ -93,3 +93,127 @@ library and structure headers: with the date fields of those 198 records
 set to zero by a short Python reading of the records, both files have the
 same MD5 (b603234c). The tile's sign-off run in this build read ``SIGNOFF PASS
 tau_tile: 27 passed``.
+
+The top's stages of the same build, against the release build's:
+
+========================================= ==================================
+Result                                    Against release 1.0
+========================================= ==================================
+top ``4_cts``                             equal
+top ``5_1_grt.odb``                       20 bytes longer; instances, nets,
+                                          route guides and log equal
+top ``5_route``, ``6_1_fill``,            equal
+``6_final`` (database, netlist, DEF)
+top ``6_final.spef``                      equal but for its ``*DATE`` line
+top ``6_final.gds``                       equal but for its header dates
+                                          (ba392d68 with them set to zero)
+top abstract, SS and FF Liberty           equal to the committed views
+========================================= ==================================
+
+Steps of that ``make signoff`` (UTC): tile-early 05:57:46 to 06:14:46;
+top-place to 06:27:46 beside the tile's layout, which ended 07:39:21;
+tile-signoff 07:39:21 to 07:55:21, ``SIGNOFF PASS tau_tile: 27 passed``,
+beside the top's layout, which ended 09:35:11; handoff to 09:37:29;
+top-signoff 09:37:29 to 10:29:09, ``SIGNOFF PASS tau_top: 30 passed``
+(``rebuilt`` passed, since the views equal the committed ones). Of the
+own checks beside it, ``layout-checks`` exited 2 with ``check-hold``
+alone failing (2,539 hold cells after the tree, 2,767 after global
+routing, against 1,600); ``views``, ``scan-tile``, ``scan-top``,
+``four-state`` and ``random-start`` exited 0. The machine stopped during
+``timing-checks``, so that build's clock check, flat timing and power
+comparison have no result; the build's files were lost with the machine.
+
+A whole build on another machine
+--------------------------------
+
+The machine was then replaced. ``make signoff SIGNOFF_JOBS=8`` from a clean
+clone of commit df5f88e (build inputs equal to b5cff33's) in the same
+folders started 11:36:34 UTC and ended 13:31:14, 1 h 55 min; steps:
+
+============== ============== ==== ============================================
+Step           Time (UTC)     Exit Result
+============== ============== ==== ============================================
+tile-early     11:36 to 11:44 0
+top-place      11:44 to 11:50 0    beside tile-layout
+tile-layout    11:44 to 12:15 0
+tile-signoff   12:15 to 12:22 0    ``SIGNOFF PASS tau_tile: 27 passed``
+top-layout     12:15 to 13:02 0
+handoff        13:02 to 13:03 0
+top-signoff    13:03 to 13:27 1    ``SIGNOFF FAIL tau_top``: 29 passed,
+                                   ``rebuilt`` failed
+layout-checks  13:03 to 13:03 2    ``check-hold`` alone: 2,539 after the
+                                   tree, 2,767 after global routing
+views, scan    13:03 to 13:11 0    views, scan-tile, scan-top, four-state,
+                                   random-start
+timing-checks  13:27 to 13:31 0    clocks; flat SS setup +5.1 ps, hold
+                                   +21.0 ps; FF hold +0.9 ps (``scan_in[175]``
+                                   into tile 7), SRAM inputs +4.0 ps
+power-levels   13:31 to 13:31 0    macro load 115.903 mW, difference 0.00%
+============== ============== ==== ============================================
+
+The tile's stages equal the release build's (``3_3_place_gp`` dc0d1df4,
+``4_cts`` a8e8dfd4, ``6_final.odb`` affc9654). The top's placement does
+not (``3_place`` 4d08ae99 against 5e0e2edf), and everything after it
+differs: sign-off's top figures read setup +20.0 ps and hold +4.0 ps
+(release build +13.9 and +5.0), and its SS and FF Liberty views differ
+from the committed ones in 156 and 124 entries (port capacitance by up to
+0.03 fF, arcs by a few ps), so ``rebuilt`` failed. The abstract is equal.
+Commit beb4f2f took this build's Liberty views.
+
+The top's global placement run again
+------------------------------------
+
+The top's ``do-3_3_place_gp`` stage was run alone on a copy of that build's
+``3_2_place_iop`` database, at its thread count (6), in one work folder:
+
+===== ========================================== ============
+Run   Setting                                    MD5
+===== ========================================== ============
+1     as the flow runs it                        f64b2a79
+2     same                                       1b843444
+3     a 3,000-character variable added to the    bd0868f9
+      environment
+4     as run 1                                   1b843444
+5     as run 1                                   8362943a
+6-8   address randomization off (``setarch -R``) 1b843444 (3)
+9     randomization off, another folder of the   1b843444
+      same path length
+10    randomization off, the 3,000-character     f64b2a79
+      variable added
+===== ========================================== ============
+
+The logs of runs 2 and 4 are equal line for line but for times, and a
+listing of the instances (name, master, place, orientation) and nets
+(pins) of runs 3, 4 and 5 is the same in all three (56,323 lines). Runs 4
+and 5 differ in 58 bytes, which are the same small values in another
+order at a few places of the file: the lists of free slots of the
+database's tables. The stage's virtual repair adds buffers and removes
+them again, and the order in which it frees them follows their memory
+addresses; the next stages create objects into those slots, so the clock
+tree and routing then see their objects in another order. With address
+randomization off the stage repeats in the same folders and environment;
+another environment still gives another database (run 10).
+
+The flow therefore runs OpenROAD through ``scripts/openroad_norandom.sh``
+(commit 79bc3bc), which turns randomization off for OpenROAD's process
+where the kernel permits it and says so where it does not.
+
+State at the time of writing
+----------------------------
+
+A clean build of 79bc3bc (``make signoff SIGNOFF_JOBS=8``, same folders)
+started 15:47:37 UTC. Its tile stages equal the release build's again
+(dc0d1df4, a8e8dfd4, affc9654) and its tile sign-off read ``SIGNOFF PASS
+tau_tile: 27 passed``; its top global placement gave a7eea137, unlike the
+build before, since ``make`` gives the stage another environment than the
+single runs had. Its top views will therefore differ from the committed
+ones, and the top's ``rebuilt`` check can pass inside ``make signoff``
+only after this build's views are committed and a second build with the
+change repeats them. That second build has not been run. What stays open:
+
+- Whether a whole build with randomization off repeats its top: shown for
+  the single stage only (runs 6 to 9).
+- A build in another environment or other folders can still give another
+  top, so ``rebuilt`` holds only for the environment that wrote the views.
+  The order taken from addresses is in OpenROAD's placement stage, which
+  the project does not change.

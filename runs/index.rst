@@ -64,6 +64,8 @@ top   release 1.0, seventh's views     sign-off     +13.9    0        +5.0      
 tile  release 1.0, --release           sign-off     +5.1     0        +6.8      0        28 checks pass   Release 1.0
 top   release 1.0, --release, views    sign-off     +13.9    0        +5.0      0        31 checks pass   Release 1.0
 top   flat, sign-off's port reference  sign-off     +5.1     0        +0.4      0        check-flat pass  Flat timing against the port registers
+top   df5f88e clean build, new machine sign-off     +20.0    0        +4.0      0        rebuilt fails    Build repeatability
+top   flat, df5f88e clean build        sign-off     +5.1     0        +0.9      0        check-flat pass  Build repeatability
 ===== ================================ ============ ======== ======== ========= ======== ================ ====================================
 
 The 64.26 um tile was only measured for its utilization (51.39%). Empty

@@ -45,6 +45,21 @@ pass's: two builds of the same files differ by a few picoseconds (see
 Known weaknesses), so the views had to come from this build (run record
 Release 1.0, with each step's time).
 
+Since release 1.0, on a replaced machine: `make signoff` from a clean
+checkout of commit df5f88e (build inputs as release 1.0) read `SIGNOFF
+PASS tau_tile: 27 passed` and `SIGNOFF FAIL tau_top`, with 29 checks
+passed and `rebuilt` failed; all own checks passed but `check-hold`,
+`make check-flat` included (run record Build repeatability, section A
+whole build on another machine). The tile repeated the release build to
+the byte; the top did not, since the top's global placement gives other
+database bookkeeping from run to run (four databases in five runs of the
+stage), and the layout after it follows that bookkeeping. The committed
+top Liberty views now come from that build (commit beb4f2f), and the flow
+runs OpenROAD with address randomization off (commit 79bc3bc), which makes
+the stage repeat in the same folders and environment. No whole build with
+that change has finished and been recorded yet, so the top's `rebuilt`
+check inside `make signoff` is open and listed in `signoff/pending`.
+
 Open: one of the project's own checks fails and stays in `signoff/pending`
 with its figures and causes: `make check-hold` (2,767 hold cells after
 global routing against its bar of 1,600; in the seventh pass 1,245 of
@@ -143,16 +158,19 @@ Known weaknesses
   reads the top as sign-off does, so it depends on sign-off's rule for
   them; read on the flat netlist, that rule picks a register inside a tile
   (26.8 ps later at SS) and the tower inputs then miss setup by 13.2 ps.
-- A build repeats to the byte only in the same checkout and build
-  folders. The tile's timing-driven global placement gives one of two
-  databases as the folders change (same instances and places, different
-  bookkeeping); the clock tree then creates its buffers in another order,
-  and detailed routing follows it (tile 236,913 against 236,891 um). The
-  tile's views move by a few picoseconds and the top built on them by more,
-  so the top's committed Liberty views (up to 9 ps at the ports) equal only
-  a build in the folders of the build that wrote them, and sign-off's
-  `rebuilt` check fails elsewhere. The cause inside the placement stage was
-  not traced (run record Build repeatability).
+- The top's build does not repeat by itself: its timing-driven global
+  placement frees the buffers of its virtual repair in the order of their
+  memory addresses, so with address randomization the database's free-slot
+  lists differ from run to run (same instances, places and nets), and the
+  clock tree and routing that fill those slots give another layout (two
+  clean builds: setup +13.9 against +20.0 ps, views apart by a few ps).
+  With randomization off (`scripts/openroad_norandom.sh`) a single stage
+  repeats in the same folders and environment; another environment or
+  other folders can still give another result, so sign-off's `rebuilt`
+  check passes only in the environment that wrote the views, and a whole
+  build with the change has not yet been shown to repeat (run record Build
+  repeatability). The tile repeated its databases in three builds at the
+  same folders; its placement gave one of two results as folders changed.
 - The repair after the top's global routing splits nets over 48 loads with
   buffers that it does not size, so it runs twice. Its timing repair runs
   after it, and no design repair follows; in the sixth pass that left three
