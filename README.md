@@ -53,12 +53,14 @@ passed and `rebuilt` failed; all own checks passed but `check-hold`,
 whole build on another machine). The tile repeated the release build to
 the byte; the top did not, since the top's global placement gives other
 database bookkeeping from run to run (four databases in five runs of the
-stage), and the layout after it follows that bookkeeping. The committed
-top Liberty views now come from that build (commit beb4f2f), and the flow
+stage), and the layout after it follows that bookkeeping. The flow now
 runs OpenROAD with address randomization off (commit 79bc3bc), which makes
-the stage repeat in the same folders and environment. No whole build with
-that change has finished and been recorded yet, so the top's `rebuilt`
-check inside `make signoff` is open and listed in `signoff/pending`.
+the stage repeat in the same folders and environment. The committed top
+Liberty views come from the first clean build of 79bc3bc, in the same
+folders (its tile again equal to release 1.0's by MD5, its tile sign-off
+`SIGNOFF PASS`); a second build that repeats them has not been run, so the
+top's `rebuilt` check inside `make signoff` is open and listed in
+`signoff/pending`.
 
 Open: one of the project's own checks fails and stays in `signoff/pending`
 with its figures and causes: `make check-hold` (2,767 hold cells after
