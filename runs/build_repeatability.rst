@@ -198,22 +198,52 @@ The flow therefore runs OpenROAD through ``scripts/openroad_norandom.sh``
 (commit 79bc3bc), which turns randomization off for OpenROAD's process
 where the kernel permits it and says so where it does not.
 
-State at the time of writing
-----------------------------
+The first build with randomization off
+--------------------------------------
 
-A clean build of 79bc3bc (``make signoff SIGNOFF_JOBS=8``, same folders)
-started 15:47:37 UTC. Its tile stages equal the release build's again
-(dc0d1df4, a8e8dfd4, affc9654) and its tile sign-off read ``SIGNOFF PASS
-tau_tile: 27 passed``; its top global placement gave a7eea137, unlike the
-build before, since ``make`` gives the stage another environment than the
-single runs had. Its top views will therefore differ from the committed
-ones, and the top's ``rebuilt`` check can pass inside ``make signoff``
-only after this build's views are committed and a second build with the
-change repeats them. That second build has not been run. What stays open:
+``make signoff SIGNOFF_JOBS=8`` from a clean clone of 79bc3bc, in the same
+folders, started 15:47:37 UTC and ended 18:04:43 (2 h 17 min):
 
-- Whether a whole build with randomization off repeats its top: shown for
-  the single stage only (runs 6 to 9).
-- A build in another environment or other folders can still give another
-  top, so ``rebuilt`` holds only for the environment that wrote the views.
-  The order taken from addresses is in OpenROAD's placement stage, which
+============== ============== ==== ============================================
+Step           Time (UTC)     Exit Result
+============== ============== ==== ============================================
+tile-early     15:48 to 15:56 0
+top-place      15:56 to 16:02 0    beside tile-layout
+tile-layout    15:56 to 16:30 0
+tile-signoff   16:30 to 16:38 0    ``SIGNOFF PASS tau_tile: 27 passed``
+top-layout     16:30 to 17:31 0    detailed routing 28 min 41 s
+top-signoff    17:31 to 17:59 1    ``SIGNOFF FAIL tau_top``: 29 passed,
+                                   ``rebuilt`` failed; setup +17.7 ps, hold
+                                   +5.3 ps
+layout-checks  17:31 to 17:31 2    ``check-hold`` alone: 2,539 and 2,767
+views, scan    17:31 to 17:42 0    views, scan-tile, scan-top, four-state,
+                                   random-start
+timing-checks  17:59 to 18:05 0    clocks; flat SS setup +5.1 ps, hold
+                                   +20.2 ps; FF hold +0.8 ps, SRAM inputs
+                                   +5.3 ps
+power-levels   18:05 to 18:05 0    macro load 115.902 mW, difference 0.00%
+============== ============== ==== ============================================
+
+Its tile stages equal the release build's again (dc0d1df4, a8e8dfd4,
+affc9654). Its top global placement gave a7eea137, unlike the build before
+(randomization on), so its top views differ from that build's
+(``rebuilt`` failed against them); commit b79bd8d took this build's views.
+
+The top's placement was then run again in the same checkout and build
+folders, started the way ``make signoff`` starts its steps (the project's
+Makefile with a target that runs ``make top-place`` through ``sh`` with
+the same variables), after moving its placement databases aside: its
+``3_3_place_gp`` read bd987344, not a7eea137. So through ``make`` the
+stage does not yet repeat with randomization off, though the single runs
+above (6 to 9) did. The cause of the remaining difference was not found:
+the environment that ``make`` gives the stage, which run 10 shows to
+matter, and the timing of the stage's threads beside the tile's routing
+are the candidates, and neither was tested.
+
+What stays open:
+
+- A clean build does not repeat the top's layout, so sign-off's
+  ``rebuilt`` check at the top fails in any build but the one that wrote
+  the committed views (``tau_top:rebuilt`` in ``signoff/pending``).
+- The order taken from addresses is in OpenROAD's placement stage, which
   the project does not change.

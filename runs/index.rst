@@ -66,6 +66,7 @@ top   release 1.0, --release, views    sign-off     +13.9    0        +5.0      
 top   flat, sign-off's port reference  sign-off     +5.1     0        +0.4      0        check-flat pass  Flat timing against the port registers
 top   df5f88e clean build, new machine sign-off     +20.0    0        +4.0      0        rebuilt fails    Build repeatability
 top   flat, df5f88e clean build        sign-off     +5.1     0        +0.9      0        check-flat pass  Build repeatability
+top   79bc3bc clean build, no ASLR     sign-off     +17.7    0        +5.3      0        rebuilt fails    Build repeatability
 ===== ================================ ============ ======== ======== ========= ======== ================ ====================================
 
 The 64.26 um tile was only measured for its utilization (51.39%). Empty

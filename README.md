@@ -54,13 +54,15 @@ whole build on another machine). The tile repeated the release build to
 the byte; the top did not, since the top's global placement gives other
 database bookkeeping from run to run (four databases in five runs of the
 stage), and the layout after it follows that bookkeeping. The flow now
-runs OpenROAD with address randomization off (commit 79bc3bc), which makes
-the stage repeat in the same folders and environment. The committed top
-Liberty views come from the first clean build of 79bc3bc, in the same
-folders (its tile again equal to release 1.0's by MD5, its tile sign-off
-`SIGNOFF PASS`); a second build that repeats them has not been run, so the
-top's `rebuilt` check inside `make signoff` is open and listed in
-`signoff/pending`.
+runs OpenROAD with address randomization off (commit 79bc3bc), which made
+the single stage repeat in one folder and environment, but not yet a
+whole build: the first clean build of 79bc3bc (its tile again equal to
+release 1.0's by MD5 and `SIGNOFF PASS`; the top's 29 other checks
+passed, all own checks but `check-hold`) gave another top placement than
+a second run of the top's placement through `make` in the same folders.
+The committed top Liberty views come from that first build (commit
+b79bd8d). So the top's `rebuilt` check inside `make signoff` is open and
+listed in `signoff/pending`.
 
 Open: one of the project's own checks fails and stays in `signoff/pending`
 with its figures and causes: `make check-hold` (2,767 hold cells after
@@ -167,10 +169,10 @@ Known weaknesses
   clock tree and routing that fill those slots give another layout (two
   clean builds: setup +13.9 against +20.0 ps, views apart by a few ps).
   With randomization off (`scripts/openroad_norandom.sh`) a single stage
-  repeats in the same folders and environment; another environment or
-  other folders can still give another result, so sign-off's `rebuilt`
-  check passes only in the environment that wrote the views, and a whole
-  build with the change has not yet been shown to repeat (run record Build
+  repeated in the same folders and environment, another environment gave
+  another result, and the stage run twice through `make` in the same
+  folders gave two results, cause not found; so sign-off's `rebuilt`
+  check passes only for the build that wrote the views (run record Build
   repeatability). The tile repeated its databases in three builds at the
   same folders; its placement gave one of two results as folders changed.
 - The repair after the top's global routing splits nets over 48 loads with
