@@ -100,7 +100,7 @@ for a build at the same paths as the one that wrote the committed views
 | Top clock | port registers within 44.55 ps of the mean; clock pin slew 60 ps at TT | port skew 26.4 ps (SS), 30.8 ps (TT), 35.7 ps (FF), latency 524 ps (SS); clock pin slew 19.6 ps, no pin over (69.2 ps on 3 pins in the sixth pass) | `signoff run` (clocks) | met |
 | Top static IR drop | 2.5% per rail (the top's share), fed at 42 bump pads a rail | 0.70% VDD, 1.18% VSS (1.04% and 1.52% with the tile's 0.34%) | `signoff run` (ir) | met |
 | Top LVS, routing and DRC | the GDS's metal traced to the cells' pins; no class of marker beyond a stock block's | LVS 7 of 7 items; no DRC marker beyond the 20 stock-block rules (280,137 markers there not judged; 263 of 1,311 windows) | `signoff run` (lvs, routing, drc) | met |
-| Top views | the committed abstract and Liberty equal the rebuilt ones | 3 of 3 in the release run (1 of 3 in `make signoff`'s run, against the seventh pass's views); read back by `make check-views` | `signoff run` (rebuilt), `make check-views` | met |
+| Top views | the committed abstract and Liberty equal the rebuilt ones | 3 of 3 in the release run (1 of 3 in `make signoff`'s run, against the seventh pass's views); read back by `make check-views` | `signoff run` (rebuilt), `make check-views` | met in release 1.0; open in a fresh build, `signoff/pending` (see Status) |
 | Top power | recorded | 125.06 mW (workload, typical), of which 115.90 mW in the eight tiles at their own run's 10.74 mW and the five SRAMs at 6.0 mW each | `signoff run` (power) | recorded |
 | Tile current at the top | each tile counted with its own run's power | macro load 115.904 mW against 115.904 mW from the tile's run and the SRAMs | `make power-levels` | met |
 | Flat timing of the top with its eight tiles | setup and hold met at SS and FF, ports against the top's port registers | SS: setup +5.1 ps (inside tile 0; `tower_data[14]` +13.5 ps), hold +20.8 ps; FF: hold +0.4 ps (a tile scan input), SRAM inputs +5.0 ps, tiles' row inputs +12.8 ps; fails on each damaged SDC of `make check-flat-mutation` | `make check-flat` on the release build's files | met |
