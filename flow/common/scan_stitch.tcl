@@ -271,8 +271,13 @@ foreach root [array names domain_flops] {
 }
 
 # remove the tie cells that drove the open scan outputs
+# The nets are taken in the order of their database ids. Sorting the object handles
+# themselves ordered them by memory address, so the freed database slots, which later
+# stages fill in order, differed between runs of the same stage (run record Build
+# repeatability).
+set dead_nets [lmap entry [lsort -integer -unique -index 0 [lmap net $dead_nets {list [$net getId] $net}]] {lindex $entry 1}]
 set removed 0
-foreach net [lsort -unique $dead_nets] {
+foreach net $dead_nets {
   if {[llength [$net getBTerms]] > 0} continue
   set loads 0
   set drivers {}
