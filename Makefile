@@ -99,7 +99,7 @@ $(eval $(call stamp_rule,tile-synth,$(TILE_RTL) constraints/tau_tile_func.sdc fl
 $(eval $(call stamp_rule,tile-floorplan,flow/tile/floorplan.mk flow/tile/floorplan.tcl flow/common/scan_swap.tcl flow/tile/pdn.tcl))
 $(eval $(call stamp_rule,tile-place,flow/tile/place.mk flow/tile/slices.tcl flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl))
 $(eval $(call stamp_rule,tile-cts,flow/tile/cts.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl))
-$(eval $(call stamp_rule,tile-route,flow/tile/route.mk))
+$(eval $(call stamp_rule,tile-route,flow/tile/route.mk flow/tile/pre_route.tcl))
 $(eval $(call stamp_rule,tile-final,flow/common/eco_lib.tcl flow/common/eco.tcl flow/common/eco_apply.tcl flow/common/eco_check.tcl))
 
 # synthesis

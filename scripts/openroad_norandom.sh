@@ -1,14 +1,16 @@
 #!/bin/sh
 # Runs OpenROAD with address space layout randomization turned off for its process.
 #
-# Some OpenROAD stages order objects by their memory addresses: the top's timing-driven
-# global placement frees the buffers of its virtual repair in that order, and the clock
-# tree and later stages reuse the freed database slots in the same order, so with
-# randomized addresses two runs of the same stage in the same folders gave databases
-# with the same instances, places and nets but other slot bookkeeping, and the layouts
-# after them differed (run record Build repeatability). Without randomization a stage
-# gives the same database each time it runs in the same folders with the same
-# environment; other folders or another environment can still give another database.
+# Two runs of the same stage gave databases with the same instances, places and nets
+# but other free-slot bookkeeping, and the clock tree and later stages fill those slots
+# in order, so two clean builds gave other layouts. The cause was found in the flow's
+# own scan stitching, which removed nets in the order of their object handles, that is
+# of memory addresses; it now removes them in the order of their ids. Since then the
+# top's global placement has repeated with randomization on and off and with
+# environments 3,000 characters apart, and the tile's in another folder (run record
+# Build repeatability). OpenROAD still runs without randomization, so that an
+# order taken from addresses that has not been found cannot change a result between
+# runs in the same folders and environment.
 #
 # Where the kernel or a container refuses the setting, OpenROAD runs as it is, and a
 # line on standard error says that its results may differ from run to run.

@@ -363,26 +363,36 @@ for {set round 1} {$round <= 3} {incr round} {
 # strengthen the drivers of pins over their slew limit
 # A register may drive the pin too (a long scan hop); its faster flavor also shortens
 # its clock to output, so the swaps are undone if they break hold.
+# The violators are read at each corner, as eco_figures counts them: without a corner
+# the report gave the slow corner's pins alone, and the fast corner's were left over
+# (a tile build whose sign-off then failed slew at FF on 11 pins, run record Build
+# repeatability). A driver is swapped once, however many corners list its pins.
 set hold_before [sta::worst_slack_cmd min]
-sta::redirect_string_begin
-report_check_types -max_slew -violators -digits 4
-set text [sta::redirect_string_end]
-set slew_swaps {}
-foreach line [split $text \n] {
-  if {![regexp {^\s*(\S+)\s.*\(VIOLATED\)\s*$} $line -> name]} continue
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} continue
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} continue
-  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-    set cell [get_cells -quiet -of_objects $driver]
-    if {$cell eq ""} continue
-    set inst [sta::sta_to_db_inst $cell]
-    if {[string match ICG* [[$inst getMaster] getName]]} continue
-    set master [$inst getMaster]
-    if {[eco_swap $inst $faster]} {
-      lappend slew_swaps [list $inst $master]
+set slew_drivers [dict create]
+foreach corner $::env(CORNERS) {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scenes $corner -digits 4
+  set text [sta::redirect_string_end]
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s.*\(VIOLATED\)\s*$} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set cell [get_cells -quiet -of_objects $driver]
+      if {$cell eq ""} continue
+      dict set slew_drivers [get_full_name $cell] $cell
     }
+  }
+}
+set slew_swaps {}
+dict for {name cell} $slew_drivers {
+  set inst [sta::sta_to_db_inst $cell]
+  if {[string match ICG* [[$inst getMaster] getName]]} continue
+  set master [$inst getMaster]
+  if {[eco_swap $inst $faster]} {
+    lappend slew_swaps [list $inst $master]
   }
 }
 if {[llength $slew_swaps] > 0 && [sta::worst_slack_cmd min] < min(0.0, $hold_before)} {
