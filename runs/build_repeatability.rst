@@ -189,7 +189,8 @@ and 5 differ in 58 bytes, which are the same small values in another
 order at a few places of the file: the lists of free slots of the
 database's tables. The stage's virtual repair adds buffers and removes
 them again, and the order in which it frees them follows their memory
-addresses; the next stages create objects into those slots, so the clock
+addresses (this reading was wrong: the section The cause, in the scan
+stitch below gives the cause that was found); the next stages create objects into those slots, so the clock
 tree and routing then see their objects in another order. With address
 randomization off the stage repeats in the same folders and environment;
 another environment still gives another database (run 10).
@@ -247,3 +248,211 @@ What stays open:
   the committed views (``tau_top:rebuilt`` in ``signoff/pending``).
 - The order taken from addresses is in OpenROAD's placement stage, which
   the project does not change.
+
+The cause, in the scan stitch
+-----------------------------
+
+The machine was replaced again, and the build folders were lost. A clean
+``make signoff`` of 9d27f4d was started in new folders and stopped in the
+tile's detailed routing, after its top placement had run; that gave the
+inputs for single runs of the top's
+global placement stage (``do-3_3_place_gp``, 6 threads, randomization
+off, each in a folder of its own):
+
+===== ============================================= ============
+Run   Flow and environment                          Result
+===== ============================================= ============
+b     9d27f4d, inside ``make signoff``              1b843444
+e1    9d27f4d, single run                           f64b2a79
+e2    9d27f4d, single run, 3,000-character variable 45c053aa
+f1    fix below, single run                         a0864de2
+f2    fix below, 3,000-character variable           a0864de2
+f3    fix below, randomization on                   a0864de2
+f4    fix below, randomization on, 1,500 characters a0864de2
+===== ============================================= ============
+
+A probe read each database of b, e1 and e2, listed the ids missing below
+each table's top id, and then created 60 nets and 60 buffers to see which
+slots they took. The missing ids were the same in all three (1,995
+instances, 1,995 nets, 7,963 instance pins). The slots taken differed only
+in their first 17: instance ids 18,824 to 18,840 and nets 17,975 to
+18,151, in another order in each run; after them all three took the same
+slots. Seventeen is the top's number of scan chains, and the scan stitch
+(``POST_GLOBAL_PLACE_TCL``, run inside the stage) removes one dead
+scan-out net and the tie cell that drove it per chain. It took those nets
+from ``lsort -unique`` of their object handles. A handle's text holds the
+object's memory address, so the order in which the 17 tie cells and nets
+were freed, and with it the order in which the next stages reuse their
+slots, followed the addresses, which change with the environment, the
+folders and address randomization. The earlier reading, an order taken
+from addresses in OpenROAD's virtual repair, was wrong.
+
+The fix (commit 3fff9ec) sorts the dead nets by database id before
+removing them. Runs f1 to f4 then gave one database, with randomization
+on and off and with environments apart. The tile's stitch does the same
+for its 20 chains, so the tile's databases change with the fix too: its
+global placement gave 674198a2 inside the build below and again in a
+single run in another folder, where before it had given one of two
+results as folders changed (runs c to h above). The rest of the top's
+placement (``3_4`` to ``3_place``) run again in another folder with a
+3,000-character variable gave that build's databases (1afe539b,
+8da04a97). OpenROAD still runs without randomization
+(``scripts/openroad_norandom.sh``), so that an order taken from addresses
+that has not been found cannot change a result between runs in one
+folder and environment.
+
+
+The first build with the fix
+----------------------------
+
+``make signoff SIGNOFF_JOBS=8`` from a clean clone of 3fff9ec started
+19:14:50 UTC. Its tile's sign-off failed one check::
+
+    SIGNOFF FAIL tau_tile (not signed off): 26 passed; failed: electrical
+    fail slew/func/FF: 11 pins over; worst g_lane[1].u_lane/_11205_/A2 0.3259 ns (at most 0.32)
+
+SS and TT passed (worst 0.3048 and 0.3057 ns). All 11 pins are loads of
+one net, a placement buffer's (``place2243``, BUFx10) with 65 loads over a
+15 by 39 um box. The repair after global routing, which had no slew
+margin in the tile, had passed it on the global route's parasitics; the
+ECO found 13 pins over at FF but its slew step read the violators without
+a corner, which gave the slow corner's one pin, and swapped that pin's
+two drivers (the buffer among them, to SLVT), after which no faster
+flavor was left. With release 1.0's layout the same class had stayed
+under the limit; the fix above changed the tile's layout from global
+placement on.
+
+Fix (commit 588ca5f): the repair after the tile's global routing takes a
+20% slew margin, the top's placement figure, in a hook for that stage
+only (``flow/tile/pre_route.tcl``), and the ECO's slew step reads its
+violators at each corner and swaps each driver once. On the same input
+the global routing stage with the margin found 5 violations and inserted
+7 buffers in 4 nets; the buffer's net kept 50 loads in a 6 by 23 um box.
+The ECO's step alone, run again on that build's routed tile, swapped the
+same two cells: the fast corner listed no other driver.
+
+That build was stopped in the top's global routing. Its folders were
+then brought to 588ca5f and ``make signoff`` run again in them (build A
+below), which reran the stages whose inputs' content changed; a second
+clone of 588ca5f built from empty folders at another path beside it
+(build B).
+
+Builds A and B of 588ca5f
+-------------------------
+
+Build A: the folders of the first build with the fix (3fff9ec), brought to
+588ca5f and ``make signoff SIGNOFF_JOBS=8`` run again from 20:29:30 UTC.
+By their content stamps it reran the tile from global routing
+(``stamp: inputs of tile-route changed``) and its final stage, and the top
+from its clock tree (``stamp: inputs of top-cts changed``, as the tile's
+views had changed); its synthesis, floorplans and placements stood.
+
+Build B: ``make signoff SIGNOFF_JOBS=8`` from a clean clone of 588ca5f in
+empty folders at another path (``/var/cache/vavau/second`` against
+``/var/cache/vavau/A``), started 20:29:30 UTC beside build A, so both ran
+on one machine with up to 26 threads on 15 cores. When build A's hand-off
+had written the top's views (22:13:52), they were committed as 4a87af3
+(``views/`` only, which no build step reads; sign-off's ``rebuilt`` check
+compares them) and pulled into build B's clone at 22:13:55, before build
+B's hand-off and top sign-off ran.
+
+Results of both builds (MD5, first 8 digits):
+
+========================================= ============ ============
+Result                                    Build A      Build B
+========================================= ============ ============
+tile ``3_3_place_gp``                     674198a2     674198a2
+tile ``3_place``                          a5708f7a     a5708f7a
+tile ``4_cts``                            9cf1cf9f     9cf1cf9f
+tile ``5_1_grt``                          d0e0c596     e8717968
+tile ``5_route``                          75413d08     75413d08
+tile ``6_final.odb``                      8d9b51da     8d9b51da
+tile views (LEF, SS, TT, FF Liberty, SDC) equal        equal
+top ``3_3_place_gp``                      a0864de2     a0864de2
+top ``3_place``                           8da04a97     8da04a97
+top ``4_cts``                             18e46813     18e46813
+top ``5_1_grt``                           b4a58993     b277a6f7
+top ``5_route``                           4ad06bde     4ad06bde
+top ``6_final`` (database, netlist, DEF)  a67831ab,    equal
+                                          52e1521e,
+                                          9e9ae9d5
+========================================= ============ ============
+
+The two global routing databases of each level differ in bytes only:
+their logs are equal but for times and paths, and a listing of each
+database's instances (name, master, place, orientation, status) and nets
+(pins and route guides) is the same in both builds (tile 63,851 lines, top
+67,178), as in the builds before (top ``5_1_grt`` 20 bytes longer);
+detailed routing then gave equal databases at both levels.
+
+Steps of build B's ``make signoff`` (UTC; 2 h 28 min beside build A):
+
+============== ============== ==== ============================================
+Step           Time (UTC)     Exit Result
+============== ============== ==== ============================================
+tile-early     20:29 to 20:38 0
+top-place      20:38 to 20:46 0    beside tile-layout
+tile-layout    20:38 to 21:16 0
+tile-signoff   21:16 to 21:24 0    ``SIGNOFF PASS tau_tile: 27 passed``
+top-layout     21:16 to 22:22 0    detailed routing 33 min 53 s, 12 threads
+handoff        22:22 to 22:24 0    views equal to 4a87af3's
+top-signoff    22:24 to 22:53 1    ``SIGNOFF FAIL tau_top``: 29 passed;
+                                   ``rebuilt``: abstract equal, 0 Liberty
+                                   entries differ at SS and FF, and
+                                   ``nothing fails under the pending row
+                                   tau_top:rebuilt: remove the row``
+layout-checks  22:24 to 22:24 2    ``check-hold`` alone: 2,557 and 2,858
+views, scan    22:24 to 22:34 0    views, scan-tile, scan-top, four-state,
+                                   random-start
+timing-checks  22:53 to 22:58 0    clocks; flat SS setup +3.5 ps, hold
+                                   +17.2 ps; FF hold +1.3 ps, SRAM inputs
+                                   +4.0 ps
+power-levels   22:58 to 22:58 0    macro load 115.945 mW, difference 0.00%
+============== ============== ==== ============================================
+
+Build B's sign-off figures: tile setup +4.9 ps (SS), hold +8.5 ps (FF),
+0 pins over the slew limit (worst 0.2984 ns at FF), IR drop 0.34%; top
+setup +4.1 ps (SS, ``tower_data[95]`` into the feeder), hold +1.4 ps (FF,
+``tower_data[310]`` into the feeder), port skew 22.4, 29.4 and 36.2 ps at
+SS, TT and FF, IR drop 0.69% and 1.16%, power 125.12 mW. Release 1.0's
+layout read top setup +13.9 ps and hold +5.0 ps, so the top's margins in
+this layout are thinner; the constraints did not change.
+
+The row was removed from ``signoff/pending`` (commit 7870d20), pulled
+into build B's clone, and ``make signoff`` run again in its folders from
+22:58:00. Every build step was up to date by its stamps and ended within
+seconds, and the sign-off steps ran again:
+
+====================== ============== ==== ==================================
+Step                   Time (UTC)     Exit Result
+====================== ============== ==== ==================================
+build steps            22:58 to 22:58 0    up to date
+tile-signoff           22:58 to 23:05 0    ``SIGNOFF PASS tau_tile: 27
+                                           passed``
+handoff                23:05 to 23:07 0    views equal to 4a87af3's again
+top-signoff            23:07 to 23:33 0    ``SIGNOFF PASS tau_top: 30
+                                           passed; not applicable: frozen,
+                                           antenna, faults, record``
+layout-checks          23:07 to 23:07 2    ``check-hold`` alone, as above
+views, scan            23:07 to 23:16 0
+timing-checks          23:33 to 23:38 0    as above
+power-levels           23:38 to 23:38 0    as above
+====================== ============== ==== ==================================
+
+``runs/signoff.csv`` and both layout pictures come from this run of build
+B. A ``make signoff`` from a clean checkout of the commit that holds the
+views and the shortened pending list (7870d20) was not run: it would build
+from the same inputs as build B, which repeated build A, but that is a
+reading of these two builds, not a third build. The same goes for
+``signoff run --release``, which was not run on build B. The machine's
+``.ci/run`` (``make ci``) on a clean clone of 7870d20 passed in 10 min
+49 s on this machine.
+
+What stays open:
+
+- ``make check-hold`` (2,557 hold cells after the tree, 2,858 after
+  global routing, against 1,600), in ``signoff/pending`` after three
+  attempts.
+- The global routing databases repeat in content, not in bytes; detailed
+  routing gave equal databases from them in both builds.
+

@@ -67,6 +67,10 @@ top   flat, sign-off's port reference  sign-off     +5.1     0        +0.4      
 top   df5f88e clean build, new machine sign-off     +20.0    0        +4.0      0        rebuilt fails    Build repeatability
 top   flat, df5f88e clean build        sign-off     +5.1     0        +0.9      0        check-flat pass  Build repeatability
 top   79bc3bc clean build, no ASLR     sign-off     +17.7    0        +5.3      0        rebuilt fails    Build repeatability
+tile  3fff9ec clean build (A)          sign-off     not kept          not kept  0        slew FF fails    Build repeatability
+tile  588ca5f clean build (B)          sign-off     +4.9     0        +8.5      0        PASS             Build repeatability
+top   588ca5f clean build (B)          sign-off     +4.1     0        +1.4      0        PASS             Build repeatability
+top   flat, 588ca5f build B            sign-off     +3.5     0        +1.3      0        check-flat pass  Build repeatability
 ===== ================================ ============ ======== ======== ========= ======== ================ ====================================
 
 The 64.26 um tile was only measured for its utilization (51.39%). Empty

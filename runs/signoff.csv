@@ -1,30 +1,30 @@
 name,figure,value
 tau_tile,bench_event_cycles,336
 tau_tile,bench_latency_cycles,367
-tau_tile,cell_area_um2,4494.68
+tau_tile,cell_area_um2,4495.71
 tau_tile,core_area_um2,7749.2
 tau_tile,die_area_um2,8161.82
 tau_tile,excepted_endpoints,0
 tau_tile,exceptions,2
-tau_tile,hold_slack_ns,0.006839
+tau_tile,hold_slack_ns,0.008473
 tau_tile,period_ns,0.891
-tau_tile,power_mw,10.7401
-tau_tile,setup_slack_ns,0.005126
+tau_tile,power_mw,10.7458
+tau_tile,setup_slack_ns,0.004913
 tau_tile,synth_cells,27357
 tau_tile,timed_endpoints,19870
-tau_tile,wire_length_um,236913
+tau_tile,wire_length_um,236906
 tau_top,bench_event_cycles,336
 tau_top,bench_latency_cycles,367
-tau_top,cell_area_um2,4181.94
+tau_top,cell_area_um2,4187.73
 tau_top,core_area_um2,128222
 tau_top,die_area_um2,129080
 tau_top,excepted_endpoints,8
 tau_top,exceptions,10
-tau_top,hold_slack_ns,0.005048
+tau_top,hold_slack_ns,0.001386
 tau_top,max_delays_ns,0.891
 tau_top,period_ns,0.891
-tau_top,power_mw,125.057
-tau_top,setup_slack_ns,0.01393
+tau_top,power_mw,125.117
+tau_top,setup_slack_ns,0.004095
 tau_top,synth_cells,18808
 tau_top,timed_endpoints,25080
-tau_top,wire_length_um,452832
+tau_top,wire_length_um,455378

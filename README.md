@@ -18,7 +18,8 @@ buffer, the row bus, the AXI slave and the candidate output.
 
 ![Routed top](runs/tau_top_routed.png)
 
-The routed top of the release 1.0 build, 568.5 x 227.1 um, drawn from its GDS
+The routed top of build B of commit 588ca5f (run record Build
+repeatability), 568.5 x 227.1 um, drawn from its GDS
 with M3 to M7 only (`make top-routed-picture`), since the M8 and M9 mesh
 covers the whole die: the eight tiles in a row with the M6 bands kept open
 for the top, and the logic band with the five upright SRAMs along the south
@@ -28,92 +29,88 @@ edge. The routed tile's picture, from the flow's final report, is
 Status
 ------
 
-The design is signed off at both levels, and release 1.0 is commit
-92b4a3d. Its build ran `make signoff` from a clean checkout of commit
-a5df041 (whose build inputs equal 92b4a3d's) in 4 h 54 min; 92b4a3d adds
-the top's abstract and Liberty views that this build wrote. The release
-runs of `signoff run --release` on that build read:
+The design is signed off at both levels by `make signoff` from a clean
+clone of commit 588ca5f, build B of the run record Build repeatability
+(22 December 2026, 20:29 to 22:57 UTC beside build A, then its sign-off steps again from
+22:58 to 23:38):
 
 ```
-SIGNOFF PASS tau_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-SIGNOFF PASS tau_top: 31 passed; not applicable: frozen, antenna, faults
+SIGNOFF PASS tau_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS tau_top: 30 passed; not applicable: frozen, antenna, faults, record
 ```
 
-Inside `make signoff`, the tile's run read `SIGNOFF PASS` and the top's
-failed `rebuilt` alone, since the committed views were still the seventh
-pass's: two builds of the same files differ by a few picoseconds (see
-Known weaknesses), so the views had to come from this build (run record
-Release 1.0, with each step's time).
+The top's views that sign-off's `rebuilt` check holds the build against
+come from another build of the same commit, build A, and are committed as
+4a87af3. Build B's own hand-off wrote views equal to them (the abstract
+byte for byte, 0 Liberty entries differing at SS and FF), and its tile
+and top databases from placement to the final one equal build A's by MD5
+but for global routing's, which differ in a few bytes with equal
+instances, nets and route guides.
+The views were pulled into build B's clone while its layout ran, before
+its hand-off and sign-off; no build step reads them. Build B's first
+`make signoff` read `SIGNOFF FAIL tau_top` with the three `rebuilt` items
+passing and only `signoff/pending`'s row for them failing, since it no
+longer covered a failure; with the row removed (commit 7870d20), `make
+signoff` in the same folders reran only the sign-off steps and read the
+lines above. A `make signoff` from a clean checkout of 7870d20 or later
+was not run; it builds the same files as build B, whose build inputs
+equal 588ca5f's.
 
-Since release 1.0, on a replaced machine: `make signoff` from a clean
-checkout of commit df5f88e (build inputs as release 1.0) read `SIGNOFF
-PASS tau_tile: 27 passed` and `SIGNOFF FAIL tau_top`, with 29 checks
-passed and `rebuilt` failed; all own checks passed but `check-hold`,
-`make check-flat` included (run record Build repeatability, section A
-whole build on another machine). The tile repeated the release build to
-the byte; the top did not, since the top's global placement gives other
-database bookkeeping from run to run (four databases in five runs of the
-stage), and the layout after it follows that bookkeeping. The flow now
-runs OpenROAD with address randomization off (commit 79bc3bc), which made
-the single stage repeat in one folder and environment, but not yet a
-whole build: the first clean build of 79bc3bc (its tile again equal to
-release 1.0's by MD5 and `SIGNOFF PASS`; the top's 29 other checks
-passed, all own checks but `check-hold`) gave another top placement than
-a second run of the top's placement through `make` in the same folders.
-The committed top Liberty views come from that first build (commit
-b79bd8d). So the top's `rebuilt` check inside `make signoff` is open and
-listed in `signoff/pending`.
+Two causes kept earlier clean builds from repeating the top, and the tile
+from repeating across folders: the flow's scan stitch removed its dead
+scan-out nets in the order of their object handles, that is of memory
+addresses, so the freed database slots that the clock tree and later
+stages fill came back in another order from run to run (fixed in commit
+3fff9ec); and, once the tile's layout had changed with that fix, its
+routed tile missed the slew limit at FF on one placement buffer's net,
+which the repair after global routing now catches with a 20% margin
+(commit 588ca5f). Release 1.0 (commit 92b4a3d, run record Release 1.0)
+was signed off with the layout before both changes; its figures are in
+that record, and the figures below are build B's.
 
 Open: one of the project's own checks fails and stays in `signoff/pending`
-with its figures and causes: `make check-hold` (2,767 hold cells after
-global routing against its bar of 1,600; in the seventh pass 1,245 of
-2,912 served scan hops with their 15 ps hold margin), missed by three
-recorded attempts. All other own checks pass. `make check-flat` failed
-setup at SS in the release build because it timed the ports against a
-register inside a tile; it now takes the port reference registers that
-sign-off takes (the specification's port registers) and passes on the
-release build's files (run record Flat timing against the port
-registers). Inside `make signoff`, the top's `rebuilt` check can pass only
-for a build at the same paths as the one that wrote the committed views
-(see Known weaknesses).
+with its figures and causes: `make check-hold` (2,858 hold cells after
+global routing in build B, 2,767 in release 1.0, against its bar of
+1,600; in the seventh pass 1,245 of 2,912 served scan hops with their
+15 ps hold margin), missed by three recorded attempts. All other own
+checks pass in build B, `make check-flat` and `make power-levels`
+included.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| Function | bit-exact against the reference model | every candidate word of the testbench runs matches, RTL and both levels' netlists from reset (top: 24 of 24 gate-level runs) | `signoff run` (bench, gatesim) | met |
+| Function | bit-exact against the reference model | every candidate word of the testbench runs matches, RTL and both levels' netlists from reset (top: 24 of 24 gate-level runs, each from three random starts and all ones) | `signoff run` (bench, gatesim) | met |
 | Latency, last beat to last word | 384 cycles at 2 lanes | 367 (workload), 374 after a short event, 373 after an early start | testbench `+test=workload`, `+test=malformed`, `+test=early` | met |
 | Event spacing | 336 cycles at 2 lanes | 336 | testbench `+test=workload` | met |
 | Coverage | 90% of lines and branches at both levels | tile 100% and 97.4%; top 99.7% and 98.2% | `signoff run` (coverage) | met |
 | Mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 95%; top 86.7% and 80% (survivors in the run record Surviving mutants) | `signoff run` (mutants) | met |
 | Tile outline | at most 8,162 um2 | 63.882 x 127.764 um, 8,161.8 um2 | `signoff run` (goals) | met |
-| Tile setup and hold | met at SS and FF, both modes, 5% OCV | setup +5.1 ps (func, SS), hold +6.8 ps (func, FF) | `signoff run` on the tile | met |
-| Tile clock | port registers within 30 ps of the mean | latency 292 ps, skew 33.4 ps, port skew 21.6 ps (SS); clock pin slew 30.8 ps | `signoff run` (clocks) | met |
-| Tile utilization | 52% placed, routed recorded | 52.57% placed, 58.53% routed | `make check-utilization`, `signoff run` | met |
+| Tile setup and hold | met at SS and FF, both modes, 5% OCV | setup +4.9 ps (func, SS), hold +8.5 ps (func, FF) | `signoff run` on the tile | met |
+| Tile clock | port registers within 30 ps of the mean | latency 292 ps, skew 32.4 ps, port skew 21.4 ps (SS); clock pin slew 30.9 ps | `signoff run` (clocks) | met |
+| Tile utilization | 52% placed, routed recorded | 52.57% placed, 58.54% routed | `make check-utilization`, `signoff run` | met |
 | Tile routing and DRC | no violation | 0 router violations, 0 DRC beyond a stock block's rules | `signoff run` (routing, drc) | met |
-| Tile static IR drop | 0.5% per rail (the tile's share) | 0.34% at 10.74 mW | `signoff run` (ir) | met |
+| Tile static IR drop | 0.5% per rail (the tile's share) | 0.34% at 10.75 mW | `signoff run` (ir) | met |
 | Scan chains | at most 300 flops, no mixed clocks, none ending on a synchronizer's first stage | tile 20 chains of at most 247; top 177 of at most 273 (17 of the top's own, ordered by local clock tree, and 160 through the tiles), all traced clean in the final databases; shift through every chain at gate level | `make check-scan`, `make gate-scan-top` | met |
-| SLVT share | at most 25% of cells | tile 15.1%, top 5.4%, whole macro 14.2% | `make check-slvt` | met |
+| SLVT share | at most 25% of cells | tile 15.1%, top 5.3%, whole macro 14.2% | `make check-slvt` | met |
 | Slice containment | every window and lane register in its slice | 1,280 window and 1,868 lane registers, none outside | `make check-slices` | met |
-| Top hold cells | what the data paths need | 2,539 after the tree, 2,767 after global routing (1,245 of 2,912 on scan hops in the seventh pass); bar of `make check-hold` 1,600 | `make check-hold` | open, `signoff/pending` |
-| Top routing | no overflow, no violation | global: 0 overflow, 8.55% of the tracks; detailed: 0 violations, 452,832 um, 67 minutes at 12 threads | `make top-route` | met |
-| Top slew and capacitance after routing | Liberty's and the SDC's limits | 0 pins over at any corner, worst 0.294 ns at SS against 0.32 | `signoff run` (electrical) | met |
-| Top setup and hold | met at SS and FF, both modes, 5% OCV | setup +13.9 ps (SS, a tower input), hold +5.0 ps (FF, SRAM 0's write data); outputs +293.3 ps setup, +28.0 ps hold | `signoff run` on the top (slack) | met |
-| Top clock | port registers within 44.55 ps of the mean; clock pin slew 60 ps at TT | port skew 26.4 ps (SS), 30.8 ps (TT), 35.7 ps (FF), latency 524 ps (SS); clock pin slew 19.6 ps, no pin over (69.2 ps on 3 pins in the sixth pass) | `signoff run` (clocks) | met |
-| Top static IR drop | 2.5% per rail (the top's share), fed at 42 bump pads a rail | 0.70% VDD, 1.18% VSS (1.04% and 1.52% with the tile's 0.34%) | `signoff run` (ir) | met |
-| Top LVS, routing and DRC | the GDS's metal traced to the cells' pins; no class of marker beyond a stock block's | LVS 7 of 7 items; no DRC marker beyond the 20 stock-block rules (280,137 markers there not judged; 263 of 1,311 windows) | `signoff run` (lvs, routing, drc) | met |
-| Top views | the committed abstract and Liberty equal the rebuilt ones | 3 of 3 in the release run (1 of 3 in `make signoff`'s run, against the seventh pass's views); read back by `make check-views` | `signoff run` (rebuilt), `make check-views` | met in release 1.0; open in a fresh build, `signoff/pending` (see Status) |
-| Top power | recorded | 125.06 mW (workload, typical), of which 115.90 mW in the eight tiles at their own run's 10.74 mW and the five SRAMs at 6.0 mW each | `signoff run` (power) | recorded |
-| Tile current at the top | each tile counted with its own run's power | macro load 115.904 mW against 115.904 mW from the tile's run and the SRAMs | `make power-levels` | met |
-| Flat timing of the top with its eight tiles | setup and hold met at SS and FF, ports against the top's port registers | SS: setup +5.1 ps (inside tile 0; `tower_data[14]` +13.5 ps), hold +20.8 ps; FF: hold +0.4 ps (a tile scan input), SRAM inputs +5.0 ps, tiles' row inputs +12.8 ps; fails on each damaged SDC of `make check-flat-mutation` | `make check-flat` on the release build's files | met |
-| Clock check (own report) | registers and tiles' registers within 44.55 ps of the mean; crossings within 30 ps | `clk` registers -29.6 to +36.0 ps from their mean at SS and -22.2 to +40.7 ps at FF (skew 65.5 and 62.9 ps against 89); tiles' registers +5.1 to +19.2 ps (SS) and +19.1 to +31.9 ps (FF) from it; crossings -1.5 and -0.3 ps at SS, -1.0 and -7.4 ps at FF | `make check-clocks` (sign-off's extraction) | met |
+| Top hold cells | what the data paths need | 2,557 after the tree, 2,858 after global routing (release 1.0: 2,539 and 2,767; 1,245 of 2,912 on scan hops in the seventh pass); bar of `make check-hold` 1,600 | `make check-hold` | open, `signoff/pending` |
+| Top routing | no overflow, no violation | global: 0 overflow, 8.56% of the tracks; detailed: 0 violations, 455,378 um, 34 minutes at 12 threads beside another build | `make top-route` | met |
+| Top slew and capacitance after routing | Liberty's and the SDC's limits | 0 pins over at any corner, worst 0.270 ns at SS against 0.32 | `signoff run` (electrical) | met |
+| Top setup and hold | met at SS and FF, both modes, 5% OCV | setup +4.1 ps (SS, `tower_data[95]` into the feeder), hold +1.4 ps (FF, `tower_data[310]` into the feeder); outputs +292.6 ps setup, +32.0 ps hold | `signoff run` on the top (slack) | met |
+| Top clock | port registers within 44.55 ps of the mean; clock pin slew 60 ps at TT | port skew 22.4 ps (SS), 29.4 ps (TT), 36.2 ps (FF), latency 531 ps (SS); clock pin slew 23.4 ps, no pin over (69.2 ps on 3 pins in the sixth pass) | `signoff run` (clocks) | met |
+| Top static IR drop | 2.5% per rail (the top's share), fed at 42 bump pads a rail | 0.69% VDD, 1.16% VSS (1.01% and 1.51% with the tile's 0.32% and 0.34%) | `signoff run` (ir) | met |
+| Top LVS, routing and DRC | the GDS's metal traced to the cells' pins; no class of marker beyond a stock block's | LVS 7 of 7 items; no DRC marker beyond the 20 stock-block rules (279,519 markers there not judged) | `signoff run` (lvs, routing, drc) | met |
+| Top views | the committed abstract and Liberty equal the rebuilt ones | 3 of 3 in build B's `make signoff`, against build A's committed views; read back by `make check-views` | `signoff run` (rebuilt), `make check-views` | met |
+| Top power | recorded | 125.12 mW (workload, typical), of which 115.94 mW in the eight tiles at their own run's 10.75 mW and the five SRAMs at 6.0 mW each | `signoff run` (power) | recorded |
+| Tile current at the top | each tile counted with its own run's power | macro load 115.945 mW against 115.945 mW from the tile's run and the SRAMs | `make power-levels` | met |
+| Flat timing of the top with its eight tiles | setup and hold met at SS and FF, ports against the top's port registers | SS: setup +3.5 ps, hold +17.2 ps; FF: hold +1.3 ps (`scan_in[175]` into tile 7 +1.5 ps), SRAM inputs +4.0 ps, tiles' row inputs +12.7 ps; `make check-flat-mutation` was not run on this build (it failed on each damaged SDC on the release build's files) | `make check-flat` | met |
+| Clock check (own report) | registers and tiles' registers within 44.55 ps of the mean; crossings within 30 ps | `clk` registers -27.3 to +37.8 ps from their mean at SS and -36.2 to +40.9 ps at FF (skew 65.1 and 77.1 ps against 89); tiles' registers +7.4 to +13.9 ps (SS) and +21.8 to +26.9 ps (FF) from it; crossings -4.8 and -0.2 ps at SS, +2.5 and -9.4 ps at FF | `make check-clocks` (sign-off's extraction) | met |
 
-Every figure of the table comes from the release 1.0 build (run record
-Release 1.0): `make signoff` from a clean checkout of commit a5df041, its
-whole `signoff run` on each level and its own checks, with the release runs
-of `signoff run --release` for the views. The flat timing row comes from
-`make check-flat` and `make check-flat-mutation` as changed later, run on
-that build's netlists, parasitics and databases (run record Flat timing
-against the port registers). The latency and event spacing are
-the testbench's, which these runs repeat.
+Every figure of the table comes from build B of commit 588ca5f (run
+record Build repeatability): `make signoff` from a clean clone, its whole
+`signoff run` on each level and its own checks, as in `runs/signoff.csv`.
+The latency and event spacing are the testbench's, which these runs
+repeat. `signoff run --release` was not run on this build; release 1.0's
+figures are in the run record Release 1.0.
 
 Known weaknesses
 ----------------
@@ -152,29 +149,29 @@ Known weaknesses
   parasitics 16 local trees stood more than 15 ps from the mean (the
   farthest -55.9 ps), which the trim had placed on placement parasitics.
   In the seventh pass the early end at FF lay 0.25 ps inside the
-  44.55 ps limit; in the release build the late end at FF lies 3.9 ps
-  inside it (+40.7 ps).
+  44.55 ps limit; in the release build the late end at FF lay 3.9 ps
+  inside it (+40.7 ps), in build B 3.65 ps (+40.9 ps).
 - The tile's fast view gives its scan inputs more hold than its netlist
   has at the top: from `scan_in[175]` into tile 7, flat timing reads
-  +0.4 ps at FF where sign-off, through the view, reads +12.6 ps. `make
-  check-flat` passes with no margin there.
+  +0.4 ps at FF in the release 1.0 build (+1.5 ps in build B) where
+  sign-off, through the view, read +12.6 ps. `make check-flat` passes
+  with almost no margin there.
 - `make check-flat` takes its port reference registers from a session that
   reads the top as sign-off does, so it depends on sign-off's rule for
   them; read on the flat netlist, that rule picks a register inside a tile
   (26.8 ps later at SS) and the tower inputs then miss setup by 13.2 ps.
-- The top's build does not repeat by itself: its timing-driven global
-  placement frees the buffers of its virtual repair in the order of their
-  memory addresses, so with address randomization the database's free-slot
-  lists differ from run to run (same instances, places and nets), and the
-  clock tree and routing that fill those slots give another layout (two
-  clean builds: setup +13.9 against +20.0 ps, views apart by a few ps).
-  With randomization off (`scripts/openroad_norandom.sh`) a single stage
-  repeated in the same folders and environment, another environment gave
-  another result, and the stage run twice through `make` in the same
-  folders gave two results, cause not found; so sign-off's `rebuilt`
-  check passes only for the build that wrote the views (run record Build
-  repeatability). The tile repeated its databases in three builds at the
-  same folders; its placement gave one of two results as folders changed.
+- Two builds of one commit repeat each other's databases from placement
+  to the final one (builds A and B), but their global routing databases
+  differ in a few bytes with equal instances, nets and route guides, which
+  detailed routing has not followed so far. OpenROAD runs without address
+  randomization (`scripts/openroad_norandom.sh`) so that an order taken
+  from addresses that was not found cannot change a result in one folder
+  and environment; where the kernel refuses it, results may differ.
+- Build B's margins are thin: top setup +4.1 ps at SS and hold +1.4 ps at
+  FF on tower inputs into the feeder, tile setup +4.9 ps, flat hold at FF
+  +1.3 ps, and the `clk` registers' late end at FF 3.65 ps inside the
+  44.55 ps limit. Release 1.0's layout read +13.9 ps and +5.0 ps at the
+  top; the fixes above changed the layouts, not the constraints.
 - The repair after the top's global routing splits nets over 48 loads with
   buffers that it does not size, so it runs twice. Its timing repair runs
   after it, and no design repair follows; in the sixth pass that left three
