@@ -318,48 +318,50 @@ put that file on the same path or replace each ``at_mean_arrival`` call by
 Figures of the last run
 -----------------------
 
-These are the figures of the run record Release 1.0: ``make signoff`` from
-a clean checkout, with the whole sign-off runs of both levels, whose views
-are the committed ones.
+These are the figures of build B of commit 588ca5f (run record Build
+repeatability): ``make signoff`` from a clean clone, with the whole
+sign-off runs of both levels. The committed views come from build A of the
+same commit, which build B repeated byte for byte. Release 1.0's figures
+are in the run record Release 1.0.
 
 .. list-table::
    :header-rows: 1
    :widths: 45 55
 
    * - Figure
-     - Release 1.0
+     - Build B of 588ca5f
    * - Sign-off verdict
-     - tile ``SIGNOFF PASS`` (28 checks), top ``SIGNOFF PASS`` (31 checks), both with ``--release``
+     - tile ``SIGNOFF PASS`` (27 checks), top ``SIGNOFF PASS`` (30 checks); ``--release`` was not run on this build
    * - Mean ``clk`` arrival at its 385 port registers
-     - 523.0 ps (SS), 400.8 ps (TT), 331.4 ps (FF)
+     - 531.3 ps (SS), 410.0 ps (TT), 340.8 ps (FF)
    * - ``clk`` port registers, largest offset from that mean
-     - 26.4 ps (SS), 30.8 ps (TT), 35.7 ps (FF), bar 44.55 ps
+     - 22.4 ps (SS), 29.4 ps (TT), 36.2 ps (FF), bar 44.55 ps
    * - Mean ``axi_clk`` arrival at its 84 port registers
-     - 524.1 ps (SS), 392.3 ps (TT), 316.5 ps (FF)
+     - 525.8 ps (SS), 391.2 ps (TT), 314.3 ps (FF)
    * - ``axi_clk`` port registers, largest offset from that mean
-     - 3.6 ps (SS), 3.7 ps (TT), 3.9 ps (FF), bar 89.1 ps
+     - 3.9 ps (SS), 4.0 ps (TT), 4.2 ps (FF), bar 89.1 ps
    * - Worst setup slack, ``func``, SS
-     - +13.9 ps, ``tower_data[14]`` into the feeder
+     - +4.1 ps, ``tower_data[95]`` into the feeder
    * - Worst hold slack, FF
-     - +5.0 ps, SRAM 0's write data bit 121 from the event buffer
+     - +1.4 ps, ``tower_data[310]`` into the feeder
    * - Worst output setup slack, ``func``, SS
-     - +293.3 ps, ``cand_data[10]``
+     - +292.6 ps, ``cand_data[10]``
    * - Worst output hold slack, FF
-     - +28.0 ps, ``scan_out[15]``
+     - +32.0 ps, ``scan_out[15]``
    * - Static IR drop, the top's own grid
-     - 0.70% ``VDD`` (4.9 mV), 1.18% ``VSS`` (8.3 mV), bar 2.5%
+     - 0.69% ``VDD`` (4.9 mV), 1.16% ``VSS`` (8.1 mV), bar 2.5%
    * - Static IR drop, tile
-     - 0.34%, bar 0.5%
+     - 0.32% ``VDD``, 0.34% ``VSS``, bar 0.5%
    * - Power at the workload, typical
-     - 125.1 mW, of which 115.90 mW in the eight tiles (10.74 mW each, their own run) and the five SRAMs (6.0 mW each), 9.2 mW in the top's own cells
+     - 125.1 mW, of which 115.94 mW in the eight tiles (10.75 mW each, their own run) and the five SRAMs (6.0 mW each), 9.2 mW in the top's own cells
    * - Scan chains at the top
      - 272 or 273 flops in chains 0 to 14, 166 in chain 15, 141 in chain 16
    * - Scan chains in the tile
      - 246 or 247 flops each
    * - Clock pin slew, TT
-     - 19.6 ps at worst on the registers' pins, bar 60 ps
+     - 23.4 ps at worst on the registers' pins, bar 60 ps
    * - Data slew, SS
-     - 0.294 ns at worst, bar 0.32 ns
+     - 0.270 ns at worst, bar 0.32 ns
    * - DRC windows that sign-off's deck ran on
      - 263 of the die's 1,311
 

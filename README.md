@@ -31,8 +31,8 @@ Status
 
 The design is signed off at both levels by `make signoff` from a clean
 clone of commit 588ca5f, build B of the run record Build repeatability
-(22 December 2026, 20:29 to 22:57 UTC beside build A, then its sign-off steps again from
-22:58 to 23:38):
+(22 December 2026, 20:29 to 22:57 UTC beside build A, then its sign-off
+steps again from 22:58 to 23:38):
 
 ```
 SIGNOFF PASS tau_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
