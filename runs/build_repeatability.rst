@@ -456,3 +456,31 @@ What stays open:
 - The global routing databases repeat in content, not in bytes; detailed
   routing gave equal databases from them in both builds.
 
+
+A third build on another machine
+--------------------------------
+
+``make signoff`` from a clean clone of 31e9c0a, on another machine of the
+same kind (15 cores) with the locked limits beside the checkout, ran from
+23:55 to 04:21 UTC (4 h 26 min). Its logs and databases are not on this
+machine: the figures in this section are those reported from that build,
+and were not read here.
+
+- 14 of its 15 steps passed; the step that failed is ``layout-checks``,
+  where ``make check-hold`` failed alone, at 2,557 hold cells after the
+  tree and 2,858 after global routing (2,435 HB4xp67 and 422 BUFx2 after
+  global routing), as in builds A and B.
+- ``SIGNOFF PASS tau_tile`` (27 checks) and ``SIGNOFF PASS tau_top`` (30
+  checks, ``lock`` and ``rebuilt`` among them), with the same figures as
+  build B.
+- Every database that this record lists came out equal by MD5 to builds A
+  and B: tile ``3_place`` a5708f7a, ``4_cts`` 9cf1cf9f, ``6_final``
+  8d9b51da; top ``3_place`` 8da04a97, ``4_cts`` 18e46813, ``5_route``
+  4ad06bde, ``6_final`` a67831ab. The tile's global routing database
+  equalled build B's; the top's differed in bytes only, as between builds
+  A and B.
+- The hand-off views equalled the committed ones byte for byte.
+
+So three builds of these files, on two machines and at three paths, gave
+the same layout at both levels. The build took almost twice build B's
+2 h 28 min there; the machine's load during it is not known here.
