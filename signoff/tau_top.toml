@@ -94,3 +94,14 @@ built = "build/handoff/tau_top_slow.lib"
 [[rebuilt]]
 committed = "views/tau_top_fast.lib"
 built = "build/handoff/tau_top_fast.lib"
+
+# Goals of release 1.1: the top's own cell area and the macro's power lie below those of
+# build B of 588ca5f (4,187.73 um2 and 125.117 mW, run record Build repeatability), the
+# last build before the hold cells were recovered (run record Release 1.1).
+[[goal]]
+figure = "cell_area_um2"
+max = 4187.7
+
+[[goal]]
+figure = "power_mw"
+max = 125.11

@@ -25,7 +25,13 @@ export TOP_TILE_INSERTION_DERATE = 1.05
 # (sixth full pass; its lead had come out at 28 ps). The sixth pass's routed top left
 # 312 to 594 ps of setup slack into the SRAMs' inputs at SS and 161.6 ps of hold from
 # SRAM 0's read data at SS, so a wider lead costs neither.
-export TOP_SRAM_CLOCK_LEAD = 60
+# The lead of 60 ps that this took until release 1.0 shrank once routed: the input
+# registers' trees, with their longer wires, read faster extracted than estimated while
+# the SRAM's chain read the same, so that on build B of 588ca5f every SRAM input lost
+# hold from the global route to the extracted database (median 7.4 ps, worst 17.3 ps).
+# At 90 ps the SRAM read data keep 110 ps of hold at FF and the write paths 229 ps of
+# setup at SS on the tree's parasitics (run record Release 1.1).
+export TOP_SRAM_CLOCK_LEAD = 90
 export TOP_SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 # distance of the SRAM's clock driver from the SRAM's edge, beyond the row halo (um)
 export TOP_SRAM_CLOCK_GAP = 3.0
@@ -48,5 +54,13 @@ export TOP_LEAF_PARTS = 4
 export TOP_LEAF_STEP = 30
 
 # repair margins
+# The hold margin of the repair after the tree covers what hold loses from the placement
+# parasitics to the global route's, where the next repair (route.mk) takes over. On build
+# B of 588ca5f that loss was within 3.2 ps for 99% of the scan inputs near the target and
+# 6.8 ps for the data inputs (run record Release 1.1). At the flow's earlier 15 ps, the
+# margin itself made up more than half of the hold cells. HOLD_SLACK_MARGIN is the flow's
+# default for the stages that read it; post_cts.tcl and pre_route.tcl set it for their
+# repairs.
 export HOLD_SLACK_MARGIN = 15
+export TOP_CTS_HOLD_MARGIN = 6
 export SETUP_SLACK_MARGIN = 5

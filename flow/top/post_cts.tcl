@@ -30,6 +30,8 @@ catch {unset_case_analysis [get_ports scan_enable]}
 set_false_path -setup -from [get_ports scan_enable]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# The hold margin of this repair is the stage's own (cts.mk).
+set ::env(HOLD_SLACK_MARGIN) $::env(TOP_CTS_HOLD_MARGIN)
 repair_timing_helper
 
 # legalize the repair buffers and join them to the grid

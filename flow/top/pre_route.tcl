@@ -17,6 +17,8 @@ source $::env(TOP_FLOW)/hold_cells.tcl
 # also splits every net with more loads than TOP_ROUTE_MAX_FANOUT; clock nets are left
 # to the tree.
 set ::env(SLEW_MARGIN) $::env(TOP_ROUTE_SLEW_MARGIN)
+# The hold margin of this stage's repair is its own (route.mk).
+set ::env(HOLD_SLACK_MARGIN) $::env(TOP_ROUTE_HOLD_MARGIN)
 set_max_fanout $::env(TOP_ROUTE_MAX_FANOUT) [current_design]
 #
 # The repair splits a net over the fanout bound with the smallest buffer and does not
@@ -32,4 +34,8 @@ proc ::repair_design_helper {} {
       -max_wire_length $::env(TOP_ROUTE_MAX_WIRE)
     puts "route repair: pass $pass, [sta::max_slew_violation_count] pins over the slew limit"
   }
+  # The stage bars DONT_USE_CELLS again after this hook and before this procedure, which
+  # undid hold_cells.tcl above: build B of 588ca5f took 303 BUFx2 here. The timing repair
+  # follows this procedure, so the HB cells are freed again for it.
+  unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 }

@@ -11,6 +11,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_route.tcl
 export TOP_ROUTE_SLEW_MARGIN = 30
 export TOP_ROUTE_MAX_WIRE = 120
 export TOP_ROUTE_MAX_FANOUT = 48
+# The hold margin of the repair after global routing covers what hold loses from the
+# global route's parasitics to the routed, extracted database, where the ECO's flavor
+# swaps take over: on build B of 588ca5f within 2.8 ps for 99% of the scan inputs near
+# the target and 5.0 ps for the data inputs. It also covers the ECO's balance of the clk
+# local trees, which moves a tree's registers after this repair: at 6 ps, a tree moved
+# 15.8 ps later at SS left three clock crossing paths into it 6.6 ps short at FF, on
+# cells that were all of the slowest flavor already (run record Release 1.1).
+export TOP_ROUTE_HOLD_MARGIN = 10
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/connect_supplies.tcl
 export DETAILED_ROUTE_END_ITERATION = 64
 

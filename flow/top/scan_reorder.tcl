@@ -5,7 +5,10 @@
 # 5% derate on both chains and trees then costs the hop hold delay. Each chain of the
 # top's own registers is reordered here so that its registers of one local tree follow
 # each other: the local trees take their turn in the order in which the chain first
-# reached them, and keep the stitched order among themselves.
+# reached them. Within a tree the registers go by clock leaf, from the latest leaf to
+# the earliest (reorder_by_leaf), which took the leaf changes along the chains from
+# 2,756 to 706 and the hold cells after the tree from 1,291 to 1,129 (run record
+# Release 1.1).
 
 set block [ord::get_db_block]
 
@@ -70,7 +73,57 @@ proc reorder_tail {net chain} {
   return ""
 }
 
+# order a local tree's registers by clock leaf, latest leaf first
+# Within one local tree the leaves' arrivals spread by some tens of ps. A hop from a
+# later leaf to an earlier one is captured before it launches, which leaves its hold
+# the clock-to-output delay; the other way round the difference has to be made up with
+# hold cells. So the leaves take their turn from the latest to the earliest arrival (SS,
+# placement parasitics), and each keeps the stitched order of its registers, so that
+# most hops stay on one leaf. A synchronizer's second stage stays behind its first.
+proc reorder_by_leaf {members} {
+  set units {}
+  set follower 0
+  foreach inst $members {
+    if {$follower} {
+      lset units end [concat [lindex $units end] [list $inst]]
+    } else {
+      lappend units [list $inst]
+    }
+    set follower [string match "*stage1_q*" [$inst getName]]
+  }
+  set leaves {}
+  foreach unit $units {
+    set pin [[lindex $unit 0] findITerm CLK]
+    dict lappend leaves [[$pin getNet] getName] $unit
+  }
+  set ranked {}
+  set index 0
+  dict for {leaf leaf_units} $leaves {
+    set arrivals {}
+    foreach unit $leaf_units {
+      set name "[[lindex $unit 0] getName]/CLK"
+      set value [get_property [get_pins $name] arrival_max_rise]
+      if {$value eq "" || abs($value) > 1e6} {
+        utl::error FLW 973 "scan reorder: no clock arrival at $name"
+      }
+      lappend arrivals $value
+    }
+    lappend ranked [list [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}] $index $leaf_units]
+    incr index
+  }
+  set ordered {}
+  foreach entry [lsort -real -decreasing -index 0 [lsort -integer -index 1 $ranked]] {
+    foreach unit [lindex $entry 2] {
+      lappend ordered {*}$unit
+    }
+  }
+  return $ordered
+}
+
+estimate_parasitics -placement
 set chains 0
+set leaf_hops_before 0
+set leaf_hops_after 0
 set hops_before 0
 set hops_after 0
 foreach bterm [$block getBTerms] {
@@ -95,7 +148,13 @@ foreach bterm [$block getBTerms] {
   set trees {}
   set previous ""
   set follower 0
+  set previous_leaf ""
   foreach inst $order {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {$leaf ne $previous_leaf} {
+      incr leaf_hops_before
+    }
+    set previous_leaf $leaf
     set tree [reorder_tree $inst]
     if {$tree eq ""} {
       utl::error FLW 971 "scan reorder: [$inst getName] hangs on no local tree"
@@ -116,10 +175,16 @@ foreach bterm [$block getBTerms] {
   }
   set new {}
   dict for {tree members} $trees {
-    lappend new {*}$members
+    lappend new {*}[reorder_by_leaf $members]
   }
   set previous ""
+  set previous_leaf ""
   foreach inst $new {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {$leaf ne $previous_leaf} {
+      incr leaf_hops_after
+    }
+    set previous_leaf $leaf
     set tree [reorder_tree $inst]
     if {$tree ne $previous} {
       incr hops_after
@@ -157,4 +222,4 @@ while {$found} {
   }
 }
 puts "scan reorder: $chains chains, local tree changes along them from $hops_before to $hops_after,\
- $removed unloaded buffers removed"
+ leaf changes from $leaf_hops_before to $leaf_hops_after, $removed unloaded buffers removed"
