@@ -71,6 +71,16 @@ tile  3fff9ec clean build (A)          sign-off     not kept          not kept  
 tile  588ca5f clean build (B)          sign-off     +4.9     0        +8.5      0        PASS             Build repeatability
 top   588ca5f clean build (B)          sign-off     +4.1     0        +1.4      0        PASS             Build repeatability
 top   flat, 588ca5f build B            sign-off     +3.5     0        +1.3      0        check-flat pass  Build repeatability
+top   x0, margins 15/15, HB after GRT  global route +5.0              +15.0     0        2,822 hold bufs  Release 1.1
+top   x1, margins 6/6                  clock tree   +5.4              +6.0               1,293 hold bufs  Release 1.1
+top   same                             global route +5.2              +6.0      0        1,417 hold bufs  Release 1.1
+top   x2, margins 6/6, SRAM lead 90    global route +5.1              +6.1      0        1,484 hold bufs  Release 1.1
+top   same, ECO extraction             detail route +20.0    0        -6.6      0        3 hold misses    Release 1.1
+top   x5, as x2, scan by leaf          clock tree   +5.5              +6.0               1,129 hold bufs  Release 1.1
+top   same                             global route +5.3              +6.0      0        1,245 hold bufs  Release 1.1
+top   x8, as x5, margin 10 after GRT   global route +5.3              +10.0     0        1,322 hold bufs  Release 1.1
+top   same, ECO extraction             detail route +18.4    0        -3.4      0        2 hold misses    Release 1.1
+top   x9, x8 with hold-aware ECO       detail route +19.7    0        +1.6      0        1,322 hold bufs  Release 1.1
 ===== ================================ ============ ======== ======== ========= ======== ================ ====================================
 
 The 64.26 um tile was only measured for its utilization (51.39%). Empty

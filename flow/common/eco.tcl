@@ -63,6 +63,17 @@ proc eco_path_cells {path} {
 }
 set ::eco_swaps {}
 
+# the hold shortfall below a target: the sum of target less slack over the endpoints
+# below it (ps)
+proc eco_hold_shortfall {target} {
+  set sum 0.0
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $target] {
+    set sum [expr {$sum + $target - [get_property $path slack]}]
+  }
+  return $sum
+}
+set hold_target [expr {[env_var_exists_and_non_empty ECO_HOLD_TARGET] ? $::env(ECO_HOLD_TARGET) : 0.0}]
+
 # balance the clock crossing by the flavor of the axi_clk chain
 # The chains were trimmed with placement parasitics, and extraction moved the axi_clk
 # registers about 30 ps against their clk partners at SS in the third full pass. Here
@@ -184,10 +195,12 @@ set tree_slack [expr {[env_var_exists_and_non_empty ECO_TREE_SLACK] ? $::env(ECO
 if {[dict size $trees] > 0} {
   set target [eco_mean_arrival [concat {*}[dict values $trees]]]
   set moved 0
+  set shortfall [eco_hold_shortfall $hold_target]
   dict for {chain pins} $trees {
     set offset [expr {[eco_mean_arrival $pins] - $target}]
     if {abs($offset) <= $tree_slack} continue
     set start $offset
+    set tree_swaps {}
     set order [expr {$offset < 0 ? $slower : $faster}]
     set inst [dict get $chain_ends $chain]
     while {$inst ne "" && [string match "clk_chain_${chain}_*" [$inst getName]]} {
@@ -200,7 +213,7 @@ if {[dict size $trees] > 0} {
           break
         }
         set offset $next
-        incr moved
+        lappend tree_swaps [list $inst $master]
         if {abs($offset) <= $tree_slack} break
       }
       set input [[$inst findITerm A] getNet]
@@ -210,6 +223,26 @@ if {[dict size $trees] > 0} {
           set inst [$iterm getInst]
         }
       }
+    }
+    # This balance runs after the last hold repair, so a tree moved later takes hold
+    # from the paths into it that the repair left at its margin: in a release 1.1
+    # attempt a tree moved 15.8 ps later at SS left three paths into it 6.6 ps short at
+    # FF, on cells of the slowest flavor already. A tree's swaps are undone when they
+    # add to the hold shortfall below ECO_HOLD_TARGET.
+    if {[llength $tree_swaps] > 0} {
+      set next_shortfall [eco_hold_shortfall $hold_target]
+      if {$next_shortfall > $shortfall + 0.05} {
+        foreach entry $tree_swaps {
+          lassign $entry inst master
+          $inst swapMaster $master
+          dict unset ::eco_swaps [$inst getName]
+        }
+        puts [format "eco: tree of chain %s, %d registers, %+.1f ps from the clk mean, left there: the swaps took its hold shortfall from %.1f to %.1f ps" \
+          $chain [llength $pins] $start $shortfall $next_shortfall]
+        continue
+      }
+      set shortfall $next_shortfall
+      incr moved [llength $tree_swaps]
     }
     puts [format "eco: tree of chain %s, %d registers, %+.1f ps from the clk mean, now %+.1f ps" \
       $chain [llength $pins] $start $offset]
@@ -335,7 +368,6 @@ for {set round 1} {$round <= 3} {incr round} {
 # slow down failing hold paths where setup allows
 # ECO_HOLD_TARGET (ps, default 0) covers the gap between this extraction's timing and
 # sign-off's.
-set hold_target [expr {[env_var_exists_and_non_empty ECO_HOLD_TARGET] ? $::env(ECO_HOLD_TARGET) : 0.0}]
 set setup_before [sta::worst_slack_cmd max]
 for {set round 1} {$round <= 3} {incr round} {
   set swapped {}
@@ -359,6 +391,78 @@ for {set round 1} {$round <= 3} {incr round} {
   puts "eco: hold round $round, [llength $swapped] cells made slower"
   if {[llength $swapped] == 0} break
 }
+
+# move the clock of a hold path whose data cells are all of the slowest flavor
+# In a release 1.1 attempt two paths stayed below 0 after the rounds above, on hold
+# cells and gates of the slowest flavor, one of them into a local tree that the balance
+# had moved later. For each path still below ECO_HOLD_TARGET, the driver of its capture
+# register's clock leaf is made faster, and then that of its launch register's leaf
+# slower, each kept only if the hold shortfall shrinks and setup stays as it was.
+proc eco_leaf_driver {pin} {
+  set cell [get_cells -quiet -of_objects $pin]
+  if {$cell eq ""} {
+    return ""
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    return ""
+  }
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    return ""
+  }
+  foreach iterm [[$clock getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {[regexp {^BUF} [[$driver getMaster] getName]] && ![string match clk_chain_* [$driver getName]]} {
+        return $driver
+      }
+    }
+  }
+  return ""
+}
+set shortfall [eco_hold_shortfall $hold_target]
+set leaf_moves 0
+set tried {}
+# The candidates are taken before any swap: a swap updates the timing, after which the
+# path objects of an earlier search may no longer be read.
+set candidates {}
+foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_target] {
+  if {[catch {eco_leaf_driver [get_property $path endpoint]} capture]} {
+    set capture ""
+  }
+  if {$capture ne ""} {
+    lappend candidates [list $capture $faster]
+  }
+  if {[catch {eco_leaf_driver [get_property $path startpoint]} launch]} {
+    set launch ""
+  }
+  if {$launch ne ""} {
+    lappend candidates [list $launch $slower]
+  }
+}
+foreach entry $candidates {
+  lassign $entry inst order
+  if {[lsearch -exact $tried [$inst getName]] >= 0} continue
+  lappend tried [$inst getName]
+  set master [$inst getMaster]
+  set earlier [expr {[dict exists $::eco_swaps [$inst getName]] ? [dict get $::eco_swaps [$inst getName]] : ""}]
+  if {![eco_swap $inst $order]} continue
+  set next [eco_hold_shortfall $hold_target]
+  if {$next < $shortfall - 0.05 && [sta::worst_slack_cmd max] >= min(0.0, $setup_before)} {
+    set shortfall $next
+    incr leaf_moves
+    puts [format "eco: clock leaf driver %s to %s, shortfall %.1f ps" [$inst getName] [[$inst getMaster] getName] $shortfall]
+  } else {
+    $inst swapMaster $master
+    if {$earlier eq ""} {
+      dict unset ::eco_swaps [$inst getName]
+    } else {
+      dict set ::eco_swaps [$inst getName] $earlier
+    }
+  }
+}
+puts [format "eco: %d clock leaf drivers swapped for hold, shortfall below the target now %.1f ps" $leaf_moves $shortfall]
 
 # strengthen the drivers of pins over their slew limit
 # A register may drive the pin too (a long scan hop); its faster flavor also shortens

@@ -29,52 +29,36 @@ edge. The routed tile's picture, from the flow's final report, is
 Status
 ------
 
-The design is signed off at both levels by `make signoff` from a clean
-clone of commit 588ca5f, build B of the run record Build repeatability
-(22 December 2026, 20:29 to 22:57 UTC beside build A, then its sign-off
-steps again from 22:58 to 23:38):
+The specification counts the design signed off when `signoff run` reads
+SIGNOFF PASS at every level and every one of the project's own checks
+passes. Build B of commit 588ca5f (run record Build repeatability) read
+SIGNOFF PASS at both levels, but one own check failed there:
+`make check-hold`, with 2,557 hold cells after the top's clock tree and
+2,858 after its global routing against its bar of 1,600. So build B, and
+release 1.0 before it (2,539 and 2,767), were signed off at both levels by
+`signoff run` and not signed off as a whole.
+
+Release 1.1 recovers those cells (run record Release 1.1): each of the
+top's hold repairs now takes a margin of its own stage (6 ps after the
+tree and 10 ps after global routing, in place of 15 ps for both), read
+from how far hold moved between the stages on build B; the SRAMs are
+clocked 90 ps ahead of their input registers in place of 60; scan hops
+within a local clock tree go by clock leaf; and the repair after global
+routing uses the HB delay cells again. The ECO after routing leaves a
+`clk` local tree where it stands when balancing it would add to the hold
+shortfall, and moves the clock leaves of hold paths that no flavor swap on
+their data cells can mend. On build B's placed top, with build B's routed
+tile, these gave 1,129 hold cells after the tree and 1,322 after global
+routing, and after routing and the ECO fast hold +1.6 ps and slow setup
++19.7 ps on the ECO's extraction (run x9 of the run record). Release 1.1
+is built from this commit by `make signoff` from a clean checkout; until
+its run record gives that build's figures, the figures below are build
+B's:
 
 ```
 SIGNOFF PASS tau_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 SIGNOFF PASS tau_top: 30 passed; not applicable: frozen, antenna, faults, record
 ```
-
-The top's views that sign-off's `rebuilt` check holds the build against
-come from another build of the same commit, build A, and are committed as
-4a87af3. Build B's own hand-off wrote views equal to them (the abstract
-byte for byte, 0 Liberty entries differing at SS and FF), and its tile
-and top databases from placement to the final one equal build A's by MD5
-but for global routing's, which differ in a few bytes with equal
-instances, nets and route guides.
-The views were pulled into build B's clone while its layout ran, before
-its hand-off and sign-off; no build step reads them. Build B's first
-`make signoff` read `SIGNOFF FAIL tau_top` with the three `rebuilt` items
-passing and only `signoff/pending`'s row for them failing, since it no
-longer covered a failure; with the row removed (commit 7870d20), `make
-signoff` in the same folders reran only the sign-off steps and read the
-lines above. A `make signoff` from a clean checkout of 7870d20 or later
-was not run; it builds the same files as build B, whose build inputs
-equal 588ca5f's.
-
-Two causes kept earlier clean builds from repeating the top, and the tile
-from repeating across folders: the flow's scan stitch removed its dead
-scan-out nets in the order of their object handles, that is of memory
-addresses, so the freed database slots that the clock tree and later
-stages fill came back in another order from run to run (fixed in commit
-3fff9ec); and, once the tile's layout had changed with that fix, its
-routed tile missed the slew limit at FF on one placement buffer's net,
-which the repair after global routing now catches with a 20% margin
-(commit 588ca5f). Release 1.0 (commit 92b4a3d, run record Release 1.0)
-was signed off with the layout before both changes; its figures are in
-that record, and the figures below are build B's.
-
-Open: one of the project's own checks fails and stays in `signoff/pending`
-with its figures and causes: `make check-hold` (2,858 hold cells after
-global routing in build B, 2,767 in release 1.0, against its bar of
-1,600; in the seventh pass 1,245 of 2,912 served scan hops with their
-15 ps hold margin), missed by three recorded attempts. All other own
-checks pass in build B, `make check-flat` and `make power-levels`
-included.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -92,7 +76,7 @@ included.
 | Scan chains | at most 300 flops, no mixed clocks, none ending on a synchronizer's first stage | tile 20 chains of at most 247; top 177 of at most 273 (17 of the top's own, ordered by local clock tree, and 160 through the tiles), all traced clean in the final databases; shift through every chain at gate level | `make check-scan`, `make gate-scan-top` | met |
 | SLVT share | at most 25% of cells | tile 15.1%, top 5.3%, whole macro 14.2% | `make check-slvt` | met |
 | Slice containment | every window and lane register in its slice | 1,280 window and 1,868 lane registers, none outside | `make check-slices` | met |
-| Top hold cells | what the data paths need | 2,557 after the tree, 2,858 after global routing (release 1.0: 2,539 and 2,767; 1,245 of 2,912 on scan hops in the seventh pass); bar of `make check-hold` 1,600 | `make check-hold` | open, `signoff/pending` |
+| Top hold cells | what the data paths need | build B: 2,557 after the tree, 2,858 after global routing; release 1.1 flow on build B's placed top (runs x8 and x9 of the run record Release 1.1): 1,129 and 1,322; bar of `make check-hold` 1,600 | `make check-hold` | release build pending |
 | Top routing | no overflow, no violation | global: 0 overflow, 8.56% of the tracks; detailed: 0 violations, 455,378 um, 34 minutes at 12 threads beside another build | `make top-route` | met |
 | Top slew and capacitance after routing | Liberty's and the SDC's limits | 0 pins over at any corner, worst 0.270 ns at SS against 0.32 | `signoff run` (electrical) | met |
 | Top setup and hold | met at SS and FF, both modes, 5% OCV | setup +4.1 ps (SS, `tower_data[95]` into the feeder), hold +1.4 ps (FF, `tower_data[310]` into the feeder); outputs +292.6 ps setup, +32.0 ps hold | `signoff run` on the top (slack) | met |
