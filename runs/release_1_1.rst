@@ -15,8 +15,11 @@ Where the hold cells came from
 A copy of the top's clock tree stage of 588ca5f (run ``x0`` below, whose
 database equalled build B's by MD5, 18e46813) wrote every hold endpoint's
 slack just before the repair, with the flow's placement parasitics and the
-tree in place. The shortfall against a margin is the sum, over the
-endpoints below it, of the margin less their slack:
+tree in place: for that run only, ``post_cts.tcl`` sourced a file with
+the ``report_checks -format end`` line of ``scripts/hold_endpoints.tcl``
+for each corner, which x7 below shows leaves the stage's result alone. The
+shortfall against a margin is the sum, over the endpoints below it, of the
+margin less their slack (``scripts/hold_moves.py shortfall``):
 
 ====== ========== ============ ================= =============== ===========
 Margin Endpoints  Shortfall    Register D pins   Scan SI pins    Tile inputs
@@ -49,7 +52,8 @@ How far hold moves between the stages
 -------------------------------------
 
 Each hold endpoint's slack on build B's databases, in analysis sessions
-with one corner loaded: with placement parasitics (as the tree's repair
+with one corner loaded (``scripts/hold_endpoints.tcl``; the table from
+``scripts/hold_moves.py moves``): with placement parasitics (as the tree's repair
 sees it), with a global route run again in the session (the flow's own
 global route is incremental and was not kept), and with the flow's
 extracted SPEF (``6_final.spef``). Endpoints whose slack on the earlier
@@ -75,8 +79,10 @@ Outside that window, two tower inputs lost much more: ``tower_data[310]``
 read +28.1 ps on the global route and +3.5 ps extracted (+1.4 ps in
 sign-off), ``tower_data[191]`` +30.0 and +8.4 ps. On ``tower_data[310]``
 the net from its placement buffer to the register read 20.95 fF on the
-global route and 12.85 fF extracted. On 308 sampled signal nets the
-extracted wire capacitance was 0.70 of the global route's for nets under
+global route and 12.85 fF extracted. On 308 signal nets (every seventh,
+read with ``report_net`` in two analysis sessions whose script is not kept
+in the repository, the run having stopped at a port net) the extracted
+wire capacitance was 0.70 of the global route's for nets under
 2 fF and 0.91 to 0.98 above, with a wide spread (a tenth below 0.77 and a
 tenth above 1.09), so the estimate carries no bias that one scale would
 remove.
