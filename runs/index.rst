@@ -81,6 +81,7 @@ top   same                             global route +5.3              +6.0      
 top   x8, as x5, margin 10 after GRT   global route +5.3              +10.0     0        1,322 hold bufs  Release 1.1
 top   same, ECO extraction             detail route +18.4    0        -3.4      0        2 hold misses    Release 1.1
 top   x9, x8 with hold-aware ECO       detail route +19.7    0        +1.6      0        1,322 hold bufs  Release 1.1
+top   x10, x9 with tile input extra    detail route +19.7    0        +1.6      0        flat FF +2.2 ps  Release 1.1
 ===== ================================ ============ ======== ======== ========= ======== ================ ====================================
 
 The 64.26 um tile was only measured for its utilization (51.39%). Empty

@@ -233,10 +233,24 @@ capacitance limits; ``make check-hold`` read 1,129, 1,322, 1,322 and 1,322
 hold cells at ``4_cts``, ``5_1_grt``, ``5_route`` and ``6_final``
 (PASS).
 
+Flat timing of x9 (``make check-flat`` on x9's database, netlist and
+SPEF with the release build's routed tile; on build B the same reading
+with the flow's SPEF in place of sign-off's gave sign-off's figures to
+0.1 ps) read FF hold -0.2 ps, from ``scan_in[35]`` into tile 0, where the
+tile's fast view gave about +10 ps: the view's optimism at the tiles' scan
+inputs (a known weakness, 11.1 ps in build B), which the 15 ps margins had
+covered. The ECO's swaps now ask 12 ps more hold at every tile input, as
+clock uncertainty on the tiles' clock pins in the ECO's session only.
+
+x10 is x9 with that ECO. Its hold rounds swapped 26 cells and the leaf
+step the same 5 drivers; the ECO's extraction read slow setup +19.7 ps
+and fast hold +1.6 ps as in x9, and flat timing FF hold +2.2 ps (the same
+scan input), SS setup +4.9 ps and SS hold +16.7 ps (PASS). ``make
+check-hold`` read 1,129 and 1,322 (PASS).
+
 The release build
 -----------------
 
-The views that x9's hand-off wrote (``make handoff`` on x9's folders and
-build B's tile) are committed with the ECO's change as the release
-commit, and ``make signoff`` from a clean checkout of it follows. Its
+The views that x10's hand-off wrote (``make handoff`` on x10's folders and
+build B's tile) are committed with the ECO's change. Its
 figures are given here once it has run.

@@ -20,6 +20,28 @@ set before [eco_figures before]
 eco_save before $before
 eco_step_done "timing before"
 
+# hold at the tiles' inputs, as flat timing reads it
+# The tile's fast view gives its inputs more hold than its netlist has at the top: in
+# build B of 588ca5f flat timing read +1.5 ps at FF from scan_in[175] into tile 7 where
+# sign-off, through the view, read +12.6 ps, and on a release 1.1 attempt (run x9)
+# -0.2 ps from scan_in[35] into tile 0 where the view gave about +10 ps. So the swaps
+# below see ECO_TILE_HOLD_EXTRA ps (12 unless set) more hold asked at every tile input,
+# as clock uncertainty on the tiles' clock pins in this session only, on top of the
+# SDC's hold uncertainty (ECO_HOLD_UNCERTAINTY, 8 ps unless set); the figures written
+# at the end are taken without it.
+set tile_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "tau_tile"} {
+    lappend tile_clock_pins [get_pins "[$inst getName]/clk"]
+  }
+}
+set tile_hold_extra [expr {[env_var_exists_and_non_empty ECO_TILE_HOLD_EXTRA] ? $::env(ECO_TILE_HOLD_EXTRA) : 12.0}]
+set hold_uncertainty [expr {[env_var_exists_and_non_empty ECO_HOLD_UNCERTAINTY] ? $::env(ECO_HOLD_UNCERTAINTY) : 8.0}]
+if {[llength $tile_clock_pins] > 0 && $tile_hold_extra > 0} {
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $tile_hold_extra}] $tile_clock_pins
+  puts [format "eco: %d tile clock pins ask %.1f ps more hold for the swaps" [llength $tile_clock_pins] $tile_hold_extra]
+}
+
 # swap cells between threshold voltage flavors
 # The flavors of a cell share its footprint and pins, so a swap changes neither
 # placement nor wires, and the extracted parasitics still hold. Incremental routing on
@@ -508,6 +530,9 @@ if {[llength $slew_swaps] > 0 && [sta::worst_slack_cmd min] < min(0.0, $hold_bef
   puts "eco: [llength $slew_swaps] slew drivers made faster and undone, they broke hold"
 } else {
   puts "eco: [llength $slew_swaps] slew drivers made faster"
+}
+if {[llength $tile_clock_pins] > 0 && $tile_hold_extra > 0} {
+  unset_clock_uncertainty -hold $tile_clock_pins
 }
 puts "eco: [dict size $::eco_swaps] cells swapped in all"
 dict for {name change} $::eco_swaps {

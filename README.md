@@ -47,10 +47,13 @@ within a local clock tree go by clock leaf; and the repair after global
 routing uses the HB delay cells again. The ECO after routing leaves a
 `clk` local tree where it stands when balancing it would add to the hold
 shortfall, and moves the clock leaves of hold paths that no flavor swap on
-their data cells can mend. On build B's placed top, with build B's routed
+their data cells can mend, and its swaps ask 12 ps more hold at the tiles'
+inputs, where flat timing reads less than the tile's view. On build B's
+placed top, with build B's routed
 tile, these gave 1,129 hold cells after the tree and 1,322 after global
 routing, and after routing and the ECO fast hold +1.6 ps and slow setup
-+19.7 ps on the ECO's extraction (run x9 of the run record). Release 1.1
++19.7 ps on the ECO's extraction, and flat FF hold +2.2 ps (run x10 of
+the run record). Release 1.1
 is built from this commit by `make signoff` from a clean checkout; until
 its run record gives that build's figures, the figures below are build
 B's:
@@ -76,7 +79,7 @@ SIGNOFF PASS tau_top: 30 passed; not applicable: frozen, antenna, faults, record
 | Scan chains | at most 300 flops, no mixed clocks, none ending on a synchronizer's first stage | tile 20 chains of at most 247; top 177 of at most 273 (17 of the top's own, ordered by local clock tree, and 160 through the tiles), all traced clean in the final databases; shift through every chain at gate level | `make check-scan`, `make gate-scan-top` | met |
 | SLVT share | at most 25% of cells | tile 15.1%, top 5.3%, whole macro 14.2% | `make check-slvt` | met |
 | Slice containment | every window and lane register in its slice | 1,280 window and 1,868 lane registers, none outside | `make check-slices` | met |
-| Top hold cells | what the data paths need | build B: 2,557 after the tree, 2,858 after global routing; release 1.1 flow on build B's placed top (runs x8 and x9 of the run record Release 1.1): 1,129 and 1,322; bar of `make check-hold` 1,600 | `make check-hold` | release build pending |
+| Top hold cells | what the data paths need | build B: 2,557 after the tree, 2,858 after global routing; release 1.1 flow on build B's placed top (runs x8 to x10 of the run record Release 1.1): 1,129 and 1,322; bar of `make check-hold` 1,600 | `make check-hold` | release build pending |
 | Top routing | no overflow, no violation | global: 0 overflow, 8.56% of the tracks; detailed: 0 violations, 455,378 um, 34 minutes at 12 threads beside another build | `make top-route` | met |
 | Top slew and capacitance after routing | Liberty's and the SDC's limits | 0 pins over at any corner, worst 0.270 ns at SS against 0.32 | `signoff run` (electrical) | met |
 | Top setup and hold | met at SS and FF, both modes, 5% OCV | setup +4.1 ps (SS, `tower_data[95]` into the feeder), hold +1.4 ps (FF, `tower_data[310]` into the feeder); outputs +292.6 ps setup, +32.0 ps hold | `signoff run` on the top (slack) | met |
