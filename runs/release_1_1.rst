@@ -251,6 +251,31 @@ check-hold`` read 1,129 and 1,322 (PASS).
 The release build
 -----------------
 
-The views that x10's hand-off wrote (``make handoff`` on x10's folders and
-build B's tile) are committed with the ECO's change. Its
-figures are given here once it has run.
+- ``make signoff SIGNOFF_JOBS=8`` from a clean clone of 48a4866, with
+  ``build`` a link to an empty folder and the locked limits beside the
+  checkout, 07:32:05 to 09:36:53 UTC: 15 steps passed, 0 failed. At 08:52,
+  during the top's detailed routing, the clone was moved to 86eba8b (the
+  ECO's step for the tiles' inputs and x10's views); every stage before the
+  ECO read the same inputs in both commits.
+- Databases: tile ``3_place`` a5708f7a, ``4_cts`` 9cf1cf9f, ``6_final``
+  8d9b51da, equal to build B's; top ``3_place`` 8da04a97 (build B's),
+  ``4_cts`` 4c00ba1d (x5's), ``5_route`` 0249cd1c (x8's), ``6_final``
+  f0d5341e (x10's). The hand-off views equal the committed ones byte for
+  byte.
+- ``SIGNOFF PASS tau_tile: 27 passed`` and ``SIGNOFF PASS tau_top: 30
+  passed``. Top: setup +19.7 ps (SS, ``u_median.partial_a_q[3][19]``), hold
+  +3.3 ps (FF), cell area 4,040.35 um2 and power 125.098 mW against the
+  goals 4,187.7 and 125.11, IR drop 1.15%, 24,715 placed cells.
+- ``make check-hold``: 1,129, 1,322, 1,322, 1,322 (PASS);
+  ``make check-flat``: FF hold +2.2 ps (``scan_in[35]`` into tile 0), PASS.
+- ``signoff run signoff/tau_tile.toml --release -j 3`` (own ``--out``),
+  from 08:26 beside the top's layout: ``SIGNOFF PASS tau_tile: 28
+  passed``. The top's release run started at 10:28, after this record's
+  figures were taken; its verdict is not in this commit.
+- At 09:10, ``make pictures`` in the same clone, during the top's
+  sign-off, found the tile's final stage out of date (the ECO script is one
+  of its inputs) and reran the tile's and the top's final stages and GDS.
+  The tile's ECO swapped no cell; the tile and top final databases and the
+  tile's views came out equal by MD5, and the GDS files were written again.
+  The sign-off run read them while they were rewritten and passed.
+- ``runs/signoff.csv`` and both layout pictures come from this build.

@@ -31,37 +31,35 @@ Status
 
 The specification counts the design signed off when `signoff run` reads
 SIGNOFF PASS at every level and every one of the project's own checks
-passes. Build B of commit 588ca5f (run record Build repeatability) read
-SIGNOFF PASS at both levels, but one own check failed there:
-`make check-hold`, with 2,557 hold cells after the top's clock tree and
-2,858 after its global routing against its bar of 1,600. So build B, and
-release 1.0 before it (2,539 and 2,767), were signed off at both levels by
-`signoff run` and not signed off as a whole.
-
-Release 1.1 recovers those cells (run record Release 1.1): each of the
-top's hold repairs now takes a margin of its own stage (6 ps after the
-tree and 10 ps after global routing, in place of 15 ps for both), read
-from how far hold moved between the stages on build B; the SRAMs are
-clocked 90 ps ahead of their input registers in place of 60; scan hops
-within a local clock tree go by clock leaf; and the repair after global
-routing uses the HB delay cells again. The ECO after routing leaves a
-`clk` local tree where it stands when balancing it would add to the hold
-shortfall, and moves the clock leaves of hold paths that no flavor swap on
-their data cells can mend, and its swaps ask 12 ps more hold at the tiles'
-inputs, where flat timing reads less than the tile's view. On build B's
-placed top, with build B's routed
-tile, these gave 1,129 hold cells after the tree and 1,322 after global
-routing, and after routing and the ECO fast hold +1.6 ps and slow setup
-+19.7 ps on the ECO's extraction, and flat FF hold +2.2 ps (run x10 of
-the run record). Release 1.1
-is built from this commit by `make signoff` from a clean checkout; until
-its run record gives that build's figures, the figures below are build
-B's:
+passes. Release 1.1 (commit 86eba8b, run record Release 1.1) meets that
+in its release build: `make signoff` ran 07:32 to 09:37 UTC on 23
+December 2026 from a clean clone of 48a4866, which was moved to 86eba8b
+during the top's detailed routing (86eba8b changes only the ECO script,
+which ran after the move, the committed views and documents), and all 15
+of its steps passed:
 
 ```
 SIGNOFF PASS tau_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 SIGNOFF PASS tau_top: 30 passed; not applicable: frozen, antenna, faults, record
 ```
+
+`make check-hold` passed with 1,129 hold cells after the top's clock tree
+and 1,322 after global routing (build B of 588ca5f: 2,557 and 2,858; bar
+1,600), and every other own check passed, `make check-flat` included (FF
+hold +2.2 ps). The top's sign-off read setup +19.7 ps at SS and hold
++3.3 ps at FF (build B: +4.1 and +1.4 ps), cell area 4,040.4 um2 and power
+125.10 mW (build B: 4,187.7 um2 and 125.12 mW), both within the goals of
+`signoff/tau_top.toml`. The committed top views equal the ones this build
+wrote, byte for byte. `signoff run --release` on the tile read SIGNOFF
+PASS tau_tile (28 checks); the top's release run was started after this
+build and is reported in the run record. During the top's sign-off,
+`make pictures` in the same clone reran the tile's and the top's final
+stages, since the ECO script is an input of both; every database came out
+equal by MD5 (the tile's ECO made no swap) and sign-off passed.
+
+The table below still gives build B's figures in the rows that this
+release did not change; the run record Release 1.1 gives the release
+build's.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -79,7 +77,7 @@ SIGNOFF PASS tau_top: 30 passed; not applicable: frozen, antenna, faults, record
 | Scan chains | at most 300 flops, no mixed clocks, none ending on a synchronizer's first stage | tile 20 chains of at most 247; top 177 of at most 273 (17 of the top's own, ordered by local clock tree, and 160 through the tiles), all traced clean in the final databases; shift through every chain at gate level | `make check-scan`, `make gate-scan-top` | met |
 | SLVT share | at most 25% of cells | tile 15.1%, top 5.3%, whole macro 14.2% | `make check-slvt` | met |
 | Slice containment | every window and lane register in its slice | 1,280 window and 1,868 lane registers, none outside | `make check-slices` | met |
-| Top hold cells | what the data paths need | build B: 2,557 after the tree, 2,858 after global routing; release 1.1 flow on build B's placed top (runs x8 to x10 of the run record Release 1.1): 1,129 and 1,322; bar of `make check-hold` 1,600 | `make check-hold` | release build pending |
+| Top hold cells | what the data paths need | build B: 2,557 after the tree, 2,858 after global routing; release 1.1 build: 1,129 and 1,322; bar of `make check-hold` 1,600 | `make check-hold` | met |
 | Top routing | no overflow, no violation | global: 0 overflow, 8.56% of the tracks; detailed: 0 violations, 455,378 um, 34 minutes at 12 threads beside another build | `make top-route` | met |
 | Top slew and capacitance after routing | Liberty's and the SDC's limits | 0 pins over at any corner, worst 0.270 ns at SS against 0.32 | `signoff run` (electrical) | met |
 | Top setup and hold | met at SS and FF, both modes, 5% OCV | setup +4.1 ps (SS, `tower_data[95]` into the feeder), hold +1.4 ps (FF, `tower_data[310]` into the feeder); outputs +292.6 ps setup, +32.0 ps hold | `signoff run` on the top (slack) | met |
