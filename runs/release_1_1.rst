@@ -270,8 +270,16 @@ The release build
   ``make check-flat``: FF hold +2.2 ps (``scan_in[35]`` into tile 0), PASS.
 - ``signoff run signoff/tau_tile.toml --release -j 3`` (own ``--out``),
   from 08:26 beside the top's layout: ``SIGNOFF PASS tau_tile: 28
-  passed``. The top's release run started at 10:28, after this record's
-  figures were taken; its verdict is not in this commit.
+  passed``. The top's release run, ``signoff run signoff/tau_top.toml
+  --release -j 8`` (own ``--out``) at 86eba8b, 10:28 to 10:55, read
+  ``SIGNOFF FAIL tau_top``: 29 passed, failed ``levels`` ("no run of its
+  own has judged this GDS" for tau_tile) and, through it, ``record``
+  (power 39.131 mW against 125.1, the tiles' power not taken). The tile's
+  GDS had been written again by ``make pictures`` at 09:14 (see below),
+  after the tile's sign-off runs had judged the earlier file; its
+  databases and views are equal by MD5, but the file is not the one judged.
+  The remedy, not run here for lack of time, is the tile's sign-off again
+  on the current GDS and then the top's release run.
 - At 09:10, ``make pictures`` in the same clone, during the top's
   sign-off, found the tile's final stage out of date (the ECO script is one
   of its inputs) and reran the tile's and the top's final stages and GDS.

@@ -51,8 +51,11 @@ hold +2.2 ps). The top's sign-off read setup +19.7 ps at SS and hold
 125.10 mW (build B: 4,187.7 um2 and 125.12 mW), both within the goals of
 `signoff/tau_top.toml`. The committed top views equal the ones this build
 wrote, byte for byte. `signoff run --release` on the tile read SIGNOFF
-PASS tau_tile (28 checks); the top's release run was started after this
-build and is reported in the run record. During the top's sign-off,
+PASS tau_tile (28 checks). The top's release run read SIGNOFF FAIL
+tau_top (29 passed; `levels` and `record` failed), because the tile's GDS
+had been written again after its sign-off (below), so no tile run had
+judged the file in the folder; that is open until the tile's sign-off and
+the top's release run are run again on this build. During the top's sign-off,
 `make pictures` in the same clone reran the tile's and the top's final
 stages, since the ECO script is an input of both; every database came out
 equal by MD5 (the tile's ECO made no swap) and sign-off passed.
