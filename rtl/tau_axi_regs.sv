@@ -103,10 +103,18 @@ module tau_axi_regs
   assign read_known = araddr_q[1:0] == 2'b00 && araddr_q[AXI_ADDR_BITS-1:6] == '0 && read_register <= 4'(REG_COMMIT);
 
   // Accept a write once both channels are valid and the last response is taken
+  // The transfer itself needs both valids at the ready edge, since a master drops them
+  // without a handshake when the AXI reset asserts.
   logic write_ready_q;
   logic write_accept;
+  logic write_core;
+  logic write_done;
 
-  assign write_accept = write_ready_q;
+  assign write_accept = write_ready_q && s_axi_awvalid && s_axi_wvalid;
+
+  // Refuse writes to the core's registers while the core reset is active
+  assign write_core = write_register == 4'(REG_ERROR) || write_register == 4'(REG_COMMIT);
+  assign write_done = write_known && !(write_core && !rst_n);
 
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
@@ -117,7 +125,7 @@ module tau_axi_regs
       write_ready_q <= !write_ready_q && awvalid_q && wvalid_q && !s_axi_bvalid;
       s_axi_bvalid <= write_accept || (s_axi_bvalid && !s_axi_bready);
       if (write_accept) begin
-        s_axi_bresp <= write_known ? RESP_OKAY : RESP_SLVERR;
+        s_axi_bresp <= write_done ? RESP_OKAY : RESP_SLVERR;
       end
     end
   end
@@ -142,7 +150,7 @@ module tau_axi_regs
       byte_mask[8*b +: 8] = {8{wstrb_q[b]}};
     end
     for (int r = 0; r <= REG_COMMIT; r++) begin
-      write_hit[r] = write_accept && write_known && write_register == 4'(r);
+      write_hit[r] = write_accept && write_done && write_register == 4'(r);
     end
   end
 
@@ -254,7 +262,7 @@ module tau_axi_regs
   logic                     read_accept;
   logic [AXI_DATA_BITS-1:0] read_value;
 
-  assign read_accept = read_ready_q;
+  assign read_accept = read_ready_q && s_axi_arvalid;
 
   always_comb begin
     read_value = '0;

@@ -19,9 +19,9 @@ module tau_event_buffer
   input  logic                      close_parity,
   input  logic [ROW_INDEX_BITS-1:0] close_rows,
 
-  // offsets written to the tiles
-  input  logic                      offset_valid,
-  input  logic                      offset_parity,
+  // density selected by the median
+  input  logic                      density_valid,
+  input  logic                      density_parity,
 
   // readout
   output logic                      readout_start,
@@ -112,7 +112,7 @@ module tau_event_buffer
   // Track each half of the buffer
   logic [1:0]                pending_q;
   logic [1:0]                closed_q;
-  logic [1:0]                offset_ready_q;
+  logic [1:0]                density_ready_q;
   logic [ROW_INDEX_BITS-1:0] written_q [2];
   logic [ROW_INDEX_BITS-1:0] final_rows_q [2];
   logic                      write_issue;
@@ -149,17 +149,19 @@ module tau_event_buffer
     end
   end
 
-  // Hold the first seed row until the event's offsets have reached the tiles
+  // Hold the first seed row until the event's density is selected
+  // The offsets reach the tiles' pins 2 cycles after the density and the ninth row 3 cycles
+  // after its read, so the offsets arrive at least 2 cycles ahead of that row.
   assign in_sram = phi < written_q[current_parity];
   assign zero_row = closed_q[current_parity] && phi >= final_rows_q[current_parity];
-  assign offsets_ready = current_index < ROW_INDEX_BITS'(SEED_INDEX) || offset_ready_q[current_parity];
+  assign offsets_ready = current_index < ROW_INDEX_BITS'(SEED_INDEX) || density_ready_q[current_parity];
   assign issue = !write_slot_q && (active_q || start) && !gap_q && offsets_ready && (in_sram || zero_row);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_q <= 2'b00;
       closed_q <= 2'b00;
-      offset_ready_q <= 2'b00;
+      density_ready_q <= 2'b00;
       written_q[0] <= '0;
       written_q[1] <= '0;
       active_q <= 1'b0;
@@ -177,8 +179,8 @@ module tau_event_buffer
         closed_q[close_parity] <= 1'b1;
       end
 
-      if (offset_valid) begin
-        offset_ready_q[offset_parity] <= 1'b1;
+      if (density_valid) begin
+        density_ready_q[density_parity] <= 1'b1;
       end
 
       if (start) begin
@@ -190,7 +192,7 @@ module tau_event_buffer
       if (event_opened) begin
         pending_q[open_parity] <= 1'b1;
         closed_q[open_parity] <= 1'b0;
-        offset_ready_q[open_parity] <= 1'b0;
+        density_ready_q[open_parity] <= 1'b0;
         written_q[open_parity] <= '0;
       end
 

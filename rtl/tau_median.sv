@@ -15,6 +15,7 @@ module tau_median
 
   // density of the finished event
   output logic                                 density_valid,
+  output logic                                 density_parity,
   output logic [DENSITY_BITS-1:0]              density,
 
   // pileup offsets to the tiles
@@ -31,12 +32,19 @@ module tau_median
   logic [1:0]              bank_full_q;
   logic [1:0]              bank_last_q;
   logic [1:0]              bank_parity_q;
+  logic [1:0]              bank_zero_q;
   logic                    write_bank_q;
   logic                    read_bank_q;
   logic [POP_BITS-1:0]     pop_count_q;
   logic                    pop;
+  logic                    band_end;
 
+  // Take an all-zero band as one insertion
+  // A zero never changes the array, which starts each event at zero, so the band's other
+  // seven pops would only delay the median (the flush band of a short event that ended on a
+  // whole band is all zero).
   assign pop = bank_full_q[read_bank_q];
+  assign band_end = pop_count_q == POP_BITS'(BAND_REGIONS - 1) || bank_zero_q[read_bank_q];
 
   for (genvar k = 0; k < 2; k++) begin : g_bank
     logic [DENSITY_BITS-1:0] entry_q [BAND_REGIONS];
@@ -80,8 +88,8 @@ module tau_median
       end
 
       if (pop) begin
-        pop_count_q <= pop_count_q + 1'b1;
-        if (pop_count_q == POP_BITS'(BAND_REGIONS - 1)) begin
+        pop_count_q <= band_end ? '0 : pop_count_q + 1'b1;
+        if (band_end) begin
           bank_full_q[read_bank_q] <= 1'b0;
           read_bank_q <= !read_bank_q;
         end
@@ -93,6 +101,7 @@ module tau_median
     if (band_valid) begin
       bank_last_q[write_bank_q] <= band_last;
       bank_parity_q[write_bank_q] <= band_parity;
+      bank_zero_q[write_bank_q] <= band_sums == '0;
     end
   end
 
@@ -150,7 +159,7 @@ module tau_median
   always_ff @(posedge clk) begin
     select_q <= select_next;
     value_q <= next_value;
-    insert_last_q <= bank_last_q[read_bank_q] && (pop_count_q == POP_BITS'(BAND_REGIONS - 1));
+    insert_last_q <= bank_last_q[read_bank_q] && band_end;
     insert_parity_q <= bank_parity_q[read_bank_q];
   end
 
@@ -188,6 +197,7 @@ module tau_median
   end
 
   assign density_valid = clear;
+  assign density_parity = insert_parity_q;
   assign density = array_next[MEDIAN_RANK];
 
   // Form the offsets as two partial products, then round up

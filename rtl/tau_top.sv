@@ -110,24 +110,26 @@ module tau_top
 
   // Select the density and form the offsets
   logic                           density_valid;
+  logic                           density_parity;
   logic [DENSITY_BITS-1:0]        density;
   logic                           offset_valid;
   logic                           offset_parity;
   logic [OFFSETS*OFFSET_BITS-1:0] offset_data;
 
   tau_median u_median (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .scan_enable  (scan_enable),
-    .band_valid   (band_valid),
-    .band_last    (band_last),
-    .band_parity  (band_parity),
-    .band_sums    (band_sums),
-    .density_valid(density_valid),
-    .density      (density),
-    .offset_valid (offset_valid),
-    .offset_parity(offset_parity),
-    .offset_data  (offset_data)
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .scan_enable   (scan_enable),
+    .band_valid    (band_valid),
+    .band_last     (band_last),
+    .band_parity   (band_parity),
+    .band_sums     (band_sums),
+    .density_valid (density_valid),
+    .density_parity(density_parity),
+    .density       (density),
+    .offset_valid  (offset_valid),
+    .offset_parity (offset_parity),
+    .offset_data   (offset_data)
   );
 
   // Store and read out the rows
@@ -152,8 +154,8 @@ module tau_top
     .event_closed     (event_closed),
     .close_parity     (close_parity),
     .close_rows       (close_rows),
-    .offset_valid     (offset_valid),
-    .offset_parity    (offset_parity),
+    .density_valid    (density_valid),
+    .density_parity   (density_parity),
     .readout_start    (readout_start),
     .readout_parity   (readout_parity),
     .readout_busy     (readout_busy),

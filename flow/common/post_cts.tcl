@@ -7,8 +7,9 @@ read_sdc $::env(TAU_SDC)
 catch {unset_case_analysis [get_ports scan_enable]}
 
 # drop the setup check of scan_enable in the flow only
-# Sign-off holds scan_enable constant in the functional mode and times its setup at the
-# 10 ns shift period, so its setup at the core period would only cost repair effort.
+# Sign-off holds scan_enable constant in both modes and times none of its paths, so its
+# setup at the core period would only cost repair effort. The tester allows it a settle
+# time instead (integration notes, section Scan).
 set_false_path -setup -from [get_ports scan_enable]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

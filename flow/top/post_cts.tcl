@@ -22,9 +22,10 @@ source $::env(TOP_FLOW)/scan_reorder.tcl
 source $::env(TOP_FLOW)/hold_cells.tcl
 
 # repair timing with the tree in place
-# The flow times scan_enable for hold only. The functional mode holds it constant and
-# the shift mode times its setup at the 10 ns shift period, so its setup at the core
-# period would only cost repair effort on every scan flop's SE pin.
+# The flow times scan_enable for hold only. Sign-off holds it constant in both modes and
+# times none of its paths, so its setup at the core period would only cost repair effort
+# on every scan flop's SE pin. The tester allows it a settle time instead (integration
+# notes, section Scan).
 read_sdc $::env(TAU_SDC)
 catch {unset_case_analysis [get_ports scan_enable]}
 set_false_path -setup -from [get_ports scan_enable]
