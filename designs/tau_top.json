@@ -44,7 +44,10 @@
       "+test=axi_reset",
       "+test=config",
       "+test=early",
-      "+test=commit"
+      "+test=commit",
+      "+test=short_latency",
+      "+test=core_reset_commit",
+      "+test=axi_withdraw"
     ]
   },
   "spec": "doc/specification.rst",
