@@ -34,9 +34,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=pileup",
-      "+test=ties",
-      "+test=edges",
+      "+test=grids",
       "+test=malformed",
       "+test=axi_ready",
       "+test=axi_stall",
@@ -45,7 +43,6 @@
       "+test=config",
       "+test=early",
       "+test=commit",
-      "+test=short_latency",
       "+test=core_reset_commit",
       "+test=axi_withdraw"
     ]

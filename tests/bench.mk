@@ -1,8 +1,9 @@
 # Top-level testbench
 
 BENCH_LANES ?= 2
+# Sign-off's bench takes at most twelve runs, so it runs pileup, ties and edges as one, grids.
 BENCH_TESTS := workload pileup ties edges malformed axi_ready axi_stall core_reset axi_reset config early commit \
-  short_latency core_reset_commit axi_withdraw
+  short_latency core_reset_commit axi_withdraw grids
 BENCH_PERIOD_NS := 0.891
 BENCH_THREADS := 4
 # the kit has no Verilog of its clock gate cell, so the bench brings one

@@ -744,6 +744,20 @@ def edges_run(rng):
     return run
 
 
+def grids_run(rng):
+    """The pileup, ties and edges runs back to back, so that sign-off's bench runs them as one."""
+    run = Run("grids", rng)
+    for name in ("pileup", "ties", "edges"):
+        part = RUNS[name](random.Random(f"tau-{name}"))
+        require(not part.writes, f"{name} plans register writes, which grids cannot merge")
+        for event in part.events:
+            merged = dict(event)
+            merged["cfg_a"] = run.config(**vars(part.configs[event["cfg_a"]]))
+            merged["cfg_b"] = run.config(**vars(part.configs[event["cfg_b"]]))
+            run.events.append(merged)
+    return run
+
+
 def malformed_run(rng):
     run = Run("malformed", rng)
 
@@ -1088,6 +1102,7 @@ RUNS = {
     "core_reset": core_reset_run, "axi_reset": axi_reset_run, "config": config_run,
     "early": early_run, "commit": commit_run, "short_latency": short_latency_run,
     "core_reset_commit": core_reset_commit_run, "axi_withdraw": axi_withdraw_run,
+    "grids": grids_run,
 }
 
 
