@@ -34,9 +34,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=pileup",
-      "+test=ties",
-      "+test=edges",
+      "+test=grids",
       "+test=malformed",
       "+test=axi_ready",
       "+test=axi_stall",
@@ -44,7 +42,9 @@
       "+test=axi_reset",
       "+test=config",
       "+test=early",
-      "+test=commit"
+      "+test=commit",
+      "+test=core_reset_commit",
+      "+test=axi_withdraw"
     ]
   },
   "spec": "doc/specification.rst",
