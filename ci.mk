@@ -22,10 +22,17 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Model, then sign-off's function checks at both levels
+# Model, bench, then sign-off's function checks at both levels
+# The project's bench runs every test at 2 lanes, and at 4 lanes all but early, whose cases
+# the model writes for 2 lanes (a known miss in the README).
+CI_BENCH_4_TESTS := $(filter-out early,$(BENCH_TESTS))
 ci-function:
 	@echo "ci: model test"
 	$(MAKE) --no-print-directory model-test
+	@echo "ci: bench at 2 lanes"
+	$(MAKE) --no-print-directory bench
+	@echo "ci: bench at 4 lanes"
+	$(MAKE) --no-print-directory bench BENCH_LANES=4 BENCH_TESTS="$(CI_BENCH_4_TESTS)"
 	@echo "ci: lock, design, bench, coverage and mutants of the top"
 	signoff run signoff/tau_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_function -j $(CI_CORES)
 	@echo "ci: lock, design, bench, coverage and mutants of the tile"

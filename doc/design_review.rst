@@ -65,7 +65,7 @@ Findings
        pair of events then ended 232 cycles after its last beat, against 224.
      - Merge unit at the south edge with a hop of two registers. A readout
        starts once row 68 is written and leaves empty the read slots whose row
-       is not yet written. The 4-lane latency table totals 217 (Vavau-TAU
+       is not yet written. The 4-lane latency table totals 215 (Vavau-TAU
        specification, section Throughput and latency).
      - ``+test=workload`` built with 4 lanes, the alternative: slow-then-fast
        events with every tile holding 12 candidates, ``FIGURE
@@ -339,8 +339,9 @@ each row names.
    * - R4
      - closed
      - ``+test=workload`` measures 367 cycles against 384 at 2 lanes
-       (sign-off goals, third full pass), and 217 against 224 in the 4-lane
-       build (Vavau-TAU specification, section Figures). The
+       (sign-off goals, third full pass), and 215 against 224 in the 4-lane
+       build (Vavau-TAU specification, section Figures), 222 after a short
+       event (``+test=short_latency``). The
        ``chain_registers`` check of ``make tile-check`` passes in CI.
    * - R5
      - open

@@ -141,7 +141,9 @@ The block is built with two seed lanes per tile (``LANES`` in ``tau_pkg``).
 The first beats of two consecutive events are at least 336 cycles apart,
 and every beat of an event arrives within 168 cycles of the event's first
 beat. Within this contract no event is lost and every event's last
-candidate word leaves at most 384 cycles after its last beat. One block
+candidate word leaves at most 384 cycles after its last beat. For a short
+event (see Malformed events), the bound counts from the edge at which it is
+closed. One block
 therefore takes every twelfth bunch crossing, and a trigger runs twelve of
 them in round robin.
 
@@ -240,8 +242,10 @@ AXI4-Lite registers
 Addresses are byte addresses. Every register is 32 bits wide; unused bits
 read as 0 and ignore writes. Writes honour ``s_axi_wstrb`` byte by byte. An
 address that is not in the table, or whose bits 1:0 are not zero, returns
-``SLVERR``; such a write changes nothing and such a read returns 0. Every
-other access returns ``OKAY``.
+``SLVERR``; such a write changes nothing and such a read returns 0. A write to
+``COMMIT`` or ``ERROR`` while the core reset is active also returns
+``SLVERR`` and changes nothing (see Resets). Every other access returns
+``OKAY``.
 
 .. list-table::
    :header-rows: 1
@@ -315,11 +319,24 @@ other access returns ``OKAY``.
 domain and are reset by ``axi_rst_n``. ``STATUS``, ``ERROR``, ``EVENT_COUNT``
 and ``LAST_DENSITY`` are in the ``clk`` domain and are reset by ``rst_n``.
 
+``READOUT_BUSY`` is 1 from the start of a readout until its last row is read
+from the event buffer. ``STATUS``, ``ERROR`` and ``EVENT_COUNT`` show a beat
+or a close at most 3 cycles after the edge that samples it, and
+``LAST_DENSITY`` shows an event's density at most 20 cycles after its T.
+
 The slave accepts one write and one read at a time. A write address and its
-data are accepted together, in the cycle in which both ``s_axi_awvalid`` and
-``s_axi_wvalid`` are high and the previous write response has been taken.
-A read is accepted once the previous read data has been taken.
+data are accepted together, at an edge at which ``s_axi_awvalid``,
+``s_axi_wvalid`` and their ready signals are all high, once the previous
+write response has been taken. A read is accepted at an edge at which
+``s_axi_arvalid`` and ``s_axi_arready`` are high, once the previous read data
+has been taken. A request that the master withdraws without a handshake, as
+it must when ``axi_rst_n`` asserts, is not carried out and gets no response.
 ``s_axi_bvalid`` and ``s_axi_rvalid`` stay high until their handshake.
+
+Every write that is answered ``OKAY`` takes effect before its response can
+be taken, so a read accepted after the response returns the new value. A
+read returns the register's value at the edge at which the read is
+accepted.
 
 ``SEED_THRESHOLD``, ``CONE_THRESHOLD_1``, ``CONE_THRESHOLD_2`` and
 ``ISO_FRACTION`` are staging registers. A write or read reaches the staged
@@ -329,15 +346,17 @@ copies all four staged values to the active set at once, before its write
 response is sent. Any other write to ``COMMIT`` changes nothing and returns
 ``OKAY``. The active set is in the ``clk`` domain, cannot be read, and is
 reset by ``rst_n`` to the reset values of the staged registers.
-``CONTROL.ENABLE`` is not staged and acts at once.
+``CONTROL.ENABLE`` is not staged and acts on every ``tower_start`` sampled
+after the edge at which the write is accepted.
 
 Each event uses the active set as it is when its readout starts, so it sees
 either the whole old or the whole new committed configuration, whatever the
 order of the register writes. A readout starts once the event's phi row 68
-has been written to the event buffer and the previous readout has ended: at
-full rate about 4 cycles before the event's last beat, and within the
-throughput contract at most 15 cycles after it. For a short event it starts
-after the event is closed.
+has been written to the event buffer, or a short event that never wrote it
+has closed, and the previous readout has ended: at full rate about 4 cycles
+before the event's last beat, and within the throughput contract at most 15
+cycles after it, or 19 at four lanes when its first beat comes at the
+time-out edge of a short event.
 
 Resets
 ------
@@ -362,8 +381,10 @@ an edge, count from the next edge.
      - 3 after ``rst_n`` rises
      - Tower beats are ignored, ``cand_valid`` and ``cand_last`` are 0, the
        ``clk``-domain registers read their reset values and the active
-       configuration holds its reset values. An event that was open or
-       being read out is lost.
+       configuration holds its reset values. Writes to ``COMMIT`` and
+       ``ERROR`` are answered ``SLVERR`` and change nothing. Every event
+       whose twelfth word has not left is lost, and a stream in progress
+       stops.
    * - ``axi_rst_n`` low
      - 3 (on ``axi_clk``)
      - 3 after ``axi_rst_n`` rises
@@ -379,7 +400,12 @@ the cycle after edge 2 has its request accepted at edge 4 or later.
 Each reset acts on its own domain only. A core reset leaves the AXI
 registers as they are but returns the active configuration to its reset
 values, so after a core reset you must write ``COMMIT`` again to use the
-staged values. An AXI reset leaves events in flight and the active
+staged values. The slave refuses a write to ``COMMIT`` or ``ERROR`` at every
+``axi_clk`` edge that falls on ``clk`` edge 3 after ``rst_n`` falls or later,
+up to ``clk`` edge 2 after ``rst_n`` rises. A ``COMMIT`` answered ``OKAY``
+at edge 3 after the rise or later is in force. One accepted at edge 1 or 2
+after the fall, before the reset acts, is answered ``OKAY`` and then undone
+by the reset, like every earlier commit. An AXI reset leaves events in flight and the active
 configuration alone, so events keep the last committed configuration until
 the next ``COMMIT``.
 

@@ -61,8 +61,10 @@ Density and pileup offsets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The median selector (``u_median``) inserts the region sums of the current
-event into an array kept in ascending order, one value a cycle. After the
-ninth band it reads entry 35 of the 72 (counted from 0), the lower median.
+event into an array kept in ascending order, one value a cycle. The array
+starts each event at zero and a zero never changes it, so a band whose eight
+sums are all zero takes a single insertion. After the last band it reads
+entry 35 of the 72 (counted from 0), the lower median.
 The pileup density per tower is this sum divided by 64. With 6 fractional
 bits, the density code ``D`` is therefore the median region sum itself, 16
 bits wide. ``LAST_DENSITY`` reports it.
@@ -340,7 +342,8 @@ per event.
 
 Latency is counted as the testbench counts it, from the clock edge at which
 the feeder samples an event's last beat (T) to the edge at which the receiver
-samples the event's last candidate word on ``cand_*``. Row 68 is complete
+samples the event's last candidate word on ``cand_*``. For a short event, T is
+the edge at which it is closed. Row 68 is complete
 when beat 137 is sampled, and its read is issued 1 or 2 cycles later,
 depending on the slot parity. At full rate beat 137 comes 6 cycles before T,
 so a readout starts about 4 cycles before T.
@@ -388,31 +391,44 @@ margin.
 With 4 lanes a row step is 2 cycles, and the readout can catch up with the
 rows of a slow event. Row 71 of the slow event N-1 is read at most 2 cycles
 after its T, and the ninth row of the readout (phi row 4) waits for the
-event's offsets (see Median timing), so it is read at most 14 cycles after
-T. Readout N-1 then issues its last read at 167 + 14 + 71 x 2 = 323, and
-readout N starts at 325, 14 cycles after its T of 168 + 143 = 311.
+event's density (see Median timing), so it is read at most 12 cycles after
+T. Readout N-1 then issues its last read at 167 + 12 + 71 x 2 = 321, and
+readout N starts at 323, 12 cycles after its T of 168 + 143 = 311.
 
 ============================================================ ====== =====
 Step (4 lanes, worst case)                                   Cycles Total
 ============================================================ ====== =====
-First read of readout N after T                              14     14
-79 more reads, one per row step (79 x 2)                     158    172
-SRAM address and read, row register, tile input register     4      176
-Window shift with slot 0, then slot 1                        2      178
-8 lane stages                                                8      186
-Return register, then list insertion and hand-over           2      188
-Merge unit loads the list, tile 0 sends its first word       2      190
-Seven more hops of 2 cycles, to tile 7                       14     204
-11 more words                                                11     215
-Output register, then the receiver's sampling edge           2      217
+First read of readout N after T                              12     12
+79 more reads, one per row step (79 x 2)                     158    170
+SRAM address and read, row register, tile input register     4      174
+Window shift with slot 0, then slot 1                        2      176
+8 lane stages                                                8      184
+Return register, then list insertion and hand-over           2      186
+Merge unit loads the list, tile 0 sends its first word       2      188
+Seven more hops of 2 cycles, to tile 7                       14     202
+11 more words                                                11     213
+Output register, then the receiver's sampling edge           2      215
 ============================================================ ====== =====
 
-The total is 217 against 224. At full rate the ninth row is also read at
-most 14 cycles after T, which gives at most 14 + 142 + 45 = 201 cycles.
+The total is 215 against 224. At full rate the ninth row is also read at
+most 12 cycles after T, which gives at most 12 + 142 + 45 = 199 cycles.
+
 With 4 lanes the next event's ``tower_start`` can come at the same edge as
-the time-out of a short event, and the run ``+test=malformed`` of a 4-lane
-build measures 222 cycles for the event after a short one, a margin of 2
-cycles.
+the time-out of a short event, and that case is the worst. Let the short
+event N-1 have its first beat at cycle 0. It is closed at 168, and its
+readout issues its first read at 170 at the latest and its ninth row 16
+cycles later, at 186. The event's density is ready by then: a partial band
+with beats in it follows a complete band that reached the median by the
+close, so the 16 insertions end by 184, and a partial band without beats is
+all zero and takes one insertion. Readout N-1 issues its last read at
+170 + 79 x 2 = 328 and readout N its first at 330, 19 cycles after the T of
+event N (168 + 143 = 311), which gives 19 + 203 = 222 cycles. The run
+``+test=short_latency`` of a 4-lane build sweeps the short event's length
+over 16k - 1 to 16k + 2 beats for k = 1 to 8, puts its last beat at cycle
+167 or 166, on both slot phases, and measures at most 222 cycles, first for
+a short event of 15 beats whose last beat comes at cycle 167 with its first
+beat on an odd edge. The run ``+test=malformed`` measures 222 as well,
+a margin of 2 cycles.
 
 Median timing
 ~~~~~~~~~~~~~
@@ -427,11 +443,14 @@ ninth row of the event, so the Vavau-TAU interface, section Configuration
 and offsets, asks for them at the tile's pins at most 2 cycles after that
 row. To keep the rule in every case, including a short event whose partial
 band reaches the median late, the readout does not read the ninth row (phi
-row 4) before the cycle after the event's offsets were written. Row 71 cannot
-be read before T + 1, so at 2 lanes the ninth row is read 5 row steps later,
-at T + 21 or after, and the hold never delays a complete event. With 4 lanes
-the ninth row could otherwise be read at T + 11, and the hold costs up to 2
-cycles.
+row 4) before the cycle after the event's density is selected. The offsets
+follow the density by 2 cycles, and a row reaches the tiles' pins 3 cycles
+after its read, so the offsets are at the pins at least 2 cycles before the
+ninth row. Row 71 cannot be read before T + 1, so at 2 lanes the ninth row is
+read 5 row steps later, at T + 21 or after. With 4 lanes it could otherwise
+be read at T + 11, and the density is selected at T + 10, so the hold never
+delays a complete event at either lane count. The testbench checks the rule
+at every tile's pins in each RTL run.
 
 Figures
 ~~~~~~~
@@ -449,7 +468,7 @@ Figure                          Meaning                                  Limit M
 =============================== ======================================== ===== ========
 
 With 4 lanes the limits are 224 and 168, and the workload run of a 4-lane
-build measures 217 and 168. The locked sign-off goals of 224 and 168 cycles
+build measures 215 and 168. The locked sign-off goals of 224 and 168 cycles
 are these 4-lane figures and stand open while the block is built with 2
 lanes.
 
@@ -1286,8 +1305,9 @@ Timing margins
 Margin                         Derivation
 ============================== ================================================
 Latency, 2 lanes               384 - 374 = 10 cycles, after a short event
-Latency, 4 lanes               224 - 222 = 2 cycles, after a short event
-                               (measured)
+Latency, 4 lanes               224 - 222 = 2 cycles, after a short event of
+                               15 beats that ends at its time-out
+                               (``+test=short_latency``)
 Readout per event, 2 lanes     336 - 320 = 16 cycles
 Readout per event, 4 lanes     168 - 160 = 8 cycles
 SRAM read path (estimate)      891 - 27 - 240 = 624 ps for the wire to the row

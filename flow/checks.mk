@@ -52,7 +52,7 @@ CHECK_SRAM_LIB ?= $(CHECK_LIB_DIR)/fakeram_256x128.lib
 CHECK_TILE_VIEWS ?= build/tile/views
 CHECK_RC_TCL ?= $(FLOW_HOME)/platforms/asap7/setRC.tcl
 
-.PHONY: checks check-utilization check-slvt check-slices check-scan check-clocks check-hold check-flat
+.PHONY: checks check-utilization check-slvt check-slices check-scan check-clocks check-hold check-flat check-scan-enable
 
 # Every check runs, and the target fails if any of them failed.
 CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
@@ -60,7 +60,7 @@ CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 # checks-layout reads the flow's databases only; checks-timing reads the netlists and
 # parasitics that sign-off writes, so make signoff runs it after the top's sign-off.
 CHECKS_LAYOUT := utilization slvt slices scan hold
-CHECKS_TIMING := clocks flat
+CHECKS_TIMING := clocks flat scan-enable
 define run_checks
 	@failed=""; \
 	for check in $(1); do \
@@ -149,6 +149,21 @@ check-flat:
 	@mkdir -p $(CHECKS_OUT); status=0; \
 	$(call flat_corner,SS,slow); \
 	$(call flat_corner,FF,fast); \
+	exit $$status
+
+# settle time of scan_enable on the flat netlist, at each corner, against the integration notes
+# Sign-off times no path of scan_enable, since both modes hold it constant.
+CHECK_SETTLE_LIMIT_NS ?= 2.0
+CHECK_SHIFT_PERIOD_NS ?= 10.0
+settle_session = SETTLE_CORNER=$(1) SETTLE_LIBS="$(call check_libs,$(1)) $(CHECK_SRAM_LIB)" SETTLE_TOP=tau_top \
+  SETTLE_NETLISTS="$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST)" SETTLE_TOP_SPEF=$(CHECK_TOP_SPEF_$(1)) \
+  SETTLE_TILE_SPEF=$(CHECK_TILE_SPEF_$(1)) SETTLE_LIMIT_NS=$(CHECK_SETTLE_LIMIT_NS) \
+  SETTLE_PERIOD_NS=$(CHECK_SHIFT_PERIOD_NS) SETTLE_REPORT=$(CHECKS_OUT)/scan_enable_$(1).txt \
+  $(CHECK_STA) scripts/scan_enable_settle.tcl > $(CHECKS_OUT)/scan_enable_$(1).log 2>&1
+check-scan-enable:
+	@mkdir -p $(CHECKS_OUT); status=0; \
+	$(call settle_session,SS) || status=1; grep '^settle:' $(CHECKS_OUT)/scan_enable_SS.log; \
+	$(call settle_session,FF) || status=1; grep '^settle:' $(CHECKS_OUT)/scan_enable_FF.log; \
 	exit $$status
 
 # damaged SDC copies
