@@ -242,7 +242,13 @@ them to an active set in the ``clk`` domain. The commit is registered once in
 the ``axi_clk`` domain, and its pulse, one ``axi_clk`` cycle long, loads the
 active set on two ``clk`` edges with the same values, both before the write
 response can be taken. The active set sits behind its own clock gate
-(``u_gate_active``) and is reset by ``rst_n``. Shadow registers in the
+(``u_gate_active``) and is reset by ``rst_n``. The slave reads the core
+reset at each ``axi_clk`` edge and answers a write to ``COMMIT`` or ``ERROR``
+with ``SLVERR``, changing nothing, while it is active, since the active set
+and ``ERROR`` would be held in reset. A write or read is carried out at the
+edge at which its ready is high only if its valid signals are high at that
+edge too, so a request that the master withdraws at an AXI reset is dropped.
+Shadow registers in the
 ``clk`` domain load all four fields from the active set in the cycle a
 readout starts, and the top writes them to the tiles' set of that event's
 parity with the first row. A commit and a readout start at the same edge

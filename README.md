@@ -183,6 +183,17 @@ Known weaknesses
   sampled mutants differ between runs, so the figures move by a few points.
 - In the 4-lane build, `+test=early` fails on candidate words, because its
   cases come from the reference model set to 2 lanes.
+- Sign-off does not time `scan_enable`. Both modes hold it constant by case
+  analysis and the flow times only its hold, so the requirement of setup and
+  hold in every mode is not met for that net. `make check-scan-enable` times
+  it instead on the flat netlist as a plain input at the 10 ns shift period,
+  and the integration notes, section Scan, give the window in which the
+  tester must switch it.
+- The offset timing assertion at the tiles' pins runs in `make bench` only,
+  since sign-off's bench may not probe inside the design. Sign-off's bench
+  runs `pileup`, `ties` and `edges` as one run, `grids`, to stay within its
+  twelve runs, and does not run `short_latency`, which can fail only in the
+  4-lane build; `make bench` runs all of them.
 - The top's Liberty views have no OCV derate or clock uncertainty, one
   clock-to-output arc serves early and late timing (hold at the outputs
   reads up to 20 ps optimistic), and their `min_clock_tree_path` exceeds
