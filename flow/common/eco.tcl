@@ -486,6 +486,102 @@ foreach entry $candidates {
 }
 puts [format "eco: %d clock leaf drivers swapped for hold, shortfall below the target now %.1f ps" $leaf_moves $shortfall]
 
+# move the capture clock of a hold path further up its local tree
+# In the build after the RTL repairs two paths stayed below 0 with the capture leaf driver
+# already of the fastest flavor: scan_in[3] into the event buffer's tail registers and
+# tower_data[244] into the feeder. The cells of the local tree above that leaf driver,
+# up to six levels of tree buffers, clock gates, branch and chain buffers but never a
+# trunk, spine or tap cell, are made faster one at a time, each kept only on the terms
+# of the step above.
+proc eco_clock_parent {inst} {
+  set master [[$inst getMaster] getName]
+  set pin [expr {[regexp {^ICG} $master] ? "CLK" : "A"}]
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return ""
+  }
+  foreach term [[$iterm getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+      set name [$driver getName]
+      if {[regexp {^(clkbuf_|clk_chain_|clk_branch)} $name] || [regexp {^ICG} [[$driver getMaster] getName]]} {
+        return $driver
+      }
+      return ""
+    }
+  }
+  return ""
+}
+set candidates {}
+foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_target] {
+  if {[catch {eco_leaf_driver [get_property $path endpoint]} node]} {
+    set node ""
+  }
+  for {set level 0} {$level < 6 && $node ne ""} {incr level} {
+    set node [eco_clock_parent $node]
+    if {$node ne ""} {
+      lappend candidates $node
+    }
+  }
+}
+set tree_moves 0
+foreach inst $candidates {
+  if {[lsearch -exact $tried [$inst getName]] >= 0} continue
+  lappend tried [$inst getName]
+  set master [$inst getMaster]
+  set earlier [expr {[dict exists $::eco_swaps [$inst getName]] ? [dict get $::eco_swaps [$inst getName]] : ""}]
+  if {![eco_swap $inst $faster]} continue
+  set next [eco_hold_shortfall $hold_target]
+  if {$next < $shortfall - 0.05 && [sta::worst_slack_cmd max] >= min(0.0, $setup_before)} {
+    set shortfall $next
+    incr tree_moves
+    puts [format "eco: clock tree cell %s to %s, shortfall %.1f ps" [$inst getName] [[$inst getMaster] getName] $shortfall]
+  } else {
+    $inst swapMaster $master
+    if {$earlier eq ""} {
+      dict unset ::eco_swaps [$inst getName]
+    } else {
+      dict set ::eco_swaps [$inst getName] $earlier
+    }
+  }
+}
+puts [format "eco: %d clock tree cells above the leaves swapped for hold, shortfall below the target now %.1f ps" $tree_moves $shortfall]
+
+# try the other flavors of a capture register that still misses
+# A register's flavor sets its hold requirement and the clock to output of the paths
+# that it launches, so both directions are tried, on the terms of the steps above.
+set register_moves 0
+set registers {}
+foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_target] {
+  set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+  if {$cell eq ""} continue
+  set inst [sta::sta_to_db_inst $cell]
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [lsearch -exact $registers $inst] < 0} {
+    lappend registers $inst
+  }
+}
+foreach inst $registers {
+  foreach order [list $faster $slower] {
+    set master [$inst getMaster]
+    set earlier [expr {[dict exists $::eco_swaps [$inst getName]] ? [dict get $::eco_swaps [$inst getName]] : ""}]
+    if {![eco_swap $inst $order]} continue
+    set next [eco_hold_shortfall $hold_target]
+    if {$next < $shortfall - 0.05 && [sta::worst_slack_cmd max] >= min(0.0, $setup_before)} {
+      set shortfall $next
+      incr register_moves
+      puts [format "eco: register %s to %s, shortfall %.1f ps" [$inst getName] [[$inst getMaster] getName] $shortfall]
+      break
+    }
+    $inst swapMaster $master
+    if {$earlier eq ""} {
+      dict unset ::eco_swaps [$inst getName]
+    } else {
+      dict set ::eco_swaps [$inst getName] $earlier
+    }
+  }
+}
+puts [format "eco: %d capture registers swapped for hold, shortfall below the target now %.1f ps" $register_moves $shortfall]
+
 # strengthen the drivers of pins over their slew limit
 # A register may drive the pin too (a long scan hop); its faster flavor also shortens
 # its clock to output, so the swaps are undone if they break hold.
