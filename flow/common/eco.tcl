@@ -582,6 +582,83 @@ foreach inst $registers {
 }
 puts [format "eco: %d capture registers swapped for hold, shortfall below the target now %.1f ps" $register_moves $shortfall]
 
+# recover power on paths with setup to spare
+# The repaired RTL and the hold steps above took the top over its power goal of 125.11 mW
+# (125.18 mW in sign-off's run on 4fc760c). A register's clock pin and a cell's internal
+# power are lower at RVT than at LVT (about 8% for BUFx24 at TT), so registers and data
+# cells of LVT or SLVT whose every pin keeps ECO_RECOVER_SLACK ps of setup (300 unless
+# set) are made one flavor slower, in batches from the most slack down, stopping at the
+# first batch that costs setup or hold. Clock tree cells and clock gates are left alone.
+# The step runs where ECO_RECOVER_POWER is 1, at the top only (flow/top/top.mk).
+proc eco_power {} {
+  sta::redirect_string_begin
+  report_power -corner slow
+  set text [sta::redirect_string_end]
+  foreach line [split $text \n] {
+    if {[regexp {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> internal switching leakage total]} {
+      return [format "internal %.3f mW, leakage %.3f mW" [expr {$internal * 1000.0}] [expr {$leakage * 1000.0}]]
+    }
+  }
+  return "not read"
+}
+if {[env_var_exists_and_non_empty ECO_RECOVER_POWER] && $::env(ECO_RECOVER_POWER) == 1} {
+  set recover_slack [expr {[env_var_exists_and_non_empty ECO_RECOVER_SLACK] ? $::env(ECO_RECOVER_SLACK) : 300.0}]
+  set setup_before_recover [sta::worst_slack_cmd max]
+  set hold_before_recover [sta::worst_slack_cmd min]
+  set power_before [eco_power]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || ![regexp {_(L|SL)$} $name] || [regexp {^(ICG|TAP|FILL|DECAP)} $name]} continue
+    set least ""
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      if {[$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+        set least ""
+        break
+      }
+      if {[$net getSigType] eq "CLOCK"} continue
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} continue
+      set slack [get_property $pin slack_max]
+      if {$least eq "" || $slack < $least} {
+        set least $slack
+      }
+    }
+    if {$least ne "" && $least >= $recover_slack} {
+      lappend candidates [list $inst $least]
+    }
+  }
+  set recovered 0
+  set candidates [lsort -real -decreasing -index 1 $candidates]
+  for {set first 0} {$first < [llength $candidates]} {incr first 200} {
+    set batch {}
+    foreach entry [lrange $candidates $first [expr {$first + 199}]] {
+      set inst [lindex $entry 0]
+      set master [$inst getMaster]
+      if {[eco_swap $inst $slower]} {
+        lappend batch [list $inst $master]
+      }
+    }
+    if {[sta::worst_slack_cmd max] < $setup_before_recover - 0.05 || [sta::worst_slack_cmd min] < $hold_before_recover - 0.05} {
+      foreach entry $batch {
+        lassign $entry inst master
+        $inst swapMaster $master
+        dict unset ::eco_swaps [$inst getName]
+      }
+      puts "eco: a batch of [llength $batch] power swaps undone, it cost setup or hold"
+      break
+    }
+    incr recovered [llength $batch]
+  }
+  puts "eco: $recovered of [llength $candidates] cells made slower for power; at the slow corner, vectorless, $power_before before and [eco_power] after"
+} else {
+  puts "eco: no power recovery here (ECO_RECOVER_POWER is not 1)"
+}
+
 # strengthen the drivers of pins over their slew limit
 # A register may drive the pin too (a long scan hop); its faster flavor also shortens
 # its clock to output, so the swaps are undone if they break hold.

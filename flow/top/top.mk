@@ -109,7 +109,7 @@ $(TOP_ROUTE): $(TOP_GRT)
 # the fill step's result, ahead of the final report.
 $(TOP_FINAL): $(TOP_ROUTE) $(TOP_STAMPS)/top-final.sha1
 	$(TOP_FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc
-	$(TOP_FLOW_MAKE) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TAU_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(TOP_FLOW_MAKE) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TAU_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_RECOVER_POWER=1
 	$(TOP_FLOW_MAKE) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TAU_ROOT)/flow/common/eco_apply.tcl RUN_LOG_NAME_STEM=6_eco_apply || \
 	  (echo "top-final: the ECO's repair failed, see 6_eco_apply.log; the swaps alone are applied"; \
 	  $(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TAU_ROOT)/flow/common/eco_apply.tcl RUN_LOG_NAME_STEM=6_eco_swaps ECO_REPAIR=0)
