@@ -419,17 +419,21 @@ for {set round 1} {$round <= 3} {incr round} {
 # cells and gates of the slowest flavor, one of them into a local tree that the balance
 # had moved later. For each path still below ECO_HOLD_TARGET, the driver of its capture
 # register's clock leaf is made faster, and then that of its launch register's leaf
-# slower, each kept only if the hold shortfall shrinks and setup stays as it was.
+# slower, each kept only if the hold shortfall shrinks and setup stays as it was. A
+# tile's clock pin counts as a leaf: its tap buffer drives the tile's whole tree.
 proc eco_leaf_driver {pin} {
   set cell [get_cells -quiet -of_objects $pin]
   if {$cell eq ""} {
     return ""
   }
   set inst [sta::sta_to_db_inst $cell]
-  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+  if {[[$inst getMaster] getName] eq "tau_tile"} {
+    set clock [$inst findITerm clk]
+  } elseif {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
     return ""
+  } else {
+    set clock [$inst findITerm CLK]
   }
-  set clock [$inst findITerm CLK]
   if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
     return ""
   }
