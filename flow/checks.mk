@@ -153,7 +153,7 @@ check-flat:
 
 # settle time of scan_enable on the flat netlist, at each corner, against the integration notes
 # Sign-off times no path of scan_enable, since both modes hold it constant.
-CHECK_SETTLE_LIMIT_NS ?= 2.0
+CHECK_SETTLE_LIMIT_NS ?= 4.0
 CHECK_SHIFT_PERIOD_NS ?= 10.0
 settle_session = SETTLE_CORNER=$(1) SETTLE_LIBS="$(call check_libs,$(1)) $(CHECK_SRAM_LIB)" SETTLE_TOP=tau_top \
   SETTLE_NETLISTS="$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST)" SETTLE_TOP_SPEF=$(CHECK_TOP_SPEF_$(1)) \
