@@ -9,11 +9,16 @@ mesh uses M7, M8 and M9, and its supply pins are M9 straps that expect
 bump pads directly above them. What the ports do is given in the Vavau-TAU
 interface, and how the block is built in the Vavau-TAU specification.
 
-The macro is signed off: release 1.0 (commit 92b4a3d) was built by
-``make signoff`` from a clean checkout, and both levels read ``SIGNOFF
-PASS`` in their release runs. The views delivered are that build's. The
-figures of that build are collected in one table under Figures of the last
-run, which is renewed after each full run, and its limits under Caveats.
+The views delivered are those of the build of commit fc8f34a, the RTL
+repairs after release 1.1 (run record RTL repairs after release 1.1).
+``make signoff`` of that commit read ``SIGNOFF PASS`` at the tile and
+``SIGNOFF FAIL`` at the top, on the top's own power goal alone (125.14 mW
+against at most 125.11), and of the project's own checks flat timing
+failed by 1.1 ps of hold at FF on one scan input, so the macro is not
+signed off as the specification defines it. ``signoff run --release`` was
+not run on this build. Its figures are collected in one table under
+Figures of the last run, which is renewed after each full run, and its
+limits under Caveats.
 
 Outline and pins
 ----------------
@@ -154,9 +159,13 @@ A start-up sequence that meets them is this:
    interface asks for. The two resets may rise in either order.
 3. Wait until both resets have ended, as counted in the interface, before
    the first AXI access and the first tower beat.
-4. Write the thresholds and then ``COMMIT``. The active configuration is in
-   the ``clk`` domain and held at its reset values by ``rst_n``, so a
-   ``COMMIT`` written while the core reset is active is lost.
+4. Write the thresholds and then ``COMMIT``, and check that its response is
+   ``OKAY``. The active configuration is in the ``clk`` domain and held at
+   its reset values by ``rst_n``, so the slave answers ``SLVERR`` to a
+   ``COMMIT`` at every ``axi_clk`` edge from ``clk`` edge 3 after ``rst_n``
+   falls up to ``clk`` edge 2 after it rises, in the interface's numbering.
+   A ``COMMIT`` answered ``OKAY`` from edge 3 after the rise on is in
+   force.
 
 Each reset acts on its own domain only. After a core reset alone, write
 ``COMMIT`` again, because the core reset returns the active configuration to
@@ -242,6 +251,16 @@ chain delivers its input inverted when it holds an odd number of flops. Take
 each chain's length and polarity from the netlist. Capture cycles run with
 ``scan_enable`` at 0 and are timed by the functional constraints.
 
+Neither mode times ``scan_enable`` itself, because both hold it constant, so
+the tester must let it settle. Switch ``scan_enable`` at least 4 ns after an
+edge of either clock at the pins and at least 4 ns before the next one,
+which leaves the middle 2 ns of the 10 ns shift period. On the flat netlist
+with the tiles' and the top's extracted wires, ``make check-scan-enable``
+reads the latest switch 3.230 ns before the next edge at SS (1.750 ns at
+FF) and the earliest 0.456 ns after an edge at SS (0.293 ns at FF),
+against each of the 44,045 scan enable pins of the scan flops and clock
+gates.
+
 Keep-outs
 ---------
 
@@ -318,52 +337,52 @@ put that file on the same path or replace each ``at_mean_arrival`` call by
 Figures of the last run
 -----------------------
 
-These are the figures of build B of commit 588ca5f (run record Build
-repeatability): ``make signoff`` from a clean clone, with the whole
-sign-off runs of both levels. The committed views come from build A of the
-same commit, which build B repeated byte for byte. Release 1.0's figures
-are in the run record Release 1.0.
+These are the figures of ``make signoff`` of commit fc8f34a (run record
+RTL repairs after release 1.1), whose views are delivered.
 
 .. list-table::
    :header-rows: 1
    :widths: 45 55
 
    * - Figure
-     - Build B of 588ca5f
+     - Build of fc8f34a
    * - Sign-off verdict
-     - tile ``SIGNOFF PASS`` (27 checks), top ``SIGNOFF PASS`` (30 checks); ``--release`` was not run on this build
-   * - Mean ``clk`` arrival at its 385 port registers
-     - 531.3 ps (SS), 410.0 ps (TT), 340.8 ps (FF)
+     - tile ``SIGNOFF PASS`` (27 checks), top ``SIGNOFF FAIL`` (29 passed, the power goal failed at 125.14 mW against 125.11); ``--release`` was not run
+   * - Mean ``clk`` arrival at its 384 port registers
+     - 532.4 ps (SS), 409.5 ps (TT), 339.6 ps (FF)
    * - ``clk`` port registers, largest offset from that mean
-     - 22.4 ps (SS), 29.4 ps (TT), 36.2 ps (FF), bar 44.55 ps
-   * - Mean ``axi_clk`` arrival at its 84 port registers
-     - 525.8 ps (SS), 391.2 ps (TT), 314.3 ps (FF)
+     - 24.6 ps (SS), 25.1 ps (TT), 25.9 ps (FF), bar 44.55 ps
+   * - Mean ``axi_clk`` arrival at its 139 port registers
+     - 529.5 ps (SS), 399.6 ps (TT), 325.5 ps (FF)
    * - ``axi_clk`` port registers, largest offset from that mean
-     - 3.9 ps (SS), 4.0 ps (TT), 4.2 ps (FF), bar 89.1 ps
+     - 2.4 ps (SS), 2.5 ps (TT), 2.6 ps (FF), bar 89.1 ps
    * - Worst setup slack, ``func``, SS
-     - +4.1 ps, ``tower_data[95]`` into the feeder
+     - +8.8 ps, ``index_q[4]`` to ``readout_start`` in the event buffer
    * - Worst hold slack, FF
-     - +1.4 ps, ``tower_data[310]`` into the feeder
+     - +2.6 ps, ``scan_in[3]`` into the event buffer's ``tail_data_q[252]``
    * - Worst output setup slack, ``func``, SS
-     - +292.6 ps, ``cand_data[10]``
+     - +286.1 ps, ``cand_valid``
    * - Worst output hold slack, FF
-     - +32.0 ps, ``scan_out[15]``
+     - +41.4 ps, ``scan_out[15]``
+   * - Flat hold at FF, tile inputs (own check)
+     - -1.1 ps, ``scan_in[175]`` into tile 7
    * - Static IR drop, the top's own grid
-     - 0.69% ``VDD`` (4.9 mV), 1.16% ``VSS`` (8.1 mV), bar 2.5%
+     - 1.04% ``VDD`` (7.3 mV), 0.76% ``VSS`` (5.3 mV), bar 2.5%
    * - Static IR drop, tile
      - 0.32% ``VDD``, 0.34% ``VSS``, bar 0.5%
    * - Power at the workload, typical
-     - 125.1 mW, of which 115.94 mW in the eight tiles (10.75 mW each, their own run) and the five SRAMs (6.0 mW each), 9.2 mW in the top's own cells
-   * - Scan chains at the top
-     - 272 or 273 flops in chains 0 to 14, 166 in chain 15, 141 in chain 16
-   * - Scan chains in the tile
-     - 246 or 247 flops each
+     - 125.14 mW, of which 116.0 mW in the eight tiles (10.75 mW each, their own run) and the five SRAMs (6.0 mW each)
    * - Clock pin slew, TT
-     - 23.4 ps at worst on the registers' pins, bar 60 ps
+     - 24.6 ps at worst on the registers' pins, bar 60 ps
    * - Data slew, SS
-     - 0.270 ns at worst, bar 0.32 ns
+     - 0.308 ns at worst, bar 0.32 ns
+   * - ``scan_enable`` settle
+     - 3.230 ns before an edge and 0.456 ns after one at SS, window 4 ns
    * - DRC windows that sign-off's deck ran on
      - 263 of the die's 1,311
+
+The tile's 20 chains hold 246 or 247 flops each, and ``make check-scan``
+traced every chain of both levels clean in this build's databases.
 
 Caveats
 -------

@@ -82,6 +82,9 @@ top   x8, as x5, margin 10 after GRT   global route +5.3              +10.0     
 top   same, ECO extraction             detail route +18.4    0        -3.4      0        2 hold misses    Release 1.1
 top   x9, x8 with hold-aware ECO       detail route +19.7    0        +1.6      0        1,322 hold bufs  Release 1.1
 top   x10, x9 with tile input extra    detail route +19.7    0        +1.6      0        flat FF +2.2 ps  Release 1.1
+top   repaired RTL, first build        sign-off                       -7.9      0        2 hold misses    RTL repairs after release 1.1
+top   tree steps, RVT capture reg      sign-off     +8.8     0        +3.6      0        125.18 mW        RTL repairs after release 1.1
+top   power step, tile clock leaves    sign-off     +8.8     0        +2.6      0        125.14 mW        RTL repairs after release 1.1
 ===== ================================ ============ ======== ======== ========= ======== ================ ====================================
 
 The 64.26 um tile was only measured for its utilization (51.39%). Empty

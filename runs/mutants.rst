@@ -63,6 +63,12 @@ No.  Level Location                           State                  Reason
 105  top   ``tau_axi_regs.sv``, 329:          no test can tell       The tiles reload the configuration set of the
            ``config_stage_q`` inverted                               held parity in every cycle with the held values,
                                                                      and the real write lands a cycle early.
+22   top   ``tau_event_buffer.sv``: bit 0 of  no test can tell       The ninth row's gate then opens for either
+           ``density_ready_q`` set by either                         parity's density. Within the throughput
+           parity's density (on 8f72c41)                             contract the ninth row is read after its own
+                                                                     event's density in every case (Vavau-TAU
+                                                                     specification, section Median timing), so
+                                                                     the gate never holds a row.
 109  top   ``tau_event_buffer.sv``, 156:      killed by the          A readout issues its first read one read slot
            ``start`` stuck at 0 in ``issue``  full-rate latency      after its start, so every event ends 2 cycles
                                               check in 10 of 12 runs later, still within the bound of 384.

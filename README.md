@@ -18,8 +18,8 @@ buffer, the row bus, the AXI slave and the candidate output.
 
 ![Routed top](runs/tau_top_routed.png)
 
-The routed top of build B of commit 588ca5f (run record Build
-repeatability), 568.5 x 227.1 um, drawn from its GDS
+The routed top of the build of fc8f34a (run record RTL repairs after
+release 1.1), 568.5 x 227.1 um, drawn from its GDS
 with M3 to M7 only (`make top-routed-picture`), since the M8 and M9 mesh
 covers the whole die: the eight tiles in a row with the M6 bands kept open
 for the top, and the logic band with the five upright SRAMs along the south
@@ -31,43 +31,43 @@ Status
 
 The specification counts the design signed off when `signoff run` reads
 SIGNOFF PASS at every level and every one of the project's own checks
-passes. Release 1.1 (commit 86eba8b, run record Release 1.1) meets that
-in its release build: `make signoff` ran 07:32 to 09:37 UTC on 23
-December 2026 from a clean clone of 48a4866, which was moved to 86eba8b
-during the top's detailed routing (86eba8b changes only the ECO script,
-which ran after the move, the committed views and documents), and all 15
-of its steps passed:
+passes. The current layout, that of commit fc8f34a (run record RTL repairs
+after release 1.1), is not signed off: the top misses its own power goal by
+0.03 mW. It is the RTL with three faults mended (4-lane latency after a
+short event, COMMIT and ERROR writes during the core reset, requests
+withdrawn at an AXI reset), laid out again from synthesis. `make signoff`
+ran from 23:13 on 23 December to 00:08 UTC on 24 December in a clean clone of fc8f34a whose
+build folder held the same clone's earlier builds of these layout inputs
+(the top from synthesis at c9c2cb5, its final stage again at b981595), so
+every layout stage was taken from the folder. 13 of its 15 steps passed;
+the top's sign-off and the timing checks failed:
 
 ```
 SIGNOFF PASS tau_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
-SIGNOFF PASS tau_top: 30 passed; not applicable: frozen, antenna, faults, record
+SIGNOFF FAIL tau_top (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, faults, record
+    fail power_mw: 125.14 (at most 125.11)
 ```
 
-`make check-hold` passed with 1,129 hold cells after the top's clock tree
-and 1,322 after global routing (build B of 588ca5f: 2,557 and 2,858; bar
-1,600), and every other own check passed, `make check-flat` included (FF
-hold +2.2 ps). The top's sign-off read setup +19.7 ps at SS and hold
-+3.3 ps at FF (build B: +4.1 and +1.4 ps), cell area 4,040.4 um2 and power
-125.10 mW (build B: 4,187.7 um2 and 125.12 mW), both within the goals of
-`signoff/tau_top.toml`. The committed top views equal the ones this build
-wrote, byte for byte. `signoff run --release` on the tile read SIGNOFF
-PASS tau_tile (28 checks). The top's release run read SIGNOFF FAIL
-tau_top (29 passed; `levels` and `record` failed), because the tile's GDS
-had been written again after its sign-off (below), so no tile run had
-judged the file in the folder; that is open until the tile's sign-off and
-the top's release run are run again on this build. During the top's sign-off,
-`make pictures` in the same clone reran the tile's and the top's final
-stages, since the ECO script is an input of both; every database came out
-equal by MD5 (the tile's ECO made no swap) and sign-off passed.
+The top's power goal, below build B's 125.117 mW, was set for release 1.1
+(125.10 mW). The repaired RTL's first build read 125.18 mW, part of it the
+SLVT clock cells that its hold fix needed; the ECO's power step took it to
+125.14 mW, and no further layout was run. Every other check of both levels
+passed: the top read setup +8.8 ps at SS and hold +2.6 ps at FF, cell area
+4,024.1 um2 (goal at most 4,187.7), and its committed views equal the ones
+this build wrote (`rebuilt`). `make check-hold` passed with 1,042 hold cells
+after the clock tree and 1,256 after global routing (bar 1,600).
+Of the project's own checks, `make check-flat` failed with hold -1.1 ps at
+FF from `scan_in[175]` into tile 7's lane 1 (SI), which sign-off, through
+the tile's fast view, passes; every other own check passed, the new `make
+check-scan-enable` included. `signoff run --release` was not run on this build.
 
-The table below still gives build B's figures in the rows that this
-release did not change; the run record Release 1.1 gives the release
-build's.
+The table gives this build's figures except where a row names another
+build.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | Function | bit-exact against the reference model | every candidate word of the testbench runs matches, RTL and both levels' netlists from reset (top: 24 of 24 gate-level runs, each from three random starts and all ones) | `signoff run` (bench, gatesim) | met |
-| Latency, last beat to last word | 384 cycles at 2 lanes | 367 (workload), 374 after a short event, 373 after an early start | testbench `+test=workload`, `+test=malformed`, `+test=early` | met |
+| Latency, last beat to last word | 384 cycles at 2 lanes (224 at 4) | 367 (workload), 374 after a short event, 373 after an early start; at 4 lanes 215 (workload) and 222 after a short event | testbench `+test=workload`, `+test=malformed`, `+test=early`, `+test=short_latency` (4 lanes in `make bench BENCH_LANES=4`) | met |
 | Event spacing | 336 cycles at 2 lanes | 336 | testbench `+test=workload` | met |
 | Coverage | 90% of lines and branches at both levels | tile 100% and 97.4%; top 99.7% and 98.2% | `signoff run` (coverage) | met |
 | Mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 95%; top 86.7% and 80% (survivors in the run record Surviving mutants) | `signoff run` (mutants) | met |
@@ -80,25 +80,25 @@ build's.
 | Scan chains | at most 300 flops, no mixed clocks, none ending on a synchronizer's first stage | tile 20 chains of at most 247; top 177 of at most 273 (17 of the top's own, ordered by local clock tree, and 160 through the tiles), all traced clean in the final databases; shift through every chain at gate level | `make check-scan`, `make gate-scan-top` | met |
 | SLVT share | at most 25% of cells | tile 15.1%, top 5.3%, whole macro 14.2% | `make check-slvt` | met |
 | Slice containment | every window and lane register in its slice | 1,280 window and 1,868 lane registers, none outside | `make check-slices` | met |
-| Top hold cells | what the data paths need | build B: 2,557 after the tree, 2,858 after global routing; release 1.1 build: 1,129 and 1,322; bar of `make check-hold` 1,600 | `make check-hold` | met |
-| Top routing | no overflow, no violation | global: 0 overflow, 8.56% of the tracks; detailed: 0 violations, 455,378 um, 34 minutes at 12 threads beside another build | `make top-route` | met |
-| Top slew and capacitance after routing | Liberty's and the SDC's limits | 0 pins over at any corner, worst 0.270 ns at SS against 0.32 | `signoff run` (electrical) | met |
-| Top setup and hold | met at SS and FF, both modes, 5% OCV | setup +4.1 ps (SS, `tower_data[95]` into the feeder), hold +1.4 ps (FF, `tower_data[310]` into the feeder); outputs +292.6 ps setup, +32.0 ps hold | `signoff run` on the top (slack) | met |
-| Top clock | port registers within 44.55 ps of the mean; clock pin slew 60 ps at TT | port skew 22.4 ps (SS), 29.4 ps (TT), 36.2 ps (FF), latency 531 ps (SS); clock pin slew 23.4 ps, no pin over (69.2 ps on 3 pins in the sixth pass) | `signoff run` (clocks) | met |
-| Top static IR drop | 2.5% per rail (the top's share), fed at 42 bump pads a rail | 0.69% VDD, 1.16% VSS (1.01% and 1.51% with the tile's 0.32% and 0.34%) | `signoff run` (ir) | met |
-| Top LVS, routing and DRC | the GDS's metal traced to the cells' pins; no class of marker beyond a stock block's | LVS 7 of 7 items; no DRC marker beyond the 20 stock-block rules (279,519 markers there not judged) | `signoff run` (lvs, routing, drc) | met |
-| Top views | the committed abstract and Liberty equal the rebuilt ones | 3 of 3 in build B's `make signoff`, against build A's committed views; read back by `make check-views` | `signoff run` (rebuilt), `make check-views` | met |
-| Top power | recorded | 125.12 mW (workload, typical), of which 115.94 mW in the eight tiles at their own run's 10.75 mW and the five SRAMs at 6.0 mW each | `signoff run` (power) | recorded |
-| Tile current at the top | each tile counted with its own run's power | macro load 115.945 mW against 115.945 mW from the tile's run and the SRAMs | `make power-levels` | met |
-| Flat timing of the top with its eight tiles | setup and hold met at SS and FF, ports against the top's port registers | SS: setup +3.5 ps, hold +17.2 ps; FF: hold +1.3 ps (`scan_in[175]` into tile 7 +1.5 ps), SRAM inputs +4.0 ps, tiles' row inputs +12.7 ps; `make check-flat-mutation` was not run on this build (it failed on each damaged SDC on the release build's files) | `make check-flat` | met |
-| Clock check (own report) | registers and tiles' registers within 44.55 ps of the mean; crossings within 30 ps | `clk` registers -27.3 to +37.8 ps from their mean at SS and -36.2 to +40.9 ps at FF (skew 65.1 and 77.1 ps against 89); tiles' registers +7.4 to +13.9 ps (SS) and +21.8 to +26.9 ps (FF) from it; crossings -4.8 and -0.2 ps at SS, +2.5 and -9.4 ps at FF | `make check-clocks` (sign-off's extraction) | met |
+| Top hold cells | what the data paths need | 1,042 after the tree, 1,256 after global routing (release 1.1 build: 1,129 and 1,322; build B of 588ca5f: 2,557 and 2,858); bar of `make check-hold` 1,600 | `make check-hold` | met |
+| Top routing | no overflow, no violation | global: 0 overflow, 8.63% of the tracks; detailed: 0 violations, 457,722 um | `make top-route`, `signoff run` (routing) | met |
+| Top slew and capacitance after routing | Liberty's and the SDC's limits | 0 pins over at any corner, worst 0.308 ns at SS against 0.32 | `signoff run` (electrical) | met |
+| Top setup and hold | met at SS and FF, both modes, 5% OCV | setup +8.8 ps (SS, `index_q[4]` to `readout_start` in the event buffer), hold +2.6 ps (FF, `scan_in[3]` into the event buffer's `tail_data_q[252]`); outputs +286.1 ps setup, +41.4 ps hold | `signoff run` on the top (slack) | met |
+| Top clock | port registers within 44.55 ps of the mean; clock pin slew 60 ps at TT | port skew 24.6 ps (SS), 25.1 ps (TT), 25.9 ps (FF), mean latency 532 ps (SS); clock pin slew 24.6 ps at TT, no pin over | `signoff run` (clocks) | met |
+| Top static IR drop | 2.5% per rail (the top's share), fed at 42 bump pads a rail | 1.04% VDD, 0.76% VSS (1.36% and 1.10% with the tile's 0.32% and 0.34%) | `signoff run` (ir) | met |
+| Top LVS, routing and DRC | the GDS's metal traced to the cells' pins; no class of marker beyond a stock block's | LVS 7 of 7 items; no DRC marker beyond the 19 stock-block rules (280,388 markers there not judged), on 263 of the die's 1,311 windows | `signoff run` (lvs, routing, drc) | met |
+| Top views | the committed abstract and Liberty equal the rebuilt ones | 3 of 3, committed from the handoff of this layout (b981595) and rebuilt equal by `make signoff` of fc8f34a; read back by `make check-views` | `signoff run` (rebuilt), `make check-views` | met |
+| Top power | the top's own goal of at most 125.11 mW (below build B's 125.117) | 125.14 mW (workload, typical), of which 115.94 mW in the eight tiles at their own run's 10.75 mW and the five SRAMs at 6.0 mW each | `signoff run` (power, goals) | missed by 0.03 mW |
+| Tile current at the top | each tile counted with its own run's power | macro load 116.016 mW against 116.016 mW from the tile's run and the SRAMs (6.009 mW each) | `make power-levels` | met |
+| Flat timing of the top with its eight tiles | setup and hold met at SS and FF, ports against the top's port registers | SS: setup +4.9 ps, hold +16.7 ps; FF: hold -1.1 ps (`scan_in[175]` into tile 7's lane 1), SRAM inputs +20.0 ps, tiles' row inputs +17.3 ps | `make check-flat` | missed by 1.1 ps |
+| Scan enable settle (own check) | switch window of the integration notes, section Scan: 4 ns on either side of a clock edge | switch at least 3.230 ns before the next edge at SS (1.750 ns at FF) and 0.456 ns after an edge (0.293 ns at FF), over 44,045 scan enable pins; sign-off itself times no path of `scan_enable` | `make check-scan-enable` | met |
+| Clock check (own report) | registers and tiles' registers within 44.55 ps of the mean; crossings within 30 ps | `clk` registers -28.3 to +24.8 ps from their mean at SS and -25.2 to +27.0 ps at FF (skew 53.2 and 52.3 ps against 89); tiles' registers +7.8 to +17.6 ps (SS) and +21.4 to +32.8 ps (FF) from it; crossings -0.3 and -17.6 ps at SS, -6.4 and -23.0 ps at FF | `make check-clocks` (sign-off's extraction) | met |
 
-Every figure of the table comes from build B of commit 588ca5f (run
-record Build repeatability): `make signoff` from a clean clone, its whole
-`signoff run` on each level and its own checks, as in `runs/signoff.csv`.
-The latency and event spacing are the testbench's, which these runs
-repeat. `signoff run --release` was not run on this build; release 1.0's
-figures are in the run record Release 1.0.
+Every figure of the table comes from `make signoff` of fc8f34a above, as
+in `runs/signoff.csv`, except the tile's rows, which that build read as
+before (its sign-off: setup +4.9 ps, hold +8.5 ps, IR 0.32% and 0.34%,
+clock pin slew 30.9 ps, port skew 21.4 ps, 58.54% routed), and those that
+name another build. The latency and event spacing are the testbench's.
 
 Known weaknesses
 ----------------
@@ -141,9 +141,15 @@ Known weaknesses
   inside it (+40.7 ps), in build B 3.65 ps (+40.9 ps).
 - The tile's fast view gives its scan inputs more hold than its netlist
   has at the top: from `scan_in[175]` into tile 7, flat timing reads
-  +0.4 ps at FF in the release 1.0 build (+1.5 ps in build B) where
-  sign-off, through the view, read +12.6 ps. `make check-flat` passes
-  with almost no margin there.
+  -1.1 ps at FF in the build of fc8f34a (+0.4 ps in release 1.0, +1.5 ps
+  in build B) where sign-off, through the view, passes. `make check-flat`
+  fails there; the top's cells of that path are at RVT already, and the
+  ECO's last step made tile 7's tap buffer faster, which took it from
+  -2.5 ps.
+- The top misses its own power goal (125.14 mW against 125.11), and the
+  ECO's hold steps leave +2.6 ps of hold at FF in sign-off: their swaps
+  of clock cells to SLVT cost internal power, and the power step that
+  follows them saved about 0.04 mW.
 - `make check-flat` takes its port reference registers from a session that
   reads the top as sign-off does, so it depends on sign-off's rule for
   them; read on the flat netlist, that rule picks a register inside a tile
@@ -155,11 +161,10 @@ Known weaknesses
   randomization (`scripts/openroad_norandom.sh`) so that an order taken
   from addresses that was not found cannot change a result in one folder
   and environment; where the kernel refuses it, results may differ.
-- Build B's margins are thin: top setup +4.1 ps at SS and hold +1.4 ps at
-  FF on tower inputs into the feeder, tile setup +4.9 ps, flat hold at FF
-  +1.3 ps, and the `clk` registers' late end at FF 3.65 ps inside the
-  44.55 ps limit. Release 1.0's layout read +13.9 ps and +5.0 ps at the
-  top; the fixes above changed the layouts, not the constraints.
+- The margins are thin: top setup +8.8 ps at SS and hold +2.6 ps at FF,
+  tile setup +4.9 ps, and the worst slew at SS 0.308 ns against 0.32 after
+  the ECO's power step made slack-rich cells slower. Release 1.0's layout
+  read +13.9 ps and +5.0 ps at the top.
 - The repair after the top's global routing splits nets over 48 loads with
   buffers that it does not size, so it runs twice. Its timing repair runs
   after it, and no design repair follows; in the sixth pass that left three
@@ -216,7 +221,7 @@ The documents are in doc/ and the run records in runs/.
 | Vavau-TAU design review | review findings, their fixes and the tests or runs that cover them |
 | Vavau-TAU integration notes | for placing the macro: outline and pins, supplies and bumps, clocks, resets, port budgets, scan, views and rebuilding |
 | Runs | the run table, with one row for each run that decided something |
-| run records | Seed lanes per tile, SRAM orientation at the top, Placement at two lanes, Scan stitching and clock trees, Top clock distribution, Top power grid and edge rows, Top ECO after routing, Tile hold buffers after the clock tree, Tile assertions before the first reset, Surviving mutants, the First to Sixth full passes, Seventh pass of the top, Release 1.0, Flat timing against the port registers, and Build repeatability |
+| run records | Seed lanes per tile, SRAM orientation at the top, Placement at two lanes, Scan stitching and clock trees, Top clock distribution, Top power grid and edge rows, Top ECO after routing, Tile hold buffers after the clock tree, Tile assertions before the first reset, Surviving mutants, the First to Sixth full passes, Seventh pass of the top, Release 1.0, Flat timing against the port registers, Build repeatability, Release 1.1, and RTL repairs after release 1.1 |
 
 The sign-off figures of each level's whole runs are in `runs/signoff.csv`
 (written by `signoff run --record`), and the layout pictures beside them.
@@ -265,7 +270,8 @@ the flow's databases: `make checks-layout` (utilization, SLVT share, slice
 containment, scan chains traced in the database, hold cells at the top),
 `make check-views`, and the gate-level runs `make gate-scan-tile
 gate-scan-top gate-xstate gate-random`. `make checks-timing` (clock arrival
-and skew, flat timing of the top with the eight tiles at SS and FF), which
+and skew, flat timing of the top with the eight tiles at SS and FF, and the
+settle time of `scan_enable`), which
 reads the netlists and parasitics that sign-off writes, and `make
 power-levels`, which reads both levels' sign-off reports, run last.
 `make handoff` gathers into `build/handoff` the top's GDS, abstract LEF,
@@ -276,7 +282,7 @@ source; `make check-views` reads them back against the routed top. Each
 stage reruns only when the content of its inputs changes; the stage times
 of the last full build are in its run record.
 
-Other targets: `make handoff`, `make check-views`, `make check-views-mutation`, `make check-flat-mutation`, `make bench`, `make model-test`, `make tile-place tile-cts
+Other targets: `make check-scan-enable`, `make bench BENCH_LANES=4`, `make handoff`, `make check-views`, `make check-views-mutation`, `make check-flat-mutation`, `make bench`, `make model-test`, `make tile-place tile-cts
 tile-route tile-final tile-abstract tile-check`, `make top-place top-cts
 top-route top-final top-check top-bumps top-cts-probe`, `make pictures`.
 
