@@ -88,7 +88,7 @@ build.
 | Top static IR drop | 2.5% per rail (the top's share), fed at 42 bump pads a rail | 1.04% VDD, 0.76% VSS (1.36% and 1.10% with the tile's 0.32% and 0.34%) | `signoff run` (ir) | met |
 | Top LVS, routing and DRC | the GDS's metal traced to the cells' pins; no class of marker beyond a stock block's | LVS 7 of 7 items; no DRC marker beyond the 19 stock-block rules (280,388 markers there not judged), on 263 of the die's 1,311 windows | `signoff run` (lvs, routing, drc) | met |
 | Top views | the committed abstract and Liberty equal the rebuilt ones | 3 of 3, committed from the handoff of this layout (b981595) and rebuilt equal by `make signoff` of fc8f34a; read back by `make check-views` | `signoff run` (rebuilt), `make check-views` | met |
-| Top power | the top's own goal of at most 125.11 mW (below build B's 125.117) | 125.14 mW (workload, typical), of which 115.94 mW in the eight tiles at their own run's 10.75 mW and the five SRAMs at 6.0 mW each | `signoff run` (power, goals) | missed by 0.03 mW |
+| Top power | the top's own goal of at most 125.11 mW (below build B's 125.117) | 125.14 mW (workload, typical), of which 116.02 mW in the eight tiles at their own run's 10.75 mW and the five SRAMs at 6.0 mW each | `signoff run` (power, goals) | missed by 0.03 mW |
 | Tile current at the top | each tile counted with its own run's power | macro load 116.016 mW against 116.016 mW from the tile's run and the SRAMs (6.009 mW each) | `make power-levels` | met |
 | Flat timing of the top with its eight tiles | setup and hold met at SS and FF, ports against the top's port registers | SS: setup +4.9 ps, hold +16.7 ps; FF: hold -1.1 ps (`scan_in[175]` into tile 7's lane 1), SRAM inputs +20.0 ps, tiles' row inputs +17.3 ps | `make check-flat` | missed by 1.1 ps |
 | Scan enable settle (own check) | switch window of the integration notes, section Scan: 4 ns on either side of a clock edge | switch at least 3.230 ns before the next edge at SS (1.750 ns at FF) and 0.456 ns after an edge (0.293 ns at FF), over 44,045 scan enable pins; sign-off itself times no path of `scan_enable` | `make check-scan-enable` | met |
@@ -137,8 +137,9 @@ Known weaknesses
   parasitics 16 local trees stood more than 15 ps from the mean (the
   farthest -55.9 ps), which the trim had placed on placement parasitics.
   In the seventh pass the early end at FF lay 0.25 ps inside the
-  44.55 ps limit; in the release build the late end at FF lay 3.9 ps
-  inside it (+40.7 ps), in build B 3.65 ps (+40.9 ps).
+  44.55 ps limit; in the release 1.1 build the late end at FF lay 3.9 ps
+  inside it (+40.7 ps), in build B 3.65 ps (+40.9 ps), and in the build
+  of fc8f34a the `clk` registers spread from -25.2 to +27.0 ps at FF.
 - The tile's fast view gives its scan inputs more hold than its netlist
   has at the top: from `scan_in[175]` into tile 7, flat timing reads
   -1.1 ps at FF in the build of fc8f34a (+0.4 ps in release 1.0, +1.5 ps
