@@ -245,7 +245,8 @@ make ci
 ```
 
 It runs, at both levels, `signoff run --only lock,design,bench,coverage,mutants`,
-the reference model's test, the tile flow through placement with its
+the reference model's test, `make bench` at 2 lanes and at 4 lanes (every
+test but `early`, whose cases are written for 2 lanes), the tile flow through placement with its
 floorplan and scan check, and `signoff run --early` on the placed tile and on
 the top synthesized against the placed tile's views.
 
