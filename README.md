@@ -252,7 +252,8 @@ the top synthesized against the placed tile's views.
 
 CI (`.ci/run`, which installs what it needs and calls `make ci` with an
 empty home) took 1,189 s, just under the 20 minutes aimed at, in CI's run
-on commit e69dcaf. Earlier, it passed on a clean clone of commit 8821047
+on commit e69dcaf, and 1,082 s with both benches added, run by hand on a
+clean clone of 35becc0. Earlier, it passed on a clean clone of commit 8821047
 in 30 minutes (run
 record Sixth full pass), run at the lowest priority beside the tile's
 detailed routing: the functional half took 19 minutes, most of it in the
