@@ -39,3 +39,38 @@ proc ::repair_design_helper {} {
   # follows this procedure, so the HB cells are freed again for it.
   unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 }
+
+# hold at the tiles' inputs, as flat timing reads it
+# The tile's fast view gives its inputs more hold than its netlist has at the top, about
+# 11 ps (run record Release 1.1). The ECO's flavor swaps ask ECO_TILE_HOLD_EXTRA ps more
+# at every tile input, but a swap cannot slow a path whose cells are of the slowest
+# flavor already: the build of fc8f34a read -1.1 ps at FF in flat timing from
+# scan_in[175] into tile 7, through an input buffer and an HB4xp67 that were both RVT.
+# So this stage's hold repair, which can add cells, asks TOP_ROUTE_TILE_HOLD_EXTRA ps
+# more at every tile input too, as clock uncertainty on the tiles' clock pins for the
+# repair only; it is taken off again before the stage writes its SDC. The flow's
+# procedure is wrapped for this stage only: global_route.tcl calls it after this hook.
+if {[info commands ::orfs_repair_timing_helper] eq ""} {
+  rename ::repair_timing_helper ::orfs_repair_timing_helper
+}
+proc ::repair_timing_helper {args} {
+  set tile_clock_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "tau_tile"} {
+      lappend tile_clock_pins [get_pins "[$inst getName]/clk"]
+    }
+  }
+  set extra $::env(TOP_ROUTE_TILE_HOLD_EXTRA)
+  # the SDC's hold uncertainty, which a pin's own value replaces
+  set uncertainty $::env(TOP_ROUTE_HOLD_UNCERTAINTY)
+  if {[llength $tile_clock_pins] > 0 && $extra > 0} {
+    set_clock_uncertainty -hold [expr {$uncertainty + $extra}] $tile_clock_pins
+    puts [format "route repair: %d tile clock pins ask %.1f ps more hold" [llength $tile_clock_pins] $extra]
+  }
+  ::orfs_repair_timing_helper {*}$args
+  if {[llength $tile_clock_pins] > 0 && $extra > 0} {
+    unset_clock_uncertainty -hold $tile_clock_pins
+    puts "route repair: worst hold without the tile extra"
+    report_worst_slack -min -digits 1
+  }
+}

@@ -19,6 +19,11 @@ export TOP_ROUTE_MAX_FANOUT = 48
 # 15.8 ps later at SS left three clock crossing paths into it 6.6 ps short at FF, on
 # cells that were all of the slowest flavor already (run record Release 1.1).
 export TOP_ROUTE_HOLD_MARGIN = 10
+# The repair asks this much more hold (ps) at every tile input, where the tile's fast view
+# is optimistic (pre_route.tcl); the hold uncertainty is the SDC's, which the tile clock
+# pins' own value replaces for the repair.
+export TOP_ROUTE_TILE_HOLD_EXTRA = 12
+export TOP_ROUTE_HOLD_UNCERTAINTY = 8
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/connect_supplies.tcl
 export DETAILED_ROUTE_END_ITERATION = 64
 
