@@ -588,11 +588,15 @@ puts [format "eco: %d capture registers swapped for hold, shortfall below the ta
 
 # recover power on paths with setup to spare
 # The repaired RTL and the hold steps above took the top over its power goal of 125.11 mW
-# (125.18 mW in sign-off's run on 4fc760c). A register's clock pin and a cell's internal
-# power are lower at RVT than at LVT (about 8% for BUFx24 at TT), so registers and data
-# cells of LVT or SLVT whose every pin keeps ECO_RECOVER_SLACK ps of setup (300 unless
-# set) are made one flavor slower, in batches from the most slack down, stopping at the
-# first batch that costs setup or hold. Clock tree cells and clock gates are left alone.
+# (125.18 mW in sign-off's run on 4fc760c). A cell's internal power is lower at RVT than
+# at LVT (about 8% for BUFx24 at TT), so registers and data cells of LVT or SLVT whose
+# every pin keeps ECO_RECOVER_SLACK ps of setup are made one flavor slower, in batches of
+# 200 from the most slack down; before each batch the slack of its cells is read again.
+# Cells of one path share its slack, so after each batch every cell of it whose setup
+# came below ECO_RECOVER_FLOOR ps is given back, until none is left; a batch that still
+# costs worst setup or hold is undone whole. The clock tree's dummy
+# loads (cells whose input alone is on a clock net) are made RVT the same way. Clock
+# buffers and clock gates are left alone.
 # The step runs where ECO_RECOVER_POWER is 1, at the top only (flow/top/top.mk).
 proc eco_power {} {
   sta::redirect_string_begin
@@ -605,60 +609,151 @@ proc eco_power {} {
   }
   return "not read"
 }
+
+# the least setup slack (ps) over a cell's signal pins, "" for a cell that drives a
+# clock net, "load" for a clock tree dummy load
+proc eco_least_setup {inst} {
+  set least ""
+  set on_clock 0
+  set drives 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[$iterm isOutputSignal]} {
+      set drives 1
+      if {[$net getSigType] eq "CLOCK"} {
+        return ""
+      }
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      set on_clock 1
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} continue
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF"} continue
+    if {$least eq "" || $slack < $least} {
+      set least $slack
+    }
+  }
+  if {$on_clock && !$drives} {
+    return load
+  }
+  return $least
+}
+
+proc eco_undo_swap {entry} {
+  lassign $entry inst master previous
+  $inst swapMaster $master
+  if {$previous eq ""} {
+    dict unset ::eco_swaps [$inst getName]
+  } else {
+    dict set ::eco_swaps [$inst getName] $previous
+  }
+}
+
+# the worst slack (ps) over the corners and path groups
+# It is read from the worst paths: after some thousand swaps in one session the worst
+# slack that the timer keeps (sta::worst_slack_cmd, sta::worst_slack_scene) read
+# -1,308.9 ps at SS, with no path to match in report_checks.
+proc eco_worst_ps {side} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 if {[env_var_exists_and_non_empty ECO_RECOVER_POWER] && $::env(ECO_RECOVER_POWER) == 1} {
   set recover_slack [expr {[env_var_exists_and_non_empty ECO_RECOVER_SLACK] ? $::env(ECO_RECOVER_SLACK) : 300.0}]
-  set setup_before_recover [sta::worst_slack_cmd max]
-  set hold_before_recover [sta::worst_slack_cmd min]
+  set recover_floor [expr {[env_var_exists_and_non_empty ECO_RECOVER_FLOOR] ? $::env(ECO_RECOVER_FLOOR) : 50.0}]
+  set setup_before_recover [eco_worst_ps max]
+  set hold_before_recover [eco_worst_ps min]
   set power_before [eco_power]
   set candidates {}
+  set loads {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     if {[$master isBlock] || ![regexp {_(L|SL)$} $name] || [regexp {^(ICG|TAP|FILL|DECAP)} $name]} continue
-    set least ""
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL"} continue
-      if {[$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
-        set least ""
-        break
-      }
-      if {[$net getSigType] eq "CLOCK"} continue
-      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
-      if {$pin eq ""} continue
-      set slack [get_property $pin slack_max]
-      if {$least eq "" || $slack < $least} {
-        set least $slack
-      }
-    }
-    if {$least ne "" && $least >= $recover_slack} {
+    set least [eco_least_setup $inst]
+    if {$least eq "load"} {
+      lappend loads $inst
+    } elseif {$least ne "" && $least >= $recover_slack} {
       lappend candidates [list $inst $least]
     }
   }
   set recovered 0
+  set given_back 0
+  set undone 0
   set candidates [lsort -real -decreasing -index 1 $candidates]
-  for {set first 0} {$first < [llength $candidates]} {incr first 200} {
+  for {set first 0} {$first < [llength $candidates] + [llength $loads]} {incr first 200} {
+    # the dummy loads go last, in batches of their own
     set batch {}
-    foreach entry [lrange $candidates $first [expr {$first + 199}]] {
-      set inst [lindex $entry 0]
+    if {$first < [llength $candidates]} {
+      set slice {}
+      foreach entry [lrange $candidates $first [expr {$first + 199}]] {
+        lappend slice [lindex $entry 0]
+      }
+    } else {
+      set from [expr {$first - [llength $candidates]}]
+      set slice [lrange $loads $from [expr {$from + 199}]]
+    }
+    foreach inst $slice {
+      set least [eco_least_setup $inst]
+      if {$least ne "load" && ($least eq "" || $least < $recover_slack)} continue
       set master [$inst getMaster]
+      set previous [expr {[dict exists $::eco_swaps [$inst getName]] ? [dict get $::eco_swaps [$inst getName]] : ""}]
       if {[eco_swap $inst $slower]} {
-        lappend batch [list $inst $master]
+        lappend batch [list $inst $master $previous]
       }
     }
-    if {[sta::worst_slack_cmd max] < $setup_before_recover - 0.05 || [sta::worst_slack_cmd min] < $hold_before_recover - 0.05} {
+    # give back the batch's cells whose setup came below the floor: cells of one path
+    # share its slack, so every batch cell of such a path reads below it too
+    set kept [dict create]
+    foreach entry $batch {
+      dict set kept [[lindex $entry 0] getName] $entry
+    }
+    for {set round 0} {$round < 10} {incr round} {
+      set back {}
+      dict for {name entry} $kept {
+        set least [eco_least_setup [lindex $entry 0]]
+        if {$least ne "" && $least ne "load" && $least < $recover_floor} {
+          lappend back $entry
+        }
+      }
+      if {[llength $back] == 0} break
+      foreach entry $back {
+        dict unset kept [[lindex $entry 0] getName]
+        eco_undo_swap $entry
+      }
+      incr given_back [llength $back]
+    }
+    set setup_now [eco_worst_ps max]
+    set hold_now [eco_worst_ps min]
+    if {$setup_now < min($setup_before_recover, $recover_floor) - 0.05 || $hold_now < $hold_before_recover - 0.05} {
       foreach entry $batch {
-        lassign $entry inst master
-        $inst swapMaster $master
-        dict unset ::eco_swaps [$inst getName]
+        if {[dict exists $kept [[lindex $entry 0] getName]]} {
+          eco_undo_swap $entry
+        }
       }
-      puts "eco: a batch of [llength $batch] power swaps undone, it cost setup or hold"
-      break
+      incr undone [dict size $kept]
+      puts [format "eco: a batch of %d power swaps undone, worst setup %.1f ps and hold %.1f ps with it" \
+        [dict size $kept] $setup_now $hold_now]
+      continue
     }
-    incr recovered [llength $batch]
+    incr recovered [dict size $kept]
   }
-  puts "eco: $recovered of [llength $candidates] cells made slower for power; at the slow corner, vectorless, $power_before before and [eco_power] after"
+  puts [format "eco: %d cells with %.0f ps of setup and %d dummy loads tried, %d made slower for power, %d given back from paths below %.0f ps, %d in undone batches" \
+    [llength $candidates] $recover_slack [llength $loads] $recovered $given_back $recover_floor $undone]
+  puts [format "eco: worst setup %.1f ps before the power step, %.1f ps after; hold %.1f and %.1f ps" \
+    $setup_before_recover [eco_worst_ps max] $hold_before_recover [eco_worst_ps min]]
+  puts "eco: at the slow corner, vectorless, $power_before before and [eco_power] after"
 } else {
   puts "eco: no power recovery here (ECO_RECOVER_POWER is not 1)"
 }
@@ -670,7 +765,7 @@ if {[env_var_exists_and_non_empty ECO_RECOVER_POWER] && $::env(ECO_RECOVER_POWER
 # the report gave the slow corner's pins alone, and the fast corner's were left over
 # (a tile build whose sign-off then failed slew at FF on 11 pins, run record Build
 # repeatability). A driver is swapped once, however many corners list its pins.
-set hold_before [sta::worst_slack_cmd min]
+set hold_before [eco_worst_ps min]
 set slew_drivers [dict create]
 foreach corner $::env(CORNERS) {
   sta::redirect_string_begin
@@ -698,7 +793,7 @@ dict for {name cell} $slew_drivers {
     lappend slew_swaps [list $inst $master]
   }
 }
-if {[llength $slew_swaps] > 0 && [sta::worst_slack_cmd min] < min(0.0, $hold_before)} {
+if {[llength $slew_swaps] > 0 && [eco_worst_ps min] < min(0.0, $hold_before)} {
   foreach entry $slew_swaps {
     lassign $entry inst master
     $inst swapMaster $master

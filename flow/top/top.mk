@@ -67,7 +67,7 @@ $(eval $(call stamp_rule,top-floorplan,flow/top/floorplan.tcl flow/top/geometry.
 $(eval $(call stamp_rule,top-place,flow/top/place.mk flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl))
 $(eval $(call stamp_rule,top-cts,flow/top/cts.mk flow/top/clock_spine.tcl flow/top/clock_trim.tcl flow/top/clock_leaves.tcl flow/top/post_cts.tcl flow/top/scan_reorder.tcl flow/top/hold_cells.tcl $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB)))
 $(eval $(call stamp_rule,top-route,flow/top/route.mk flow/top/pre_route.tcl flow/top/hold_cells.tcl))
-$(eval $(call stamp_rule,top-final,flow/top/pre_final.tcl flow/common/eco_lib.tcl flow/common/eco.tcl flow/common/eco_apply.tcl flow/common/eco_check.tcl flow/top/hold_cells.tcl $(TOP_TILE_GDS)))
+$(eval $(call stamp_rule,top-final,flow/top/top.mk flow/top/pre_final.tcl flow/common/eco_lib.tcl flow/common/eco.tcl flow/common/eco_apply.tcl flow/common/eco_check.tcl flow/top/hold_cells.tcl $(TOP_TILE_GDS)))
 STAMPS := $(TILE_STAMPS)
 
 # The tile's views and GDS come from the tile flow's rules.
@@ -104,12 +104,19 @@ $(TOP_ROUTE): $(TOP_GRT)
 	$(TOP_FLOW_MAKE) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final database, reports and GDS with the tiles' layout
+# The ECO's power step makes one flavor slower every register and data cell whose pins
+# all keep TOP_ECO_RECOVER_SLACK ps of setup, and gives a cell back once its setup comes
+# below TOP_ECO_RECOVER_FLOOR ps (eco.tcl). With 300 ps asked and no floor, the build of
+# fc8f34a read 125.14 mW in sign-off against the goal of 125.11 mW.
+TOP_ECO_RECOVER_SLACK = 60
+TOP_ECO_RECOVER_FLOOR = 30
 # The ECO (eco.tcl, eco_apply.tcl, eco_check.tcl) swaps flavors, repairs hold, slew and
 # capacitance on the routed database and routes the changed nets, and writes it back as
 # the fill step's result, ahead of the final report.
 $(TOP_FINAL): $(TOP_ROUTE) $(TOP_STAMPS)/top-final.sha1
 	$(TOP_FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc
-	$(TOP_FLOW_MAKE) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TAU_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_RECOVER_POWER=1
+	$(TOP_FLOW_MAKE) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TAU_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_RECOVER_POWER=1 ECO_RECOVER_SLACK=$(TOP_ECO_RECOVER_SLACK) ECO_RECOVER_FLOOR=$(TOP_ECO_RECOVER_FLOOR)
 	$(TOP_FLOW_MAKE) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TAU_ROOT)/flow/common/eco_apply.tcl RUN_LOG_NAME_STEM=6_eco_apply || \
 	  (echo "top-final: the ECO's repair failed, see 6_eco_apply.log; the swaps alone are applied"; \
 	  $(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TAU_ROOT)/flow/common/eco_apply.tcl RUN_LOG_NAME_STEM=6_eco_swaps ECO_REPAIR=0)
