@@ -1074,7 +1074,11 @@ buffer's net of 76 loads over 80 um left 24 pins over the limit after
 routing. The split uses the smallest buffer and does not size it, so the
 repair runs twice: the second pass sizes the split's buffers (in the sixth
 full pass, 2,391 pins over the limit after the first pass and none after
-the second, on the global route's parasitics). What extraction after detailed routing
+the second, on the global route's parasitics). Its hold repair asks 12 ps
+more at every tile input (``TOP_ROUTE_TILE_HOLD_EXTRA``), as clock
+uncertainty on the tiles' clock pins for the repair alone, because the
+tile's fast view gives its inputs about 11 ps more hold than the tile's
+netlist has at the top (``make check-flat``). What extraction after detailed routing
 still finds is repaired by an ECO on the routed database, which
 ``make top-final`` runs between the flow's fill step and its final report.
 The ECO runs in three sessions, because ``extract_parasitics`` drops the
@@ -1121,10 +1125,24 @@ a time, from the end next to its local tree, to the flavor that moves
 Then the cells of each failing setup path are made faster, up to three
 rounds, those of each hold path under +3 ps (``ECO_HOLD_TARGET``; in the
 fourth full pass a path that this extraction put at +0.7 ps read -1.1 ps in
-sign-off) slower where setup allows (a round that breaks setup is undone),
-and the drivers of pins over their slew limit
-faster. The flavors of a cell share its footprint and pins, so no swap
-moves a cell or changes a wire, and the extracted parasitics still hold.
+sign-off) slower where setup allows (a round that breaks setup is undone).
+Hold that the data paths cannot give is taken from the capture clock: the
+driver of the capturing register's leaf (a tile's tap buffer counts as
+one), then up to six levels of tree cells above it, then the capturing
+register itself are swapped to a faster flavor, each swap kept only when
+the sum of hold shortfalls falls and setup stays as it was. In these hold
+steps every tile input asks 12 ps more (``ECO_TILE_HOLD_EXTRA``), as in
+the repair after global routing. Then registers and data cells whose pins
+all keep 60 ps of setup (``TOP_ECO_RECOVER_SLACK``) are made one flavor
+slower for power, in batches of 200 from the most slack down: a cell whose
+setup falls below 30 ps (``TOP_ECO_RECOVER_FLOOR``) is given back, and a
+batch that costs worst setup or hold is undone; the clock tree's dummy
+loads are made RVT the same way. The session reads worst slack from each
+path group's worst path, since after some thousand swaps the timer's own
+worst slack no longer matched any path. Last, the drivers of pins over
+their slew limit are made faster. The flavors of a cell share its footprint
+and pins, so no swap moves a cell or changes a wire, and the extracted
+parasitics still hold.
 
 The second session writes the swapped database and stops when no hold, slew
 or capacitance miss is left. Otherwise it removes the fill cells, opens

@@ -177,6 +177,72 @@ Every other check of both levels passed, the own checks included, and the
 committed views equal the build's. The power goal and the flat hold at FF
 are open; no further layout was run.
 
+Route-stage hold at the tile inputs and the power step
+-----------------------------------------------------
+
+Sign-off of the third build read +10.4 ps of hold at FF from
+``scan_in[175]`` into tile 7 through the tile's fast view, where flat
+timing read -1.1 ps. The ECO asks 12 ps more at every tile input, but its
+swaps cannot slow a path whose cells are RVT already, and the ECO adds no
+cells. The repair after the top's global routing, which adds cells, now asks
+the same 12 ps more at the tiles' clock pins, as clock uncertainty taken
+off again before the stage writes its SDC (a8e4cfa). It found 222 hold
+endpoints where it had found 218, and inserted 127 hold buffers where it
+had inserted 123; its worst hold without the extra read +10.1 ps.
+
+The power step had two faults. It compared the timer's worst slack, in
+seconds, against a tolerance of 0.05, so no batch was ever undone. And
+after some thousand swaps in one session the worst slack that the timer
+keeps (``sta::worst_slack_cmd``, ``sta::worst_slack_scene``) read
+-1,308.9 ps at SS where ``report_checks`` and the worst paths of each group
+read +8.8 ps. The step now reads worst slack from the worst paths, reads
+each batch's slack again before it swaps, gives back every cell whose
+setup comes below a floor, and undoes a batch that costs worst setup or
+hold; the clock tree's dummy loads are made RVT too (77bf338). On a copy
+of the third build's routed top, sign-off's power setup (typical corner,
+its workload activity, the tiles and SRAMs left out) read the top's own
+cells at:
+
+=============================================== =========== ==============
+ECO power step                                  Cells       Own cells, TT
+                                                slower
+=============================================== =========== ==============
+none (hold swaps only)                          0           9.124 mW
+old step, 300 ps asked (third build)            3,735       9.122 mW
+new step, 100 ps asked, floor 50 ps             6,406       9.066 mW
+=============================================== =========== ==============
+
+The old step's 300 ps candidates were mostly idle cells, and the hold
+step's SLVT clock cells cost about as much as it saved (0.043 mW, with all
+19 at LVT). At the top the step now asks 60 ps with a floor of 30 ps.
+
+Fourth build
+------------
+
+In the clone of the third build, the top ran again from global routing at
+a8e4cfa and its final stage at 77bf338 (the tile's final stage ran again
+too, since the ECO script is one of its inputs, and its database came out
+equal by MD5, fd5ca37b). The ECO's power step made 7,502 cells slower and
+gave 11 back; the ECO's extraction read slow setup +12.7 ps and fast hold
++2.3 ps. ``signoff run --only placement,parasitics,slack,clocks,electrical,
+power,goals`` (own ``--out``) on that top read:
+
+- setup +12.7 ps at SS (``tower_data_q[150]`` to ``quad_q[0][46]`` in the
+  feeder), hold +2.1 ps at FF (``scan_in[3]`` into ``tail_data_q[252]``),
+  outputs +220.7 ps setup and +50.4 ps hold, cell area 4,024.5 um2, every
+  electrical and clock item passed;
+- power 39.08 mW without the tiles (the tiles' power is taken only in a
+  whole run), of which 30.05 mW in the SRAMs and 9.04 mW in the top's own
+  cells, 0.09 mW below the third build: with the tiles' 85.97 mW, about
+  125.05 mW against the goal of 125.11 (``goals`` itself could not judge
+  without the bench figures of a whole run).
+
+On those parasitics ``make check-flat`` passed (FF hold +2.1 ps; tile
+inputs +4.2 ps, ``scan_in[156]`` into tile 6; SS setup +4.9 ps) and ``make
+check-scan-enable`` read 2.655 ns before an edge at SS (1.562 ns at FF)
+against the 4 ns window. ``make check-hold`` read 1,042 and 1,260 hold
+cells. The views of this layout were committed as 5962e22.
+
 Unchecked and open
 ------------------
 
