@@ -9,14 +9,13 @@ mesh uses M7, M8 and M9, and its supply pins are M9 straps that expect
 bump pads directly above them. What the ports do is given in the Vavau-TAU
 interface, and how the block is built in the Vavau-TAU specification.
 
-The views delivered are those of the build of commit fc8f34a, the RTL
+The views delivered are those of the build of commit 5962e22, the RTL
 repairs after release 1.1 (run record RTL repairs after release 1.1).
-``make signoff`` of that commit read ``SIGNOFF PASS`` at the tile and
-``SIGNOFF FAIL`` at the top, on the top's own power goal alone (125.14 mW
-against at most 125.11), and of the project's own checks flat timing
-failed by 1.1 ps of hold at FF on one scan input, so the macro is not
-signed off as the specification defines it. ``signoff run --release`` was
-not run on this build. Its figures are collected in one table under
+``make signoff`` of that commit, from an empty build folder, read
+``SIGNOFF PASS`` at the tile and at the top, and every one of the
+project's own checks passed, so the macro is signed off as the
+specification defines it. ``signoff run --release`` was not run on this
+build. Its figures are collected in one table under
 Figures of the last run, which is renewed after each full run, and its
 limits under Caveats.
 
@@ -256,8 +255,8 @@ the tester must let it settle. Switch ``scan_enable`` at least 4 ns after an
 edge of either clock at the pins and at least 4 ns before the next one,
 which leaves the middle 2 ns of the 10 ns shift period. On the flat netlist
 with the tiles' and the top's extracted wires, ``make check-scan-enable``
-reads the latest switch 3.230 ns before the next edge at SS (1.750 ns at
-FF) and the earliest 0.456 ns after an edge at SS (0.293 ns at FF),
+reads the latest switch 2.655 ns before the next edge at SS (1.562 ns at
+FF) and the earliest 0.469 ns after an edge at SS (0.298 ns at FF),
 against each of the 44,045 scan enable pins of the scan flops and clock
 gates.
 
@@ -337,7 +336,7 @@ put that file on the same path or replace each ``at_mean_arrival`` call by
 Figures of the last run
 -----------------------
 
-These are the figures of ``make signoff`` of commit fc8f34a (run record
+These are the figures of ``make signoff`` of commit 5962e22 (run record
 RTL repairs after release 1.1), whose views are delivered.
 
 .. list-table::
@@ -345,39 +344,39 @@ RTL repairs after release 1.1), whose views are delivered.
    :widths: 45 55
 
    * - Figure
-     - Build of fc8f34a
+     - Build of 5962e22
    * - Sign-off verdict
-     - tile ``SIGNOFF PASS`` (27 checks), top ``SIGNOFF FAIL`` (29 passed, the power goal failed at 125.14 mW against 125.11); ``--release`` was not run
+     - tile ``SIGNOFF PASS`` (27 checks), top ``SIGNOFF PASS`` (30 checks); ``--release`` was not run
    * - Mean ``clk`` arrival at its 384 port registers
-     - 532.4 ps (SS), 409.5 ps (TT), 339.6 ps (FF)
+     - 532.9 ps (SS), 409.9 ps (TT), 339.8 ps (FF)
    * - ``clk`` port registers, largest offset from that mean
-     - 24.6 ps (SS), 25.1 ps (TT), 25.9 ps (FF), bar 44.55 ps
+     - 24.1 ps (SS), 24.8 ps (TT), 25.6 ps (FF), bar 44.55 ps
    * - Mean ``axi_clk`` arrival at its 139 port registers
-     - 529.5 ps (SS), 399.6 ps (TT), 325.5 ps (FF)
+     - 530.9 ps (SS), 400.8 ps (TT), 326.6 ps (FF)
    * - ``axi_clk`` port registers, largest offset from that mean
-     - 2.4 ps (SS), 2.5 ps (TT), 2.6 ps (FF), bar 89.1 ps
+     - 2.1 ps (SS), 2.2 ps (TT), 2.3 ps (FF), bar 89.1 ps
    * - Worst setup slack, ``func``, SS
-     - +8.8 ps, ``index_q[4]`` to ``readout_start`` in the event buffer
+     - +12.7 ps, ``tower_data_q[150]`` to ``quad_q[0][46]`` in the feeder
    * - Worst hold slack, FF
-     - +2.6 ps, ``scan_in[3]`` into the event buffer's ``tail_data_q[252]``
+     - +2.1 ps, ``scan_in[3]`` into the event buffer's ``tail_data_q[252]``
    * - Worst output setup slack, ``func``, SS
-     - +286.1 ps, ``cand_valid``
+     - +220.7 ps, ``cand_valid``
    * - Worst output hold slack, FF
-     - +41.4 ps, ``scan_out[15]``
+     - +50.4 ps, ``scan_out[15]``
    * - Flat hold at FF, tile inputs (own check)
-     - -1.1 ps, ``scan_in[175]`` into tile 7
+     - +4.2 ps, ``scan_in[156]`` into tile 6
    * - Static IR drop, the top's own grid
      - 1.04% ``VDD`` (7.3 mV), 0.76% ``VSS`` (5.3 mV), bar 2.5%
    * - Static IR drop, tile
      - 0.32% ``VDD``, 0.34% ``VSS``, bar 0.5%
    * - Power at the workload, typical
-     - 125.14 mW, of which 116.0 mW in the eight tiles (10.75 mW each, their own run) and the five SRAMs (6.0 mW each)
+     - 125.05 mW, of which 116.0 mW in the eight tiles (10.75 mW each, their own run) and the five SRAMs (6.0 mW each)
    * - Clock pin slew, TT
-     - 24.6 ps at worst on the registers' pins, bar 60 ps
+     - 25.2 ps at worst on the registers' pins, bar 60 ps
    * - Data slew, SS
      - 0.308 ns at worst, bar 0.32 ns
    * - ``scan_enable`` settle
-     - 3.230 ns before an edge and 0.456 ns after one at SS, window 4 ns
+     - 2.655 ns before an edge and 0.469 ns after one at SS, window 4 ns
    * - DRC windows that sign-off's deck ran on
      - 263 of the die's 1,311
 

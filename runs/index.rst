@@ -85,6 +85,9 @@ top   x10, x9 with tile input extra    detail route +19.7    0        +1.6      
 top   repaired RTL, first build        sign-off                       -7.9      0        2 hold misses    RTL repairs after release 1.1
 top   tree steps, RVT capture reg      sign-off     +8.8     0        +3.6      0        125.18 mW        RTL repairs after release 1.1
 top   power step, tile clock leaves    sign-off     +8.8     0        +2.6      0        125.14 mW        RTL repairs after release 1.1
+top   tile input hold ask at GRT       global route                   +10.1     0        1,260 hold cells RTL repairs after release 1.1
+top   power step at 60 ps, floor 30    detail route +12.7    0        +2.3      0        7,502 swaps      RTL repairs after release 1.1
+top   same, empty build folder         sign-off     +12.7    0        +2.1      0        125.05 mW        RTL repairs after release 1.1
 ===== ================================ ============ ======== ======== ========= ======== ================ ====================================
 
 The 64.26 um tile was only measured for its utilization (51.39%). Empty

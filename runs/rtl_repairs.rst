@@ -243,6 +243,51 @@ check-scan-enable`` read 2.655 ns before an edge at SS (1.562 ns at FF)
 against the 4 ns window. ``make check-hold`` read 1,042 and 1,260 hold
 cells. The views of this layout were committed as 5962e22.
 
+Build from an empty folder
+--------------------------
+
+``make signoff SIGNOFF_JOBS=6`` ran in a fresh clone with ``build`` a link
+to an empty folder, from 01:43:20 to 04:18:41 UTC. The clone was made at
+77bf338 and moved to 5962e22 (the views above, nothing else) at 02:18,
+during the tile's routing, before any step read the views. All 15 steps
+passed::
+
+    SIGNOFF PASS tau_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tau_top: 30 passed; not applicable: frozen, antenna, faults, record
+    signoff: 15 steps passed, 0 failed
+
+Every database of both levels from placement to the final one equals by
+MD5 the fourth build's: tile ``3_place`` a5708f7a, ``4_cts`` 9cf1cf9f,
+``5_route`` b8530949, ``6_final`` fd5ca37b; top ``3_place`` 5e429539,
+``4_cts`` 0c086133, ``5_1_grt`` 12af4d5c, ``5_route`` fa545556,
+``6_final`` d490ce41. The hand-off views equal the committed ones byte for
+byte. Stage times: tile through its clock tree for the early views 8
+minutes, the tile's layout 33 minutes (beside the top's placement, 6), the
+top's layout 59 minutes (beside the tile's sign-off, 14), the top's
+sign-off 44 minutes beside the layout checks and gate-level runs, the
+timing checks 9 minutes.
+
+============================== ================= ================= ==============
+Figure                         Third build       Build of 5962e22  Goal or bar
+                               (fc8f34a)
+============================== ================= ================= ==============
+Top setup, SS                  +8.8 ps           +12.7 ps          0
+Top hold, FF                   +2.6 ps           +2.1 ps           0
+Top outputs, setup and hold    +286.1, +41.4 ps  +220.7, +50.4 ps  0
+Top power, workload, TT        125.14 mW         125.05 mW         125.11 mW
+Top cell area                  4,024.1 um2       4,024.5 um2       4,187.7 um2
+Hold cells, tree and GRT       1,042 and 1,256   1,042 and 1,260   1,600
+Top SLVT share                 5.3%              3.8%              25%
+Flat hold at FF                -1.1 ps           +2.1 ps           0
+Flat hold at FF, tile inputs   -1.1 ps           +4.2 ps           0
+``scan_enable`` settle at SS   3.230 ns          2.655 ns          4 ns
+Worst data slew, SS            0.308 ns          0.308 ns          0.32 ns
+============================== ================= ================= ==============
+
+``runs/signoff.csv`` and both layout pictures come from this build.
+``.ci/run`` passed on a clean clone of 5962e22 in 1,390 s, at the lowest
+priority beside the top's layout.
+
 Unchecked and open
 ------------------
 
@@ -251,7 +296,10 @@ Unchecked and open
 - The tile's final database of these builds differs by MD5 from release
   1.1's (8d9b51da), while its placement and clock tree equal it (a5708f7a,
   9cf1cf9f); the difference was not traced.
-- The new ECO steps were exercised on one routed top. The margin they left
-  at FF is a few picoseconds.
-- The builds ran in one clone whose build folder carried the earlier
-  builds' stages, not from an empty folder.
+- The new ECO steps were exercised on two routed tops. The margin they
+  left at FF is a few picoseconds: +2.1 ps in sign-off and in flat timing.
+- The first four builds ran in one clone whose build folder carried the
+  earlier builds' stages; the last ran from an empty folder.
+- The 12 ps asked at the tile inputs is the view's optimism measured on
+  earlier builds, not derived from the tile's netlist.
+- ``signoff run --release`` was not run on the last build.

@@ -18,7 +18,7 @@ buffer, the row bus, the AXI slave and the candidate output.
 
 ![Routed top](runs/tau_top_routed.png)
 
-The routed top of the build of fc8f34a (run record RTL repairs after
+The routed top of the build of 5962e22 (run record RTL repairs after
 release 1.1), 568.5 x 227.1 um, drawn from its GDS
 with M3 to M7 only (`make top-routed-picture`), since the M8 and M9 mesh
 covers the whole die: the eight tiles in a row with the M6 bands kept open
@@ -31,35 +31,35 @@ Status
 
 The specification counts the design signed off when `signoff run` reads
 SIGNOFF PASS at every level and every one of the project's own checks
-passes. The current layout, that of commit fc8f34a (run record RTL repairs
-after release 1.1), is not signed off: the top misses its own power goal by
-0.03 mW. It is the RTL with three faults mended (4-lane latency after a
-short event, COMMIT and ERROR writes during the core reset, requests
-withdrawn at an AXI reset), laid out again from synthesis. `make signoff`
-ran from 23:13 on 23 December to 00:08 UTC on 24 December in a clean clone of fc8f34a whose
-build folder held the same clone's earlier builds of these layout inputs
-(the top from synthesis at c9c2cb5, its final stage again at b981595), so
-every layout stage was taken from the folder. 13 of its 15 steps passed;
-the top's sign-off and the timing checks failed:
+passes. The current layout, that of commit 5962e22 (run record RTL repairs
+after release 1.1), is signed off in that sense. It is the RTL with three
+faults mended (4-lane latency after a short event, COMMIT and ERROR writes
+during the core reset, requests withdrawn at an AXI reset), laid out from
+synthesis, with the top's hold repair after global routing asking 12 ps
+more at the tile inputs and the ECO's power step asking 60 ps of setup.
+`make signoff` ran in a fresh clone with `build` a link to an empty folder,
+from 01:43 to 04:18 UTC on 24 December. The clone was made at 77bf338 and
+moved to 5962e22, which adds only the top's views of this layout, at
+02:18, during the tile's routing and before any step read the views. All
+15 steps passed:
 
 ```
 SIGNOFF PASS tau_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
-SIGNOFF FAIL tau_top (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, faults, record
-    fail power_mw: 125.14 (at most 125.11)
+SIGNOFF PASS tau_top: 30 passed; not applicable: frozen, antenna, faults, record
+signoff: 15 steps passed, 0 failed
 ```
 
-The top's power goal, below build B's 125.117 mW, was set for release 1.1
-(125.10 mW). The repaired RTL's first build read 125.18 mW, part of it the
-SLVT clock cells that its hold fix needed; the ECO's power step took it to
-125.14 mW, and no further layout was run. Every other check of both levels
-passed: the top read setup +8.8 ps at SS and hold +2.6 ps at FF, cell area
-4,024.1 um2 (goal at most 4,187.7), and its committed views equal the ones
-this build wrote (`rebuilt`). `make check-hold` passed with 1,042 hold cells
-after the clock tree and 1,256 after global routing (bar 1,600).
-Of the project's own checks, `make check-flat` failed with hold -1.1 ps at
-FF from `scan_in[175]` into tile 7's lane 1 (SI), which sign-off, through
-the tile's fast view, passes; every other own check passed, the new `make
-check-scan-enable` included. `signoff run --release` was not run on this build.
+The top read setup +12.7 ps at SS and hold +2.1 ps at FF, power 125.05 mW
+against its own goal of at most 125.11 mW, cell area 4,024.5 um2 (goal at
+most 4,187.7), and its committed views equal the ones this build wrote
+(`rebuilt`). Every own check passed: `make check-flat` read hold +2.1 ps at
+FF (tile inputs +4.2 ps), `make check-scan-enable` a settle time of
+2.655 ns at SS against the 4 ns window, and `make check-hold` 1,042 hold
+cells after the clock tree and 1,260 after global routing (bar 1,600).
+Every database of this build, from placement to the final one at both
+levels, equals by MD5 the one that the same inputs gave in the earlier
+clone of the run record. `signoff run --release` was not run on this
+build.
 
 The table gives this build's figures except where a row names another
 build.
@@ -78,23 +78,23 @@ build.
 | Tile routing and DRC | no violation | 0 router violations, 0 DRC beyond a stock block's rules | `signoff run` (routing, drc) | met |
 | Tile static IR drop | 0.5% per rail (the tile's share) | 0.34% at 10.75 mW | `signoff run` (ir) | met |
 | Scan chains | at most 300 flops, no mixed clocks, none ending on a synchronizer's first stage | tile 20 chains of at most 247; top 177 of at most 273 (17 of the top's own, ordered by local clock tree, and 160 through the tiles), all traced clean in the final databases; shift through every chain at gate level | `make check-scan`, `make gate-scan-top` | met |
-| SLVT share | at most 25% of cells | tile 15.1%, top 5.3%, whole macro 14.2% | `make check-slvt` | met |
+| SLVT share | at most 25% of cells | tile 15.1%, top 3.8%, whole macro 14.1% | `make check-slvt` | met |
 | Slice containment | every window and lane register in its slice | 1,280 window and 1,868 lane registers, none outside | `make check-slices` | met |
-| Top hold cells | what the data paths need | 1,042 after the tree, 1,256 after global routing (release 1.1 build: 1,129 and 1,322; build B of 588ca5f: 2,557 and 2,858); bar of `make check-hold` 1,600 | `make check-hold` | met |
-| Top routing | no overflow, no violation | global: 0 overflow, 8.63% of the tracks; detailed: 0 violations, 457,722 um | `make top-route`, `signoff run` (routing) | met |
+| Top hold cells | what the data paths need | 1,042 after the tree, 1,260 after global routing (release 1.1 build: 1,129 and 1,322; build B of 588ca5f: 2,557 and 2,858); bar of `make check-hold` 1,600 | `make check-hold` | met |
+| Top routing | no overflow, no violation | global: 0 overflow, 8.63% of the tracks; detailed: 0 violations, 457,768 um | `make top-route`, `signoff run` (routing) | met |
 | Top slew and capacitance after routing | Liberty's and the SDC's limits | 0 pins over at any corner, worst 0.308 ns at SS against 0.32 | `signoff run` (electrical) | met |
-| Top setup and hold | met at SS and FF, both modes, 5% OCV | setup +8.8 ps (SS, `index_q[4]` to `readout_start` in the event buffer), hold +2.6 ps (FF, `scan_in[3]` into the event buffer's `tail_data_q[252]`); outputs +286.1 ps setup, +41.4 ps hold | `signoff run` on the top (slack) | met |
-| Top clock | port registers within 44.55 ps of the mean; clock pin slew 60 ps at TT | port skew 24.6 ps (SS), 25.1 ps (TT), 25.9 ps (FF), mean latency 532 ps (SS); clock pin slew 24.6 ps at TT, no pin over | `signoff run` (clocks) | met |
+| Top setup and hold | met at SS and FF, both modes, 5% OCV | setup +12.7 ps (SS, `tower_data_q[150]` to `quad_q[0][46]` in the feeder), hold +2.1 ps (FF, `scan_in[3]` into the event buffer's `tail_data_q[252]`); outputs +220.7 ps setup, +50.4 ps hold | `signoff run` on the top (slack) | met |
+| Top clock | port registers within 44.55 ps of the mean; clock pin slew 60 ps at TT | port skew 24.1 ps (SS), 24.8 ps (TT), 25.6 ps (FF), mean latency 533 ps (SS); clock pin slew 25.2 ps at TT, no pin over | `signoff run` (clocks) | met |
 | Top static IR drop | 2.5% per rail (the top's share), fed at 42 bump pads a rail | 1.04% VDD, 0.76% VSS (1.36% and 1.10% with the tile's 0.32% and 0.34%) | `signoff run` (ir) | met |
-| Top LVS, routing and DRC | the GDS's metal traced to the cells' pins; no class of marker beyond a stock block's | LVS 7 of 7 items; no DRC marker beyond the 19 stock-block rules (280,388 markers there not judged), on 263 of the die's 1,311 windows | `signoff run` (lvs, routing, drc) | met |
-| Top views | the committed abstract and Liberty equal the rebuilt ones | 3 of 3, committed from the handoff of this layout (b981595) and rebuilt equal by `make signoff` of fc8f34a; read back by `make check-views` | `signoff run` (rebuilt), `make check-views` | met |
-| Top power | the top's own goal of at most 125.11 mW (below build B's 125.117) | 125.14 mW (workload, typical), of which 116.02 mW in the eight tiles at their own run's 10.75 mW and the five SRAMs at 6.0 mW each | `signoff run` (power, goals) | missed by 0.03 mW |
-| Tile current at the top | each tile counted with its own run's power | macro load 116.016 mW against 116.016 mW from the tile's run and the SRAMs (6.009 mW each) | `make power-levels` | met |
-| Flat timing of the top with its eight tiles | setup and hold met at SS and FF, ports against the top's port registers | SS: setup +4.9 ps, hold +16.7 ps; FF: hold -1.1 ps (`scan_in[175]` into tile 7's lane 1), SRAM inputs +20.0 ps, tiles' row inputs +17.3 ps | `make check-flat` | missed by 1.1 ps |
-| Scan enable settle (own check) | switch window of the integration notes, section Scan: 4 ns on either side of a clock edge | switch at least 3.230 ns before the next edge at SS (1.750 ns at FF) and 0.456 ns after an edge (0.293 ns at FF), over 44,045 scan enable pins; sign-off itself times no path of `scan_enable` | `make check-scan-enable` | met |
-| Clock check (own report) | registers and tiles' registers within 44.55 ps of the mean; crossings within 30 ps | `clk` registers -28.3 to +24.8 ps from their mean at SS and -25.2 to +27.0 ps at FF (skew 53.2 and 52.3 ps against 89); tiles' registers +7.8 to +17.6 ps (SS) and +21.4 to +32.8 ps (FF) from it; crossings -0.3 and -17.6 ps at SS, -6.4 and -23.0 ps at FF | `make check-clocks` (sign-off's extraction) | met |
+| Top LVS, routing and DRC | the GDS's metal traced to the cells' pins; no class of marker beyond a stock block's | LVS 7 of 7 items; no DRC marker beyond the 19 stock-block rules (280,331 markers there not judged), on 263 of the die's 1,311 windows | `signoff run` (lvs, routing, drc) | met |
+| Top views | the committed abstract and Liberty equal the rebuilt ones | 3 of 3, committed from the handoff of this layout in the earlier clone (5962e22) and rebuilt equal by `make signoff` of 5962e22; read back by `make check-views` | `signoff run` (rebuilt), `make check-views` | met |
+| Top power | the top's own goal of at most 125.11 mW (below build B's 125.117) | 125.05 mW (workload, typical), of which 116.01 mW in the eight tiles at their own run's 10.75 mW and the five SRAMs at 6.0 mW each | `signoff run` (power, goals) | met |
+| Tile current at the top | each tile counted with its own run's power | macro load 116.014 mW against 116.014 mW from the tile's run and the SRAMs (6.009 mW each) | `make power-levels` | met |
+| Flat timing of the top with its eight tiles | setup and hold met at SS and FF, ports against the top's port registers | SS: setup +4.9 ps, hold +30.7 ps; FF: hold +2.1 ps (`scan_in[3]` into the event buffer), tile inputs +4.2 ps (`scan_in[156]` into tile 6), SRAM inputs +25.4 ps, tiles' row inputs +24.7 ps | `make check-flat` | met |
+| Scan enable settle (own check) | switch window of the integration notes, section Scan: 4 ns on either side of a clock edge | switch at least 2.655 ns before the next edge at SS (1.562 ns at FF) and 0.469 ns after an edge (0.298 ns at FF), over 44,045 scan enable pins; sign-off itself times no path of `scan_enable` | `make check-scan-enable` | met |
+| Clock check (own report) | registers and tiles' registers within 44.55 ps of the mean; crossings within 30 ps | `clk` registers -28.7 to +24.3 ps from their mean at SS and -25.4 to +26.8 ps at FF (skew 53.1 and 52.2 ps against 89); tiles' registers +6.9 to +19.1 ps (SS) and +21.0 to +32.0 ps (FF) from it; crossings -1.3 and -16.1 ps at SS, -7.1 and -21.8 ps at FF | `make check-clocks` (sign-off's extraction) | met |
 
-Every figure of the table comes from `make signoff` of fc8f34a above, as
+Every figure of the table comes from `make signoff` of 5962e22 above, as
 in `runs/signoff.csv`, except the tile's rows, which that build read as
 before (its sign-off: setup +4.9 ps, hold +8.5 ps, IR 0.32% and 0.34%,
 clock pin slew 30.9 ps, port skew 21.4 ps, 58.54% routed), and those that
@@ -139,18 +139,28 @@ Known weaknesses
   In the seventh pass the early end at FF lay 0.25 ps inside the
   44.55 ps limit; in the release 1.1 build the late end at FF lay 3.9 ps
   inside it (+40.7 ps), in build B 3.65 ps (+40.9 ps), and in the build
-  of fc8f34a the `clk` registers spread from -25.2 to +27.0 ps at FF.
-- The tile's fast view gives its scan inputs more hold than its netlist
-  has at the top: from `scan_in[175]` into tile 7, flat timing reads
-  -1.1 ps at FF in the build of fc8f34a (+0.4 ps in release 1.0, +1.5 ps
-  in build B) where sign-off, through the view, passes. `make check-flat`
-  fails there; the top's cells of that path are at RVT already, and the
-  ECO's last step made tile 7's tap buffer faster, which took it from
-  -2.5 ps.
-- The top misses its own power goal (125.14 mW against 125.11), and the
-  ECO's hold steps leave +2.6 ps of hold at FF in sign-off: their swaps
-  of clock cells to SLVT cost internal power, and the power step that
-  follows them saved about 0.04 mW.
+  of 5962e22 the `clk` registers spread from -25.4 to +26.8 ps at FF.
+- The tile's fast view gives its inputs about 11 ps more hold than its
+  netlist has at the top, which sign-off, timing the tiles by their views,
+  does not see: in the build of fc8f34a flat timing read -1.1 ps at FF
+  from `scan_in[175]` into tile 7 where sign-off read +10.4 ps. The top's
+  hold repair after global routing and the ECO's hold steps now ask 12 ps
+  more at every tile input, and flat timing reads the tile inputs at
+  +4.2 ps in the build of 5962e22. The 12 ps is taken from measured builds,
+  not derived; `make check-flat` is what shows it.
+- The top's power goal is met by 0.06 mW (125.05 mW against 125.11). The
+  ECO's hold steps swap clock cells to SLVT, whose internal power is about
+  30% above LVT's, and the power step that follows makes about 7,500
+  registers and data cells with 60 ps of setup one flavor slower, which
+  took the top's own cells from 9.12 mW to 9.04 mW. It made the outputs'
+  setup fall from +286.1 to +220.7 ps.
+- In one OpenROAD session, after some thousand flavor swaps, the worst
+  slack that the timer keeps (`sta::worst_slack_cmd`,
+  `sta::worst_slack_scene`) read -1,308.9 ps at SS, with no path in
+  `report_checks` to match. The ECO's power step and its slew step's hold
+  guard therefore read worst slack from each path group's worst path; the
+  earlier hold steps still use the timer's value, with a few dozen swaps
+  behind them. The cause in the timer was not traced.
 - `make check-flat` takes its port reference registers from a session that
   reads the top as sign-off does, so it depends on sign-off's rule for
   them; read on the flat netlist, that rule picks a register inside a tile
@@ -162,10 +172,10 @@ Known weaknesses
   randomization (`scripts/openroad_norandom.sh`) so that an order taken
   from addresses that was not found cannot change a result in one folder
   and environment; where the kernel refuses it, results may differ.
-- The margins are thin: top setup +8.8 ps at SS and hold +2.6 ps at FF,
-  tile setup +4.9 ps, and the worst slew at SS 0.308 ns against 0.32 after
-  the ECO's power step made slack-rich cells slower. Release 1.0's layout
-  read +13.9 ps and +5.0 ps at the top.
+- The margins are thin: top setup +12.7 ps at SS and hold +2.1 ps at FF,
+  flat hold +2.1 ps at FF, tile setup +4.9 ps, and the worst slew at SS
+  0.308 ns against 0.32 after the ECO's power step made slack-rich cells
+  slower. Release 1.0's layout read +13.9 ps and +5.0 ps at the top.
 - The repair after the top's global routing splits nets over 48 loads with
   buffers that it does not size, so it runs twice. Its timing repair runs
   after it, and no design repair follows; in the sixth pass that left three
@@ -253,7 +263,8 @@ the top synthesized against the placed tile's views.
 CI (`.ci/run`, which installs what it needs and calls `make ci` with an
 empty home) took 1,189 s, just under the 20 minutes aimed at, in CI's run
 on commit e69dcaf, and 1,082 s with both benches added, run by hand on a
-clean clone of 35becc0. Earlier, it passed on a clean clone of commit 8821047
+clean clone of 35becc0. On a clean clone of 5962e22 it passed in 1,390 s,
+run by hand at the lowest priority beside the top's layout. Earlier, it passed on a clean clone of commit 8821047
 in 30 minutes (run
 record Sixth full pass), run at the lowest priority beside the tile's
 detailed routing: the functional half took 19 minutes, most of it in the
