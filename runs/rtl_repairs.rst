@@ -284,6 +284,12 @@ Flat hold at FF, tile inputs   -1.1 ps           +4.2 ps           0
 Worst data slew, SS            0.308 ns          0.308 ns          0.32 ns
 ============================== ================= ================= ==============
 
+After the build, at f5c9c71 (records only) and on the same folder, each
+with its own ``--out``, 04:21 to 04:55 UTC::
+
+    SIGNOFF PASS tau_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tau_top: 31 passed; not applicable: frozen, antenna, faults
+
 ``runs/signoff.csv`` and both layout pictures come from this build.
 ``.ci/run`` passed on a clean clone of 5962e22 in 1,390 s, at the lowest
 priority beside the top's layout.
@@ -302,4 +308,3 @@ Unchecked and open
   earlier builds' stages; the last ran from an empty folder.
 - The 12 ps asked at the tile inputs is the view's optimism measured on
   earlier builds, not derived from the tile's netlist.
-- ``signoff run --release`` was not run on the last build.

@@ -58,8 +58,9 @@ FF (tile inputs +4.2 ps), `make check-scan-enable` a settle time of
 cells after the clock tree and 1,260 after global routing (bar 1,600).
 Every database of this build, from placement to the final one at both
 levels, equals by MD5 the one that the same inputs gave in the earlier
-clone of the run record. `signoff run --release` was not run on this
-build.
+clone of the run record. On the same folder, after the build,
+`signoff run --release` (each with its own `--out`) read `SIGNOFF PASS
+tau_tile: 28 passed` and `SIGNOFF PASS tau_top: 31 passed`.
 
 The table gives this build's figures except where a row names another
 build.
