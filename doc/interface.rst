@@ -353,10 +353,9 @@ Each event uses the active set as it is when its readout starts, so it sees
 either the whole old or the whole new committed configuration, whatever the
 order of the register writes. A readout starts once the event's phi row 68
 has been written to the event buffer, or a short event that never wrote it
-has closed, and the previous readout has ended: at full rate about 4 cycles
+has closed, and the previous readout has ended: at full rate 3 or 4 cycles
 before the event's last beat, and within the throughput contract at most 15
-cycles after it, or 19 at four lanes when its first beat comes at the
-time-out edge of a short event.
+cycles after it, or 20 at four lanes after a short event.
 
 Resets
 ------

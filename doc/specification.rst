@@ -349,28 +349,32 @@ per event.
 Latency is counted as the testbench counts it, from the clock edge at which
 the feeder samples an event's last beat (T) to the edge at which the receiver
 samples the event's last candidate word on ``cand_*``. For a short event, T is
-the edge at which it is closed. Row 68 is complete
-when beat 137 is sampled, and its read is issued 1 or 2 cycles later,
-depending on the slot parity. At full rate beat 137 comes 6 cycles before T,
-so a readout starts about 4 cycles before T.
+the edge at which it is closed. Reads are counted at edges, as the
+Vavau-TAU interface counts a readout start. A read is counted at the edge at
+which the event buffer registers its SRAM address, and a readout starts at
+the edge of its first read, so a ``COMMIT`` accepted at that edge no longer
+reaches the event. Row 68 is complete when beat 137 is sampled, and its
+read comes 2 or 3 cycles later, depending on the slot parity. At full rate
+beat 137 comes 6 cycles before T, so a readout starts 3 or 4 cycles before
+T.
 
 The worst case is a slow event followed by a fast one. Let the slow event N-1
-have its first beat at cycle 0. It receives its beats 138 to 143 in cycles
-162 to 167, so beat 137 comes at cycle 161 at the latest, and readout N-1
-issues its first read at 163 at the latest. Its last read follows 79 row
-steps later, at 163 + 316 = 479. The read slot after it stays empty, so
-readout N issues its first read at 483. The fast event N has its first beat
-at 336 and T at 336 + 143 = 479, so readout N starts at most 4 cycles after
-T. The readout before any event frees the read slots by cycle 147 after that
-event's first beat, so no readout starts later than cycle 163 of its own
-event and the wait never grows past 4 cycles.
+have its first beat at edge 0. It receives its beats 138 to 143 at edges
+162 to 167, so beat 137 comes at edge 161 at the latest, and readout N-1
+issues its first read at 164 at the latest. Its last read follows 79 row
+steps later, at 164 + 316 = 480. The read slot after it stays empty, so
+readout N issues its first read at 484. The fast event N has its first beat
+at 336 and T at 336 + 143 = 479, so readout N starts at most 5 cycles after
+T. The readout before any event frees the read slots by edge 148 after that
+event's first beat, so no readout starts later than edge 164 of its own
+event and the wait never grows past 5 cycles.
 
 ============================================================ ====== =====
 Step (2 lanes, worst case)                                   Cycles Total
 ============================================================ ====== =====
-First read of readout N after T                              4      4
-79 more reads, one per row step (79 x 4)                     316    320
-SRAM address and read, row register, tile input register     4      324
+First read of readout N after T                              5      5
+79 more reads, one per row step (79 x 4)                     316    321
+SRAM read, row register, tile input register                 3      324
 Window shift with slot 0, then slots 1 to 3                  4      328
 8 lane stages                                                8      336
 Return register, then list insertion and hand-over           2      338
@@ -381,13 +385,14 @@ Output register, then the receiver's sampling edge           2      367
 ============================================================ ====== =====
 
 The total is 367 against 384. At full rate the same chain gives at most
--4 + 363 = 359 cycles.
+-3 + 362 = 359 cycles.
 
 An event that follows a short one waits longer. Let the short event N-1 have
-its first beat at cycle 0. It is closed by the time-out at cycle 168, and its
-readout issues its first read at 170 at the latest and its last at
-170 + 316 = 486. Readout N issues its first read at 490, 11 cycles after the
-T of a fast event N (479), and the chain above gives 374 cycles. The run
+its first beat at edge 0. It is closed by the time-out at edge 168, and its
+readout issues its first read 2 or 3 cycles later, depending on the slot
+parity, so at 171 at the latest, and its last at 171 + 316 = 487. Readout N
+issues its first read at 491, 12 cycles after the T of a fast event N (479),
+and the chain above gives 374 cycles. The run
 ``+test=malformed`` measures 374 for the event after its 120-beat short
 event. This is the worst case at 2 lanes, a margin of 10 cycles. A stage
 added to the lanes, the list or the merge chain adds a cycle to every
@@ -395,18 +400,18 @@ event's latency, and all such additions together must stay within that
 margin.
 
 With 4 lanes a row step is 2 cycles, and the readout can catch up with the
-rows of a slow event. Row 71 of the slow event N-1 is read at most 2 cycles
+rows of a slow event. Row 71 of the slow event N-1 is read at most 3 cycles
 after its T, and the ninth row of the readout (phi row 4) waits for the
-event's density (see Median timing), so it is read at most 12 cycles after
-T. Readout N-1 then issues its last read at 167 + 12 + 71 x 2 = 321, and
-readout N starts at 323, 12 cycles after its T of 168 + 143 = 311.
+event's density (see Median timing), so it is read at most 13 cycles after
+T. Readout N-1 then issues its last read at 167 + 13 + 71 x 2 = 322, and
+readout N starts at 324, 13 cycles after its T of 168 + 143 = 311.
 
 ============================================================ ====== =====
 Step (4 lanes, worst case)                                   Cycles Total
 ============================================================ ====== =====
-First read of readout N after T                              12     12
-79 more reads, one per row step (79 x 2)                     158    170
-SRAM address and read, row register, tile input register     4      174
+First read of readout N after T                              13     13
+79 more reads, one per row step (79 x 2)                     158    171
+SRAM read, row register, tile input register                 3      174
 Window shift with slot 0, then slot 1                        2      176
 8 lane stages                                                8      184
 Return register, then list insertion and hand-over           2      186
@@ -417,46 +422,53 @@ Output register, then the receiver's sampling edge           2      215
 ============================================================ ====== =====
 
 The total is 215 against 224. At full rate the ninth row is also read at
-most 12 cycles after T, which gives at most 12 + 142 + 45 = 199 cycles.
+most 13 cycles after T, which gives at most 13 + 142 + 44 = 199 cycles.
 
 With 4 lanes the next event's ``tower_start`` can come at the same edge as
 the time-out of a short event, and that case is the worst. Let the short
-event N-1 have its first beat at cycle 0. It is closed at 168, and its
-readout issues its first read at 170 at the latest and its ninth row 16
-cycles later, at 186. The event's density is ready by then: a partial band
-with beats in it follows a complete band that reached the median by the
-close, so the 16 insertions end by 184, and a partial band without beats is
-all zero and takes one insertion. Readout N-1 issues its last read at
-170 + 79 x 2 = 328 and readout N its first at 330, 19 cycles after the T of
-event N (168 + 143 = 311), which gives 19 + 203 = 222 cycles. The run
-``+test=short_latency`` of a 4-lane build sweeps the short event's length
-over 16k - 1 to 16k + 2 beats for k = 1 to 8, puts its last beat at cycle
-167 or 166, on both slot phases, and measures at most 222 cycles, first for
-a short event of 15 beats whose last beat comes at cycle 167 with its first
-beat on an odd edge. The run ``+test=malformed`` measures 222 as well,
-a margin of 2 cycles.
+event N-1 have its first beat at edge 0. It is closed at 168, and its
+readout issues its first read 2 or 3 cycles later, so at 171 at the latest,
+and its ninth row 16 cycles later, at 187. The event's density is ready by
+then: a partial band with beats in it follows a complete band that reached
+the median by the close, so the 16 insertions end by edge 185, and a
+partial band without beats is all zero and takes one insertion. Readout N-1
+issues its last read at 171 + 79 x 2 = 329 and readout N its first at 331.
+When event N has its first beat at the time-out edge, its T is
+168 + 143 = 311, so its readout starts 20 cycles after T, which gives
+20 + 202 = 222 cycles. Readout N-1 ends at the same edge whatever event N
+does, so a first beat 1 to 4 cycles after the time-out edge gives a start
+19 to 16 cycles after T and a lower latency, and from 5 cycles on the
+start is at most 15 cycles after T. On the other slot phase readout N-1
+reads a cycle earlier, and each of these starts comes a cycle earlier. The run ``+test=short_latency`` of a 4-lane
+build sweeps the short event's length over 16k - 1 to 16k + 2 beats for
+k = 1 to 8, puts its last beat at edge 167 or 166, on both slot phases, and
+measures at most 222 cycles, first for a short event of 15 beats whose last
+beat comes at edge 167 with its first beat on an odd edge. It sends event
+N's first beat at the time-out edge only, so the starts for a later first
+beat come from this derivation and no run measures them. The run
+``+test=malformed`` measures 222 as well, a margin of 2 cycles.
 
 Median timing
 ~~~~~~~~~~~~~
 
 The median must be ready before the first seed row of its event reaches the
-correction stage. The insertion array takes the last band about 2 cycles after
-T and finishes 10 cycles after T. The offsets reach the tiles' pins 12 cycles
-after T and are written there at the next edge.
+correction stage. For a complete event the insertion array makes its last
+insertion, which selects the density, at edge T + 11. The offsets reach the
+tiles' pins after edge T + 12 and are written there at edge T + 13.
 
 The lanes apply the offsets from the cycle after the window takes the
 ninth row of the event, so the Vavau-TAU interface, section Configuration
 and offsets, asks for them at the tile's pins at most 2 cycles after that
 row. To keep the rule in every case, including a short event whose partial
 band reaches the median late, the readout does not read the ninth row (phi
-row 4) before the cycle after the event's density is selected. The offsets
-follow the density by 2 cycles, and a row reaches the tiles' pins 3 cycles
-after its read, so the offsets are at the pins at least 2 cycles before the
-ninth row. Row 71 cannot be read before T + 1, so at 2 lanes the ninth row is
-read 5 row steps later, at T + 21 or after. With 4 lanes it could otherwise
-be read at T + 11, and the density is selected at T + 10, so the hold never
-delays a complete event at either lane count. The testbench checks the rule
-at every tile's pins in each RTL run.
+row 4) before the edge after the one that selects the event's density. The
+offsets reach the pins one cycle after the density is selected and a row two
+cycles after its read, so the offsets are at the pins at least 2 cycles
+before the ninth row. Row 71 cannot be read before T + 2, so at 2 lanes the
+ninth row is read 5 row steps later, at T + 22 or after. With 4 lanes it
+could otherwise be read at T + 12, the edge after the density is selected,
+so the hold never delays a complete event at either lane count. The
+testbench checks the rule at every tile's pins in each RTL run.
 
 Figures
 ~~~~~~~

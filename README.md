@@ -211,6 +211,13 @@ Known weaknesses
   runs `pileup`, `ties` and `edges` as one run, `grids`, to stay within its
   twelve runs, and does not run `short_latency`, which can fail only in the
   4-lane build; `make bench` runs all of them.
+- No test checks the readout start bound of the Vavau-TAU interface,
+  section Configuration, to the edge. The testbench lets an event see either
+  set for a `COMMIT` written up to 40 cycles after its last beat (336 more
+  for a short event, or 168 at four lanes), and `+test=short_latency` sends the
+  event after a short one at the time-out edge only. The starts 16 to 19
+  cycles after T for a first beat 1 to 4 cycles later come from the
+  derivation in the specification, section Throughput and latency.
 - The top's Liberty views have no OCV derate or clock uncertainty, one
   clock-to-output arc serves early and late timing (hold at the outputs
   reads up to 20 ps optimistic), and their `min_clock_tree_path` exceeds
