@@ -439,14 +439,16 @@ When event N has its first beat at the time-out edge, its T is
 does, so a first beat 1 to 4 cycles after the time-out edge gives a start
 19 to 16 cycles after T and a lower latency, and from 5 cycles on the
 start is at most 15 cycles after T. On the other slot phase readout N-1
-reads a cycle earlier, and each of these starts comes a cycle earlier. The run ``+test=short_latency`` of a 4-lane
-build sweeps the short event's length over 16k - 1 to 16k + 2 beats for
-k = 1 to 8, puts its last beat at edge 167 or 166, on both slot phases, and
-measures at most 222 cycles, first for a short event of 15 beats whose last
-beat comes at edge 167 with its first beat on an odd edge. It sends event
-N's first beat at the time-out edge only, so the starts for a later first
-beat come from this derivation and no run measures them. The run
-``+test=malformed`` measures 222 as well, a margin of 2 cycles.
+reads a cycle earlier, and each of these starts comes a cycle earlier.
+
+The run ``+test=short_latency`` of a 4-lane build sweeps the short event's
+length over 16k - 1 to 16k + 2 beats for k = 1 to 8, puts its last beat at
+edge 167 or 166, on both slot phases, and measures at most 222 cycles, first
+for a short event of 15 beats whose last beat comes at edge 167 with its
+first beat on an odd edge. It sends event N's first beat at the time-out
+edge only, so the starts for a later first beat come from the derivation
+above and no run measures them. The run ``+test=malformed`` measures 222 as
+well, a margin of 2 cycles.
 
 Median timing
 ~~~~~~~~~~~~~
